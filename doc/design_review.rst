@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+R1 to R10 came from the review of the plan, and R11 to R15 from the review of the reset, register-port and guard
+design that followed. Each fix is in the *Block specification* or the *Interface and register specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With the symbol leaving at frame cycle 20, one multiplier stage added during closure delayed
+       ``sym_valid`` and its data by two cycles, and the first symbol of every burst missed its cycle against
+       the model.
+     - medium
+     - The outputs leave from an output register at frame cycle 30 (edge E + 32), after the budget. Closure
+       stages use cycles 24 to 29.
+     - workload, rates
+   * - R2
+     - A store read waiting behind a write-back and a load completed at about 110 ns, after a ``reg_rst_n``
+       pulse at 20 ns and a new write request at 80 ns. The write was acknowledged and never performed, or
+       ``reg_ack`` pulsed while ``reg_req`` was low.
+     - medium
+     - Done is raised only while the starting request is high, the port accepts nothing until the main side is
+       idle, ``reg_ack`` follows only a forwarded request, and the held fields have no reset.
+     - reset_reg, with an access in the first cycle after the release
+   * - R3
+     - With asynchronous clears, ``rst_n`` 0.5 ns after a write-back edge changed A_ADDR inside the macro's
+       1.38 ns hold window, and a cut write-back left a set half new in no stated order.
+     - medium
+     - The registers that drive the macros are cleared synchronously, and a cut write-back keeps whole tap
+       groups in a stated order.
+     - reset_main, with ``rst_n`` at each write-back cycle and a read-back of the set and its neighbours
+   * - R4
+     - A step-size write crossing the synchronizer landed at frame cycle 29 in one run and at cycle 0 in another,
+       so later outputs could not be predicted.
+     - medium
+     - STEP and NOTCH writes go to shadow registers copied at the next start tag. NOTCH reads return the value
+       saved at the last burst end.
+     - registers, workload
+   * - R5
+     - The synchronizer held the lanes in reset for two edges after ``rst_n`` rose, so a start tag in the first
+       cycle was dropped, and that burst's end tag then wrote the reset tap bank into SID 0.
+     - medium
+     - The first sample is taken at R + 4, and an end tag without a start does nothing.
+     - reset_main, with start tags around R + 4, and protocol, with a lone end tag and a read-back of SID 0
+   * - R6
+     - The column and the north strip needed 2,600 um, and at 1.62 mm2 of cells the core is 2,554 um tall.
+     - medium
+     - The column runs the full core height with the north strip beside it, and its channels are 70 to 80 um,
+       so it fits down to about 1.43 mm2 of cells.
+     - floorplan check in CI, on the frozen outline
+   * - R7
+     - The IR-drop limit was not shared between the block and the chip's grid.
+     - medium
+     - None. The block is one level, so the whole 3% is its own, counted from the feed points at the chip's
+       TopMetal2 crossings. The chip budgets its grid down to them.
+     - static IR run with those feed points, and the *Integration notes*
+   * - R8
+     - Metal5 straps over the logic could not feed the Metal1 rails, since both layers are horizontal. A strap
+       every 75.6 um lay over at most one VDD rail in ten, and the others had no via.
+     - medium
+     - The rails join vertical TopMetal1 straps directly. Metal5 straps stay over the column, where they cross
+       the macros' Metal4 pins.
+     - first placement (grid check), static IR run
+   * - R9
+     - The buffers of the clock, scan-enable and reset trees belong to no lane, and exclusive regions pushed
+       lane 3's leaf buffers up to 2 mm from their flops, past the clock slew limit.
+     - medium
+     - Inclusive regions, buffers placed with their sinks, and the buffers (about 7,300) counted in the placed
+       area.
+     - first placement, clock slew and skew
+   * - R10
+     - Carrying the threshold to four bands needs about 16 buffers, and if synthesis folded max(\|eI\|, \|eQ\|)
+       into the statistic the change would be about 230 cells against the limit of 150.
+     - medium
+     - Each lane registers m(n) as the statistic's first stage and synthesis keeps it. The updates start a cycle
+       after it, and leaves near ``eq_regctl`` keep a spare fanout. The change is about 79 cells.
+     - ECO run, added-cell count
+   * - R11
+     - ``rst_n`` falling about 0.1 ns before a ``clk`` edge during a write-back made the registers that drive the
+       macros capture a mix of old and cleared values, and a word of another SID was written.
+     - medium
+     - ``rst_n`` is synchronized in both directions. ``store_rst_n`` clears the registers that drive the macros
+       at F + 2, and the rest of the main domain is reset just after F + 3.
+     - reset_main, with ``rst_n`` during a write-back and a read-back that finds whole groups written in order
+       and the rest unchanged, and the reset structure in the crossings check
+   * - R12
+     - After ``reg_rst_n`` the busy-or-done level read its reset value and let a request in while the main side
+       was still performing the previous one.
+     - medium
+     - The main side returns a registered idle level through a synchronizer that ``reg_rst_n`` clears to 0 (not
+       idle), and the port accepts a request only once it reads 1.
+     - reset_reg
+   * - R13
+     - ``rst_n`` falling between done and ``reg_ack`` could acknowledge a read with cleared data.
+     - medium
+     - The read-data registers have no reset, so an access completed before the reset may be acknowledged with
+       its data. ``rst_n`` stays low for at least 4 ``reg_clk`` cycles.
+     - reset_main
+   * - R14
+     - An acknowledged register write into the active SID's set was lost at the burst's write-back.
+     - medium
+     - The write-back is skipped when the set was written over the register port since the load.
+     - protocol
+   * - R15
+     - A threshold written during a symbol could leave that symbol's updates half applied.
+     - medium
+     - In the base revision one update-enable register a lane is loaded once a symbol, after the registered
+       m(n), and held through all the updates. The guard will gate its input.
+     - the ECO's test and equivalence run, not built yet
+
+The loop, the store's work in a one-symbol gap, the SRAM figures, the store layout, the address split, the pin
+counts, the macro orientation and the scan plan at two and three lanes were worked through and needed no change.
+The early macro clock was raised from 0.8 ns to about 1 ns, since at 0.8 ns the slow-corner hold slack on A_DIN
+was about 0.05 ns.
+
+None of the runs named above exists yet, so no case has been run.

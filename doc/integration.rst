@@ -1,0 +1,120 @@
+Integration notes
+=================
+
+The chip receives eight upstream channels through two instances of ``yarraman_eq`` built with LANES = 4. Lane l
+of instance i equalizes channel 4i + l. If trial synthesis sets LANES to 3 or 2, the chip places three or four
+instances, and the inputs of an unused lane are tied low. Each instance is a hard block of about 2,064 x 2,684 um
+with its signal pins on the west and north edges and its supply pins on TopMetal1. The outline is fixed at RTL
+freeze, and until then every size in these notes is an estimate from the *Block specification*, section
+"Floorplan".
+
+Both instances are placed in R0, with the west edge facing the demodulator. They share ``clk``, ``reg_clk``,
+``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its own register port, so the chip decodes the
+instance ahead of ``reg_addr``.
+
+Hand-off views
+--------------
+
+Both revisions, the base and the guard revision, are delivered with the views below. They share the outline,
+the pins, the power grid and the clock tree.
+
+======================== ================================================================================
+View                     Contents
+======================== ================================================================================
+GDS                      the full layout on Metal1 to TopMetal1, with the kit's SRAM layouts merged
+LEF abstract             outline, signal pins, the supply straps as VDD and VSS pins on TopMetal1, and
+                         obstructions over the whole outline on Metal1 to TopMetal1 outside the pins
+Liberty timing model     one file a corner and mode, at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+                         fast (1.32 V, -40 C), in ``func`` and ``shift``, each written in a session of its
+                         own so that no corner's delays leak into another's
+netlist                  the routed Verilog netlist, with the SRAMs as instances of the kit's macro
+SPEF                     the routed parasitics at max RC (slow), nominal RC (typical) and min RC (fast)
+SDC                      the block's constraints for ``func`` and ``shift``
+west-edge pin order      each west pin with its position, lane 0 at the north
+======================== ================================================================================
+
+Pins
+----
+
+============ ============ =========== ===============================================================
+Edge         Pins         Layer       Placement
+============ ============ =========== ===============================================================
+west         64 a lane    Metal3      spread evenly over each lane's band (about 10.2 um apart), lane
+                                      0 at the north, inputs then outputs, bits of a bus ascending from
+                                      north to south
+north        121 at four  Metal4      4.80 um apart over the logic region, ``clk`` over its middle,
+             lanes                    then eastward the register port, the resets, ``scan_en``,
+                                      ``test_mode``, ``scan_in`` and ``scan_out``
+south, east  none
+============ ============ =========== ===============================================================
+
+Every port is timed as driven by an sg13g2_buf_2 and loaded with 20 fF. The order within a lane is the
+order of the *Interface and register specification*, section "Ports", and the *Block specification*, section
+"Floorplan", gives the position of each pin in its band.
+
+Supply
+------
+
+The block has one supply, VDD and VSS at 1.20 V, and the SRAMs' array supply is joined to VDD inside. Its supply
+pins are 27 vertical TopMetal1 straps of each net, 2.2 um wide, at a pitch of 75.6 um for each net, with VSS
+halfway between two VDD straps. They run the full core height.
+
+The chip feeds them from horizontal TopMetal2 straps of its own. A TopMetal2 strap of each net must cross every
+TopMetal1 strap of that net at least every 100 um along it, with a TopVia2 array over the whole overlap. These
+crossings are the block's feed points. The block's static IR-drop budget of 3% a rail is counted from them, and
+the chip budgets the drop of its own grid down to them. An instance draws about 83 mA at the typical corner
+(estimate), about 0.16 mA a crossing at the mean density. Straps fed only at the block's north and south edges
+would use over a third of the block's budget in TopMetal1 alone.
+
+TopMetal2 belongs to the chip. The block has no TopMetal2 shapes, and the chip may route power and signals over
+it on TopMetal2. The chip places no cells and routes nothing on TopMetal1 or below inside the outline.
+
+Clocks and resets
+-----------------
+
+================= ==================================================================================
+Signal            What the chip provides
+================= ==================================================================================
+``clk``           153.6 MHz in functional operation, 50 MHz in scan shift. It must run while
+                  ``rst_n`` is low.
+``reg_clk``       50 MHz, asynchronous to ``clk``, in both modes
+``rst_n``         low for at least 8 ``clk`` cycles and 4 ``reg_clk`` cycles, with both clocks
+                  running. It may fall at any time and must be free of glitches.
+``reg_rst_n``     asynchronous assertion, low for at least one ``reg_clk`` cycle, free of glitches
+``scan_en``       0 in functional operation, 1 in scan shift
+``test_mode``     0 in functional operation, 1 in scan shift
+================= ==================================================================================
+
+In scan shift both resets are held high, since ``test_mode`` hands each reset pin straight to its flops. What
+each reset does is stated in the *Interface and register specification*, section "Resets".
+
+The block's port budgets count from the mean clock arrival at its registers. The timing model gives the
+insertion delay from ``clk`` and ``reg_clk`` to that mean, and the chip's clock tree allows for it on the paths
+between the demodulator and the block.
+
+Port timing
+-----------
+
+================================ ======================================================================
+Interface                        Budget outside the block
+================================ ======================================================================
+demodulator inputs               2.3 ns after the ``clk`` edge
+demodulator outputs              2.6 ns before the next ``clk`` edge
+register port, in and out        9 ns against ``reg_clk``
+scan ports                       40% of the shift period (8 ns)
+``rst_n``, ``reg_rst_n``         asynchronous
+================================ ======================================================================
+
+The register port follows the four-phase handshake of the *Interface and register specification*, section
+"Register port". An access takes about 6 ``reg_clk`` cycles, and up to about 20 ``clk`` cycles more behind burst
+traffic in the store.
+
+Scan and array test
+-------------------
+
+At four lanes each instance has 17 chains, 16 on ``clk`` of about 1,040 to 1,110 flops and one on ``reg_clk`` of
+about 100. One load takes about 22 us at 50 MHz. The SRAMs are not on the chains. The chip's test program covers
+them over the register port, where the whole store of an instance is 8,192 taps of 32 bits. Writing and reading
+every tap once takes about 8,192 x 2 x 6 x 20 ns = 2.0 ms an instance.
+
+No view has been made yet, and no figure in these notes has been measured.
