@@ -1,0 +1,977 @@
+import cmath
+import copy
+import math
+import os
+import random
+import sys
+
+from eq_model import (BURST_GAP, DFE_TAPS, ERRSUM, FFE_TAPS, GUARD, LANES, LATENCY, NOTCH, SAMPLE_SPACING,
+                      STATUS, STEP, SYMBOL_SPACING, SYMCNT, Block, Lane, modulation, pack, page_address,
+                      store_address)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/gen_cases.py"
+
+# register port schedule, in clk edges
+WINDOW = 110
+DEADLINE = 150
+SPACING = 80
+BULK_SPACING = 48
+CHECK_SPACING = 48
+CHECKS_PER_SET = 8
+
+MAIN_TAP = 10
+UNITY = 16384
+
+# T/2 pulse with the completing sample at offset 0
+PULSE = {-3: -0.08, -1: 0.62, 0: 1.0, 1: 0.62, 3: -0.08}
+
+
+def clamp12(value):
+    return min(max(value, -2048), 2047)
+
+
+def quantize(value):
+    return (clamp12(math.floor(value.real + 0.5)), clamp12(math.floor(value.imag + 0.5)))
+
+
+def constellation(mod):
+    levels, unit = modulation(mod)
+    axis = [(2 * k - levels + 1) * unit for k in range(levels)]
+    outer = (levels - 1) * unit
+    points = [complex(i, q) for i in axis for q in axis]
+    if levels == 6:
+        points = [point for point in points if abs(point.real) != outer or abs(point.imag) != outer]
+    return points
+
+
+def plausible_taps(rng):
+    taps = [(rng.randint(-150, 150), rng.randint(-150, 150)) for _ in range(FFE_TAPS)]
+    taps[MAIN_TAP] = (UNITY + rng.randint(-300, 300), rng.randint(-200, 200))
+    taps += [(rng.randint(-80, 80), rng.randint(-80, 80)) for _ in range(DFE_TAPS)]
+    return taps
+
+
+def identity_taps():
+    return [(UNITY, 0)] + [(0, 0)] * 31
+
+
+def step_code(ffe, dfe, notch=0):
+    return ffe | (dfe << 4) | (notch << 8)
+
+
+def rotation(frequency, scale=UNITY):
+    value = scale * cmath.exp(2j * math.pi * frequency)
+    return (math.floor(value.real + 0.5), math.floor(value.imag + 0.5))
+
+
+class Channel:
+    def __init__(self, rng, mod, tone=None, noise=10.0):
+        self.rng = rng
+        self.points = constellation(mod)
+        self.gain = rng.uniform(0.93, 1.0)
+        self.response = {offset: complex(value) for offset, value in PULSE.items()}
+        for offset, size in ((-2, 0.04), (2, 0.08), (4, 0.03)):
+            echo = complex(rng.uniform(-size, size), rng.uniform(-size, size))
+            self.response[offset] = self.response.get(offset, 0) + echo
+        self.noise = noise
+        self.tone = tone
+
+    def samples(self, symbols):
+        rng = self.rng
+        sent = [rng.choice(self.points) for _ in range(symbols)]
+        phase = rng.random()
+        values = []
+        for position in range(2 * symbols):
+            total = 0j
+            for offset, weight in self.response.items():
+                index = position - offset - 1
+                if index % 2 == 0 and 0 <= index // 2 < symbols:
+                    total += weight * sent[index // 2]
+            total = total * self.gain + complex(rng.gauss(0, self.noise), rng.gauss(0, self.noise))
+            if self.tone is not None:
+                frequency, amplitude = self.tone
+                total += amplitude * cmath.exp(2j * math.pi * (frequency * position + phase))
+            values.append(quantize(total))
+        return values
+
+
+class Access:
+    def __init__(self, kind, edge, address, data=0, free=False):
+        self.kind = kind
+        self.edge = edge
+        self.address = address
+        self.data = data
+        self.free = free
+        self.reply = None
+        self.landing = None
+
+
+class Check:
+    def __init__(self, edges, lane, sid):
+        self.kind = "C"
+        self.edges = edges
+        self.edge = edges[0]
+        self.lane = lane
+        self.sid = sid
+        self.lines = []
+
+
+class Case:
+    def __init__(self, name, seed, edges, title):
+        self.name = name
+        self.edges = edges
+        self.title = title
+        self.rng = random.Random(seed)
+        self.samples = {}
+        self.port_items = []
+        self.pins = []
+        self.bounds = [[] for _ in range(LANES)]
+        self.resets = []
+        self.reg_resets = []
+        self.port = 0
+        self.shadows = {}
+        self.aimed = {}
+
+    # demodulator side
+
+    def sample(self, edge, lane, x, start=0, end=0, sid=None, mod=None):
+        if (edge, lane) in self.samples:
+            raise ValueError(f"{self.name}: two samples on lane {lane} at edge {edge}")
+        if not 0 <= edge < self.edges - 2 * LATENCY:
+            raise ValueError(f"{self.name}: sample at edge {edge} outside the run")
+        if not start:
+            sid = self.rng.randrange(64)
+            mod = self.rng.randrange(8)
+        self.samples[(edge, lane)] = (x[0], x[1], start, end, sid, mod)
+
+    def bound(self, lane, edge, sid=None):
+        self.bounds[lane].append((edge, sid))
+
+    def timing(self, start, symbols, period, jitter):
+        rng = self.rng
+        half = period // 2
+        first = start
+        completing = start + (rng.randint(SAMPLE_SPACING, period) if jitter else half)
+        pairs = [(first, completing)]
+        for _ in range(symbols - 1):
+            gap = rng.randint(SYMBOL_SPACING, period + half) if jitter else period
+            following = completing + gap
+            first = rng.randint(completing + SAMPLE_SPACING, following - SAMPLE_SPACING) if jitter else following - half
+            completing = following
+            pairs.append((first, completing))
+        return pairs
+
+    def burst(self, lane, start, sid, mod, symbols, period=30, jitter=False, tone=None, data=None,
+              end=True):
+        pairs = self.timing(start, symbols, period, jitter)
+        if data is None:
+            data = Channel(self.rng, mod, tone).samples(symbols)
+        for n, (first, completing) in enumerate(pairs):
+            self.sample(first, lane, data[2 * n], start=int(n == 0), sid=sid, mod=mod)
+            self.sample(completing, lane, data[2 * n + 1], end=int(end and n == symbols - 1))
+        last = pairs[-1][1]
+        self.bound(lane, start, sid)
+        self.bound(lane, last, sid)
+        if lane in self.shadows:
+            raise ValueError(f"{self.name}: lane {lane} is aimed, use aimed_burst")
+        return last
+
+    def shadow(self, lane):
+        shadow = self.shadows.get(lane)
+        if shadow is None:
+            shadow = self.shadows[lane] = Lane()
+            self.aimed[lane] = set()
+        return shadow
+
+    def aimed_burst(self, lane, start, sid, mod, targets):
+        shadow = self.shadows[lane]
+        rng = self.rng
+        pairs = self.timing(start, len(targets), SYMBOL_SPACING, False)
+        hits = 0
+        for n, ((first, completing), target) in enumerate(zip(pairs, targets)):
+            xa = (rng.randint(-1500, 1500), rng.randint(-1500, 1500))
+            self.sample(first, lane, xa, start=int(n == 0), sid=sid, mod=mod)
+            shadow.sample(first, xa, int(n == 0), 0, sid, mod)
+            xb, hit = self.aim(shadow.burst, shadow.first, target)
+            last = int(n == len(targets) - 1)
+            self.sample(completing, lane, xb, end=last)
+            shadow.sample(completing, xb, 0, last, sid, mod)
+            self.aimed[lane].add(completing)
+            hits += hit
+        self.bound(lane, start, sid)
+        self.bound(lane, pairs[-1][1], sid)
+        return pairs[-1][1], hits
+
+    @staticmethod
+    def aim(burst, first, target):
+        guess = list(target)
+        best = None
+        for _ in range(8):
+            x = (clamp12(guess[0]), clamp12(guess[1]))
+            trial = copy.deepcopy(burst)
+            trial.symbol(first, x)
+            miss = (target[0] - trial.y[0], target[1] - trial.y[1])
+            if best is None or abs(miss[0]) + abs(miss[1]) < best[0]:
+                best = (abs(miss[0]) + abs(miss[1]), x)
+            if miss == (0, 0):
+                return x, True
+            guess = [guess[0] + miss[0], guess[1] + miss[1]]
+        return best[1], False
+
+    # register port
+
+    def separated(self, first, second):
+        low, high = min(first, second), max(first, second)
+        return any(low <= fall + 3 and high >= rise + 4 for fall, rise in self.resets)
+
+    def conflict(self, lane, sid, edge):
+        for time, bound_sid in self.bounds[lane]:
+            if abs(time - edge) <= WINDOW and (sid is None or bound_sid == sid):
+                if not self.separated(time, edge):
+                    return time + WINDOW + 1
+        for fall, rise in self.resets:
+            if fall - WINDOW <= edge <= rise + 3:
+                return rise + 4
+        for fall, rise in self.reg_resets:
+            if fall - WINDOW <= edge < rise:
+                return rise
+        return None
+
+    def slot(self, address, earliest):
+        lane = (address >> 12) & 3
+        sid = (address >> 5) & 0x3F if address & 0x800 else None
+        edge = max(earliest, self.port)
+        while True:
+            later = self.conflict(lane, sid, edge)
+            if later is None:
+                return edge
+            edge = later
+
+    def place(self, address, earliest, spacing, free):
+        lane = (address >> 12) & 3
+        if free:
+            edge = earliest
+            if self.port > edge:
+                raise ValueError(f"{self.name}: port busy at edge {earliest}")
+        else:
+            edge = self.slot(address, earliest)
+        if lane in self.shadows and self.shadows[lane].trace:
+            raise ValueError(f"{self.name}: access to lane {lane} after its aimed bursts began")
+        self.port = edge + spacing
+        return edge, lane
+
+    def write(self, address, data, earliest=0, spacing=SPACING, free=False):
+        edge, lane = self.place(address, earliest, spacing, free)
+        self.port_items.append(Access("W", edge, address, data, free))
+        if lane in self.shadows:
+            self.shadows[lane].write(edge, address & 0xFFF, data)
+        return edge
+
+    def read(self, address, earliest=0, spacing=SPACING, free=False):
+        edge, _ = self.place(address, earliest, spacing, free)
+        self.port_items.append(Access("R", edge, address, 0, free))
+        return edge
+
+    def write_set(self, lane, sid, taps, earliest=0):
+        edge = earliest
+        for tap, value in enumerate(taps):
+            edge = self.write(store_address(lane, sid, tap), pack(value), edge, BULK_SPACING)
+        return edge
+
+    def check_set(self, lane, sid, earliest):
+        edge = max(earliest, self.port)
+        edges = [edge + CHECK_SPACING * index for index in range(CHECKS_PER_SET)]
+        self.port_items.append(Check(edges, lane, sid))
+        self.port = edges[-1] + SPACING
+        return edges[-1]
+
+    def pin(self, edge, pin, level):
+        self.pins.append((edge, pin, level))
+
+    def main_reset(self, fall, rise):
+        self.pin(fall, "rst_n", 0)
+        self.pin(rise, "rst_n", 1)
+        self.resets.append((fall, rise))
+
+    def port_reset(self, fall, rise):
+        self.pin(fall, "reg_rst_n", 0)
+        self.pin(rise, "reg_rst_n", 1)
+        self.reg_resets.append((fall, rise))
+
+    # reference run
+
+    def simulate(self):
+        block = Block()
+        events = []
+        for edge, pin, level in self.pins:
+            events.append((edge, 0, len(events), ("X", pin, level)))
+        for (edge, lane), values in self.samples.items():
+            events.append((edge, 1, lane, ("S", lane) + values))
+        for order, item in enumerate(self.port_items):
+            events.append((item.edge, 2, order, item))
+        events.sort(key=lambda event: event[:3])
+
+        for edge, _, _, event in events:
+            if isinstance(event, tuple) and event[0] == "X":
+                block.reset_pin(edge, event[1], event[2])
+            elif isinstance(event, tuple):
+                block.sample(edge, *event[1:])
+            elif event.kind == "C":
+                block.advance(edge)
+                event.lines = block.store_check(event.lane, event.sid)
+            else:
+                event.reply = block.access(edge, event.kind == "W", event.address, event.data)
+                event.landing = edge
+                for fall, rise in self.resets:
+                    if fall + 3 < edge < rise + 4:
+                        event.landing = rise + 4
+        outputs = block.finish(self.edges)
+        self.validate(block)
+        return block, outputs
+
+    def validate(self, block):
+        for item in self.port_items:
+            if item.kind == "C":
+                continue
+            if not item.reply:
+                raise ValueError(f"{self.name}: access at edge {item.edge} never performed")
+            if item.free:
+                continue
+            lane = (item.address >> 12) & 3
+            sid = (item.address >> 5) & 0x3F if item.address & 0x800 else None
+            for time, kind, log_sid in block.lanes[lane].log:
+                if abs(time - item.landing) > WINDOW or self.separated(time, item.landing):
+                    continue
+                if sid is None or (log_sid == sid and kind in ("start", "end")):
+                    raise ValueError(f"{self.name}: access at edge {item.edge} meets a {kind} "
+                                     f"on lane {lane} at edge {time}")
+        for lane, shadow in self.shadows.items():
+            seen = [entry for entry in block.lanes[lane].trace if entry[0] in self.aimed[lane]]
+            if seen != shadow.trace:
+                raise ValueError(f"{self.name}: lane {lane} left its aimed values")
+
+    def lines(self, outputs):
+        body = []
+        for edge, pin, level in self.pins:
+            body.append((edge, 0, 0, f"X {edge} {pin} {level}"))
+        for (edge, lane), (i, q, start, end, sid, mod) in self.samples.items():
+            body.append((edge, 1, lane, f"S {edge} {lane} {i} {q} {start} {end} {sid} {mod}"))
+        for order, item in enumerate(self.port_items):
+            finish = item.edges[-1] if item.kind == "C" else item.landing
+            if finish + DEADLINE > self.edges:
+                raise ValueError(f"{self.name}: access at edge {item.edge} ends after the run")
+            if item.kind == "W":
+                text = f"W {item.edge} {item.address} {item.data} {item.landing + DEADLINE}"
+                body.append((item.edge, 2, order, text))
+            elif item.kind == "R":
+                text = f"R {item.edge} {item.address} {item.reply[0]} {item.landing + DEADLINE}"
+                body.append((item.edge, 2, order, text))
+            else:
+                for edge, (group, tap, old, new) in zip(item.edges, item.lines):
+                    text = f"C {edge} {item.lane} {item.sid} {group} {tap} {old} {new}"
+                    body.append((edge, 2, order, text))
+        for edge, lane, valid, end, soft_i, soft_q, hard in outputs:
+            if edge >= self.edges:
+                raise ValueError(f"{self.name}: output at edge {edge} after the end of the run")
+            body.append((edge, 3, lane, f"Y {edge} {lane} {valid} {end} {soft_i} {soft_q} {hard}"))
+        body.sort(key=lambda line: line[:3])
+        header = [f"# generated by {COMMAND}, do not edit", f"# {self.title}",
+                  f"P lanes {LANES}", f"P edges {self.edges}"]
+        return header + [line[3] for line in body]
+
+    def generate(self, folder):
+        block, outputs = self.simulate()
+        lines = self.lines(outputs)
+        with open(os.path.join(folder, self.name + ".vec"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+        bursts = sum(1 for lane in block.lanes for entry in lane.log if entry[1] == "start")
+        symbols = [0] * LANES
+        for output in outputs:
+            symbols[output[1]] += output[2]
+        accesses = sum(len(item.edges) if item.kind == "C" else 1 for item in self.port_items)
+        print(f"{self.name:10s} {self.edges:6d} edges {bursts:4d} bursts  symbols per lane "
+              f"{'/'.join(str(count) for count in symbols):20s} {accesses:4d} register accesses")
+        return self.edges
+
+
+def traffic(case, lanes, known, start, stop, steps=True, notches=True):
+    rng = case.rng
+    edge = start
+    while edge < stop:
+        lane = rng.choice(lanes)
+        choice = rng.random()
+        write = True
+        if steps and choice < 0.15:
+            address = page_address(lane, STEP)
+            data = step_code(rng.randint(3, 8), rng.randint(3, 8), rng.choice([0, 0, 1, 2]))
+        elif notches and choice < 0.25:
+            address = page_address(lane, NOTCH)
+            data = pack(rng.choice([(0, 0), (rng.randint(-1500, 1500), rng.randint(-1500, 1500))]))
+        elif choice < 0.6:
+            write = False
+            offset = rng.choice([STEP, NOTCH, STATUS, ERRSUM, SYMCNT, STATUS, ERRSUM, SYMCNT])
+            address = page_address(lane, offset)
+        else:
+            write = False
+            ready = [sid for sid, time in known[lane].items() if time < edge]
+            if not ready:
+                edge += 10
+                continue
+            address = store_address(lane, rng.choice(ready), rng.randrange(32))
+        if case.slot(address, edge) > stop:
+            break
+        placed = case.write(address, data, edge) if write else case.read(address, edge)
+        edge = placed + SPACING + rng.randint(0, 60)
+
+
+def run_workload():
+    case = Case("workload", 1, 32000, "sustained 5.12 Msym/s on every lane with register traffic")
+    rng = case.rng
+    first = [3, 19, 35, 51]
+    second = [4, 20, 36, 52]
+    known = [dict() for _ in range(LANES)]
+
+    ready = []
+    for lane in range(LANES):
+        last = case.write_set(lane, first[lane], plausible_taps(rng))
+        known[lane][first[lane]] = last
+        ready.append(last + WINDOW + 10)
+    for lane in range(LANES):
+        last = case.write_set(lane, second[lane], plausible_taps(rng))
+        known[lane][second[lane]] = last
+    writes_done = case.port
+
+    for lane in range(LANES):
+        start = ready[lane]
+        sid = first[lane]
+        while True:
+            symbols = rng.randint(25, 80)
+            if start + SYMBOL_SPACING * symbols + 200 > case.edges:
+                break
+            if start > known[lane][second[lane]] + WINDOW and rng.random() < 0.5:
+                sid = second[lane] if sid == first[lane] else first[lane]
+            end = case.burst(lane, start, sid, rng.randint(0, 3), symbols)
+            start = end + BURST_GAP
+
+    traffic(case, list(range(LANES)), known, writes_done, case.edges - 400)
+    return case
+
+
+def run_rates():
+    case = Case("rates", 2, 15000, "symbol rates from 0.16 to 5.12 Msym/s, regular and irregular spacing")
+    rng = case.rng
+    sid = 9
+    known = [dict() for _ in range(LANES)]
+    plans = [
+        [(960, 12, False), (30, 40, False), (60, 20, True)],
+        [(240, 14, False), (120, 16, True), (30, 50, True), (240, 6, True), (60, 30, False)],
+        [(120, 24, False), (60, 30, True), (30, 40, False), (120, 10, True), (30, 40, True)],
+        [(60, 40, False), (30, 60, True), (90, 20, True), (30, 50, False), (960, 2, True)],
+    ]
+    ready = []
+    for lane in range(LANES):
+        last = case.write_set(lane, sid, plausible_taps(rng))
+        known[lane][sid] = last
+        ready.append(last + WINDOW + 10)
+
+    for lane, plan in enumerate(plans):
+        start = ready[lane]
+        for period, symbols, jitter in plan:
+            length = period * symbols + period
+            if start + length + 200 > case.edges:
+                break
+            end = case.burst(lane, start, sid, rng.randint(0, 3), symbols, period, jitter)
+            start = end + rng.choice([BURST_GAP, BURST_GAP, rng.randint(31, 400)])
+
+    traffic(case, list(range(LANES)), known, case.port, case.edges - 400, steps=False, notches=False)
+    return case
+
+
+def slicer_targets(rng, mod):
+    levels, unit = modulation(mod)
+    step = 2 * unit
+    axis = [0, -1, 2040, -2040, 2047, -2048]
+    axis += [(2 * k - levels + 1) * unit for k in range(levels)]
+    for m in range(-(levels // 2) + 1, levels // 2):
+        axis += [m * step - 1, m * step]
+    axis = [value for value in axis if -2048 <= value <= 2047]
+    others = list(axis)
+    rng.shuffle(others)
+    targets = [(a, b) for a, b in zip(axis, others)] + [(b, a) for a, b in zip(axis, others)]
+    if levels == 6:
+        for si in (1, -1):
+            for sq in (1, -1):
+                targets += [(si * 1100, sq * 1500), (si * 1500, sq * 1100), (si * 1300, sq * 1300)]
+        targets += [(1024, 1024), (-1025, -1025), (1024, -1025), (-1025, 1024), (-2048, -2048),
+                    (1023, 1500), (-1024, -1500), (1500, 1023), (2047, -1800)]
+    rng.shuffle(targets)
+    return targets
+
+
+def run_modulation():
+    case = Case("modulation", 3, 12000, "every tag_mod code, slicer thresholds, 32-QAM corners, saturation")
+    rng = case.rng
+    aimed_sid = {0: 40, 1: 41}
+    channel_sid = {2: 12, 3: 13}
+    hot_sid = 60
+    known = [dict() for _ in range(LANES)]
+
+    # saturation burst on lane 2, from a set of full-scale taps
+    hot_taps = ([(32767, 32767), (-32768, 32767), (32767, -32768), (-32768, -32768)] + [(0, 0)] * 20
+                + [(32767, -32768)] * 8)
+    case.write(page_address(2, STEP), step_code(0, 0), 0, BULK_SPACING)
+    hot_start = case.write_set(2, hot_sid, hot_taps) + WINDOW + 10
+    hot_data = [(rng.choice([-2048, 2047, rng.randint(-2048, 2047)]), rng.randint(-2048, 2047))
+                for _ in range(40)]
+    hot_end = case.burst(2, hot_start, hot_sid, 3, 20, data=hot_data)
+
+    ready = {}
+    for lane in (0, 1):
+        case.shadow(lane)
+        case.write(page_address(lane, STEP), step_code(15, 15), 0, BULK_SPACING)
+        last = case.write_set(lane, aimed_sid[lane], identity_taps())
+        ready[lane] = last + WINDOW + 10
+        if lane == 0:
+            for offset in (STATUS, ERRSUM, SYMCNT):
+                case.read(page_address(2, offset), hot_end + WINDOW + 1, BULK_SPACING)
+            for tap in (0, 1, 2, 3, 10, 24, 31):
+                case.read(store_address(2, hot_sid, tap), hot_end + WINDOW + 1, BULK_SPACING)
+            case.write(page_address(2, STEP), 0x066, hot_end + WINDOW + 1, BULK_SPACING)
+    for lane in (2, 3):
+        last = case.write_set(lane, channel_sid[lane], plausible_taps(rng))
+        known[lane][channel_sid[lane]] = last
+        ready[lane] = last + WINDOW + 10
+
+    for lane, mods in ((0, [2, 0, 4, 6, 2, 0]), (1, [1, 3, 5, 7, 1, 3])):
+        start = ready[lane]
+        for mod in mods:
+            targets = slicer_targets(rng, mod)
+            if start + SYMBOL_SPACING * len(targets) + 300 > case.edges:
+                break
+            end, hits = case.aimed_burst(lane, start, aimed_sid[lane], mod, targets)
+            if hits < 0.8 * len(targets):
+                raise ValueError(f"modulation: only {hits} of {len(targets)} slicer targets reached")
+            start = end + rng.choice([BURST_GAP, 60])
+
+    for lane, mods in ((2, [0, 1, 2, 3, 4, 5]), (3, [6, 7, 2, 3, 1])):
+        start = ready[lane]
+        for mod in mods:
+            symbols = rng.randint(25, 35)
+            if start + SYMBOL_SPACING * symbols + 300 > case.edges:
+                break
+            end = case.burst(lane, start, channel_sid[lane], mod, symbols)
+            start = end + rng.choice([BURST_GAP, 45])
+
+    traffic(case, [2, 3], known, case.port, case.edges - 400, steps=False, notches=False)
+    return case
+
+
+def run_notch():
+    case = Case("notch", 4, 11500, "ingress tones with the notch adapting, NOTCH writes and reads")
+    rng = case.rng
+    sid = 21
+    tones = {0: (0.13, 350.0), 1: (-0.21, 300.0)}
+    notch_step = {0: 3, 1: 1}
+    ready = {}
+    for lane in (0, 1):
+        frequency, _ = tones[lane]
+        case.write(page_address(lane, STEP), step_code(6, 6, notch_step[lane]), 0, BULK_SPACING)
+        case.write(page_address(lane, NOTCH), pack(rotation(frequency + 0.004)), 0, BULK_SPACING)
+        ready[lane] = case.write_set(lane, sid, plausible_taps(rng)) + WINDOW + 10
+    case.write(page_address(2, STEP), step_code(6, 6, 15), 0, BULK_SPACING)
+    case.write(page_address(2, NOTCH), pack((32767, 0)), 0, BULK_SPACING)
+    ready[2] = case.write_set(2, sid, plausible_taps(rng)) + WINDOW + 10
+
+    # four bursts a lane: adapting, continuing, rewritten, frozen
+    plans = {}
+    for lane in (0, 1):
+        start = case.port + WINDOW + 400 * lane
+        plans[lane] = []
+        for _ in range(4):
+            end = case.burst(lane, start, sid, rng.randint(0, 1), rng.randint(30, 38), tone=tones[lane])
+            plans[lane].append((start, end))
+            start = end + 400
+    hot_start = ready[2]
+    hot_data = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(60)]
+    hot_end = case.burst(2, hot_start, sid, 3, 30, data=hot_data)
+
+    events = []
+    for lane in (0, 1):
+        frequency, _ = tones[lane]
+        ends = plans[lane]
+        middle = [(start + end) // 2 for start, end in ends]
+        events += [
+            (ends[0][1] + WINDOW + 1, "R", page_address(lane, NOTCH), 0),
+            (middle[1], "W", page_address(lane, NOTCH), pack(rotation(frequency - 0.003))),
+            (middle[1] + 100, "R", page_address(lane, NOTCH), 0),
+            (ends[1][1] + WINDOW + 1, "R", page_address(lane, NOTCH), 0),
+            (middle[2], "W", page_address(lane, STEP), step_code(6, 6, 0)),
+            (ends[2][1] + WINDOW + 1, "R", page_address(lane, NOTCH), 0),
+            (ends[3][1] + WINDOW + 1, "R", page_address(lane, NOTCH), 0),
+            (ends[3][1] + WINDOW + 1, "R", page_address(lane, ERRSUM), 0),
+        ]
+    events += [(hot_end + WINDOW + 1, "R", page_address(2, NOTCH), 0),
+               (hot_end + WINDOW + 1, "R", page_address(2, ERRSUM), 0),
+               (hot_end + WINDOW + 1, "R", store_address(2, sid, 0), 0),
+               (hot_end + WINDOW + 1, "R", store_address(2, sid, 9), 0)]
+    for edge, kind, address, data in sorted(events):
+        if kind == "W":
+            case.write(address, data, edge)
+        else:
+            case.read(address, edge)
+    return case
+
+
+def run_registers():
+    case = Case("registers", 5, 10500, "register page, lane select, store window and shadowing")
+    rng = case.rng
+    page = [STEP, NOTCH, STATUS, ERRSUM, SYMCNT, GUARD, 6, 0x7FF]
+
+    for lane in range(LANES):
+        for offset in page:
+            case.read(page_address(lane, offset), 0, BULK_SPACING)
+
+    steps = [0x000, 0x123, 0xFFFFFFFF, 0xABCDE5A5]
+    for lane in range(LANES):
+        case.write(page_address(lane, STEP), steps[lane], 0, BULK_SPACING)
+    case.write(page_address(1, NOTCH), 0x12345678, 0, BULK_SPACING)
+    for offset in (STATUS, ERRSUM, SYMCNT, GUARD, 6, 0x7FF):
+        case.write(page_address(3, offset), 0xFFFFFFFF, 0, BULK_SPACING)
+    for lane in range(LANES):
+        for offset in page[:6]:
+            case.read(page_address(lane, offset), 0, BULK_SPACING)
+
+    patterns = [0x80007FFF, 0x7FFF8000, 0xFFFFFFFF, 0x00000000, 0x12345678, 0xFEDC0123]
+    window = [(0, 0), (63, 31), (17, 5), (42, 24)]
+    for lane in range(LANES):
+        for index, (sid, tap) in enumerate(window):
+            value = patterns[(lane + index) % len(patterns)]
+            case.write(store_address(lane, sid, tap), value, 0, BULK_SPACING)
+    for lane in range(LANES):
+        for sid, tap in window:
+            case.read(store_address(lane, sid, tap), 0, BULK_SPACING)
+
+    # shadowing of STEP and NOTCH over two bursts on lane 0
+    sid = 30
+    case.write(page_address(0, STEP), 0x066, 0, BULK_SPACING)
+    ready = case.write_set(0, sid, plausible_taps(rng)) + WINDOW + 10
+    first_end = case.burst(0, ready, sid, 1, 50)
+    second_start = first_end + 600
+    second_end = case.burst(0, second_start, sid, 1, 30)
+    middle = (ready + first_end) // 2
+    case.write(page_address(0, STEP), step_code(4, 10), middle - 300)
+    case.write(page_address(0, NOTCH), pack((3000, -2000)), middle - 200)
+    for offset in (STEP, NOTCH, STATUS, ERRSUM, SYMCNT):
+        case.read(page_address(0, offset), middle)
+    for offset in (STEP, NOTCH, STATUS, ERRSUM, SYMCNT):
+        case.read(page_address(0, offset), first_end + WINDOW + 1)
+    case.read(store_address(0, sid, MAIN_TAP), second_start + WINDOW + 1)
+    for offset in (NOTCH, STATUS, ERRSUM, SYMCNT):
+        case.read(page_address(0, offset), second_end + WINDOW + 1)
+    for tap in (0, MAIN_TAP, 23, 24, 31):
+        case.read(store_address(0, sid, tap), case.port)
+    return case
+
+
+def run_protocol():
+    case = Case("protocol", 6, 13000, "burst protocol errors and the outcomes of the burst table")
+    rng = case.rng
+    sets = {0: 5, 1: 6, 2: 7, 3: 8}
+
+    # lone end tag against SID 0
+    sid_zero = [0, 7, 8, 15, 16, 23, 24, 31]
+    for tap in sid_zero:
+        case.write(store_address(0, 0, tap), pack((rng.randint(-20000, 20000), rng.randint(-20000, 20000))),
+                   0, BULK_SPACING)
+    lone = case.port + 20
+    case.sample(lone, 0, (100, -100), end=1)
+    case.bound(0, lone)
+
+    for lane in range(LANES):
+        case.write_set(lane, sets[lane], plausible_taps(rng))
+    for tap in sid_zero:
+        case.read(store_address(0, 0, tap), lone + WINDOW + 1, BULK_SPACING)
+    ready = {lane: case.port + WINDOW + 100 * lane for lane in range(LANES)}
+
+    # lane 0: a burst that ends on a first sample, then a one-sample burst
+    sid = sets[0]
+    start = ready[0]
+    end = case.burst(0, start, sid, 0, 20)
+    start = end + BURST_GAP
+    pairs = case.timing(start, 9, SYMBOL_SPACING, False)
+    data = Channel(rng, 1).samples(9)
+    for n, (first, completing) in enumerate(pairs[:8]):
+        case.sample(first, 0, data[2 * n], start=int(n == 0), sid=sid, mod=1)
+        case.sample(completing, 0, data[2 * n + 1])
+    case.sample(pairs[8][0], 0, data[16], end=1)
+    case.bound(0, start, sid)
+    case.bound(0, pairs[8][0], sid)
+    single = pairs[8][0] + 600
+    case.sample(single, 0, (500, 500), start=1, end=1, sid=sid, mod=0)
+    case.bound(0, single, sid)
+    after_single = case.burst(0, single + 600, sid, 2, 30)
+    marks = {0: (pairs[8][0], single, after_single)}
+
+    # lane 1: start without end, then a lone end tag
+    sid = sets[1]
+    first_end = case.burst(1, ready[1], sid, 1, 25)
+    start = first_end + 300
+    pairs = case.timing(start, 30, SYMBOL_SPACING, False)
+    data = Channel(rng, 3).samples(30)
+    for n, (first, completing) in enumerate(pairs[:20]):
+        case.sample(first, 1, data[2 * n], start=int(n == 0), sid=sid, mod=3)
+        case.sample(completing, 1, data[2 * n + 1])
+    offending = pairs[19][1] + 5
+    ignored = case.timing(offending, 10, SYMBOL_SPACING, False)
+    ignored_data = Channel(rng, 0).samples(10)
+    for n, (first, completing) in enumerate(ignored):
+        case.sample(first, 1, ignored_data[2 * n], start=int(n == 0), sid=sid, mod=0)
+        case.sample(completing, 1, ignored_data[2 * n + 1], end=int(n == 9))
+    case.bound(1, start, sid)
+    case.bound(1, offending, sid)
+    case.bound(1, ignored[-1][1], sid)
+    loose_end = ignored[-1][1] + 500
+    case.sample(loose_end, 1, (0, 0), end=1)
+    case.bound(1, loose_end)
+    final_end = case.burst(1, loose_end + 300, sid, 0, 20)
+    marks[1] = (offending, loose_end, final_end)
+
+    # lane 2: start too soon after an end, completing sample too early
+    sid = sets[2]
+    end = case.burst(2, ready[2], sid, 0, 20)
+    early = end + BURST_GAP - 1
+    early_pairs = case.timing(early, 3, SYMBOL_SPACING, False)
+    for n, (first, completing) in enumerate(early_pairs):
+        case.sample(first, 2, (200, 200), start=int(n == 0), sid=sid, mod=0)
+        case.sample(completing, 2, (900, -900), end=int(n == 2))
+    case.bound(2, early, sid)
+    case.bound(2, early_pairs[-1][1])
+    start = early_pairs[-1][1] + BURST_GAP
+    data = Channel(rng, 1).samples(20)
+    pairs = case.timing(start, 20, SYMBOL_SPACING, False)
+    case.bound(2, start, sid)
+    for n, (first, completing) in enumerate(pairs[:10]):
+        case.sample(first, 2, data[2 * n], start=int(n == 0), sid=sid, mod=1)
+        case.sample(completing, 2, data[2 * n + 1])
+    previous = pairs[9][1]
+    case.sample(previous + 20, 2, data[20])
+    case.sample(previous + SYMBOL_SPACING - 1, 2, data[21])
+    case.bound(2, previous + SYMBOL_SPACING - 1)
+    resume = previous + SYMBOL_SPACING - 1 + 15
+    pairs = case.timing(resume, 9, SYMBOL_SPACING, False)
+    for n, (first, completing) in enumerate(pairs):
+        case.sample(first, 2, data[22 + 2 * n])
+        case.sample(completing, 2, data[23 + 2 * n], end=int(n == 8))
+    case.bound(2, pairs[-1][1], sid)
+    marks[2] = (early, pairs[-1][1])
+
+    # lane 3: register write into the active set, then the same SID twice in a row
+    sid = sets[3]
+    start = ready[3]
+    long_end = case.burst(3, start, sid, 2, 80)
+    second_end = case.burst(3, long_end + BURST_GAP, sid, 2, 40)
+    third_end = case.burst(3, second_end + BURST_GAP, sid, 1, 40)
+    marks[3] = (start, long_end, second_end, third_end)
+
+    # register traffic in edge order
+    events = []
+    short_end, single_edge, after_single = marks[0]
+    events += [(short_end + WINDOW + 1, "R", page_address(0, SYMCNT)),
+               (short_end + WINDOW + 1, "R", page_address(0, ERRSUM)),
+               (single_edge + WINDOW + 1, "R", page_address(0, SYMCNT)),
+               (single_edge + WINDOW + 1, "R", page_address(0, ERRSUM)),
+               (single_edge + WINDOW + 1, "R", page_address(0, NOTCH)),
+               (after_single + WINDOW + 1, "R", page_address(0, STATUS))]
+    offending, loose_end, final_end = marks[1]
+    events += [(offending + WINDOW + 1, "R", page_address(1, STATUS)),
+               (offending + WINDOW + 1, "R", page_address(1, ERRSUM)),
+               (offending + WINDOW + 1, "R", page_address(1, SYMCNT))]
+    events += [(loose_end + WINDOW + 1, "R", store_address(1, sets[1], tap)) for tap in (0, 10, 24)]
+    events += [(final_end + WINDOW + 1, "R", page_address(1, STATUS))]
+    early, lane2_end = marks[2]
+    events += [(early + WINDOW + 1, "R", page_address(2, STATUS)),
+               (lane2_end + WINDOW + 1, "R", page_address(2, STATUS)),
+               (lane2_end + WINDOW + 1, "R", page_address(2, SYMCNT))]
+    start, long_end, second_end, third_end = marks[3]
+    middle = (start + long_end) // 2
+    events += [(middle - 400, "R", store_address(3, sid, MAIN_TAP)),
+               (middle, "W", store_address(3, sid, 12)),
+               (middle + 200, "R", store_address(3, sid, 12)),
+               (middle + 300, "R", store_address(3, sid, MAIN_TAP))]
+    for edge, kind, address in sorted(events):
+        if kind == "W":
+            case.write(address, pack((rng.randint(-3000, 3000), rng.randint(-3000, 3000))), edge)
+        else:
+            case.read(address, edge)
+    for tap in (0, MAIN_TAP, 12, 24, 31):
+        case.read(store_address(3, sid, tap), third_end + WINDOW + 1)
+    return case
+
+
+def last_burst(case, lane, start, sid, end, choose):
+    rng = case.rng
+    while True:
+        symbols = (end - start - 15) // SYMBOL_SPACING + 1
+        if symbols <= 80:
+            break
+        finish = case.burst(lane, start, choose(start), rng.randint(0, 3), rng.randint(20, 50))
+        start = finish + BURST_GAP
+    start = end - 15 - SYMBOL_SPACING * (symbols - 1)
+    finish = case.burst(lane, start, sid, rng.randint(0, 3), symbols)
+    assert finish == end
+
+
+def run_reset_main():
+    case = Case("reset_main", 7, 22000, "rst_n in mid-traffic, cut write-backs, release edges")
+    rng = case.rng
+    first = [10, 26, 42, 58]
+    second = [11, 27, 43, 59]
+    known = [dict() for _ in range(LANES)]
+
+    for lane in range(LANES):
+        case.write(page_address(lane, STEP), step_code(4, 5, lane % 2), 0, BULK_SPACING)
+        case.write(page_address(lane, NOTCH), pack((lane * 100, -50)), 0, BULK_SPACING)
+    ready = []
+    for lane in range(LANES):
+        last = case.write_set(lane, first[lane], plausible_taps(rng))
+        known[lane][first[lane]] = last
+        ready.append(last + WINDOW + 10)
+    for lane in range(LANES):
+        last = case.write_set(lane, second[lane], plausible_taps(rng))
+        known[lane][second[lane]] = last
+    sid_zero = [0, 9, 18, 27]
+    for tap in sid_zero:
+        case.write(store_address(0, 0, tap), pack((rng.randint(-9000, 9000), 1000 + tap)), 0, BULK_SPACING)
+    writes_done = case.port
+
+    def mixed(lane):
+        def choose(start):
+            if start > known[lane][second[lane]] + WINDOW and rng.random() < 0.5:
+                return second[lane]
+            return first[lane]
+        return choose
+
+    # first reset: write-backs cut on lanes 0 to 2, lane 3 in mid-burst
+    fall = writes_done + 1500
+    rise = fall + 20
+    for lane, offset in ((0, 2), (1, 10), (2, 18)):
+        last_burst(case, lane, ready[lane], first[lane], fall - offset, mixed(lane))
+    last_burst(case, 3, ready[3], first[3], fall - 620, mixed(3))
+    through_end = case.burst(3, fall - 620 + BURST_GAP, first[3], 1, 40)
+    case.main_reset(fall, rise)
+
+    # start tags around the release, the one at R + 3 ends as a lone end tag
+    pairs = case.timing(rise + 3, 20, SYMBOL_SPACING, False)
+    data = Channel(rng, 0).samples(20)
+    for n, (first_edge, completing) in enumerate(pairs):
+        case.sample(first_edge, 0, data[2 * n], start=int(n == 0), sid=0, mod=0)
+        case.sample(completing, 0, data[2 * n + 1], end=int(n == 19))
+    case.bound(0, pairs[-1][1])
+    lone = pairs[-1][1]
+    starts = {0: lone + 300, 1: rise + 4, 2: rise + 5, 3: through_end + 300}
+    for lane in (1, 2):
+        starts[lane] = case.burst(lane, starts[lane], second[lane], rng.randint(0, 3), 60) + BURST_GAP
+
+    # Second reset: write-backs cut on every lane. The following bursts run into
+    # the reset, and lane 3's start tag at F loads a set that stays known.
+    second_fall = rise + 4000
+    second_rise = second_fall + 40
+    for lane, offset in enumerate((6, 14, 22, 30)):
+        cut = second_fall - offset
+        last_burst(case, lane, starts[lane], second[lane], cut, lambda start, lane=lane: second[lane])
+        case.burst(lane, cut + BURST_GAP, first[3] if lane == 3 else second[lane], 2, 10)
+    case.main_reset(second_fall, second_rise)
+
+    traffic(case, list(range(LANES)), known, writes_done, fall - WINDOW - 200)
+
+    # access in the first cycle after the release, then the reset values
+    for lane in range(3):
+        del known[lane][first[lane]]
+    case.write(page_address(3, STEP), step_code(7, 7), rise, free=True)
+    case.read(page_address(3, STEP), rise + 4)
+    for lane in (1, 2):
+        for offset in (STEP, NOTCH, STATUS, ERRSUM, SYMCNT):
+            case.read(page_address(lane, offset), rise + 4)
+    for lane in (0, 3):
+        for offset in (NOTCH, STATUS, ERRSUM):
+            case.read(page_address(lane, offset), rise + 4)
+    for tap in sid_zero:
+        case.read(store_address(0, 0, tap), lone + WINDOW + 1)
+    for lane in range(3):
+        case.check_set(lane, first[lane], case.port)
+        case.read(store_address(lane, second[lane], rng.randrange(32)), case.port)
+    traffic(case, list(range(LANES)), known, case.port, second_fall - WINDOW - 200)
+
+    # access held through the second reset
+    case.write(page_address(0, STEP), step_code(5, 4), second_fall + 10, free=True)
+    case.read(page_address(0, STEP), second_rise + 4)
+    for lane in range(LANES):
+        case.check_set(lane, second[lane], case.port)
+    case.read(store_address(3, first[3], 5), case.port)
+    for lane in range(LANES):
+        for offset in (NOTCH, STATUS, ERRSUM, SYMCNT):
+            case.read(page_address(lane, offset), case.port)
+    return case
+
+
+def run_reset_reg():
+    case = Case("reset_reg", 8, 7000, "reg_rst_n during a delayed store access, access after release")
+    rng = case.rng
+    sid = 14
+    spare = 50
+    for tap in (3, 5, 17):
+        case.write(store_address(0, spare, tap), pack((rng.randint(-9000, 9000), -tap)), 0, BULK_SPACING)
+    case.write(page_address(0, STEP), step_code(5, 6, 1), 0, BULK_SPACING)
+    ready = case.write_set(0, sid, plausible_taps(rng)) + WINDOW + 10
+
+    start = ready
+    ends = []
+    for symbols in (40, 6, 30, 6, 40, 30):
+        end = case.burst(0, start, sid, rng.randint(0, 3), symbols)
+        ends.append(end)
+        start = end + BURST_GAP
+    case.read(page_address(0, STATUS), ready)
+
+    # write behind the load of the next burst, cut by reg_rst_n
+    access = ends[1] + 24
+    case.write(store_address(0, spare, 3), pack((1234, -4321)), access, 16, free=True)
+    case.port_reset(access + 16, access + 40)
+    case.read(store_address(0, spare, 3), access + 40, free=True)
+
+    # read behind a write-back, cut, then a register read at release
+    access = ends[3] - 4
+    case.read(store_address(0, spare, 5), access, 16, free=True)
+    case.port_reset(access + 16, access + 40)
+    case.read(page_address(0, STEP), access + 40, free=True)
+
+    # reset with the port idle
+    idle = ends[4] + 400
+    case.port_reset(idle, idle + 30)
+    case.write(store_address(0, spare, 17), pack((-1, 1)), idle + 30, free=True)
+    case.read(store_address(0, spare, 17), idle + 30 + SPACING)
+    for offset in (STEP, STATUS, ERRSUM, SYMCNT):
+        case.read(page_address(0, offset), ends[5] + WINDOW + 1)
+    return case
+
+
+RUNS = [run_workload, run_rates, run_modulation, run_notch, run_registers, run_protocol,
+        run_reset_main, run_reset_reg]
+
+
+def main():
+    folder = CASES
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        folder = sys.argv[2]
+    os.makedirs(folder, exist_ok=True)
+    total = 0
+    for run in RUNS:
+        total += run().generate(folder)
+    print(f"{'total':10s} {total:6d} edges")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,217 @@
+import sys
+
+from eq_model import (Block, Burst, ModelError, NOTCH, STATUS, STEP, ERRSUM, SYMCNT, GUARD,
+                      magnitude_code, page_address, rnd, sat, slicer, store_address)
+
+
+def identity_taps():
+    return [(16384, 0)] + [(0, 0)] * 31
+
+
+def test_rounding():
+    assert rnd(5, 1) == 3
+    assert rnd(-5, 1) == -2
+    assert rnd(2, 2) == 1
+    assert rnd(-2, 2) == 0
+    assert rnd(-3, 2) == -1
+    assert rnd(90000, 10) == 88
+    assert rnd(-70000, 10) == -68
+
+
+def test_saturation():
+    assert sat(8192, 14) == 8191
+    assert sat(-8193, 14) == -8192
+    assert sat(-8192, 14) == -8192
+    assert sat(40000, 16) == 32767
+    assert sat(-2049, 12) == -2048
+
+
+def test_symbol_outputs():
+    burst = Burst(identity_taps(), 0, (0, 0), 0x066)
+    soft, hard = burst.symbol((5, 5), (300, -700))
+    assert burst.y == (300, -700)
+    assert soft == (75, -175)
+    assert hard == 0b001000
+    assert burst.e == (724, -324)
+    assert burst.errsum == 5
+
+    burst = Burst(identity_taps(), 3, (0, 0), 0x066)
+    soft, hard = burst.symbol((0, 0), (2047, -2048))
+    assert soft == (511, -512)
+    assert hard == 0b111000
+    assert burst.e == (1792 - 2047, -1792 + 2048)
+
+
+def test_slicer_thresholds():
+    cases = [
+        (0, 0, 1, 1024), (0, -1, 0, -1024), (0, 2047, 1, 1024), (0, -8192, 0, -1024),
+        (1, 1023, 2, 512), (1, 1024, 3, 1536), (1, -1024, 1, -512), (1, -1025, 0, -1536),
+        (3, 511, 4, 256), (3, 512, 5, 768), (3, -512, 3, -256), (3, -513, 2, -768),
+        (3, 8191, 7, 1792), (3, -8192, 0, -1792), (6, 1536, 7, 1792),
+        (2, 0, 3, 256), (2, -1, 2, -256), (2, 2047, 5, 1280), (2, -8192, 0, -1280),
+    ]
+    for mod, y, index, level in cases:
+        k, decision = slicer((y, 0), mod)
+        assert k[0] == index and decision[0] == level, (mod, y, k, decision)
+
+
+def test_32qam_corners():
+    assert slicer((1300, 1200), 2) == ((5, 4), (1280, 768))
+    assert slicer((1200, 1300), 2) == ((4, 5), (768, 1280))
+    assert slicer((1100, -1100), 2) == ((4, 0), (768, -1280))
+    assert slicer((-1025, -2000), 2) == ((1, 0), (-768, -1280))
+    assert slicer((1024, 1024), 2) == ((4, 5), (768, 1280))
+    assert slicer((1300, 500), 2) == ((5, 3), (1280, 256))
+    assert slicer((1300, 1200), 3) == ((6, 6), (1280, 1280))
+
+
+def test_notch_passes_input():
+    burst = Burst(identity_taps(), 0, (0, 0), 0x066)
+    for x in [(1000, -3), (-2048, 2047), (0, 0), (17, -1)]:
+        burst.notch(x)
+        assert burst.z[0] == x
+
+
+def test_notch_at_dc():
+    burst = Burst(identity_taps(), 0, (16384, 0), 0x066)
+    burst.notch((1000, 0))
+    assert burst.z[0] == (1000, 0)
+    burst.notch((0, 0))
+    assert burst.v1 == (938, 0)
+    assert burst.v2 == (876, 0)
+    assert burst.z[0] == (-124, 0)
+
+
+def test_magnitude_code():
+    assert magnitude_code((-2048, 0)) == 15
+    assert magnitude_code((2047, 5)) == 15
+    assert magnitude_code((1919, 0)) == 14
+    assert magnitude_code((0, -128)) == 1
+    assert magnitude_code((127, -127)) == 0
+    assert magnitude_code((0, 0)) == 0
+
+
+def test_adaptation():
+    burst = Burst(identity_taps(), 0, (0, 0), 0x366)
+    burst.n = 1
+    burst.e = (100, -50)
+    burst.z[0] = (1000, 200)
+    burst.d[0] = (1024, -1024)
+    burst.v1 = (-10, 0)
+    burst.w[1] = ((1 << 23) - 10, -(1 << 23) + 10)
+    burst.z[1] = (2047, 0)
+    burst.adapt()
+    assert burst.w[0] == ((16384 << 8) + 88, -68)
+    assert burst.b[0] == (150, 50)
+    assert burst.c == (-8, 0)
+    assert burst.w[1] == ((1 << 23) - 1, -(1 << 23))
+
+
+def test_writeback_rounding():
+    burst = Burst([(0, 0)] * 32, 0, (0, 0), 0x066)
+    burst.w[0] = ((1 << 23) - 1, -129)
+    burst.w[1] = (-128, 383)
+    burst.w[2] = (384, -(1 << 23))
+    taps = burst.taps()
+    assert taps[0] == (32767, -1)
+    assert taps[1] == (0, 1)
+    assert taps[2] == (2, -32768)
+
+
+def write_set(block, edge, lane, sid, taps):
+    for tap, value in enumerate(taps):
+        word = ((value[0] & 0xFFFF) << 16) | (value[1] & 0xFFFF)
+        block.access(edge, 1, store_address(lane, sid, tap), word)
+
+
+def test_register_page():
+    block = Block()
+    read = lambda lane, offset: block.access(10, 0, page_address(lane, offset))[0]
+    assert [read(2, offset) for offset in range(8)] == [0x66, 0, 0, 0, 0, 0, 0, 0]
+    block.access(10, 1, page_address(2, STEP), 0xFFFFFFFF)
+    block.access(10, 1, page_address(2, NOTCH), 0x12345678)
+    for offset in (STATUS, ERRSUM, SYMCNT, GUARD, 0x7FF):
+        block.access(10, 1, page_address(2, offset), 0xFFFFFFFF)
+    assert [read(2, offset) for offset in range(6)] == [0xFFF, 0, 0, 0, 0, 0]
+    assert read(2, 0x7FF) == 0
+    assert read(1, STEP) == 0x66
+
+    small = Block(lanes=2)
+    small.access(10, 1, page_address(3, STEP), 0x11)
+    assert small.access(10, 0, page_address(3, STEP))[0] == 0
+
+
+def test_burst_outcomes():
+    block = Block()
+    write_set(block, 0, 0, 7, identity_taps())
+    block.access(0, 1, page_address(0, NOTCH), 0x00100020)
+
+    block.sample(100, 0, 0, 0, 1, 0, 7, 0)
+    block.sample(115, 0, 300, -700, 0, 0, 0, 0)
+    block.sample(125, 0, 0, 0, 0, 0, 0, 0)
+    block.sample(130, 0, 500, 500, 0, 0, 0, 0)
+    block.sample(145, 0, 500, 500, 0, 1, 0, 0)
+    assert block.access(300, 0, page_address(0, SYMCNT))[0] == 2
+    assert block.access(300, 0, page_address(0, STATUS))[0] == 0x100
+    assert block.access(300, 0, page_address(0, NOTCH))[0] == 0x00100020
+
+    block.sample(160, 0, 0, 0, 1, 0, 7, 0)
+    block.sample(175, 0, 0, 0, 1, 0, 7, 0)
+    block.sample(190, 0, 0, 0, 1, 0, 7, 0)
+    block.sample(200, 0, 0, 0, 0, 1, 0, 0)
+    outputs = block.finish(1000)
+    assert [output[:4] for output in outputs] == [(147, 0, 1, 0), (177, 0, 1, 1), (222, 0, 0, 1)]
+    assert block.access(1000, 0, page_address(0, STATUS))[0] == 0x300
+    assert block.access(1000, 0, page_address(0, SYMCNT))[0] == 2
+
+
+def test_writeback_skip():
+    block = Block()
+    write_set(block, 0, 1, 9, identity_taps())
+    block.sample(100, 1, 0, 0, 1, 0, 9, 0)
+    block.sample(115, 1, 600, 600, 0, 0, 0, 0)
+    block.sample(130, 1, 0, 0, 0, 0, 0, 0)
+    block.access(140, 1, store_address(1, 9, 31), 0x00050006)
+    block.sample(145, 1, 900, 900, 0, 1, 0, 0)
+    assert block.access(400, 0, store_address(1, 9, 0))[0] == 16384 << 16
+    assert block.access(400, 0, store_address(1, 9, 31))[0] == 0x00050006
+
+
+def test_main_reset():
+    block = Block()
+    write_set(block, 0, 0, 3, identity_taps())
+    write_set(block, 0, 1, 4, identity_taps())
+    block.access(0, 1, page_address(0, STEP), 0x123)
+    block.sample(100, 0, 0, 0, 1, 0, 3, 0)
+    block.sample(115, 0, 600, 600, 0, 1, 0, 0)
+    block.sample(120, 1, 0, 0, 1, 0, 4, 0)
+    block.sample(125, 1, 600, 600, 0, 0, 0, 0)
+    block.reset_pin(150, "rst_n", 0)
+    block.reset_pin(170, "rst_n", 1)
+    assert block.access(171, 0, page_address(0, STEP)) == []
+    assert block.lanes[0].cut[3][1][0] == (16384, 0)
+    try:
+        block.sample(180, 0, 0, 0, 1, 0, 3, 0)
+    except ModelError:
+        pass
+    else:
+        raise AssertionError("a cut set was loaded")
+    assert block.access(200, 0, page_address(0, STEP))[0] == 0x66
+    assert sorted(block.outputs) == [(147, 0)]
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except (AssertionError, ModelError) as error:
+            failed += 1
+            print(f"FAIL {name}: {error!r}")
+    print(f"{len(tests) - failed} of {len(tests)} checks passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
