@@ -1,0 +1,8 @@
+THREADS := 4
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+PNR := laypnr -exit -no_splash -threads $(THREADS)
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+SIM := poppy
+EQUIV := eqcheck
