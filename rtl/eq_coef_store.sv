@@ -1,0 +1,302 @@
+module eq_coef_store (
+  input  logic                  clk,
+  input  logic                  core_rst_n,
+  input  logic                  store_rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  load_request,
+  input  logic [5:0]            load_sid,
+  input  logic                  writeback_request,
+  input  logic                  abandon,
+  output logic                  writeback_done,
+
+  output logic                  load_valid,
+  output logic [1:0]            load_group,
+  output logic [255:0]          load_data,
+  output logic [1:0]            wb_group,
+  input  logic [255:0]          ffe_taps,
+  input  logic [255:0]          dfe_taps,
+
+  input  logic                  access_request,
+  input  logic                  access_write,
+  input  logic [5:0]            access_sid,
+  input  logic [4:0]            access_tap,
+  input  logic [31:0]           access_wdata,
+  output logic                  access_done,
+  output logic [31:0]           access_rdata
+);
+
+  // set s holds words 4s to 4s+3 of every macro, and its tap t = 8w + 2m + h is in macro m, word
+  // 4s + w, half h (h = 0 in bits 31:0), so one load or write-back step moves group w of all four
+
+  // sequencer state
+  logic [5:0]               active_sid;
+  logic                     loading;
+  logic [1:0]               load_step;
+  logic                     writing;
+  logic [1:0]               write_step;
+  logic                     armed;
+  logic                     skip;
+  logic                     access_pending;
+
+  // launch registers, cleared synchronously so that the macro pins move only at clock edges
+  logic [3:0]               launch_enable;
+  logic [3:0]               launch_write;
+  logic [3:0][7:0]          launch_addr;
+  logic [3:0][1:0]          launch_mask;
+  logic [3:0][63:0]         launch_data;
+
+  logic [3:0][63:0]         rdata;
+  logic [3:0][63:0]         captured;
+
+  // a read leaves its macro idle for the next cycle
+  logic [3:0]               reading;
+  logic                     all_free;
+  logic [1:0]               access_macro;
+  logic                     access_free;
+
+  assign reading = launch_enable & ~launch_write;
+  assign all_free = ~|reading;
+  assign access_macro = access_tap[2:1];
+  assign access_free = ~reading[access_macro];
+
+  // arbiter, burst traffic first
+  logic                     start_load;
+  logic                     start_write;
+  logic                     start_access;
+
+  assign start_load = loading & all_free;
+  assign start_write = writing & ~loading & all_free;
+  assign start_access = access_pending & ~loading & ~writing & access_free;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      active_sid <= '0;
+      loading <= 1'b0;
+      load_step <= '0;
+      writing <= 1'b0;
+      write_step <= '0;
+      armed <= 1'b0;
+      skip <= 1'b0;
+      access_pending <= 1'b0;
+      writeback_done <= 1'b0;
+    end else begin
+      writeback_done <= 1'b0;
+
+      if (load_request) begin
+        active_sid <= load_sid;
+        loading <= 1'b1;
+        load_step <= '0;
+        armed <= 1'b1;
+        skip <= 1'b0;
+      end else if (start_load) begin
+        load_step <= load_step + 2'd1;
+        loading <= load_step != 2'd3;
+      end
+
+      if (writeback_request && !skip) begin
+        writing <= 1'b1;
+        write_step <= '0;
+      end else if (start_write) begin
+        write_step <= write_step + 2'd1;
+        writing <= write_step != 2'd3;
+        writeback_done <= write_step == 2'd3;
+      end
+
+      // a skipped write-back leaves the set as the register port wrote it
+      if (writeback_request) begin
+        armed <= 1'b0;
+        writeback_done <= skip;
+      end
+
+      if (abandon) begin
+        armed <= 1'b0;
+      end
+
+      if (start_access && access_write && armed && access_sid == active_sid) begin
+        skip <= 1'b1;
+      end
+
+      if (access_request) begin
+        access_pending <= 1'b1;
+      end else if (start_access) begin
+        access_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign wb_group = write_step;
+
+  // launch
+  logic [255:0]             group_taps;
+
+  assign group_taps = write_step == 2'd3 ? dfe_taps : ffe_taps;
+
+  for (genvar m = 0; m < 4; m++) begin : g_launch
+    logic access_here;
+
+    assign access_here = start_access & (access_macro == 2'(m));
+
+    always_ff @(posedge clk) begin
+      if (!store_rst_n) begin
+        launch_enable[m] <= 1'b0;
+        launch_write[m] <= 1'b0;
+        launch_addr[m] <= '0;
+        launch_mask[m] <= '0;
+        launch_data[m] <= '0;
+      end else if (start_load) begin
+        launch_enable[m] <= 1'b1;
+        launch_write[m] <= 1'b0;
+        launch_addr[m] <= {active_sid, load_step};
+      end else if (start_write) begin
+        launch_enable[m] <= 1'b1;
+        launch_write[m] <= 1'b1;
+        launch_addr[m] <= {active_sid, write_step};
+        launch_mask[m] <= 2'b11;
+        launch_data[m] <= group_taps[64 * m +: 64];
+      end else if (access_here) begin
+        launch_enable[m] <= 1'b1;
+        launch_write[m] <= access_write;
+        launch_addr[m] <= {access_sid, access_tap[4:3]};
+        launch_mask[m] <= access_tap[0] ? 2'b10 : 2'b01;
+        launch_data[m] <= {access_wdata, access_wdata};
+      end else begin
+        launch_enable[m] <= 1'b0;
+        launch_write[m] <= 1'b0;
+      end
+    end
+  end
+
+  // what each read brings back: the launch cycle, the idle cycle, the capture, then the data
+  logic                     launch_load;
+  logic [1:0]               launch_group;
+  logic                     launch_access;
+  logic                     launch_half;
+  logic [1:0]               launch_macro;
+  logic [3:0]               idle_read;
+  logic                     idle_load;
+  logic [1:0]               idle_group;
+  logic                     idle_access;
+  logic                     idle_half;
+  logic [1:0]               idle_macro;
+  logic [3:0]               capture;
+  logic                     capture_load;
+  logic [1:0]               capture_group;
+  logic                     capture_access;
+  logic                     capture_half;
+  logic [1:0]               capture_macro;
+  logic                     read_access;
+  logic                     read_half;
+  logic [1:0]               read_macro;
+  logic                     write_access;
+
+  // the launch stage follows the launch registers' synchronous clear
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      launch_load <= 1'b0;
+      launch_group <= '0;
+      launch_access <= 1'b0;
+      launch_half <= 1'b0;
+      launch_macro <= '0;
+    end else begin
+      launch_load <= start_load & store_rst_n;
+      launch_group <= load_step;
+      launch_access <= start_access & ~access_write & store_rst_n;
+      launch_half <= access_tap[0];
+      launch_macro <= access_macro;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      idle_read <= '0;
+      idle_load <= 1'b0;
+      idle_group <= '0;
+      idle_access <= 1'b0;
+      idle_half <= 1'b0;
+      idle_macro <= '0;
+      capture <= '0;
+      capture_load <= 1'b0;
+      capture_group <= '0;
+      capture_access <= 1'b0;
+      capture_half <= 1'b0;
+      capture_macro <= '0;
+      load_valid <= 1'b0;
+      load_group <= '0;
+      read_access <= 1'b0;
+      read_half <= 1'b0;
+      read_macro <= '0;
+      write_access <= 1'b0;
+    end else begin
+      idle_read <= reading;
+      idle_load <= launch_load;
+      idle_group <= launch_group;
+      idle_access <= launch_access;
+      idle_half <= launch_half;
+      idle_macro <= launch_macro;
+      capture <= idle_read;
+      capture_load <= idle_load;
+      capture_group <= idle_group;
+      capture_access <= idle_access;
+      capture_half <= idle_half;
+      capture_macro <= idle_macro;
+      load_valid <= capture_load;
+      load_group <= capture_group;
+      read_access <= capture_access;
+      read_half <= capture_half;
+      read_macro <= capture_macro;
+      write_access <= start_access & access_write;
+    end
+  end
+
+  assign access_done = read_access | write_access;
+  assign access_rdata = read_access ? captured[read_macro][32 * read_half +: 32] : 32'd0;
+
+  // macros and their capture registers
+
+  for (genvar m = 0; m < 4; m++) begin : g_bank
+    logic capture_clock;
+    logic [63:0] held;
+
+    eq_sram u_sram (
+      .clk    (clk),
+      .enable (launch_enable[m]),
+      .write  (launch_write[m]),
+      .addr   (launch_addr[m]),
+      .wmask  ({{32{launch_mask[m][1]}}, {32{launch_mask[m][0]}}}),
+      .wdata  (launch_data[m]),
+      .rdata  (rdata[m])
+    );
+
+    eq_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture[m]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clock)
+    );
+
+    // the macro's output settles late in the cycle after its edge, so it is taken one cycle later
+    always_ff @(posedge capture_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        held <= '0;
+      end else begin
+        held <= rdata[m];
+      end
+    end
+
+    assign captured[m] = held;
+
+    // the constraints give the macro output two cycles, which holds only while a read is
+    // captured two cycles after its edge and no access comes at the edge between
+    no_access_after_read : assert property (
+      @(posedge clk) disable iff (core_rst_n !== 1'b1) reading[m] |=> !launch_enable[m]
+    );
+
+    capture_after_read : assert property (
+      @(posedge clk) disable iff (core_rst_n !== 1'b1) capture[m] == $past(reading[m], 2)
+    );
+  end
+
+  assign load_data = captured;
+
+endmodule
