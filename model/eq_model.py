@@ -1,4 +1,4 @@
-LANES = 4
+LANES = 2
 SETS = 64
 TAPS = 32
 FFE_TAPS = 24
@@ -254,6 +254,7 @@ class Lane:
                 self.errors += 1
                 self.log.append((edge, "abandon", self.sid))
                 self.burst = None
+                self.last_end = edge
                 return (edge + LATENCY, 0, 1, (0, 0), 0)
             if self.last_end is not None and edge - self.last_end < BURST_GAP:
                 self.errors += 1

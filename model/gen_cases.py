@@ -3,6 +3,7 @@ import copy
 import math
 import os
 import random
+import re
 import sys
 
 from eq_model import (BURST_GAP, DFE_TAPS, ERRSUM, FFE_TAPS, GUARD, LANES, LATENCY, NOTCH, SAMPLE_SPACING,
@@ -11,6 +12,7 @@ from eq_model import (BURST_GAP, DFE_TAPS, ERRSUM, FFE_TAPS, GUARD, LANES, LATEN
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+TOP = os.path.join(ROOT, "rtl", "yarraman_eq.sv")
 COMMAND = "python3 model/gen_cases.py"
 
 # register port schedule, in clk edges
@@ -174,8 +176,8 @@ class Case:
         last = pairs[-1][1]
         self.bound(lane, start, sid)
         self.bound(lane, last, sid)
-        if lane in self.shadows:
-            raise ValueError(f"{self.name}: lane {lane} is aimed, use aimed_burst")
+        if lane in self.shadows and start <= self.aimed_until(lane):
+            raise ValueError(f"{self.name}: burst on lane {lane} before its aimed bursts end")
         return last
 
     def shadow(self, lane):
@@ -184,6 +186,10 @@ class Case:
             shadow = self.shadows[lane] = Lane()
             self.aimed[lane] = set()
         return shadow
+
+    def aimed_until(self, lane):
+        trace = self.shadows[lane].trace
+        return trace[-1][0] if trace else math.inf
 
     def aimed_burst(self, lane, start, sid, mod, targets):
         shadow = self.shadows[lane]
@@ -227,7 +233,8 @@ class Case:
         return any(low <= fall + 3 and high >= rise + 4 for fall, rise in self.resets)
 
     def conflict(self, lane, sid, edge):
-        for time, bound_sid in self.bounds[lane]:
+        bounds = self.bounds[lane] if lane < LANES else []
+        for time, bound_sid in bounds:
             if abs(time - edge) <= WINDOW and (sid is None or bound_sid == sid):
                 if not self.separated(time, edge):
                     return time + WINDOW + 1
@@ -257,16 +264,21 @@ class Case:
                 raise ValueError(f"{self.name}: port busy at edge {earliest}")
         else:
             edge = self.slot(address, earliest)
-        if lane in self.shadows and self.shadows[lane].trace:
-            raise ValueError(f"{self.name}: access to lane {lane} after its aimed bursts began")
         self.port = edge + spacing
         return edge, lane
 
+    # An aimed lane's shadow has already run its aimed bursts, so a later write
+    # can only go to another set or follow the last aimed sample.
     def write(self, address, data, earliest=0, spacing=SPACING, free=False):
         edge, lane = self.place(address, earliest, spacing, free)
         self.port_items.append(Access("W", edge, address, data, free))
-        if lane in self.shadows:
-            self.shadows[lane].write(edge, address & 0xFFF, data)
+        shadow = self.shadows.get(lane)
+        if shadow is not None and not shadow.trace:
+            shadow.write(edge, address & 0xFFF, data)
+        elif shadow is not None and edge <= self.aimed_until(lane):
+            aimed_sids = {entry[2] for entry in shadow.log}
+            if not address & 0x800 or (address >> 5) & 0x3F in aimed_sids:
+                raise ValueError(f"{self.name}: write to lane {lane} during its aimed bursts")
         return edge
 
     def read(self, address, earliest=0, spacing=SPACING, free=False):
@@ -340,6 +352,8 @@ class Case:
             if item.free:
                 continue
             lane = (item.address >> 12) & 3
+            if lane >= LANES:
+                continue
             sid = (item.address >> 5) & 0x3F if item.address & 0x800 else None
             for time, kind, log_sid in block.lanes[lane].log:
                 if abs(time - item.landing) > WINDOW or self.separated(time, item.landing):
@@ -428,10 +442,10 @@ def traffic(case, lanes, known, start, stop, steps=True, notches=True):
 
 
 def run_workload():
-    case = Case("workload", 1, 32000, "sustained 5.12 Msym/s on every lane with register traffic")
+    case = Case("workload", 1, 24000, "sustained 5.12 Msym/s on both lanes with register traffic")
     rng = case.rng
-    first = [3, 19, 35, 51]
-    second = [4, 20, 36, 52]
+    first = [3 + 16 * lane for lane in range(LANES)]
+    second = [4 + 16 * lane for lane in range(LANES)]
     known = [dict() for _ in range(LANES)]
 
     ready = []
@@ -461,15 +475,15 @@ def run_workload():
 
 
 def run_rates():
-    case = Case("rates", 2, 15000, "symbol rates from 0.16 to 5.12 Msym/s, regular and irregular spacing")
+    case = Case("rates", 2, 14000, "symbol rates from 0.16 to 5.12 Msym/s, regular and irregular spacing")
     rng = case.rng
     sid = 9
     known = [dict() for _ in range(LANES)]
+
+    # symbol period in edges, symbols, irregular spacing
     plans = [
-        [(960, 12, False), (30, 40, False), (60, 20, True)],
-        [(240, 14, False), (120, 16, True), (30, 50, True), (240, 6, True), (60, 30, False)],
-        [(120, 24, False), (60, 30, True), (30, 40, False), (120, 10, True), (30, 40, True)],
-        [(60, 40, False), (30, 60, True), (90, 20, True), (30, 50, False), (960, 2, True)],
+        [(960, 7, False), (30, 40, False), (60, 20, True), (240, 5, True), (90, 16, True)],
+        [(240, 10, False), (120, 14, True), (30, 50, True), (60, 30, False), (120, 12, False), (960, 2, True)],
     ]
     ready = []
     for lane in range(LANES):
@@ -480,10 +494,9 @@ def run_rates():
     for lane, plan in enumerate(plans):
         start = ready[lane]
         for period, symbols, jitter in plan:
-            length = period * symbols + period
-            if start + length + 200 > case.edges:
-                break
             end = case.burst(lane, start, sid, rng.randint(0, 3), symbols, period, jitter)
+            if end + LATENCY + 200 > case.edges:
+                raise ValueError(f"rates: lane {lane} runs past the end at {period} edges a symbol")
             start = end + rng.choice([BURST_GAP, BURST_GAP, rng.randint(31, 400)])
 
     traffic(case, list(range(LANES)), known, case.port, case.edges - 400, steps=False, notches=False)
@@ -512,94 +525,92 @@ def slicer_targets(rng, mod):
 
 
 def run_modulation():
-    case = Case("modulation", 3, 12000, "every tag_mod code, slicer thresholds, 32-QAM corners, saturation")
+    case = Case("modulation", 3, 14000, "every tag_mod code, slicer thresholds, 32-QAM corners, saturation")
     rng = case.rng
     aimed_sid = {0: 40, 1: 41}
-    channel_sid = {2: 12, 3: 13}
+    aimed_mods = {0: [2, 0, 4, 6], 1: [1, 3, 5, 7]}
+    channel_sid = {0: 12, 1: 13}
+    channel_mods = {0: [0, 1, 2, 3], 1: [4, 5, 6, 7]}
     hot_sid = 60
     known = [dict() for _ in range(LANES)]
 
-    # saturation burst on lane 2, from a set of full-scale taps
-    hot_taps = ([(32767, 32767), (-32768, 32767), (32767, -32768), (-32768, -32768)] + [(0, 0)] * 20
-                + [(32767, -32768)] * 8)
-    case.write(page_address(2, STEP), step_code(0, 0), 0, BULK_SPACING)
-    hot_start = case.write_set(2, hot_sid, hot_taps) + WINDOW + 10
-    hot_data = [(rng.choice([-2048, 2047, rng.randint(-2048, 2047)]), rng.randint(-2048, 2047))
-                for _ in range(40)]
-    hot_end = case.burst(2, hot_start, hot_sid, 3, 20, data=hot_data)
-
+    # identity sets with frozen steps
     ready = {}
-    for lane in (0, 1):
+    for lane in range(LANES):
         case.shadow(lane)
         case.write(page_address(lane, STEP), step_code(15, 15), 0, BULK_SPACING)
-        last = case.write_set(lane, aimed_sid[lane], identity_taps())
-        ready[lane] = last + WINDOW + 10
-        if lane == 0:
-            for offset in (STATUS, ERRSUM, SYMCNT):
-                case.read(page_address(2, offset), hot_end + WINDOW + 1, BULK_SPACING)
-            for tap in (0, 1, 2, 3, 10, 24, 31):
-                case.read(store_address(2, hot_sid, tap), hot_end + WINDOW + 1, BULK_SPACING)
-            case.write(page_address(2, STEP), 0x066, hot_end + WINDOW + 1, BULK_SPACING)
-    for lane in (2, 3):
-        last = case.write_set(lane, channel_sid[lane], plausible_taps(rng))
-        known[lane][channel_sid[lane]] = last
-        ready[lane] = last + WINDOW + 10
+        ready[lane] = case.write_set(lane, aimed_sid[lane], identity_taps()) + WINDOW + 10
 
-    for lane, mods in ((0, [2, 0, 4, 6, 2, 0]), (1, [1, 3, 5, 7, 1, 3])):
+    # bursts aimed at the slicer thresholds
+    aimed_end = {}
+    for lane in range(LANES):
         start = ready[lane]
-        for mod in mods:
+        for mod in aimed_mods[lane]:
             targets = slicer_targets(rng, mod)
-            if start + SYMBOL_SPACING * len(targets) + 300 > case.edges:
-                break
             end, hits = case.aimed_burst(lane, start, aimed_sid[lane], mod, targets)
             if hits < 0.8 * len(targets):
                 raise ValueError(f"modulation: only {hits} of {len(targets)} slicer targets reached")
             start = end + rng.choice([BURST_GAP, 60])
+        aimed_end[lane] = end
 
-    for lane, mods in ((2, [0, 1, 2, 3, 4, 5]), (3, [6, 7, 2, 3, 1])):
+    # channel sets and the full-scale set, written while the aimed bursts run
+    for lane in range(LANES):
+        last = case.write_set(lane, channel_sid[lane], plausible_taps(rng))
+        known[lane][channel_sid[lane]] = last
+    hot_taps = ([(32767, 32767), (-32768, 32767), (32767, -32768), (-32768, -32768)] + [(0, 0)] * 20
+                + [(32767, -32768)] * 8)
+    case.write_set(0, hot_sid, hot_taps)
+
+    # saturation burst on lane 0 from the full-scale set
+    step = case.write(page_address(0, STEP), step_code(0, 0), aimed_end[0] + WINDOW + 1)
+    hot_start = step + WINDOW + 10
+    hot_data = [(rng.choice([-2048, 2047, rng.randint(-2048, 2047)]), rng.randint(-2048, 2047))
+                for _ in range(40)]
+    hot_end = case.burst(0, hot_start, hot_sid, 3, 20, data=hot_data)
+    for offset in (STATUS, ERRSUM, SYMCNT):
+        case.read(page_address(0, offset), hot_end + WINDOW + 1, BULK_SPACING)
+    for tap in (0, 1, 2, 3, 10, 24, 31):
+        case.read(store_address(0, hot_sid, tap), hot_end + WINDOW + 1, BULK_SPACING)
+    ready[0] = case.write(page_address(0, STEP), 0x066, hot_end + WINDOW + 1) + WINDOW + 10
+    ready[1] = case.write(page_address(1, STEP), 0x066, aimed_end[1] + WINDOW + 1) + WINDOW + 10
+
+    # every code through a channel, adapting
+    for lane in range(LANES):
         start = ready[lane]
-        for mod in mods:
-            symbols = rng.randint(25, 35)
-            if start + SYMBOL_SPACING * symbols + 300 > case.edges:
-                break
-            end = case.burst(lane, start, channel_sid[lane], mod, symbols)
+        for mod in channel_mods[lane]:
+            end = case.burst(lane, start, channel_sid[lane], mod, rng.randint(22, 30))
+            if end + LATENCY + 300 > case.edges:
+                raise ValueError(f"modulation: lane {lane} runs past the end at tag_mod {mod}")
             start = end + rng.choice([BURST_GAP, 45])
 
-    traffic(case, [2, 3], known, case.port, case.edges - 400, steps=False, notches=False)
+    traffic(case, list(range(LANES)), known, case.port, case.edges - 400, steps=False, notches=False)
     return case
 
 
 def run_notch():
-    case = Case("notch", 4, 11500, "ingress tones with the notch adapting, NOTCH writes and reads")
+    case = Case("notch", 4, 11000, "ingress tones with the notch adapting, NOTCH writes and reads")
     rng = case.rng
     sid = 21
     tones = {0: (0.13, 350.0), 1: (-0.21, 300.0)}
     notch_step = {0: 3, 1: 1}
-    ready = {}
-    for lane in (0, 1):
+    for lane in range(LANES):
         frequency, _ = tones[lane]
         case.write(page_address(lane, STEP), step_code(6, 6, notch_step[lane]), 0, BULK_SPACING)
         case.write(page_address(lane, NOTCH), pack(rotation(frequency + 0.004)), 0, BULK_SPACING)
-        ready[lane] = case.write_set(lane, sid, plausible_taps(rng)) + WINDOW + 10
-    case.write(page_address(2, STEP), step_code(6, 6, 15), 0, BULK_SPACING)
-    case.write(page_address(2, NOTCH), pack((32767, 0)), 0, BULK_SPACING)
-    ready[2] = case.write_set(2, sid, plausible_taps(rng)) + WINDOW + 10
+        case.write_set(lane, sid, plausible_taps(rng))
 
     # four bursts a lane: adapting, continuing, rewritten, frozen
     plans = {}
-    for lane in (0, 1):
+    for lane in range(LANES):
         start = case.port + WINDOW + 400 * lane
         plans[lane] = []
         for _ in range(4):
             end = case.burst(lane, start, sid, rng.randint(0, 1), rng.randint(30, 38), tone=tones[lane])
             plans[lane].append((start, end))
             start = end + 400
-    hot_start = ready[2]
-    hot_data = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(60)]
-    hot_end = case.burst(2, hot_start, sid, 3, 30, data=hot_data)
 
     events = []
-    for lane in (0, 1):
+    for lane in range(LANES):
         frequency, _ = tones[lane]
         ends = plans[lane]
         middle = [(start + end) // 2 for start, end in ends]
@@ -613,44 +624,56 @@ def run_notch():
             (ends[3][1] + WINDOW + 1, "R", page_address(lane, NOTCH), 0),
             (ends[3][1] + WINDOW + 1, "R", page_address(lane, ERRSUM), 0),
         ]
-    events += [(hot_end + WINDOW + 1, "R", page_address(2, NOTCH), 0),
-               (hot_end + WINDOW + 1, "R", page_address(2, ERRSUM), 0),
-               (hot_end + WINDOW + 1, "R", store_address(2, sid, 0), 0),
-               (hot_end + WINDOW + 1, "R", store_address(2, sid, 9), 0)]
     for edge, kind, address, data in sorted(events):
         if kind == "W":
             case.write(address, data, edge)
         else:
             case.read(address, edge)
+
+    # unstable coefficient on lane 1, which saturates the notch states and c
+    case.write(page_address(1, STEP), step_code(6, 6, 15), case.port, BULK_SPACING)
+    hot_start = case.write(page_address(1, NOTCH), pack((32767, 0)), case.port) + WINDOW + 10
+    hot_data = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(60)]
+    hot_end = case.burst(1, hot_start, sid, 3, 30, data=hot_data)
+    case.read(page_address(1, NOTCH), hot_end + WINDOW + 1)
+    case.read(page_address(1, ERRSUM), hot_end + WINDOW + 1)
+    case.read(store_address(1, sid, 0), hot_end + WINDOW + 1)
+    case.read(store_address(1, sid, 9), hot_end + WINDOW + 1)
     return case
 
 
 def run_registers():
-    case = Case("registers", 5, 10500, "register page, lane select, store window and shadowing")
+    case = Case("registers", 5, 11000, "register page, lane select, absent lanes, store window and shadowing")
     rng = case.rng
     page = [STEP, NOTCH, STATUS, ERRSUM, SYMCNT, GUARD, 6, 0x7FF]
 
-    for lane in range(LANES):
+    # every lane address, absent lanes included
+    selects = range(4)
+    for lane in selects:
         for offset in page:
             case.read(page_address(lane, offset), 0, BULK_SPACING)
 
     steps = [0x000, 0x123, 0xFFFFFFFF, 0xABCDE5A5]
-    for lane in range(LANES):
+    for lane in selects:
         case.write(page_address(lane, STEP), steps[lane], 0, BULK_SPACING)
     case.write(page_address(1, NOTCH), 0x12345678, 0, BULK_SPACING)
-    for offset in (STATUS, ERRSUM, SYMCNT, GUARD, 6, 0x7FF):
-        case.write(page_address(3, offset), 0xFFFFFFFF, 0, BULK_SPACING)
-    for lane in range(LANES):
+    case.write(page_address(3, NOTCH), 0x7FFF8000, 0, BULK_SPACING)
+    for lane in (1, 3):
+        for offset in (STATUS, ERRSUM, SYMCNT, GUARD, 6, 0x7FF):
+            case.write(page_address(lane, offset), 0xFFFFFFFF, 0, BULK_SPACING)
+    for lane in selects:
         for offset in page[:6]:
             case.read(page_address(lane, offset), 0, BULK_SPACING)
 
+    # Each absent lane writes other patterns to the same taps after a present
+    # lane, so a lane select that drops bit 13 overwrites them.
     patterns = [0x80007FFF, 0x7FFF8000, 0xFFFFFFFF, 0x00000000, 0x12345678, 0xFEDC0123]
     window = [(0, 0), (63, 31), (17, 5), (42, 24)]
-    for lane in range(LANES):
+    for lane in selects:
         for index, (sid, tap) in enumerate(window):
             value = patterns[(lane + index) % len(patterns)]
             case.write(store_address(lane, sid, tap), value, 0, BULK_SPACING)
-    for lane in range(LANES):
+    for lane in selects:
         for sid, tap in window:
             case.read(store_address(lane, sid, tap), 0, BULK_SPACING)
 
@@ -679,7 +702,7 @@ def run_registers():
 def run_protocol():
     case = Case("protocol", 6, 13000, "burst protocol errors and the outcomes of the burst table")
     rng = case.rng
-    sets = {0: 5, 1: 6, 2: 7, 3: 8}
+    sets = {0: 5, 1: 6}
 
     # lone end tag against SID 0
     sid_zero = [0, 7, 8, 15, 16, 23, 24, 31]
@@ -695,6 +718,7 @@ def run_protocol():
     for tap in sid_zero:
         case.read(store_address(0, 0, tap), lone + WINDOW + 1, BULK_SPACING)
     ready = {lane: case.port + WINDOW + 100 * lane for lane in range(LANES)}
+    marks = {}
 
     # lane 0: a burst that ends on a first sample, then a one-sample burst
     sid = sets[0]
@@ -713,7 +737,7 @@ def run_protocol():
     case.sample(single, 0, (500, 500), start=1, end=1, sid=sid, mod=0)
     case.bound(0, single, sid)
     after_single = case.burst(0, single + 600, sid, 2, 30)
-    marks = {0: (pairs[8][0], single, after_single)}
+    marks["short"] = (pairs[8][0], single, after_single)
 
     # lane 1: start without end, then a lone end tag
     sid = sets[1]
@@ -737,77 +761,76 @@ def run_protocol():
     case.sample(loose_end, 1, (0, 0), end=1)
     case.bound(1, loose_end)
     final_end = case.burst(1, loose_end + 300, sid, 0, 20)
-    marks[1] = (offending, loose_end, final_end)
+    marks["abandon"] = (offending, loose_end, final_end)
 
-    # lane 2: start too soon after an end, completing sample too early
-    sid = sets[2]
-    end = case.burst(2, ready[2], sid, 0, 20)
+    # lane 1: start too soon after an end, completing sample too early
+    end = case.burst(1, final_end + 400, sid, 0, 20)
     early = end + BURST_GAP - 1
     early_pairs = case.timing(early, 3, SYMBOL_SPACING, False)
     for n, (first, completing) in enumerate(early_pairs):
-        case.sample(first, 2, (200, 200), start=int(n == 0), sid=sid, mod=0)
-        case.sample(completing, 2, (900, -900), end=int(n == 2))
-    case.bound(2, early, sid)
-    case.bound(2, early_pairs[-1][1])
+        case.sample(first, 1, (200, 200), start=int(n == 0), sid=sid, mod=0)
+        case.sample(completing, 1, (900, -900), end=int(n == 2))
+    case.bound(1, early, sid)
+    case.bound(1, early_pairs[-1][1])
     start = early_pairs[-1][1] + BURST_GAP
     data = Channel(rng, 1).samples(20)
     pairs = case.timing(start, 20, SYMBOL_SPACING, False)
-    case.bound(2, start, sid)
+    case.bound(1, start, sid)
     for n, (first, completing) in enumerate(pairs[:10]):
-        case.sample(first, 2, data[2 * n], start=int(n == 0), sid=sid, mod=1)
-        case.sample(completing, 2, data[2 * n + 1])
+        case.sample(first, 1, data[2 * n], start=int(n == 0), sid=sid, mod=1)
+        case.sample(completing, 1, data[2 * n + 1])
     previous = pairs[9][1]
-    case.sample(previous + 20, 2, data[20])
-    case.sample(previous + SYMBOL_SPACING - 1, 2, data[21])
-    case.bound(2, previous + SYMBOL_SPACING - 1)
+    case.sample(previous + 20, 1, data[20])
+    case.sample(previous + SYMBOL_SPACING - 1, 1, data[21])
+    case.bound(1, previous + SYMBOL_SPACING - 1)
     resume = previous + SYMBOL_SPACING - 1 + 15
     pairs = case.timing(resume, 9, SYMBOL_SPACING, False)
     for n, (first, completing) in enumerate(pairs):
-        case.sample(first, 2, data[22 + 2 * n])
-        case.sample(completing, 2, data[23 + 2 * n], end=int(n == 8))
-    case.bound(2, pairs[-1][1], sid)
-    marks[2] = (early, pairs[-1][1])
+        case.sample(first, 1, data[22 + 2 * n])
+        case.sample(completing, 1, data[23 + 2 * n], end=int(n == 8))
+    case.bound(1, pairs[-1][1], sid)
+    marks["early"] = (early, pairs[-1][1])
 
-    # lane 3: register write into the active set, then the same SID twice in a row
-    sid = sets[3]
-    start = ready[3]
-    long_end = case.burst(3, start, sid, 2, 80)
-    second_end = case.burst(3, long_end + BURST_GAP, sid, 2, 40)
-    third_end = case.burst(3, second_end + BURST_GAP, sid, 1, 40)
-    marks[3] = (start, long_end, second_end, third_end)
+    # lane 0: register write into the active set, then the same SID twice in a row
+    sid = sets[0]
+    start = after_single + 400
+    long_end = case.burst(0, start, sid, 2, 80)
+    second_end = case.burst(0, long_end + BURST_GAP, sid, 2, 40)
+    third_end = case.burst(0, second_end + BURST_GAP, sid, 1, 40)
+    marks["skip"] = (start, long_end, second_end, third_end)
 
     # register traffic in edge order
     events = []
-    short_end, single_edge, after_single = marks[0]
+    short_end, single_edge, after_single = marks["short"]
     events += [(short_end + WINDOW + 1, "R", page_address(0, SYMCNT)),
                (short_end + WINDOW + 1, "R", page_address(0, ERRSUM)),
                (single_edge + WINDOW + 1, "R", page_address(0, SYMCNT)),
                (single_edge + WINDOW + 1, "R", page_address(0, ERRSUM)),
                (single_edge + WINDOW + 1, "R", page_address(0, NOTCH)),
                (after_single + WINDOW + 1, "R", page_address(0, STATUS))]
-    offending, loose_end, final_end = marks[1]
+    offending, loose_end, final_end = marks["abandon"]
     events += [(offending + WINDOW + 1, "R", page_address(1, STATUS)),
                (offending + WINDOW + 1, "R", page_address(1, ERRSUM)),
                (offending + WINDOW + 1, "R", page_address(1, SYMCNT))]
     events += [(loose_end + WINDOW + 1, "R", store_address(1, sets[1], tap)) for tap in (0, 10, 24)]
     events += [(final_end + WINDOW + 1, "R", page_address(1, STATUS))]
-    early, lane2_end = marks[2]
-    events += [(early + WINDOW + 1, "R", page_address(2, STATUS)),
-               (lane2_end + WINDOW + 1, "R", page_address(2, STATUS)),
-               (lane2_end + WINDOW + 1, "R", page_address(2, SYMCNT))]
-    start, long_end, second_end, third_end = marks[3]
+    early, early_end = marks["early"]
+    events += [(early + WINDOW + 1, "R", page_address(1, STATUS)),
+               (early_end + WINDOW + 1, "R", page_address(1, STATUS)),
+               (early_end + WINDOW + 1, "R", page_address(1, SYMCNT))]
+    start, long_end, second_end, third_end = marks["skip"]
     middle = (start + long_end) // 2
-    events += [(middle - 400, "R", store_address(3, sid, MAIN_TAP)),
-               (middle, "W", store_address(3, sid, 12)),
-               (middle + 200, "R", store_address(3, sid, 12)),
-               (middle + 300, "R", store_address(3, sid, MAIN_TAP))]
+    events += [(middle - 400, "R", store_address(0, sid, MAIN_TAP)),
+               (middle, "W", store_address(0, sid, 12)),
+               (middle + 200, "R", store_address(0, sid, 12)),
+               (middle + 300, "R", store_address(0, sid, MAIN_TAP))]
     for edge, kind, address in sorted(events):
         if kind == "W":
             case.write(address, pack((rng.randint(-3000, 3000), rng.randint(-3000, 3000))), edge)
         else:
             case.read(address, edge)
     for tap in (0, MAIN_TAP, 12, 24, 31):
-        case.read(store_address(3, sid, tap), third_end + WINDOW + 1)
+        case.read(store_address(0, sid, tap), third_end + WINDOW + 1)
     return case
 
 
@@ -825,45 +848,42 @@ def last_burst(case, lane, start, sid, end, choose):
 
 
 def run_reset_main():
-    case = Case("reset_main", 7, 22000, "rst_n in mid-traffic, cut write-backs, release edges")
+    case = Case("reset_main", 7, 21000, "rst_n in mid-traffic, cut write-backs, release edges")
     rng = case.rng
-    first = [10, 26, 42, 58]
-    second = [11, 27, 43, 59]
+    cut = [[10, 11, 12], [26, 27, 28]]
+    kept = 29
     known = [dict() for _ in range(LANES)]
+
+    def chooser(lane, sids):
+        def choose(start):
+            loaded = [sid for sid in sids if sid in known[lane] and known[lane][sid] + WINDOW < start]
+            return rng.choice(loaded)
+        return choose
 
     for lane in range(LANES):
         case.write(page_address(lane, STEP), step_code(4, 5, lane % 2), 0, BULK_SPACING)
         case.write(page_address(lane, NOTCH), pack((lane * 100, -50)), 0, BULK_SPACING)
     ready = []
     for lane in range(LANES):
-        last = case.write_set(lane, first[lane], plausible_taps(rng))
-        known[lane][first[lane]] = last
+        last = case.write_set(lane, cut[lane][0], plausible_taps(rng))
+        known[lane][cut[lane][0]] = last
         ready.append(last + WINDOW + 10)
     for lane in range(LANES):
-        last = case.write_set(lane, second[lane], plausible_taps(rng))
-        known[lane][second[lane]] = last
+        last = case.write_set(lane, cut[lane][1], plausible_taps(rng))
+        known[lane][cut[lane][1]] = last
     sid_zero = [0, 9, 18, 27]
     for tap in sid_zero:
         case.write(store_address(0, 0, tap), pack((rng.randint(-9000, 9000), 1000 + tap)), 0, BULK_SPACING)
     writes_done = case.port
 
-    def mixed(lane):
-        def choose(start):
-            if start > known[lane][second[lane]] + WINDOW and rng.random() < 0.5:
-                return second[lane]
-            return first[lane]
-        return choose
-
-    # first reset: write-backs cut on lanes 0 to 2, lane 3 in mid-burst
+    # first reset: write-backs cut 2 and 22 edges after their end tags
     fall = writes_done + 1500
     rise = fall + 20
-    for lane, offset in ((0, 2), (1, 10), (2, 18)):
-        last_burst(case, lane, ready[lane], first[lane], fall - offset, mixed(lane))
-    last_burst(case, 3, ready[3], first[3], fall - 620, mixed(3))
-    through_end = case.burst(3, fall - 620 + BURST_GAP, first[3], 1, 40)
+    for lane, offset in ((0, 2), (1, 22)):
+        last_burst(case, lane, ready[lane], cut[lane][0], fall - offset, chooser(lane, cut[lane][:2]))
     case.main_reset(fall, rise)
 
-    # start tags around the release, the one at R + 3 ends as a lone end tag
+    # start tags at R + 3 and R + 4, the first ending as a lone end tag
     pairs = case.timing(rise + 3, 20, SYMBOL_SPACING, False)
     data = Channel(rng, 0).samples(20)
     for n, (first_edge, completing) in enumerate(pairs):
@@ -871,46 +891,69 @@ def run_reset_main():
         case.sample(completing, 0, data[2 * n + 1], end=int(n == 19))
     case.bound(0, pairs[-1][1])
     lone = pairs[-1][1]
-    starts = {0: lone + 300, 1: rise + 4, 2: rise + 5, 3: through_end + 300}
-    for lane in (1, 2):
-        starts[lane] = case.burst(lane, starts[lane], second[lane], rng.randint(0, 3), 60) + BURST_GAP
+    starts = [lone + 300, case.burst(1, rise + 4, cut[1][1], rng.randint(0, 3), 60) + BURST_GAP]
 
-    # Second reset: write-backs cut on every lane. The following bursts run into
-    # the reset, and lane 3's start tag at F loads a set that stays known.
-    second_fall = rise + 4000
+    # Second reset: write-backs cut 10 and 30 edges after their end tags, and
+    # the following bursts run into the reset. Lane 1's start tag at F loads a
+    # set that no burst writes back.
+    second_fall = rise + 7500
     second_rise = second_fall + 40
-    for lane, offset in enumerate((6, 14, 22, 30)):
-        cut = second_fall - offset
-        last_burst(case, lane, starts[lane], second[lane], cut, lambda start, lane=lane: second[lane])
-        case.burst(lane, cut + BURST_GAP, first[3] if lane == 3 else second[lane], 2, 10)
+    for lane, offset in ((0, 10), (1, 30)):
+        end = second_fall - offset
+        last_burst(case, lane, starts[lane], cut[lane][1], end, lambda start, sid=cut[lane][1]: sid)
+        case.burst(lane, end + BURST_GAP, kept if lane == 1 else cut[lane][2], 2, 10)
     case.main_reset(second_fall, second_rise)
+
+    # third reset: write-backs cut 18 and 26 edges after their end tags, then a start tag at R + 5
+    third_fall = second_rise + 3000
+    third_rise = third_fall + 20
+    for lane, offset in ((0, 18), (1, 26)):
+        start = second_fall + 400 + 20 * lane
+        sid = cut[lane][2]
+        last_burst(case, lane, start, sid, third_fall - offset, lambda start, sid=sid: sid)
+    case.main_reset(third_fall, third_rise)
+    kept_end = case.burst(1, third_rise + 5, kept, rng.randint(0, 3), 40)
 
     traffic(case, list(range(LANES)), known, writes_done, fall - WINDOW - 200)
 
     # access in the first cycle after the release, then the reset values
-    for lane in range(3):
-        del known[lane][first[lane]]
-    case.write(page_address(3, STEP), step_code(7, 7), rise, free=True)
-    case.read(page_address(3, STEP), rise + 4)
-    for lane in (1, 2):
-        for offset in (STEP, NOTCH, STATUS, ERRSUM, SYMCNT):
-            case.read(page_address(lane, offset), rise + 4)
-    for lane in (0, 3):
-        for offset in (NOTCH, STATUS, ERRSUM):
-            case.read(page_address(lane, offset), rise + 4)
+    for lane in range(LANES):
+        del known[lane][cut[lane][0]]
+    case.write(page_address(0, STEP), step_code(7, 7), rise, free=True)
+    case.read(page_address(0, STEP), rise + 4)
+    for offset in (STEP, NOTCH, STATUS, ERRSUM, SYMCNT):
+        case.read(page_address(1, offset), rise + 4)
+    for offset in (NOTCH, STATUS, ERRSUM):
+        case.read(page_address(0, offset), rise + 4)
     for tap in sid_zero:
         case.read(store_address(0, 0, tap), lone + WINDOW + 1)
-    for lane in range(3):
-        case.check_set(lane, first[lane], case.port)
-        case.read(store_address(lane, second[lane], rng.randrange(32)), case.port)
+    for lane in range(LANES):
+        case.check_set(lane, cut[lane][0], case.port)
+        case.read(store_address(lane, cut[lane][1], rng.randrange(32)), case.port)
+
+    # sets of the later resets, written while the bursts run on the others
+    for lane in range(LANES):
+        known[lane][cut[lane][2]] = case.write_set(lane, cut[lane][2], plausible_taps(rng))
+    known[1][kept] = case.write_set(1, kept, plausible_taps(rng))
+    if case.port > second_fall - WINDOW - 200:
+        raise ValueError("reset_main: the sets are written too late for the second reset")
     traffic(case, list(range(LANES)), known, case.port, second_fall - WINDOW - 200)
 
     # access held through the second reset
+    for lane in range(LANES):
+        del known[lane][cut[lane][1]]
     case.write(page_address(0, STEP), step_code(5, 4), second_fall + 10, free=True)
     case.read(page_address(0, STEP), second_rise + 4)
     for lane in range(LANES):
-        case.check_set(lane, second[lane], case.port)
-    case.read(store_address(3, first[3], 5), case.port)
+        case.check_set(lane, cut[lane][1], case.port)
+    case.read(store_address(0, cut[0][2], 5), case.port)
+    case.read(store_address(1, kept, 5), case.port)
+    traffic(case, list(range(LANES)), known, case.port, third_fall - WINDOW - 200)
+
+    for lane in range(LANES):
+        del known[lane][cut[lane][2]]
+        case.check_set(lane, cut[lane][2], third_rise + 4)
+    case.read(store_address(1, kept, 5), kept_end + WINDOW + 1)
     for lane in range(LANES):
         for offset in (NOTCH, STATUS, ERRSUM, SYMCNT):
             case.read(page_address(lane, offset), case.port)
@@ -961,10 +1004,23 @@ RUNS = [run_workload, run_rates, run_modulation, run_notch, run_registers, run_p
         run_reset_main, run_reset_reg]
 
 
+def rtl_lanes():
+    with open(TOP) as handle:
+        found = re.findall(r"^\s*parameter\s+int\s+LANES\s*=\s*(\d+)", handle.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{os.path.relpath(TOP, ROOT)} has {len(found)} lines 'parameter int LANES = N'")
+    return int(found[0])
+
+
 def main():
     folder = CASES
     if len(sys.argv) == 3 and sys.argv[1] == "--out":
         folder = sys.argv[2]
+    lanes = rtl_lanes()
+    if lanes != LANES:
+        print(f"gen_cases.py: the model has LANES = {LANES} but {os.path.relpath(TOP, ROOT)} defaults to "
+              f"LANES = {lanes}, so no vectors are written", file=sys.stderr)
+        return 1
     os.makedirs(folder, exist_ok=True)
     total = 0
     for run in RUNS:

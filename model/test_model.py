@@ -1,6 +1,6 @@
 import sys
 
-from eq_model import (Block, Burst, ModelError, NOTCH, STATUS, STEP, ERRSUM, SYMCNT, GUARD,
+from eq_model import (Block, Burst, ModelError, NOTCH, STATUS, STEP, ERRSUM, SYMCNT, GUARD, LANES,
                       magnitude_code, page_address, rnd, sat, slicer, store_address)
 
 
@@ -127,18 +127,28 @@ def write_set(block, edge, lane, sid, taps):
 def test_register_page():
     block = Block()
     read = lambda lane, offset: block.access(10, 0, page_address(lane, offset))[0]
-    assert [read(2, offset) for offset in range(8)] == [0x66, 0, 0, 0, 0, 0, 0, 0]
-    block.access(10, 1, page_address(2, STEP), 0xFFFFFFFF)
-    block.access(10, 1, page_address(2, NOTCH), 0x12345678)
+    assert [read(1, offset) for offset in range(8)] == [0x66, 0, 0, 0, 0, 0, 0, 0]
+    block.access(10, 1, page_address(1, STEP), 0xFFFFFFFF)
+    block.access(10, 1, page_address(1, NOTCH), 0x12345678)
     for offset in (STATUS, ERRSUM, SYMCNT, GUARD, 0x7FF):
-        block.access(10, 1, page_address(2, offset), 0xFFFFFFFF)
-    assert [read(2, offset) for offset in range(6)] == [0xFFF, 0, 0, 0, 0, 0]
-    assert read(2, 0x7FF) == 0
-    assert read(1, STEP) == 0x66
+        block.access(10, 1, page_address(1, offset), 0xFFFFFFFF)
+    assert [read(1, offset) for offset in range(6)] == [0xFFF, 0, 0, 0, 0, 0]
+    assert read(1, 0x7FF) == 0
+    assert read(0, STEP) == 0x66
 
-    small = Block(lanes=2)
-    small.access(10, 1, page_address(3, STEP), 0x11)
-    assert small.access(10, 0, page_address(3, STEP))[0] == 0
+
+def test_absent_lanes():
+    block = Block()
+    assert len(block.lanes) == LANES
+    write_set(block, 0, 0, 5, identity_taps())
+    for lane in range(LANES, 4):
+        assert block.access(10, 0, page_address(lane, STEP))[0] == 0
+        block.access(10, 1, page_address(lane, STEP), 0x11)
+        block.access(10, 1, store_address(lane, 5, 0), 0x00070008)
+        assert block.access(10, 0, page_address(lane, STEP))[0] == 0
+        assert block.access(10, 0, store_address(lane, 5, 0))[0] == 0
+    assert block.access(10, 0, page_address(0, STEP))[0] == 0x66
+    assert block.access(10, 0, store_address(0, 5, 0))[0] == 16384 << 16
 
 
 def test_burst_outcomes():

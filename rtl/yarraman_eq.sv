@@ -1,5 +1,5 @@
 module yarraman_eq #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
