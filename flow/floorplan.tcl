@@ -1,0 +1,184 @@
+source [file join [file dirname [info script]] stage.tcl]
+
+foreach lef $lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $build/synth/$design.v
+link_design $design
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# outline
+# Flops count at the area of their scan twins, which replace them before placement.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    continue
+  }
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+# the die, core plus margins, is aspect times as tall as wide
+set linear [expr {2.0 * ($aspect * $margin_x - $margin_y)}]
+set core_width [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# tracks
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+
+# macro column
+# Each lane has two facing pairs: the upper macro in R0 with its pins down, the lower one
+# mirrored with its pins up, around a channel that holds the capture and launch registers.
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+set macro_master [$db findMaster $macro_cell]
+set macro_width [microns [$macro_master getWidth]]
+set macro_height [microns [$macro_master getHeight]]
+set column_left [expr {floor(($core_right - $macro_width) / $site_width) * $site_width}]
+set lanes [llength [get_ports smp_valid*]]
+set pairs [expr {2 * $lanes}]
+set slots {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set slot_top [expr {$core_bottom + ($rows - round($pair * $rows / double($pairs))) * $row_height}]
+  set slot_bottom [expr {$core_bottom + ($rows - round(($pair + 1) * $rows / double($pairs))) * $row_height}]
+  set channel_rows [expr {int(floor(min($channel_max, $slot_top - $slot_bottom - 2 * $macro_height) / $row_height))}]
+  while {1} {
+    set channel [expr {$channel_rows * $row_height}]
+    set lowest [expr {ceil(($slot_bottom + $macro_height - $core_bottom) / $row_height - 1e-6)}]
+    set highest [expr {floor(($slot_top - $macro_height - $channel - $core_bottom) / $row_height + 1e-6)}]
+    if {$lowest <= $highest} break
+    incr channel_rows -1
+  }
+  if {$channel < $channel_min} {
+    error "pair $pair: a slot of [expr {$slot_top - $slot_bottom}] um leaves a channel of $channel um, under $channel_min"
+  }
+  set channel_bottom [expr {$core_bottom + round(($lowest + $highest) / 2.0) * $row_height}]
+  set channel_top [expr {$channel_bottom + $channel}]
+  set lane [expr {$pair / 2}]
+  set upper [expr {2 * ($pair % 2)}]
+  set lower [expr {$upper + 1}]
+  place_macro -macro_name "g_lane\[$lane\].u_lane.u_store.g_bank\[$upper\].u_sram.u_macro" \
+    -location [list $column_left $channel_top] -orientation R0 -exact
+  place_macro -macro_name "g_lane\[$lane\].u_lane.u_store.g_bank\[$lower\].u_sram.u_macro" \
+    -location [list $column_left [expr {$channel_bottom - $macro_height}]] -orientation MX -exact
+  lappend slots [list $lane $slot_bottom $slot_top]
+}
+cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+# macro keep-outs
+# No cell stands within a row of a macro. The channels and the space between pairs stay open
+# to the lane whose slot they are in.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $macro_keepout]}] \
+    [expr {max([$box yMin] - [dbu $macro_keepout], [dbu $core_bottom])}] [dbu $core_right] \
+    [expr {min([$box yMax] + [dbu $macro_keepout], [dbu $core_top])}]
+}
+
+# lane regions
+# Inclusive regions hold each lane's cells in its band west of the column and in its two
+# slots of the column, while buffers and other cells may still enter.
+set logic_right [expr {$column_left - $macro_keepout}]
+set band_rows [expr {($rows - round($north_strip / $row_height)) / double($lanes)}]
+set band_top_row [expr {$rows - round($north_strip / $row_height)}]
+set bands {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set top [expr {$core_bottom + ($band_top_row - round($lane * $band_rows)) * $row_height}]
+  set bottom [expr {$core_bottom + ($band_top_row - round(($lane + 1) * $band_rows)) * $row_height}]
+  lappend bands [list $bottom $top]
+  set region [odb::dbRegion_create $block "lane$lane"]
+  odb::dbBox_create $region [dbu $core_left] [dbu $bottom] [dbu $logic_right] [dbu $top]
+  set lane_slots [lmap slot $slots { if {[lindex $slot 0] == $lane} { set slot } else continue }]
+  odb::dbBox_create $region [dbu $logic_right] [dbu [lindex $lane_slots end 1]] [dbu $core_right] \
+    [dbu [lindex $lane_slots 0 2]]
+  set group [odb::dbGroup_create $region "lane$lane"]
+  set prefix "g_lane\[$lane\]."
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first $prefix $name] == 0 && ![[$inst getMaster] isBlock]} { $group addInst $inst }
+  }
+}
+set strip_bottom [lindex $bands 0 1]
+set region [odb::dbRegion_create $block register]
+odb::dbBox_create $region [dbu $core_left] [dbu $strip_bottom] [dbu $logic_right] [dbu $core_top]
+set group [odb::dbGroup_create $region register]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach unit $register_units {
+    if {[string first "$unit." $name] == 0} { $group addInst $inst }
+  }
+}
+
+# west pins
+# Each lane's 64 pins share its band in the demodulator's order, lane 0 at the north end,
+# every bus with its least significant bit first.
+set west_order {
+  smp_valid 1 smp_i 12 smp_q 12 tag_start 1 tag_end 1 tag_sid 6 tag_mod 3
+  sym_valid 1 sym_end 1 sym_soft_i 10 sym_soft_q 10 sym_hard 6
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set pins {}
+  foreach {bus width} $west_order {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend pins "$bus\[[expr {$lane * $width + $bit}]\]"
+    }
+  }
+  lassign [lindex $bands $lane] bottom top
+  set pitch [expr {($top - $bottom) / [llength $pins]}]
+  set index 0
+  foreach pin $pins {
+    set y [expr {round(($top - ($index + 0.5) * $pitch) / $track_pitch_y) * $track_pitch_y}]
+    place_pin -pin_name $pin -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+# north pins
+# clk stands over the middle of the logic, the register port and test pins follow it east.
+set chains [llength [get_ports scan_in*]]
+set north_order {clk reg_clk reg_req reg_we}
+for {set bit 0} {$bit < 14} {incr bit} { lappend north_order "reg_addr\[$bit\]" }
+for {set bit 0} {$bit < 32} {incr bit} { lappend north_order "reg_wdata\[$bit\]" }
+lappend north_order reg_ack
+for {set bit 0} {$bit < 32} {incr bit} { lappend north_order "reg_rdata\[$bit\]" }
+lappend north_order rst_n reg_rst_n scan_en test_mode
+for {set chain 0} {$chain < $chains} {incr chain} { lappend north_order "scan_in\[$chain\]" }
+for {set chain 0} {$chain < $chains} {incr chain} { lappend north_order "scan_out\[$chain\]" }
+set x [expr {round(($core_left + $logic_right) / 2.0 / $track_pitch_x) * $track_pitch_x}]
+set pitch [expr {floor(min($north_pin_pitch, ($logic_right - $x) / [llength $north_order]) / $track_pitch_x) * $track_pitch_x}]
+foreach pin $north_order {
+  place_pin -pin_name $pin -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+
+write_stage floorplan

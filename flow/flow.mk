@@ -1,0 +1,61 @@
+DESIGN := yarraman_eq
+BUILD ?= build
+RTL ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SDC_FILES := $(sort $(wildcard constraints/$(DESIGN).*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES) tools/tools.mk
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+
+.PHONY: synth floorplan scan grid global stitch place picture check-floorplan FORCE
+
+# content stamps
+# A step runs again only when the content of an input changes. Its stamp holds the inputs'
+# checksums and is rewritten only when they differ, so a new date alone starts nothing.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a tool with its log in the step's folder, and shows the log's end if it fails.
+define logged
+	@mkdir -p $(@D)
+	$(1) > $(2) 2>&1 || { tail -40 $(2); false; }
+endef
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/synth/inputs.md5: $(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.md5
+	$(call logged,$(SYNTH) $(SYNTH_SCRIPT) $@ $(FUNC_SDC) $(RTL),$(BUILD)/synth/synth.log)
+
+# layout stages, each from the database of the one before
+define stage
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+
+$(BUILD)/$(1)/inputs.md5: flow/$(1).tcl $(FLOW_COMMON) $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.md5
+	$$(call logged,$(PNR) flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v))
+$(eval $(call stage,scan,$(BUILD)/floorplan/$(DESIGN).odb))
+$(eval $(call stage,grid,$(BUILD)/scan/$(DESIGN).odb))
+$(eval $(call stage,global,$(BUILD)/grid/$(DESIGN).odb))
+$(eval $(call stage,stitch,$(BUILD)/global/$(DESIGN).odb))
+$(eval $(call stage,place,$(BUILD)/stitch/$(DESIGN).odb))
+
+picture: $(BUILD)/place/$(DESIGN).png
+
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
+	$(call logged,PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_FILE=$@ PICTURE_RESOLUTION=2.5 $(PICTURE) flow/picture.tcl,$(BUILD)/place/picture.log)
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --start $(BUILD)/scan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] stage.tcl]
+read_stage stitch $func_sdc
+
+# The macros' clock pins will be taken from the tree about 1 ns ahead of the registers, for
+# hold at their inputs. Placement times them so already, so that the paths into the macros
+# keep that much room.
+set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_cell"] -filter "name == A_CLK"]
+set_clock_latency [expr {-$macro_clock_advance}] $macro_clocks
+
+build_trees
+join_regions
+detailed_placement
+
+estimate_parasitics -placement
+repair_design -case_ports
+join_regions
+detailed_placement
+
+# Area counts for little at this utilization, and every end within reach is closed, so
+# that the paths left over are those that the RTL must shorten.
+set_opt_config -area_per_period $area_per_period -close_reachable 1
+estimate_parasitics -placement
+repair_timing -setup
+join_regions
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+report_checks -path_delay max -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_cell"]] -digits 3
+report_failing_paths -format tsv -max_count 40 -file $build/place/failing.tsv
+check_routability -report_file $build/place/congestion.rpt
+
+write_stage place

@@ -1,0 +1,66 @@
+# design
+set design yarraman_eq
+# Sign-off reads layouts against the kit's files as the flow's platform holds them, so the
+# flow takes its LEF and Liberty from there too.
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro_cell RM_IHPSG13_1P_256x64_c2_bm_bist
+set lefs [list $kit/lef/sg13g2_tech.lef $kit/lef/sg13g2_stdcell.lef $kit/lef/$macro_cell.lef]
+set slow_libs [list $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/lib/${macro_cell}_slow_1p08V_125C.lib]
+set fast_libs [list $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/lib/${macro_cell}_fast_1p32V_m55C.lib]
+set func_sdc constraints/$design.func.sdc
+set shift_sdc constraints/$design.shift.sdc
+set rc_settings $kit/setRC.tcl
+set dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# floorplan
+set utilization 0.62
+set aspect 1.3
+set core_margin 7.56
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set channel_min 70.0
+set channel_max 80.0
+set macro_keepout 3.78
+set north_strip 60.0
+set register_units {u_regport u_regctl}
+set west_pin_layer Metal3
+set north_pin_layer Metal4
+set north_pin_pitch 4.8
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# scan
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set chains_per_lane 4
+set asynchronous_inputs {rst_n reg_rst_n}
+set clock_gate_cell sg13g2_slgcp_1
+set port_buffer_cell sg13g2_buf_1
+
+# grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.70
+set macro_clock_advance 1.0
+set layer_adjustment 0.3
+set area_per_period 10
+set tree_min_loads 500
+set tree_fanout 8
+set tree_cell sg13g2_buf_4
+set clock_pins {CLK A_CLK}

@@ -1,0 +1,155 @@
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(FLOW_BUILD)
+
+proc stage_database {stage} {
+  global build design
+  return $build/$stage/$design.odb
+}
+
+proc read_stage {stage {sdc ""}} {
+  global slow_libs rc_settings signal_layers clock_layers dont_use layer_adjustment
+  foreach lib $slow_libs { read_liberty $lib }
+  read_db [stage_database $stage]
+  if {$sdc ne ""} { read_sdc $sdc }
+  source $rc_settings
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  set_dont_use $dont_use
+}
+
+proc write_stage {stage} {
+  global build design
+  file mkdir $build/$stage
+  write_db [stage_database $stage]
+  write_def $build/$stage/$design.def
+}
+
+# The placer and legalizer keep every region closed to cells outside its group. To let
+# buffers and top-level cells stand among the lane's cells, each cell without a group joins
+# the region that it stands in or is nearest to, or before placement the one that most of
+# its neighbours are in.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set chosen ""
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      set region [lindex [nearest_region [$box xMin] [$box yMin] [$box getDX] [$box getDY]] 0]
+      set chosen [lindex [$region getGroups] 0]
+    } else {
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} continue
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} { dict incr votes [$group getName] }
+        }
+      }
+      set best 0
+      dict for {name count} $votes {
+        if {$count > $best} { set best $count; set chosen [$block findGroup $name] }
+      }
+      if {$chosen eq ""} { set chosen [$block findGroup register] }
+    }
+    $chosen addInst $inst
+    incr joined
+  }
+  puts "regions: $joined cells joined a group"
+}
+
+# The region nearest to a cell of the given size at x y, and the nearest place for the
+# cell inside it, as {region x y}.
+proc nearest_region {x y width height} {
+  set best ""
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      set near_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+      set near_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $region $near_x $near_y] }
+    }
+  }
+  lrange $best 1 3
+}
+
+# Resets and scan_en reach most registers. The repair's buffering follows the wire and
+# chains its buffers across the die, so these nets get a balanced tree instead: the sinks
+# are split by place into at most tree_fanout groups at every level, and each group gets
+# a buffer at its middle.
+proc build_trees {} {
+  global tree_min_loads tree_fanout tree_cell clock_pins tree_count
+  set tree_count 0
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $tree_cell]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set driver ""
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[[$iterm getMTerm] getName] in $clock_pins} { set clocked 1 }
+      }
+    }
+    if {[llength $loads] < $tree_min_loads || $clocked} continue
+    if {$driver ne "" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+    set items [lmap iterm $loads { list {*}[iterm_place $iterm] $iterm }]
+    foreach iterm $loads { $iterm disconnect }
+    set root [tree_node $block $master "tree_[$net getId]" $items]
+    [[lindex $root 2] findITerm A] connect $net
+    puts "tree: [$net getName] reaches [llength $loads] pins"
+  }
+}
+
+proc iterm_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Returns {x y buffer} for a buffer that drives the items, each {x y iterm-or-buffer}.
+proc tree_node {block master name items} {
+  global tree_fanout
+  set count [llength $items]
+  if {$count > $tree_fanout} {
+    set depth [expr {int(ceil(log($count) / log($tree_fanout) - 1e-9))}]
+    set parts [expr {int(ceil($count / pow($tree_fanout, $depth - 1)))}]
+    set items [lmap part [split_items $items [expr {min($parts, $tree_fanout)}]] {
+      tree_node $block $master $name $part
+    }]
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 0 }]] / double([llength $items]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double([llength $items]))}]
+  # the middle of a group can fall on the macro column
+  lassign [nearest_region $x $y [$master getWidth] [$master getHeight]] region x y
+  global tree_count
+  incr tree_count
+  set buffer [odb::dbInst_create $block $master "${name}_$tree_count"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block "${name}_net_$tree_count"]
+  [$buffer findITerm X] connect $out
+  foreach item $items {
+    set load [lindex $item 2]
+    if {[string match "*dbITerm*" $load]} { $load connect $out } else { [$load findITerm A] connect $out }
+  }
+  list $x $y $buffer
+}
+
+# Splits items into parts of near-equal count, halving across the wider spread each time.
+proc split_items {items parts} {
+  if {$parts <= 1} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set first [expr {$parts / 2}]
+  set cut [expr {round([llength $items] * $first / double($parts))}]
+  concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_items [lrange $sorted $cut end] [expr {$parts - $first}]]
+}
