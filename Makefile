@@ -1,0 +1,60 @@
+SHELL := bash
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk
+
+RUNS := workload rates modulation notch registers protocol reset_main reset_reg
+BENCH_DIR := $(BUILD)/bench
+BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+.PHONY: ci test model cases cases-check bench bench-4state signoff-ci early signoff
+
+# reference model and its vectors
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
+
+# testbench in the two-state simulator, as sign-off runs it
+$(BENCH_DIR)/inputs.md5: $(RTL) tb/yarraman_eq_tb.sv tb/files.f tb/models/sg13g2_slgcp_1.v FORCE
+	$(stamp)
+
+$(BENCH_DIR)/obj/sim: $(BENCH_DIR)/inputs.md5
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top-module yarraman_eq_tb \
+	  --Mdir $(BENCH_DIR)/obj -o sim $(RTL) -f tb/files.f > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; false; }
+
+bench: $(BENCH_DIR)/obj/sim
+	@pass=0; fail=0; \
+	for run in $(RUNS); do \
+	  $(BENCH_DIR)/obj/sim +verilator+quiet +test=$$run +period_ns=6.51 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; \
+	  then pass=$$((pass+1)); echo "pass $$run"; \
+	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 $(BENCH_DIR)/$$run.log; fi; \
+	done; \
+	grep FIGURE $(BENCH_DIR)/workload.log || true; \
+	echo "bench: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+bench-4state:
+	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk sim-4state RTL="$(RTL)" RUNS="$(RUNS)" BUILD=$(BUILD)
+
+# sign-off command: the groups that CI runs, and the placed layout's constraints
+signoff-ci:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+early: $(BUILD)/place/$(DESIGN).odb
+	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff-early
+
+signoff: place
+	$(SIGNOFF)
+
+ci: model cases-check bench signoff-ci place early check-floorplan
+
+test: ci
