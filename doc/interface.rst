@@ -200,7 +200,8 @@ Burst ends with ``tag_end``                      Write-back, then ERRSUM, SYMCNT
 Next burst uses the same SID                     The write-back always finishes before the next load, so the new
                                                  burst starts from the taps just written.
 ``tag_start`` less than 30 edges after the       Protocol error: the start tag is ignored, with every sample up to
-previous ``tag_end``                             the next start tag. The previous burst's write-back is unaffected.
+previous ``tag_end``, or after a start tag that  the next start tag. The previous burst's write-back is unaffected.
+abandoned a burst
 ``tag_start`` while a burst is active            Protocol error: the active burst is abandoned with no write-back,
 (a start without an end)                         and its statistics and the notch's saved value are not updated.
                                                  A symbol whose completing sample came earlier is still output.
