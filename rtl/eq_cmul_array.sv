@@ -13,7 +13,8 @@ module eq_cmul_array (
 );
 
   // p = a * b + r on each part, r being 2^round_bit (2^round_bit - 1 on the imaginary part with
-  // round_down), from registered operands through two product stages
+  // round_down); with round_en the sum leaves shifted right by round_bit + 1. Registered operands
+  // go through three product stages, so p is ready four cycles after the operands are read
   for (genvar m = 0; m < 4; m++) begin : g_mul
 
     logic signed [15:0] ai;
@@ -23,29 +24,6 @@ module eq_cmul_array (
     logic               round_next;
     logic [4:0]         point_next;
     logic               down_next;
-    logic signed [7:0]  bi_hi;
-    logic signed [7:0]  bq_hi;
-    logic signed [8:0]  bi_lo;
-    logic signed [8:0]  bq_lo;
-
-    logic signed [23:0] ii_hi;
-    logic signed [23:0] qq_hi;
-    logic signed [23:0] iq_hi;
-    logic signed [23:0] qi_hi;
-    logic signed [24:0] ii_lo;
-    logic signed [24:0] qq_lo;
-    logic signed [24:0] iq_lo;
-    logic signed [24:0] qi_lo;
-
-    logic signed [24:0] re_hi;
-    logic signed [25:0] re_lo;
-    logic signed [24:0] im_hi;
-    logic signed [25:0] im_lo;
-    logic               rounding;
-    logic [4:0]         point;
-    logic               down;
-    logic [32:0]        bias_i;
-    logic [32:0]        bias_q;
 
     // operands
     always_ff @(posedge clk or negedge core_rst_n) begin
@@ -68,54 +46,104 @@ module eq_cmul_array (
       end
     end
 
-    // b split into a signed upper and an unsigned lower byte
-    assign bi_hi = bi[15:8];
-    assign bq_hi = bq[15:8];
-    assign bi_lo = {1'b0, bi[7:0]};
-    assign bq_lo = {1'b0, bq[7:0]};
+    // rounding constant, below 2^19 for every step size
+    logic [18:0]        bias_i;
+    logic [18:0]        bias_q;
 
-    assign ii_hi = ai * bi_hi;
-    assign qq_hi = aq * bq_hi;
-    assign iq_hi = ai * bq_hi;
-    assign qi_hi = aq * bi_hi;
-    assign ii_lo = ai * bi_lo;
-    assign qq_lo = aq * bq_lo;
-    assign iq_lo = ai * bq_lo;
-    assign qi_lo = aq * bi_lo;
+    assign bias_i = round_next ? 19'd1 << point_next : 19'd0;
+    assign bias_q = round_next && down_next ? bias_i - 19'd1 : bias_i;
 
-    // first stage: the two bytes of each part
-    always_ff @(posedge clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        re_hi <= '0;
-        re_lo <= '0;
-        im_hi <= '0;
-        im_lo <= '0;
-        rounding <= 1'b0;
-        point <= '0;
-        down <= 1'b0;
-      end else begin
-        re_hi <= 25'(ii_hi) - 25'(qq_hi);
-        re_lo <= 26'(ii_lo) - 26'(qq_lo);
-        im_hi <= 25'(iq_hi) + 25'(qi_hi);
-        im_lo <= 26'(iq_lo) + 26'(qi_lo);
-        rounding <= round_next;
-        point <= point_next;
-        down <= down_next;
+    // first stage: a times each nibble of b, the top nibble signed, the lowest with the constant
+    logic               rounding;
+    logic [4:0]         point;
+
+    for (genvar k = 0; k < 4; k++) begin : g_nibble
+      localparam int WIDTH = k == 0 ? 22 : 21;
+
+      logic signed [4:0]       nibble_i;
+      logic signed [4:0]       nibble_q;
+      logic signed [WIDTH-1:0] ii;
+      logic signed [WIDTH-1:0] qq;
+      logic signed [WIDTH-1:0] iq;
+      logic signed [WIDTH-1:0] qi;
+      logic signed [WIDTH-1:0] re;
+      logic signed [WIDTH-1:0] im;
+
+      if (k == 3) begin : g_signed
+        assign nibble_i = 5'($signed(bi[15:12]));
+        assign nibble_q = 5'($signed(bq[15:12]));
+      end else begin : g_unsigned
+        assign nibble_i = {1'b0, bi[4 * k +: 4]};
+        assign nibble_q = {1'b0, bq[4 * k +: 4]};
+      end
+
+      assign ii = ai * nibble_i;
+      assign qq = aq * nibble_q;
+      assign iq = ai * nibble_q;
+      assign qi = aq * nibble_i;
+
+      always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          re <= '0;
+          im <= '0;
+        end else if (k == 0) begin
+          re <= ii - qq + WIDTH'(bias_i);
+          im <= iq + qi + WIDTH'(bias_q);
+        end else begin
+          re <= ii - qq;
+          im <= iq + qi;
+        end
       end
     end
 
-    // second stage: an imaginary part reaches 2^31 when all four parts are -2^15, so the exact
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        rounding <= 1'b0;
+        point <= '0;
+      end else begin
+        rounding <= round_next;
+        point <= point_next;
+      end
+    end
+
+    // second stage: the low and high bytes of b
+    logic signed [25:0] re_lo;
+    logic signed [24:0] re_hi;
+    logic signed [25:0] im_lo;
+    logic signed [24:0] im_hi;
+    logic [4:0]         shift;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        re_lo <= '0;
+        re_hi <= '0;
+        im_lo <= '0;
+        im_hi <= '0;
+        shift <= '0;
+      end else begin
+        re_lo <= 26'(g_nibble[0].re) + (26'(g_nibble[1].re) <<< 4);
+        re_hi <= 25'(g_nibble[2].re) + (25'(g_nibble[3].re) <<< 4);
+        im_lo <= 26'(g_nibble[0].im) + (26'(g_nibble[1].im) <<< 4);
+        im_hi <= 25'(g_nibble[2].im) + (25'(g_nibble[3].im) <<< 4);
+        shift <= rounding ? point + 5'd1 : 5'd0;
+      end
+    end
+
+    // third stage: an imaginary part reaches 2^31 when all four parts are -2^15, so the exact
     // sums need 33 bits
-    assign bias_i = rounding ? 33'd1 << point : 33'd0;
-    assign bias_q = rounding && down ? ~(33'h1ffffffff << point) : bias_i;
+    logic signed [32:0] sum_i;
+    logic signed [32:0] sum_q;
+
+    assign sum_i = (33'(re_hi) <<< 8) + 33'(re_lo);
+    assign sum_q = (33'(im_hi) <<< 8) + 33'(im_lo);
 
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         p_i[m] <= '0;
         p_q[m] <= '0;
       end else begin
-        p_i[m] <= (33'(re_hi) <<< 8) + 33'(re_lo) + bias_i;
-        p_q[m] <= (33'(im_hi) <<< 8) + 33'(im_lo) + bias_q;
+        p_i[m] <= sum_i >>> shift;
+        p_q[m] <= sum_q >>> shift;
       end
     end
 

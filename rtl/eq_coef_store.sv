@@ -13,7 +13,7 @@ module eq_coef_store (
   output logic                  load_valid,
   output logic [1:0]            load_group,
   output logic [255:0]          load_data,
-  output logic [1:0]            wb_group,
+  output logic [1:0]            wb_group_next,
   input  logic [255:0]          ffe_taps,
   input  logic [255:0]          dfe_taps,
 
@@ -32,12 +32,16 @@ module eq_coef_store (
   // sequencer state
   logic [5:0]               active_sid;
   logic                     loading;
+  logic                     loading_next;
   logic [1:0]               load_step;
   logic                     writing;
+  logic                     writing_next;
   logic [1:0]               write_step;
+  logic [1:0]               write_step_next;
   logic                     armed;
   logic                     skip;
   logic                     access_pending;
+  logic                     access_pending_next;
 
   // launch registers, cleared synchronously so that the macro pins move only at clock edges
   logic [3:0]               launch_enable;
@@ -49,16 +53,19 @@ module eq_coef_store (
   logic [3:0][63:0]         rdata;
   logic [3:0][63:0]         captured;
 
-  // a read leaves its macro idle for the next cycle
+  // a read leaves its macro idle for the next cycle; the arbiter sees that from a copy of the
+  // launch registers' state beside it, as the macros stand far apart
   logic [3:0]               reading;
+  logic [3:0]               reading_copy;
+  logic [3:0]               reading_next;
   logic                     all_free;
   logic [1:0]               access_macro;
   logic                     access_free;
 
   assign reading = launch_enable & ~launch_write;
-  assign all_free = ~|reading;
+  assign all_free = ~|reading_copy;
   assign access_macro = access_tap[2:1];
-  assign access_free = ~reading[access_macro];
+  assign access_free = ~reading_copy[access_macro];
 
   // arbiter, burst traffic first
   logic                     start_load;
@@ -68,6 +75,36 @@ module eq_coef_store (
   assign start_load = loading & all_free;
   assign start_write = writing & ~loading & all_free;
   assign start_access = access_pending & ~loading & ~writing & access_free;
+
+  always_comb begin
+    loading_next = loading;
+    if (load_request) begin
+      loading_next = 1'b1;
+    end else if (start_load) begin
+      loading_next = load_step != 2'd3;
+    end
+
+    writing_next = writing;
+    write_step_next = write_step;
+    if (writeback_request && !skip) begin
+      writing_next = 1'b1;
+      write_step_next = '0;
+    end else if (start_write) begin
+      writing_next = write_step != 2'd3;
+      write_step_next = write_step + 2'd1;
+    end
+
+    access_pending_next = access_pending;
+    if (access_request) begin
+      access_pending_next = 1'b1;
+    end else if (start_access) begin
+      access_pending_next = 1'b0;
+    end
+
+    for (int m = 0; m < 4; m++) begin
+      reading_next[m] = store_rst_n & (start_load | (start_access & (access_macro == 2'(m)) & ~access_write));
+    end
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -79,28 +116,27 @@ module eq_coef_store (
       armed <= 1'b0;
       skip <= 1'b0;
       access_pending <= 1'b0;
+      reading_copy <= '0;
       writeback_done <= 1'b0;
     end else begin
+      loading <= loading_next;
+      writing <= writing_next;
+      write_step <= write_step_next;
+      access_pending <= access_pending_next;
+      reading_copy <= reading_next;
       writeback_done <= 1'b0;
 
       if (load_request) begin
         active_sid <= load_sid;
-        loading <= 1'b1;
         load_step <= '0;
         armed <= 1'b1;
         skip <= 1'b0;
       end else if (start_load) begin
         load_step <= load_step + 2'd1;
-        loading <= load_step != 2'd3;
       end
 
-      if (writeback_request && !skip) begin
-        writing <= 1'b1;
-        write_step <= '0;
-      end else if (start_write) begin
-        write_step <= write_step + 2'd1;
-        writing <= write_step != 2'd3;
-        writeback_done <= write_step == 2'd3;
+      if (start_write && write_step == 2'd3) begin
+        writeback_done <= 1'b1;
       end
 
       // a skipped write-back leaves the set as the register port wrote it
@@ -116,26 +152,42 @@ module eq_coef_store (
       if (start_access && access_write && armed && access_sid == active_sid) begin
         skip <= 1'b1;
       end
-
-      if (access_request) begin
-        access_pending <= 1'b1;
-      end else if (start_access) begin
-        access_pending <= 1'b0;
-      end
     end
   end
 
-  assign wb_group = write_step;
+  // the group about to be written, which the tap bank sees from a copy of write_step near its loads
+  assign wb_group_next = write_step_next;
 
-  // launch
-  logic [255:0]             group_taps;
-
-  assign group_taps = write_step == 2'd3 ? dfe_taps : ffe_taps;
-
+  // launch: each macro's registers decide from copies of the sequencer state kept beside them
   for (genvar m = 0; m < 4; m++) begin : g_launch
+    logic loading_here;
+    logic writing_here;
+    logic free_here;
+    logic pending_here;
+    logic taps_dfe;
+    logic load_here;
+    logic write_here;
     logic access_here;
 
-    assign access_here = start_access & (access_macro == 2'(m));
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        loading_here <= 1'b0;
+        writing_here <= 1'b0;
+        free_here <= 1'b1;
+        pending_here <= 1'b0;
+        taps_dfe <= 1'b0;
+      end else begin
+        loading_here <= loading_next;
+        writing_here <= writing_next;
+        free_here <= ~|reading_next;
+        pending_here <= access_pending_next;
+        taps_dfe <= write_step_next == 2'd3;
+      end
+    end
+
+    assign load_here = loading_here & free_here;
+    assign write_here = writing_here & ~loading_here & free_here;
+    assign access_here = pending_here & ~loading_here & ~writing_here & ~reading[m] & (access_macro == 2'(m));
 
     always_ff @(posedge clk) begin
       if (!store_rst_n) begin
@@ -144,16 +196,16 @@ module eq_coef_store (
         launch_addr[m] <= '0;
         launch_mask[m] <= '0;
         launch_data[m] <= '0;
-      end else if (start_load) begin
+      end else if (load_here) begin
         launch_enable[m] <= 1'b1;
         launch_write[m] <= 1'b0;
         launch_addr[m] <= {active_sid, load_step};
-      end else if (start_write) begin
+      end else if (write_here) begin
         launch_enable[m] <= 1'b1;
         launch_write[m] <= 1'b1;
         launch_addr[m] <= {active_sid, write_step};
         launch_mask[m] <= 2'b11;
-        launch_data[m] <= group_taps[64 * m +: 64];
+        launch_data[m] <= taps_dfe ? dfe_taps[64 * m +: 64] : ffe_taps[64 * m +: 64];
       end else if (access_here) begin
         launch_enable[m] <= 1'b1;
         launch_write[m] <= access_write;
@@ -165,6 +217,13 @@ module eq_coef_store (
         launch_write[m] <= 1'b0;
       end
     end
+
+    // the copies must agree with the sequencer and with the launch registers
+    copy_agrees : assert property (
+      @(posedge clk) disable iff (core_rst_n !== 1'b1)
+      load_here == start_load && write_here == start_write
+      && access_here == (start_access && access_macro == 2'(m)) && reading_copy[m] == reading[m]
+    );
   end
 
   // what each read brings back: the launch cycle, the idle cycle, the capture, then the data

@@ -6,10 +6,13 @@ module eq_dfe_slicer (
   input  logic                  burst_start,
   input  logic [1:0]            modulation,
   input  logic [3:0]            mu_dfe,
+  input  logic                  frame_start,
   input  logic [31:1]           frame_step,
   input  logic                  update_enable,
-  input  logic signed [37:0]    sum_i,
-  input  logic signed [37:0]    sum_q,
+  input  logic signed [37:0]    acc_a_i,
+  input  logic signed [37:0]    acc_a_q,
+  input  logic signed [37:0]    acc_b_i,
+  input  logic signed [37:0]    acc_b_q,
 
   input  logic                  load_valid,
   input  logic [1:0]            load_group,
@@ -27,6 +30,11 @@ module eq_dfe_slicer (
   localparam logic [1:0] QAM16  = 2'd1;
   localparam logic [1:0] QAM32  = 2'd2;
 
+  // frame cycles of the filter output, the decision and the error
+  localparam int Y_CYCLE = 19;
+  localparam int K_CYCLE = 20;
+  localparam int E_CYCLE = 21;
+
   // a decision on one axis is level * A, with level odd (or 0 before the first decision) and A = 2^shift
   logic [3:0]               shift;
 
@@ -38,20 +46,6 @@ module eq_dfe_slicer (
     endcase
   end
 
-  function automatic logic signed [19:0] times_level(logic signed [15:0] x, logic signed [3:0] level);
-    logic signed [19:0] wide;
-    logic signed [19:0] product;
-    wide = 20'(x);
-    case (level < 0 ? -level : level)
-      4'd1:    product = wide;
-      4'd3:    product = (wide <<< 1) + wide;
-      4'd5:    product = (wide <<< 2) + wide;
-      4'd7:    product = (wide <<< 3) - wide;
-      default: product = '0;
-    endcase
-    return level < 0 ? -product : product;
-  endfunction
-
   // decision history as levels, d[0] the newest
   // the update of symbol n reads the history that gave y(n-1), which sits one place further on once
   // D(n-1) is in, so a ninth place is kept
@@ -62,87 +56,130 @@ module eq_dfe_slicer (
   logic [7:0][23:0]         b_i;
   logic [7:0][23:0]         b_q;
 
-  // tap j enters at cycle j + 1: e * conj(d), the rounded step, the new tap, (b >> 8) * d, the sum
-  logic [7:0]               at_product;
-  logic [7:0]               at_write;
-  logic [7:0]               at_filter;
+  // tap j enters at cycle j + 1: e * conj(d), the rounded step with the tap read, the new tap, then
+  // (b >> 8) * d and the sum while the bank takes the new tap; levels and selects come from
+  // registers loaded a cycle ahead
+  logic [7:0]               at_level;
+  logic [7:0]               at_filter_level;
   logic signed [3:0]        level_i;
   logic signed [3:0]        level_q;
   logic signed [3:0]        filter_level_i;
   logic signed [3:0]        filter_level_q;
+  logic [7:0]               at_read;
+  logic [7:0]               at_store;
+  logic                     first_term;
+  logic                     next_term;
 
-  assign at_product = frame_step[8:1];
-  assign at_write = frame_step[10:3];
-  assign at_filter = frame_step[11:4];
+  assign at_level = {frame_step[7:1], frame_start};
+  assign at_filter_level = frame_step[10:3];
 
-  always_comb begin
-    level_i = '0;
-    level_q = '0;
-    filter_level_i = '0;
-    filter_level_q = '0;
-    for (int j = 0; j < 8; j++) begin
-      level_i = level_i | ({4{at_product[j]}} & d_i[j + 1]);
-      level_q = level_q | ({4{at_product[j]}} & d_q[j + 1]);
-      filter_level_i = filter_level_i | ({4{at_filter[j]}} & d_i[j]);
-      filter_level_q = filter_level_q | ({4{at_filter[j]}} & d_q[j]);
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      level_i <= '0;
+      level_q <= '0;
+      filter_level_i <= '0;
+      filter_level_q <= '0;
+      at_read <= '0;
+      at_store <= '0;
+      first_term <= 1'b0;
+      next_term <= 1'b0;
+    end else begin
+      level_i <= select_level(at_level, d_i[8:1]);
+      level_q <= select_level(at_level, d_q[8:1]);
+      filter_level_i <= select_level(at_filter_level, d_i[7:0]);
+      filter_level_q <= select_level(at_filter_level, d_q[7:0]);
+      at_read <= frame_step[8:1];
+      at_store <= frame_step[10:3];
+      first_term <= frame_step[4];
+      next_term <= |frame_step[11:5];
     end
   end
 
-  // e * conj(d) / A, zero while the symbol's update is disabled
-  logic signed [16:0]       grad_i;
-  logic signed [16:0]       grad_q;
+  function automatic logic [3:0] select_level(logic [7:0] at, logic [7:0][3:0] levels);
+    logic [3:0] level;
+    level = '0;
+    for (int j = 0; j < 8; j++) begin
+      level = level | ({4{at[j]}} & levels[j]);
+    end
+    return level;
+  endfunction
+
+  // rnd(e * conj(d), 4 + mu_dfe) from g = e * conj(d) / A: with s = 4 + mu_dfe against A = 2^shift,
+  // the step is g << (shift - s) when s <= shift, else rnd(g, s - shift). The gradient takes the
+  // rounding constant, and one right shift of it by s - shift, after 11 places to the left, gives
+  // the step; amount and constant change only at a start tag
+  logic [4:0]               step_shift;
+  logic [4:0]               amount;
+  logic [10:0]              half;
+
+  assign step_shift = 5'd4 + 5'(mu_dfe);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      amount <= '0;
+      half <= '0;
+    end else begin
+      amount <= 5'd11 + step_shift - 5'(shift);
+      half <= step_shift > 5'(shift) ? 11'd1 << (step_shift - 5'(shift) - 5'd1) : 11'd0;
+    end
+  end
+
+  // e * conj(d) / A with the rounding constant, which alone steps by zero while the symbol's
+  // update is disabled
+  logic signed [17:0]       grad_i;
+  logic signed [17:0]       grad_q;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       grad_i <= '0;
       grad_q <= '0;
     end else if (update_enable) begin
-      grad_i <= 17'(times_level(16'(e_i), level_i)) + 17'(times_level(16'(e_q), level_q));
-      grad_q <= 17'(times_level(16'(e_q), level_i)) - 17'(times_level(16'(e_i), level_q));
+      grad_i <= 18'(e_i * level_i) + 18'(e_q * level_q) + 18'(half);
+      grad_q <= 18'(e_q * level_i) - 18'(e_i * level_q) + 18'(half);
     end else begin
-      grad_i <= '0;
-      grad_q <= '0;
+      grad_i <= 18'(half);
+      grad_q <= 18'(half);
     end
   end
 
-  // rnd(e * conj(d), 4 + mu_dfe)
-  logic [4:0]               step_shift;
-  logic signed [27:0]       half;
+  // the step, and the tap read beside it, so that the bank may stand away from the update, toward
+  // the store
+  logic signed [28:0]       shifted_i;
+  logic signed [28:0]       shifted_q;
   logic signed [25:0]       step_i;
   logic signed [25:0]       step_q;
+  logic signed [23:0]       old_i;
+  logic signed [23:0]       old_q;
 
-  assign step_shift = 5'd4 + 5'(mu_dfe);
-  assign half = 28'sd1 <<< (step_shift - 5'd1);
+  assign shifted_i = $signed({grad_i, 11'd0}) >>> amount;
+  assign shifted_q = $signed({grad_q, 11'd0}) >>> amount;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       step_i <= '0;
       step_q <= '0;
+      old_i <= '0;
+      old_q <= '0;
     end else begin
-      step_i <= 26'(((28'(grad_i) <<< shift) + half) >>> step_shift);
-      step_q <= 26'(((28'(grad_q) <<< shift) + half) >>> step_shift);
+      step_i <= 26'(shifted_i);
+      step_q <= 26'(shifted_q);
+      old_i <= select_tap(at_read, b_i);
+      old_q <= select_tap(at_read, b_q);
     end
   end
 
-  // new tap, written back and kept for its filter product
-  logic signed [23:0]       tap_i;
-  logic signed [23:0]       tap_q;
+  function automatic logic [23:0] select_tap(logic [7:0] at, logic [7:0][23:0] taps);
+    logic [23:0] tap;
+    tap = '0;
+    for (int j = 0; j < 8; j++) begin
+      tap = tap | ({24{at[j]}} & taps[j]);
+    end
+    return tap;
+  endfunction
+
+  // new tap, written into the bank a cycle later; its upper bits give the filter product
   logic [23:0]              new_i;
   logic [23:0]              new_q;
-  logic signed [15:0]       high_i;
-  logic signed [15:0]       high_q;
-
-  always_comb begin
-    tap_i = '0;
-    tap_q = '0;
-    for (int j = 0; j < 8; j++) begin
-      tap_i = tap_i | ({24{at_write[j]}} & b_i[j]);
-      tap_q = tap_q | ({24{at_write[j]}} & b_q[j]);
-    end
-  end
-
-  assign new_i = saturate_24(26'(tap_i) + step_i);
-  assign new_q = saturate_24(26'(tap_q) + step_q);
 
   function automatic logic [23:0] saturate_24(logic signed [25:0] value);
     if (value > 26'sd8388607) return 24'h7fffff;
@@ -152,11 +189,11 @@ module eq_dfe_slicer (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      high_i <= '0;
-      high_q <= '0;
+      new_i <= '0;
+      new_q <= '0;
     end else begin
-      high_i <= new_i[23:8];
-      high_q <= new_q[23:8];
+      new_i <= saturate_24(26'(old_i) + step_i);
+      new_q <= saturate_24(26'(old_q) + step_q);
     end
   end
 
@@ -170,7 +207,7 @@ module eq_dfe_slicer (
 
     eq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load | (at_write[j] & update_enable)),
+      .enable      (load | (at_store[j] & update_enable)),
       .test_enable (scan_en),
       .gated_clk   (tap_clock)
     );
@@ -200,19 +237,19 @@ module eq_dfe_slicer (
     return value[16:1] + 16'(value[0]);
   endfunction
 
-  // (b >> 8) * d / A, then the sum over the eight taps
+  // (b >> 8) * d / A, then the sum over the eight taps, scaled by A when it joins the filter sum
   logic signed [20:0]       term_i;
   logic signed [20:0]       term_q;
-  logic signed [31:0]       feedback_i;
-  logic signed [31:0]       feedback_q;
+  logic signed [23:0]       feedback_i;
+  logic signed [23:0]       feedback_q;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       term_i <= '0;
       term_q <= '0;
     end else begin
-      term_i <= 21'(times_level(high_i, filter_level_i)) - 21'(times_level(high_q, filter_level_q));
-      term_q <= 21'(times_level(high_i, filter_level_q)) + 21'(times_level(high_q, filter_level_i));
+      term_i <= 21'($signed(new_i[23:8]) * filter_level_i) - 21'($signed(new_q[23:8]) * filter_level_q);
+      term_q <= 21'($signed(new_i[23:8]) * filter_level_q) + 21'($signed(new_q[23:8]) * filter_level_i);
     end
   end
 
@@ -220,23 +257,41 @@ module eq_dfe_slicer (
     if (!core_rst_n) begin
       feedback_i <= '0;
       feedback_q <= '0;
-    end else if (frame_step[5]) begin
-      feedback_i <= 32'(term_i) <<< shift;
-      feedback_q <= 32'(term_q) <<< shift;
-    end else if (|frame_step[12:6]) begin
-      feedback_i <= feedback_i + (32'(term_i) <<< shift);
-      feedback_q <= feedback_q + (32'(term_q) <<< shift);
+    end else if (first_term) begin
+      feedback_i <= 24'(term_i);
+      feedback_q <= 24'(term_q);
+    end else if (next_term) begin
+      feedback_i <= feedback_i + 24'(term_i);
+      feedback_q <= feedback_q + 24'(term_q);
     end
   end
 
   // y = sat(rnd(s, 14), 14), the 2^13 of the rounding being in the filter sum
+  logic [2:0]               scale;
+  logic signed [31:0]       weighted_i;
+  logic signed [31:0]       weighted_q;
   logic signed [37:0]       total_i;
   logic signed [37:0]       total_q;
   logic signed [13:0]       y_i;
   logic signed [13:0]       y_q;
+  logic                     y_load;
 
-  assign total_i = sum_i + 38'(feedback_i);
-  assign total_q = sum_q + 38'(feedback_q);
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      scale <= '0;
+      y_load <= 1'b0;
+    end else begin
+      scale <= {shift == 4'd10, shift == 4'd9, shift == 4'd8};
+      y_load <= frame_step[Y_CYCLE - 1];
+    end
+  end
+
+  assign weighted_i = ({32{scale[0]}} & (32'(feedback_i) <<< 8)) | ({32{scale[1]}} & (32'(feedback_i) <<< 9))
+                  | ({32{scale[2]}} & (32'(feedback_i) <<< 10));
+  assign weighted_q = ({32{scale[0]}} & (32'(feedback_q) <<< 8)) | ({32{scale[1]}} & (32'(feedback_q) <<< 9))
+                  | ({32{scale[2]}} & (32'(feedback_q) <<< 10));
+  assign total_i = acc_a_i + acc_b_i + 38'(weighted_i);
+  assign total_q = acc_a_q + acc_b_q + 38'(weighted_q);
 
   function automatic logic [13:0] saturate_14(logic signed [23:0] value);
     if (value > 24'sd8191) return 14'h1fff;
@@ -248,7 +303,7 @@ module eq_dfe_slicer (
     if (!core_rst_n) begin
       y_i <= '0;
       y_q <= '0;
-    end else if (frame_step[16]) begin
+    end else if (y_load) begin
       y_i <= saturate_14(total_i[37:14]);
       y_q <= saturate_14(total_q[37:14]);
     end
@@ -264,6 +319,18 @@ module eq_dfe_slicer (
   logic [2:0]               top;
   logic                     corner;
   logic                     move_i;
+  logic                     k_load;
+  logic                     history_load;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      k_load <= 1'b0;
+      history_load <= 1'b0;
+    end else begin
+      k_load <= frame_step[K_CYCLE - 1];
+      history_load <= frame_step[E_CYCLE - 1];
+    end
+  end
 
   always_comb begin
     case (modulation)
@@ -313,7 +380,7 @@ module eq_dfe_slicer (
     if (!core_rst_n) begin
       k_i <= '0;
       k_q <= '0;
-    end else if (frame_step[17]) begin
+    end else if (k_load) begin
       k_i <= sliced_i;
       k_q <= sliced_q;
     end
@@ -340,7 +407,7 @@ module eq_dfe_slicer (
 
   eq_clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (frame_step[18] | burst_start),
+    .enable      (history_load | burst_start),
     .test_enable (scan_en),
     .gated_clk   (history_clock)
   );

@@ -4,6 +4,7 @@ module eq_ffe (
   input  logic                  scan_en,
 
   input  logic                  burst_start,
+  input  logic                  frame_start,
   input  logic [31:1]           frame_step,
   input  logic                  update_enable,
   input  logic [3:0]            mu_ffe,
@@ -32,51 +33,64 @@ module eq_ffe (
   input  logic                  load_valid,
   input  logic [1:0]            load_group,
   input  logic [255:0]          load_data,
-  input  logic [1:0]            wb_group,
+  input  logic [1:0]            wb_group_next,
   output logic [255:0]          wb_taps,
 
-  output logic signed [37:0]    sum_i,
-  output logic signed [37:0]    sum_q
+  output logic signed [37:0]    acc_a_i,
+  output logic signed [37:0]    acc_a_q,
+  output logic signed [37:0]    acc_b_i,
+  output logic signed [37:0]    acc_b_q
 );
 
   // multiplier m serves taps 6m to 6m+5. The tables give the operation whose operands are read in
-  // frame cycles 0 to 12 (cycle 0 also when idle, so that the first operations are read on the
-  // edge that takes the completing sample); its product is ready three cycles later
-  localparam int NOTCH  = 0;
-  localparam int UPDATE = 1;
-  localparam int FILTER = 2;
-  localparam int CYCLES = 13;
+  // frame cycles 0 to 14 (cycle 0 also when idle, so that the first operations are read on the
+  // edge that takes the completing sample); its product is ready four cycles later, when an update
+  // writes its tap, so a tap's filter read comes five cycles or more after its update read
+  localparam int IDLE   = 0;
+  localparam int NOTCH  = 1;
+  localparam int UPDATE = 2;
+  localparam int FILTER = 3;
+  localparam int CYCLES = 15;
+  localparam int LATENCY = 4;
 
   localparam int KIND [4][CYCLES] = '{
-    '{0, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2},
-    '{1, 0, 1, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2},
-    '{1, 1, 1, 1, 0, 1, 1, 2, 2, 2, 2, 2, 2},
-    '{1, 1, 1, 1, 1, 0, 1, 2, 2, 2, 2, 2, 2}
+    '{1, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 0, 0, 3},
+    '{2, 2, 1, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 0, 0},
+    '{2, 2, 2, 2, 2, 2, 1, 3, 3, 3, 3, 3, 3, 0, 0},
+    '{2, 2, 2, 2, 2, 2, 3, 3, 1, 3, 3, 3, 3, 0, 0}
   };
 
   // tap within the multiplier's six
   localparam int TAP [4][CYCLES] = '{
-    '{0, 0, 1, 2, 3, 4, 5, 2, 3, 0, 1, 4, 5},
-    '{0, 0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5},
-    '{0, 1, 2, 3, 0, 4, 5, 0, 1, 2, 3, 4, 5},
-    '{0, 1, 2, 3, 5, 0, 4, 0, 1, 2, 3, 4, 5}
+    '{0, 1, 2, 3, 4, 5, 0, 2, 1, 3, 4, 5, 0, 0, 0},
+    '{0, 1, 0, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5, 0, 0},
+    '{0, 1, 2, 3, 4, 5, 0, 0, 1, 2, 3, 4, 5, 0, 0},
+    '{0, 1, 2, 3, 4, 5, 0, 1, 0, 2, 3, 4, 5, 0, 0}
   };
 
-  // place in the delay line, from 6m: it takes u(x_a) at the end of cycle 4 and u(x_b) at the end
-  // of cycle 8, so z(n-1)[k] moves one place on after each, and z(n)[k] = z(n-1)[k-2] is read
-  // two places back before the first
-  localparam int ZOFS [4][CYCLES] = '{
-    '{0, 0, 1, 2, 3, 5, 6, 1, 2, 0, 1, 4, 5},
-    '{0, 0, 1, 2, 3, 5, 6, -1, 0, 2, 3, 4, 5},
-    '{0, 1, 2, 3, 0, 5, 6, -1, 0, 2, 3, 4, 5},
-    '{0, 1, 2, 3, 5, 0, 5, -1, 0, 2, 3, 4, 5}
-  };
+  // the delay line takes u(x_a) at the end of cycle 7 and u(x_b) at the end of cycle 13, so
+  // z(n-1)[k] moves one place on after each, and z(n)[k] = z(n-1)[k-2]
+  localparam int SHIFT_A = 7;
+  localparam int SHIFT_B = 13;
 
+  function automatic int shifts_before(int k);
+    return int'(k > SHIFT_A) + int'(k > SHIFT_B);
+  endfunction
+
+  // place in the line, from 6m, that the operation reads
+  function automatic int place(int m, int k);
+    if (KIND[m][k] == UPDATE) return TAP[m][k] + shifts_before(k);
+    return TAP[m][k] - 2 + shifts_before(k);
+  endfunction
+
+  // operand sources: a from the coefficient, the error or a tap; b from a notch state or one of
+  // the line's places 6m - 2 to 6m + 5
   localparam int A_COEF = 0;
   localparam int A_ERR  = 1;
   localparam int A_TAP  = 2;
+  localparam int A_SRCS = 8;
   localparam int B_V    = 0;
-  localparam int B_LINE = 2;
+  localparam int B_LINE = 3;
   localparam int B_SRCS = 9;
 
   function automatic int a_source(int m, int k);
@@ -85,10 +99,9 @@ module eq_ffe (
     return A_ERR;
   endfunction
 
-  // the line's places 6m - 1 to 6m + 6 are sources 1 to 8
   function automatic int b_source(int m, int k);
     if (KIND[m][k] == NOTCH) return B_V;
-    return B_LINE + ZOFS[m][k];
+    return B_LINE + place(m, k);
   endfunction
 
   // state
@@ -97,32 +110,33 @@ module eq_ffe (
   logic [23:0][15:0]        z_i;
   logic [23:0][15:0]        z_q;
   logic [23:0]              z_valid;
+  logic [23:0]              z_valid_next;
   logic                     clear_line;
+  logic                     line_shift;
   logic [15:0]              op_e_i;
   logic [15:0]              op_e_q;
 
-  // frame cycle now
-  logic [CYCLES-1:0]        cycle;
-  logic                     line_shift;
+  // frame cycle that comes next, cycle 0 also when idle
+  logic [CYCLES-1:0]        next_cycle;
 
-  assign cycle = {frame_step[CYCLES-1:1], ~|frame_step[CYCLES-1:1]};
-  assign line_shift = frame_step[4] | frame_step[8];
+  assign next_cycle[CYCLES-1:1] = {frame_step[CYCLES-2:1], frame_start};
+  assign next_cycle[0] = ~|next_cycle[CYCLES-1:1];
 
   // an update multiplies conj(e) by z, which is e * conj(z) with the imaginary part negated
   assign op_e_i = 16'(e_i);
   assign op_e_q = -16'(e_q);
 
+  assign z_valid_next = clear_line ? '0 : line_shift ? {z_valid[22:0], 1'b1} : z_valid;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       clear_line <= 1'b0;
+      line_shift <= 1'b0;
       z_valid <= '0;
     end else begin
       clear_line <= burst_start;
-      if (clear_line) begin
-        z_valid <= '0;
-      end else if (line_shift) begin
-        z_valid <= {z_valid[22:0], 1'b1};
-      end
+      line_shift <= frame_step[SHIFT_A - 1] | frame_step[SHIFT_B - 1];
+      z_valid <= z_valid_next;
     end
   end
 
@@ -149,48 +163,79 @@ module eq_ffe (
   // operands and tap updates of each multiplier
   logic [3:0][5:0]          write_tap;
   logic [3:0][47:0]         write_value;
+  logic [3:0]               filter_ready;
 
   for (genvar m = 0; m < 4; m++) begin : g_port
 
-    logic [A_TAP+5:0]       sel_a;
+    logic [A_SRCS-1:0]      sel_a;
     logic [B_SRCS-1:0]      sel_b;
     logic                   sel_update;
     logic                   sel_notch;
     logic [5:0]             sel_write;
+    logic                   sel_filter;
+    logic [A_SRCS-1:0]      sel_a_next;
+    logic [B_SRCS-1:0]      sel_b_next;
+    logic                   sel_update_next;
+    logic                   sel_notch_next;
+    logic [5:0]             sel_write_next;
+    logic                   sel_filter_next;
+    logic [3:0]             mu;
     logic [15:0]            v_i;
     logic [15:0]            v_q;
     logic signed [23:0]     tap_i;
     logic signed [23:0]     tap_q;
-    logic signed [25:0]     step_i;
-    logic signed [25:0]     step_q;
     logic signed [25:0]     sum_w_i;
     logic signed [25:0]     sum_w_q;
 
-    // sources of the operands read now, and the tap whose update is ready now
+    // selects of the next cycle, registered so that the frame step decode stays off the operands
     always_comb begin
-      sel_a = '0;
-      sel_b = '0;
-      sel_update = 1'b0;
-      sel_notch = 1'b0;
-      sel_write = '0;
+      sel_a_next = '0;
+      sel_b_next = '0;
+      sel_update_next = 1'b0;
+      sel_notch_next = 1'b0;
+      sel_write_next = '0;
+      sel_filter_next = 1'b0;
       for (int k = 0; k < CYCLES; k++) begin
-        if (cycle[k]) begin
-          sel_a[a_source(m, k)] = 1'b1;
-          sel_b[b_source(m, k)] = 1'b1;
-          sel_update = sel_update | (KIND[m][k] == UPDATE);
-          sel_notch = sel_notch | (KIND[m][k] == NOTCH);
+        if (next_cycle[k] && KIND[m][k] != IDLE) begin
+          sel_a_next[a_source(m, k)] = 1'b1;
+          sel_b_next[b_source(m, k)] = 1'b1;
+          sel_update_next = sel_update_next | (KIND[m][k] == UPDATE);
+          sel_notch_next = sel_notch_next | (KIND[m][k] == NOTCH);
         end
-        if (k + 3 < CYCLES && frame_step[k + 3] && KIND[m][k] == UPDATE) begin
-          sel_write[TAP[m][k]] = 1'b1;
+        if (frame_step[k + LATENCY - 1] && KIND[m][k] == UPDATE) begin
+          sel_write_next[TAP[m][k]] = 1'b1;
+        end
+        if (frame_step[k + LATENCY - 1] && KIND[m][k] == FILTER) begin
+          sel_filter_next = 1'b1;
         end
       end
       // places past the fill of the delay line read zero
-      for (int j = -1; j < 7; j++) begin
-        if (6 * m + j >= 0 && 6 * m + j < 24) begin
-          sel_b[B_LINE + j] = sel_b[B_LINE + j] & z_valid[6 * m + j];
+      for (int j = -2; j < 6; j++) begin
+        if (6 * m + j >= 0) begin
+          sel_b_next[B_LINE + j] = sel_b_next[B_LINE + j] & z_valid_next[6 * m + j];
         end else begin
-          sel_b[B_LINE + j] = 1'b0;
+          sel_b_next[B_LINE + j] = 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        sel_a <= '0;
+        sel_b <= '0;
+        sel_update <= 1'b0;
+        sel_notch <= 1'b0;
+        sel_write <= '0;
+        sel_filter <= 1'b0;
+        mu <= '0;
+      end else begin
+        sel_a <= sel_a_next;
+        sel_b <= sel_b_next;
+        sel_update <= sel_update_next;
+        sel_notch <= sel_notch_next;
+        sel_write <= sel_write_next;
+        sel_filter <= sel_filter_next;
+        mu <= mu_ffe;
       end
     end
 
@@ -213,8 +258,8 @@ module eq_ffe (
       end
       b_i[m] = ({16{sel_b[B_V]}} & v_i);
       b_q[m] = ({16{sel_b[B_V]}} & v_q);
-      for (int j = -1; j < 7; j++) begin
-        if (6 * m + j >= 0 && 6 * m + j < 24) begin
+      for (int j = -2; j < 6; j++) begin
+        if (6 * m + j >= 0) begin
           b_i[m] = b_i[m] | ({16{sel_b[B_LINE + j]}} & z_i[6 * m + j]);
           b_q[m] = b_q[m] | ({16{sel_b[B_LINE + j]}} & z_q[6 * m + j]);
         end
@@ -222,11 +267,11 @@ module eq_ffe (
     end
 
     assign round_en[m] = sel_update | sel_notch;
-    assign round_bit[m] = sel_notch ? 5'd13 : 5'd3 + 5'(mu_ffe);
+    assign round_bit[m] = sel_notch ? 5'd13 : 5'd3 + 5'(mu);
     assign round_down[m] = sel_update;
 
-    // tap update: w = sat(w + rnd(e * conj(z), 4 + mu_ffe)); the product holds the rounding constant,
-    // and 2^(3 + mu_ffe) - 1 on the negated imaginary part, so that subtracting its shift rounds alike
+    // tap update: w = sat(w + rnd(e * conj(z), 4 + mu_ffe)); the product comes rounded and shifted,
+    // with 2^(3 + mu_ffe) - 1 on the negated imaginary part, so that subtracting it rounds alike
     always_comb begin
       tap_i = '0;
       tap_q = '0;
@@ -236,14 +281,13 @@ module eq_ffe (
       end
     end
 
-    // the product of a 12-bit error fits 29 bits, so the step fits 26
-    assign step_i = 26'($signed(p_i[m]) >>> (5'd4 + 5'(mu_ffe)));
-    assign step_q = 26'($signed(p_q[m]) >>> (5'd4 + 5'(mu_ffe)));
-    assign sum_w_i = 26'(tap_i) + step_i;
-    assign sum_w_q = 26'(tap_q) - step_q;
+    // the product of a 12-bit error fits 29 bits, so the shifted step fits 26
+    assign sum_w_i = 26'(tap_i) + 26'($signed(p_i[m]));
+    assign sum_w_q = 26'(tap_q) - 26'($signed(p_q[m]));
 
     assign write_value[m] = {saturate_24(sum_w_i), saturate_24(sum_w_q)};
     assign write_tap[m] = update_enable ? sel_write : 6'd0;
+    assign filter_ready[m] = sel_filter;
 
   end
 
@@ -296,45 +340,69 @@ module eq_ffe (
 
   end
 
-  // filter sum, with the constant of the final rounding at 2^13
-  logic signed [37:0] total_i;
-  logic signed [37:0] total_q;
-  logic signed [37:0] base_i;
-  logic signed [37:0] base_q;
+  // filter sum in two accumulators, one for multipliers 0 and 1 with the constant of the final
+  // rounding at 2^13, one for multipliers 2 and 3; each takes its products as they come and adds
+  // zero in other cycles, so it holds its total until the next frame
+  localparam int FIRST_A = 11;
+  localparam int FIRST_B = 10;
 
-  assign base_i = frame_step[10] ? 38'sd8192 : sum_i;
-  assign base_q = frame_step[10] ? 38'sd8192 : sum_q;
+  logic                     first_a;
+  logic                     first_b;
+  logic [3:0][32:0]         term_i;
+  logic [3:0][32:0]         term_q;
 
-  always_comb begin
-    total_i = base_i;
-    total_q = base_q;
-    for (int m = 0; m < 4; m++) begin
-      total_i = total_i + 38'($signed(p_i[m]));
-      total_q = total_q + 38'($signed(p_q[m]));
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      first_a <= 1'b0;
+      first_b <= 1'b0;
+    end else begin
+      first_a <= frame_step[FIRST_A - 1];
+      first_b <= frame_step[FIRST_B - 1];
     end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_term
+    assign term_i[m] = filter_ready[m] ? p_i[m] : 33'd0;
+    assign term_q[m] = filter_ready[m] ? p_q[m] : 33'd0;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      sum_i <= '0;
-      sum_q <= '0;
-    end else if (|frame_step[15:10]) begin
-      sum_i <= total_i;
-      sum_q <= total_q;
+      acc_a_i <= '0;
+      acc_a_q <= '0;
+      acc_b_i <= '0;
+      acc_b_q <= '0;
+    end else begin
+      acc_a_i <= (first_a ? 38'sd8192 : acc_a_i) + 38'($signed(term_i[0])) + 38'($signed(term_i[1]));
+      acc_a_q <= (first_a ? 38'sd8192 : acc_a_q) + 38'($signed(term_q[0])) + 38'($signed(term_q[1]));
+      acc_b_i <= (first_b ? 38'sd0 : acc_b_i) + 38'($signed(term_i[2])) + 38'($signed(term_i[3]));
+      acc_b_q <= (first_b ? 38'sd0 : acc_b_q) + 38'($signed(term_q[2])) + 38'($signed(term_q[3]));
     end
   end
 
-  // write-back values of one group, sat(rnd(w, 8), 16)
+  // write-back values of one group, sat(rnd(w, 8), 16); the group select is a copy of the
+  // store's, kept here so that its fan-out stays in the tap bank
+  logic [2:0] back_select;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      back_select <= 3'b001;
+    end else begin
+      back_select <= {wb_group_next == 2'd2, wb_group_next == 2'd1, wb_group_next == 2'd0};
+    end
+  end
+
   for (genvar s = 0; s < 8; s++) begin : g_back
     logic [16:0] back_i;
     logic [16:0] back_q;
 
     always_comb begin
-      case (wb_group)
-        2'd0:    {back_i, back_q} = {w_i[s][23:7], w_q[s][23:7]};
-        2'd1:    {back_i, back_q} = {w_i[8 + s][23:7], w_q[8 + s][23:7]};
-        default: {back_i, back_q} = {w_i[16 + s][23:7], w_q[16 + s][23:7]};
-      endcase
+      back_i = '0;
+      back_q = '0;
+      for (int g = 0; g < 3; g++) begin
+        back_i = back_i | ({17{back_select[g]}} & w_i[8 * g + s][23:7]);
+        back_q = back_q | ({17{back_select[g]}} & w_q[8 * g + s][23:7]);
+      end
     end
 
     assign wb_taps[32 * s + 16 +: 16] = round_8(back_i);

@@ -58,8 +58,10 @@ module eq_lane (
   logic [15:0]          v2_q;
   logic [15:0]          u_i;
   logic [15:0]          u_q;
-  logic signed [37:0]   sum_i;
-  logic signed [37:0]   sum_q;
+  logic signed [37:0]   acc_a_i;
+  logic signed [37:0]   acc_a_q;
+  logic signed [37:0]   acc_b_i;
+  logic signed [37:0]   acc_b_q;
 
   // multiplier array
   logic [3:0][15:0]     a_i;
@@ -81,7 +83,7 @@ module eq_lane (
   logic                 load_valid;
   logic [1:0]           load_group;
   logic [255:0]         load_data;
-  logic [1:0]           wb_group;
+  logic [1:0]           wb_group_next;
   logic [255:0]         ffe_taps;
   logic [255:0]         dfe_taps;
   logic                 access_request;
@@ -184,6 +186,7 @@ module eq_lane (
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .burst_start   (burst_start),
+    .frame_start   (frame_start),
     .frame_step    (frame_step),
     .update_enable (update_enable),
     .mu_ffe        (mu_ffe),
@@ -209,10 +212,12 @@ module eq_lane (
     .load_valid    (load_valid),
     .load_group    (load_group),
     .load_data     (load_data),
-    .wb_group      (wb_group),
+    .wb_group_next (wb_group_next),
     .wb_taps       (ffe_taps),
-    .sum_i         (sum_i),
-    .sum_q         (sum_q)
+    .acc_a_i       (acc_a_i),
+    .acc_a_q       (acc_a_q),
+    .acc_b_i       (acc_b_i),
+    .acc_b_q       (acc_b_q)
   );
 
   eq_cmul_array u_cmul (
@@ -236,10 +241,13 @@ module eq_lane (
     .burst_start   (burst_start),
     .modulation    (modulation),
     .mu_dfe        (mu_dfe),
+    .frame_start   (frame_start),
     .frame_step    (frame_step),
     .update_enable (update_enable),
-    .sum_i         (sum_i),
-    .sum_q         (sum_q),
+    .acc_a_i       (acc_a_i),
+    .acc_a_q       (acc_a_q),
+    .acc_b_i       (acc_b_i),
+    .acc_b_q       (acc_b_q),
     .load_valid    (load_valid),
     .load_group    (load_group),
     .load_data     (load_data),
@@ -264,7 +272,7 @@ module eq_lane (
     .load_valid        (load_valid),
     .load_group        (load_group),
     .load_data         (load_data),
-    .wb_group          (wb_group),
+    .wb_group_next     (wb_group_next),
     .ffe_taps          (ffe_taps),
     .dfe_taps          (dfe_taps),
     .access_request    (access_request),

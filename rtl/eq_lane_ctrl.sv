@@ -61,7 +61,10 @@ module eq_lane_ctrl (
 
   localparam logic [4:0]  GAP = 5'd30;
   localparam logic [3:0]  SPACING = 4'd15;
-  localparam logic [4:0]  WRITEBACK_WAIT = 5'd22;
+
+  // The write-back starts in cycle 24 of the last frame, once the statistic holds the last symbol,
+  // and its four steps end before a start tag 30 edges after the end can load.
+  localparam logic [4:0]  WRITEBACK_WAIT = 5'd23;
 
   // input register
   logic                     in_valid;
@@ -187,6 +190,12 @@ module eq_lane_ctrl (
   end
 
   // frame schedule, frame_step[k] being high in cycle k of the frame whose completing sample came k edges ago
+  //   0 to 14    multiplier operand reads, each product four cycles later
+  //   4 to 13    notch sections, the delay line taking u at the ends of cycles 7 and 13
+  //   1 to 12    DFE taps, one a cycle from tap 0
+  //   19 to 21   filter output, decision, error and decision history
+  //   22 to 24   magnitude code, update enable and statistic, notch step
+  //   31         output register, loaded at E + 32
   logic                     last_symbol;
   logic                     last_output;
 
@@ -269,14 +278,14 @@ module eq_lane_ctrl (
       magnitude <= '0;
       update_enable <= 1'b0;
     end else begin
-      if (frame_step[19]) begin
+      if (frame_step[22]) begin
         magnitude <= largest[11] ? 4'd15 : largest[10:7];
       end
       // every update of the next symbol waits for this register, which the impulse-noise guard
       // qualifies with the magnitude code
       if (burst_start) begin
         update_enable <= 1'b0;
-      end else if (frame_step[20]) begin
+      end else if (frame_step[23]) begin
         update_enable <= 1'b1;
       end
     end
@@ -322,7 +331,7 @@ module eq_lane_ctrl (
       if (burst_start) begin
         error_sum <= '0;
         symbol_count <= '0;
-      end else if (frame_step[20]) begin
+      end else if (frame_step[23]) begin
         error_sum <= error_sum + 20'(magnitude);
         symbol_count <= symbol_count + 16'd1;
       end

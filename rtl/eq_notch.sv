@@ -31,13 +31,36 @@ module eq_notch (
   output logic [15:0]           u_q
 );
 
-  // c * v1 comes from multiplier 0 in cycle 3 (x_a) and from multiplier 2 in cycle 7 (x_b), c * v2
-  // from multipliers 1 and 3 in cycles 4 and 8, each with 2^13 added
+  // rnd(c * v1, 14) comes from multiplier 0 in cycle 4 (x_a) and from multiplier 2 in cycle 10
+  // (x_b), rnd(c * v2, 14) from multipliers 1 and 3 in cycles 6 and 12. Each section sums in the
+  // cycle of its product and saturates in the next
+  localparam int SUM1_A = 4;
+  localparam int SUM1_B = 10;
+  localparam int SUM2_A = 6;
+  localparam int SUM2_B = 12;
+  localparam int ADAPT = 24;
+
+  logic                     sum1_b;
+  logic                     sum2_b;
   logic                     section1;
   logic                     section2;
+  logic                     adapt_cycle;
 
-  assign section1 = frame_step[3] | frame_step[7];
-  assign section2 = frame_step[4] | frame_step[8];
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sum1_b <= 1'b0;
+      sum2_b <= 1'b0;
+      section1 <= 1'b0;
+      section2 <= 1'b0;
+      adapt_cycle <= 1'b0;
+    end else begin
+      sum1_b <= frame_step[SUM1_B - 1];
+      sum2_b <= frame_step[SUM2_B - 1];
+      section1 <= frame_step[SUM1_A] | frame_step[SUM1_B];
+      section2 <= frame_step[SUM2_A] | frame_step[SUM2_B];
+      adapt_cycle <= frame_step[ADAPT - 1];
+    end
+  end
 
   // samples of the symbol
   logic [11:0]              xa_i;
@@ -72,58 +95,80 @@ module eq_notch (
   logic signed [18:0]       product1_q;
   logic signed [11:0]       x_i;
   logic signed [11:0]       x_q;
-  logic [15:0]              v1_next_i;
-  logic [15:0]              v1_next_q;
-  logic [15:0]              y1_next_i;
-  logic [15:0]              y1_next_q;
+  logic signed [18:0]       held1_i;
+  logic signed [18:0]       held1_q;
+  logic signed [19:0]       raw1_i;
+  logic signed [19:0]       raw1_q;
   logic [15:0]              y1_i;
   logic [15:0]              y1_q;
 
-  assign product1_i = frame_step[3] ? p_i[0][32:14] : p_i[2][32:14];
-  assign product1_q = frame_step[3] ? p_q[0][32:14] : p_q[2][32:14];
-  assign x_i = frame_step[3] ? xa_i : xb_i;
-  assign x_q = frame_step[3] ? xa_q : xb_q;
+  assign product1_i = sum1_b ? p_i[2][18:0] : p_i[0][18:0];
+  assign product1_q = sum1_b ? p_q[2][18:0] : p_q[0][18:0];
+  assign x_i = sum1_b ? xb_i : xa_i;
+  assign x_q = sum1_b ? xb_q : xa_q;
 
-  always_comb begin
-    {v1_next_i, y1_next_i} = section(product1_i, 16'(x_i));
-    {v1_next_q, y1_next_q} = section(product1_q, 16'(x_q));
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held1_i <= '0;
+      held1_q <= '0;
+      raw1_i <= '0;
+      raw1_q <= '0;
+    end else begin
+      held1_i <= product1_i;
+      held1_q <= product1_q;
+      raw1_i <= section_sum(product1_i, 16'(x_i));
+      raw1_q <= section_sum(product1_q, 16'(x_q));
+    end
   end
 
   // second section
   logic signed [18:0]       product2_i;
   logic signed [18:0]       product2_q;
+  logic signed [18:0]       held2_i;
+  logic signed [18:0]       held2_q;
+  logic signed [19:0]       raw2_i;
+  logic signed [19:0]       raw2_q;
+
+  assign product2_i = sum2_b ? p_i[3][18:0] : p_i[1][18:0];
+  assign product2_q = sum2_b ? p_q[3][18:0] : p_q[1][18:0];
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held2_i <= '0;
+      held2_q <= '0;
+      raw2_i <= '0;
+      raw2_q <= '0;
+    end else begin
+      held2_i <= product2_i;
+      held2_q <= product2_q;
+      raw2_i <= section_sum(product2_i, y1_i);
+      raw2_q <= section_sum(product2_q, y1_q);
+    end
+  end
+
+  // one section on one part, p being rnd(c * v, 14): v = sat(x + p - (p >> 4), 16) and
+  // y = sat(v - p, 16)
+  function automatic logic signed [19:0] section_sum(logic signed [18:0] p, logic signed [15:0] x);
+    return 20'(x) + 20'(p) - 20'(p >>> 4);
+  endfunction
+
+  function automatic logic [15:0] saturate_16(logic signed [19:0] value);
+    if (value > 20'sd32767) return 16'h7fff;
+    if (value < -20'sd32768) return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  logic [15:0]              v1_next_i;
+  logic [15:0]              v1_next_q;
   logic [15:0]              v2_next_i;
   logic [15:0]              v2_next_q;
 
-  assign product2_i = frame_step[4] ? p_i[1][32:14] : p_i[3][32:14];
-  assign product2_q = frame_step[4] ? p_q[1][32:14] : p_q[3][32:14];
-
-  always_comb begin
-    {v2_next_i, u_i} = section(product2_i, y1_i);
-    {v2_next_q, u_q} = section(product2_q, y1_q);
-  end
-
-  // one section on one part, p being rnd(c * v, 14)
-  // y = sat(v - p, 16) is formed beside v from the unsaturated sum, so the two saturations do not chain
-  function automatic logic [31:0] section(logic signed [18:0] p, logic signed [15:0] x);
-    logic signed [18:0] v;
-    logic signed [18:0] y;
-    v = 19'(x) + 19'(p) - 19'(p >>> 4);
-    if (v > 19'sd32767) begin
-      y = 19'sd32767 - 19'(p);
-    end else if (v < -19'sd32768) begin
-      y = -19'sd32768 - 19'(p);
-    end else begin
-      y = 19'(x) - 19'(p >>> 4);
-    end
-    return {saturate_16(v), saturate_16(y)};
-  endfunction
-
-  function automatic logic [15:0] saturate_16(logic signed [18:0] value);
-    if (value > 19'sd32767) return 16'h7fff;
-    if (value < -19'sd32768) return 16'h8000;
-    return value[15:0];
-  endfunction
+  assign v1_next_i = saturate_16(raw1_i);
+  assign v1_next_q = saturate_16(raw1_q);
+  assign v2_next_i = saturate_16(raw2_i);
+  assign v2_next_q = saturate_16(raw2_q);
+  assign u_i = saturate_16(20'($signed(v2_next_i)) - 20'(held2_i));
+  assign u_q = saturate_16(20'($signed(v2_next_q)) - 20'(held2_q));
 
   // section states, cleared at the burst's start
   logic                     v1_clock;
@@ -157,8 +202,8 @@ module eq_notch (
     end else begin
       v1_i <= v1_next_i;
       v1_q <= v1_next_q;
-      y1_i <= y1_next_i;
-      y1_q <= y1_next_q;
+      y1_i <= saturate_16(20'($signed(v1_next_i)) - 20'(held1_i));
+      y1_q <= saturate_16(20'($signed(v1_next_q)) - 20'(held1_q));
     end
   end
 
@@ -175,40 +220,46 @@ module eq_notch (
     end
   end
 
-  // gradient step: c + g * 2^(mu_notch - 1), where g / 2 is -1, 0 or 1 on each part
-  logic                     sign_ii;
-  logic                     sign_qq;
-  logic                     sign_qi;
-  logic                     sign_iq;
+  // gradient step: c + g * 2^(mu_notch - 1), where g / 2 is -1, 0 or 1 on each part; the signs and
+  // the step size are registered ahead of the adaptation cycle
+  logic                     raise_i;
+  logic                     lower_i;
+  logic                     raise_q;
+  logic                     lower_q;
   logic signed [17:0]       step;
   logic signed [17:0]       moved_i;
   logic signed [17:0]       moved_q;
-  logic [15:0]              stepped_i;
-  logic [15:0]              stepped_q;
 
-  assign sign_ii = e_i_negative ^ v1_i[15];
-  assign sign_qq = e_q_negative ^ v1_q[15];
-  assign sign_qi = e_q_negative ^ v1_i[15];
-  assign sign_iq = e_i_negative ^ v1_q[15];
-  assign step = 18'sd1 <<< mu_notch;
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      raise_i <= 1'b0;
+      lower_i <= 1'b0;
+      raise_q <= 1'b0;
+      lower_q <= 1'b0;
+      step <= '0;
+    end else begin
+      raise_i <= ~(e_i_negative ^ v1_i[15]) & ~(e_q_negative ^ v1_q[15]);
+      lower_i <= (e_i_negative ^ v1_i[15]) & (e_q_negative ^ v1_q[15]);
+      raise_q <= ~(e_q_negative ^ v1_i[15]) & (e_i_negative ^ v1_q[15]);
+      lower_q <= (e_q_negative ^ v1_i[15]) & ~(e_i_negative ^ v1_q[15]);
+      step <= 18'sd1 <<< mu_notch;
+    end
+  end
 
   always_comb begin
     moved_i = 18'($signed(coef_i));
     moved_q = 18'($signed(coef_q));
-    if (!sign_ii && !sign_qq) begin
+    if (raise_i) begin
       moved_i = moved_i + step;
-    end else if (sign_ii && sign_qq) begin
+    end else if (lower_i) begin
       moved_i = moved_i - step;
     end
-    if (!sign_qi && sign_iq) begin
+    if (raise_q) begin
       moved_q = moved_q + step;
-    end else if (sign_qi && !sign_iq) begin
+    end else if (lower_q) begin
       moved_q = moved_q - step;
     end
   end
-
-  assign stepped_i = saturate_16(19'(moved_i));
-  assign stepped_q = saturate_16(19'(moved_q));
 
   // c_next carries the symbol's step ahead of the next frame, whose products need it in cycle 0;
   // c takes it when that frame starts, so a burst that ends on a first sample keeps the old value
@@ -216,7 +267,7 @@ module eq_notch (
   logic                     coef_clock;
   logic                     next_clock;
 
-  assign adapt = frame_step[21] & update_enable & (mu_notch != 4'd0);
+  assign adapt = adapt_cycle & update_enable & (mu_notch != 4'd0);
 
   eq_clock_gate u_coef_gate (
     .clk         (clk),
@@ -253,8 +304,8 @@ module eq_notch (
       coef_next_i <= start_coef_i;
       coef_next_q <= start_coef_q;
     end else begin
-      coef_next_i <= stepped_i;
-      coef_next_q <= stepped_q;
+      coef_next_i <= saturate_16(20'(moved_i));
+      coef_next_q <= saturate_16(20'(moved_q));
     end
   end
 
