@@ -1,12 +1,16 @@
 Runs
 ====
 
-One row a run that decided something. WNS and TNS are for ``clk`` at the slow corner in the ``func`` mode.
-Records of each run are in the files named in the first column.
+One row a run that decided something. WNS and TNS are for ``clk`` at the slow corner in the ``func`` mode. Area is
+the cell and SRAM area of the netlist the run started from. Records of each run are in the files named in the first
+column.
 
-=============================== ========== ======= ======== ========= ======== ======== ==========
-Run                             Stage      WNS ns  TNS ns   Hold ns   Overflow DRC      Cells
-=============================== ========== ======= ======== ========= ======== ======== ==========
-001-trial-synthesis (LANES = 4) synthesis  -1.40   n/a      n/a       n/a      n/a      201,421
-001-trial-synthesis (LANES = 2) synthesis  -0.99   -1,252   n/a       n/a      n/a      95,622
-=============================== ========== ======= ======== ========= ======== ======== ==========
+=============================== ========== ======= ======== ======= ======== ===== ======== =========
+Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC   Cells    Area mm2
+=============================== ========== ======= ======== ======= ======== ===== ======== =========
+001-trial-synthesis (LANES = 4) synthesis  -1.40   n/a      n/a     n/a      n/a   201,421  4.20
+001-trial-synthesis (LANES = 2) synthesis  -0.99   -1,252   n/a     n/a      n/a   95,622   2.06
+002-first-placements R3         placement  -0.47   -102     n/a     n/a      n/a   201,421  4.20
+002-first-placements R4         placement  +0.22   0        n/a     n/a      n/a   192,526  4.12
+002-first-placements R7         placement  +0.36   0        n/a     n/a      n/a   104,908  2.24
+=============================== ========== ======= ======== ======= ======== ===== ======== =========

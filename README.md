@@ -1,0 +1,65 @@
+# yarraman-eq
+
+yarraman-eq is the upstream burst equalizer of a DOCSIS 2.0 headend receiver in IHP SG13G2 at 153.6 MHz. Each
+lane equalizes one A-TDMA channel (QPSK to 64-QAM, 0.16 to 5.12 Msym/s) with an adaptive ingress notch, a 24-tap
+T/2 feedforward equalizer and an 8-tap decision feedback equalizer, all adapted by LMS within one 30-cycle symbol,
+and keeps the converged taps of 64 SIDs in four 256x64 SRAMs. A register port on its own clock gives the CMAC the
+stored sets and the lane registers. The block is built with LANES = 2 (eight SRAMs, about 105,000 cells).
+
+<img src="doc/img/layout.png" alt="placed layout" width="300">
+
+The picture is the placed layout (SRAM column on the east, two lane bands, west-edge demodulator pins, north-edge
+register port and clocks).
+
+## Targets and results
+
+Figures come from the runs named, on the commit in the last column. The block is not signed off: routing, the
+clock tree and the full sign-off run are still open (see below).
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Main clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.51 ns | placed WNS +0.36 ns, TNS 0 (ideal clocks) | runs/002-first-placements.rst, R7 | see runs |
+| Trial netlist target | WNS within 0.33 ns | +0.36 ns | R7 | see runs |
+| Size | about 105,000 instances | 104,908 cells (LANES = 2) | R7 synthesis | see runs |
+| Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001-trial-synthesis.rst | 6448322 |
+| Adaptation loop | 30 cycles | error for the next symbol within the frame, output at E + 32 | bench, all runs | HEAD |
+| Throughput, sustained run | 20.48 Msym/s | 10.24 Msym/s (two lanes, each at 5.12) | bench workload | HEAD |
+| Symbol interval in a burst | at most 30 cycles | 30 | bench workload | HEAD |
+| Outline | 1.3:1, 62% starting utilization | 1746.24 x 2268.00 um, 62.04% | R7 floorplan | see runs |
+| Hold at the fast corner | met | not yet run | | |
+| Static IR drop | 3% a rail | not yet run | | |
+| DRC, LVS | clean | not yet run | | |
+
+## What is closed and what is open
+
+Closed: the interface specification and the plan, the reference model with its vectors, the RTL at two lanes,
+the testbench (eight runs, bit- and cycle-exact against the model in both the two-state and the four-state
+simulator), the constraints for `func` and `shift`, and the flow from synthesis through placement, stitched scan
+chains and the floorplan check. `signoff run signoff/yarraman_eq.toml --only lock,design,bench` passes.
+
+Open, each listed in `signoff/pending` where sign-off judges it:
+
+- Routing. The placement at two lanes is congested (17% of the die over 100% by the placed estimate), and the clock
+  tree, hold repair, routing, GDS, parasitics and the full sign-off run have not been done.
+- Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give, because
+  trial synthesis set LANES = 2.
+- The RTL is not frozen, so the outline is a trial figure.
+
+## Using it
+
+The project needs the `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, the flow
+platform in `$FLOW_HOME`, Verilator, Python 3, and the synthesis, layout, simulation and equivalence tools named
+in [tools/README.rst](tools/README.rst).
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench and mutants, the flow to placement, the constraint run on the placed DEF and the floorplan check |
+| `make bench` | the eight bench runs in Verilator |
+| `make bench-4state` | the same runs in the four-state simulator |
+| `make cases` | regenerates `tests/cases/` from the model |
+| `make place` | synthesis and the flow through placement, in `build/` |
+| `make signoff` | the flow and the whole sign-off run |
+
+Documents: [doc/spec.rst](doc/spec.rst) (the plan), [doc/interface.rst](doc/interface.rst) (ports, registers,
+arithmetic), [doc/integration.rst](doc/integration.rst), [doc/design_review.rst](doc/design_review.rst), and the
+run records in [runs/](runs/).
