@@ -20,8 +20,8 @@ design that followed. Each fix is in the *Block specification* or the *Interface
        ``sym_valid`` and its data by two cycles, and the first symbol of every burst missed its cycle against
        the model.
      - medium
-     - The outputs leave from an output register at frame cycle 30 (edge E + 32), after the budget. Closure
-       stages use cycles 24 to 29.
+     - The outputs leave from an output register asserted at edge E + 32, after the budget. In the pipelined
+       schedule the loop ends with the notch step at frame cycle 24, and closure stages use cycles 25 to 29.
      - workload, rates
    * - R2
      - A store read waiting behind a write-back and a load completed at about 110 ns, after a ``reg_rst_n``
@@ -55,7 +55,8 @@ design that followed. Each fix is in the *Block specification* or the *Interface
      - The column and the north strip needed 2,600 um, and at 1.62 mm2 of cells the core is 2,554 um tall.
      - medium
      - The column runs the full core height with the north strip beside it, and its channels are 70 to 80 um,
-       so it fits down to about 1.43 mm2 of cells.
+       so it fits down to about 1.43 mm2 of cells at four lanes. At two lanes its four pairs need at least
+       1,238 um of the 2,253 um core.
      - floorplan check in CI, on the frozen outline
    * - R7
      - The IR-drop limit was not shared between the block and the chip's grid.
@@ -74,15 +75,19 @@ design that followed. Each fix is in the *Block specification* or the *Interface
      - The buffers of the clock, scan-enable and reset trees belong to no lane, and exclusive regions pushed
        lane 3's leaf buffers up to 2 mm from their flops, past the clock slew limit.
      - medium
-     - Inclusive regions, buffers placed with their sinks, and the buffers (about 7,300) counted in the placed
-       area.
+     - Buffers placed with their sinks. The placer closes every region, inclusive or not, so the flow puts each
+       cell of no group into the group of the region it stands in, or of most of its neighbours, before global
+       placement and after every repair. The plan counted the buffers (about 7,300) in the placed area. The
+       trial outline is sized from the synthesized cells, and the buffers (about 5,400 at two lanes) take part
+       of its free area.
      - first placement, clock slew and skew
    * - R10
      - Carrying the threshold to four bands needs about 16 buffers, and if synthesis folded max(\|eI\|, \|eQ\|)
        into the statistic the change would be about 230 cells against the limit of 150.
      - medium
-     - Each lane registers m(n) as the statistic's first stage and synthesis keeps it. The updates start a cycle
-       after it, and leaves near ``eq_regctl`` keep a spare fanout. The change is about 79 cells.
+     - Each lane registers m(n) as the statistic's first stage and synthesis keeps it. The update enable is
+       registered a cycle after it, and leaves near ``eq_regctl`` keep a spare fanout. The change is about 79
+       cells at four lanes and 55 at two.
      - ECO run, added-cell count
    * - R11
      - ``rst_n`` falling about 0.1 ns before a ``clk`` edge during a write-back made the registers that drive the
@@ -122,4 +127,13 @@ counts, the macro orientation and the scan plan at two and three lanes were work
 The early macro clock was raised from 0.8 ns to about 1 ns, since at 0.8 ns the slow-corner hold slack on A_DIN
 was about 0.05 ns.
 
-None of the runs named above exists yet, so no case has been run.
+The build at two lanes, the pipelined schedule and the trial floorplan came after these reviews and have not
+been reviewed in the same way. The rows above are stated for the block as built, with the four-lane figures of
+the plan where they differ.
+
+The testbench runs named above (workload, rates, registers, protocol, reset_main and reset_reg) pass on the
+pipelined RTL at two lanes, in both simulators. The first placement at two lanes (*First placements*, section
+"Two lanes") has been made. Its grid check finds both supply nets connected, and the floorplan check passes on
+its trial outline. The clock tree, the static IR run and the ECO run have not been made. Cases R7, R10 and R15,
+the IR drop of R8 and the clock slew and skew of R9 are therefore not yet covered, and R6 waits for the frozen
+outline.

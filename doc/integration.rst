@@ -1,16 +1,18 @@
 Integration notes
 =================
 
-The chip receives eight upstream channels through two instances of ``yarraman_eq`` built with LANES = 4. Lane l
-of instance i equalizes channel 4i + l. If trial synthesis sets LANES to 3 or 2, the chip places three or four
-instances, and the inputs of an unused lane are tied low. Each instance is a hard block of about 2,064 x 2,684 um
-with its signal pins on the west and north edges and its supply pins on TopMetal1. The outline is fixed at RTL
-freeze, and until then every size in these notes is an estimate from the *Block specification*, section
-"Floorplan".
+The chip receives eight upstream channels through four instances of ``yarraman_eq``, built with LANES = 2, the
+count that trial synthesis set (the *Block specification*, section "Lane count"). Lane l of instance i equalizes
+channel 2i + l, and no lane is unused. Each instance is a hard block of 1,746.24 x 2,268.00 um with its signal
+pins on the west and north edges and its supply pins on TopMetal1. The outline is fixed at RTL freeze, which has
+not been declared. Until then the outline, the pin positions, the strap count and the chain lengths in these
+notes are trial figures from the *Block specification*, section "Floorplan", and the supply current is an
+estimate.
 
-Both instances are placed in R0, with the west edge facing the demodulator. They share ``clk``, ``reg_clk``,
+All four instances are placed in R0, with the west edge facing the demodulator. They share ``clk``, ``reg_clk``,
 ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its own register port, so the chip decodes the
-instance ahead of ``reg_addr``.
+instance ahead of ``reg_addr``. Within an instance, addresses with ``reg_addr[13]`` = 1 belong to absent lanes,
+which read 0 and ignore writes.
 
 Hand-off views
 --------------
@@ -39,11 +41,11 @@ Pins
 ============ ============ =========== ===============================================================
 Edge         Pins         Layer       Placement
 ============ ============ =========== ===============================================================
-west         64 a lane    Metal3      spread evenly over each lane's band (about 10.2 um apart), lane
-                                      0 at the north, inputs then outputs, bits of a bus ascending from
+west         64 a lane,   Metal3      spread evenly over each lane's band (16.80 or 17.22 um apart), lane
+             128 in all               0 at the north, inputs then outputs, bits of a bus ascending from
                                       north to south
-north        121 at four  Metal4      4.80 um apart over the logic region, ``clk`` over its middle,
-             lanes                    then eastward the register port, the resets, ``scan_en``,
+north        105          Metal4      4.32 um apart over the logic region, ``clk`` over its middle,
+                                      then eastward the register port, the resets, ``scan_en``,
                                       ``test_mode``, ``scan_in`` and ``scan_out``
 south, east  none
 ============ ============ =========== ===============================================================
@@ -56,15 +58,15 @@ Supply
 ------
 
 The block has one supply, VDD and VSS at 1.20 V, and the SRAMs' array supply is joined to VDD inside. Its supply
-pins are 27 vertical TopMetal1 straps of each net, 2.2 um wide, at a pitch of 75.6 um for each net, with VSS
+pins are 23 vertical TopMetal1 straps of each net, 2.2 um wide, at a pitch of 75.6 um for each net, with VSS
 halfway between two VDD straps. They run the full core height.
 
 The chip feeds them from horizontal TopMetal2 straps of its own. A TopMetal2 strap of each net must cross every
 TopMetal1 strap of that net at least every 100 um along it, with a TopVia2 array over the whole overlap. These
 crossings are the block's feed points. The block's static IR-drop budget of 3% a rail is counted from them, and
-the chip budgets the drop of its own grid down to them. An instance draws about 83 mA at the typical corner
-(estimate), about 0.16 mA a crossing at the mean density. Straps fed only at the block's north and south edges
-would use over a third of the block's budget in TopMetal1 alone.
+the chip budgets the drop of its own grid down to them. An instance draws about 67 mA at the typical corner
+(estimate), about 0.13 mA a crossing at the mean density. Straps fed only at the block's north and south edges
+would use over a quarter of the block's budget in TopMetal1 alone.
 
 TopMetal2 belongs to the chip. The block has no TopMetal2 shapes, and the chip may route power and signals over
 it on TopMetal2. The chip places no cells and routes nothing on TopMetal1 or below inside the outline.
@@ -112,9 +114,11 @@ traffic in the store.
 Scan and array test
 -------------------
 
-At four lanes each instance has 17 chains, 16 on ``clk`` of about 1,040 to 1,110 flops and one on ``reg_clk`` of
-about 100. One load takes about 22 us at 50 MHz. The SRAMs are not on the chains. The chip's test program covers
-them over the register port, where the whole store of an instance is 8,192 taps of 32 bits. Writing and reading
-every tap once takes about 8,192 x 2 x 6 x 20 ns = 2.0 ms an instance.
+Each instance has nine chains, eight on ``clk`` of 1,546 to 1,568 flops and one on ``reg_clk`` of 87, in the
+stitched trial netlist. One load takes about 31 us at 50 MHz. The SRAMs are not on the chains. The chip's test
+program covers them over the register port, where the whole store of an instance is 4,096 taps of 32 bits.
+Writing and reading every tap once takes about 4,096 x 2 x 6 x 20 ns = 1.0 ms an instance, and the four
+instances have ports of their own.
 
-No view has been made yet, and no figure in these notes has been measured.
+No view has been made yet. The outline, the pin positions, the strap count and the chain lengths come from the
+trial floorplan and the stitched trial netlist, and no other figure in these notes has been measured.

@@ -1,7 +1,7 @@
 Interface and register specification
 ====================================
 
-yarraman-eq equalizes LANES upstream A-TDMA channels (LANES = 4 in the planned build). Each lane takes the
+yarraman-eq equalizes LANES upstream A-TDMA channels (LANES = 2 as built). Each lane takes the
 demodulator's T/2-spaced complex samples with burst tags on the west edge and returns one soft symbol, one hard
 decision and the burst end for every symbol. The CMAC reaches every lane's stored coefficient sets and control
 registers through one register port on the north edge. This document defines everything that can be seen at

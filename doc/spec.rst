@@ -4,8 +4,9 @@ Block specification
 yarraman-eq is the upstream burst equalizer of a DOCSIS 2.0 headend burst receiver, built in IHP SG13G2 for a
 main clock of 153.6 MHz. It holds LANES identical lanes, a register port, and a coefficient store in each lane.
 Each lane equalizes one A-TDMA channel, QPSK to 64-QAM at 0.16 to 5.12 Msym/s, and accepts one symbol every 30
-cycles at the highest rate, so four lanes carry 20.48 Msym/s. The chip receives eight upstream channels through
-two instances of the block.
+cycles at the highest rate. The block is built with two lanes, which carry 10.24 Msym/s, and the chip receives
+its eight upstream channels through four instances. The specification's 20.48 Msym/s is the figure of the four
+lanes first planned, and it stays an open goal.
 
 A lane takes the demodulator's T/2 complex samples with their burst tags on the west edge. The samples pass
 through a two-pole notch and a 24-tap T/2-spaced feedforward equalizer. An 8-tap decision feedback equalizer and
@@ -19,44 +20,74 @@ The block is one hardened level, implemented flat. The lane would be the natural
 cells fit one level's flow and sign-off, and flat timing avoids abstract error at the lane boundary. Placement
 regions keep the lanes apart physically.
 
-LANES is a parameter of ``yarraman_eq``. It is planned as 4, and 2 to 4 are accepted. Trial synthesis is run at
-LANES = 4 with scan flops and clock gates in place, and the largest LANES is kept whose netlist stays within the
-sign-off capacity of about 150,000 cells at this node and whose placed trial netlist comes within 0.33 ns (5%) of
-the period. LANES sets the macro count (4L), the west pins (64L) and the scan chains (4L + 1). With fewer lanes
-the chip places more instances.
+Lane count
+----------
 
-No synthesis, placement or simulation has been run for this revision. Every size, power and timing figure below
-is an estimate from the kit's Liberty and LEF data and from the unit estimates, and is redone at RTL freeze.
+LANES is a parameter of ``yarraman_eq``. It was planned as 4, and the specification accepts 2 to 4 after trial
+synthesis, with the chip placing more instances when there are fewer lanes. LANES sets the macro count (4L),
+the west pins (64L) and the scan chains (4L + 1), so the block as built has eight macros, 128 west pins and nine
+chains.
+
+Trial synthesis of the first RTL, before scan insertion, gave 201,421 cells at four lanes and 95,622 at two,
+against the planned 105,000. Three lanes would give about 148,000, at the sign-off capacity of about 150,000
+cells at this node. The count nearest the planned size is two lanes, and the block is built with LANES = 2, the
+default of the RTL. The run record *Trial synthesis and the lane count* gives the figures by unit.
+
+What has been run
+-----------------
+
+The RTL is pipelined for 6.51 ns at the slow corner. Its synthesis at two lanes gives 104,908 cells, of which
+12,544 are flops, and 2,236,711 um2 with the eight SRAMs. The first placement of that netlist (run R7 of *First
+placements*) has a WNS of +0.36 ns and a TNS of 0 at the slow corner with ideal clocks. Congestion is its open
+problem, with 17% of the die over 100% by the placed estimate. The testbench's eight runs pass on the RTL in
+both simulators, and the workload run measures 10.24 Msym/s.
+
+The unit sizes, the outline, the pin positions, the strap count and the chain lengths below are trial figures
+from these runs. RTL freeze, which has not been declared, replaces them and fixes the outline. The power, clock
+tree and guard figures are still estimates from the kit's Liberty and LEF data and from the unit figures. No
+clock tree, routing, extraction, IR-drop analysis or sign-off run has been made.
 
 Units
 -----
 
-=================== ================================================================== ======== ========
-Module              Contents                                                           Flops    Cells
-=================== ================================================================== ======== ========
-``eq_notch``        two-pole IIR on the T/2 samples, coefficient ``c`` with one           180      2,500
+The planned figures are the plan's estimates, for four lanes in the last row. The trial figures come from the
+synthesis of the pipelined RTL at two lanes, the netlist of run R7.
+
+=================== ============================================================ ====== ======= ====== =======
+Module              Contents                                                     Planned         Trial
+------------------- ------------------------------------------------------------ -------------- --------------
+\                   \                                                            Flops  Cells   Flops  Cells
+=================== ============================================================ ====== ======= ====== =======
+``eq_notch``        two-pole IIR on the T/2 samples, coefficient ``c`` with one     180   2,500    391   2,460
                     gradient step a symbol, NOTCH shadow and saved value
-``eq_ffe``          24-entry T/2 delay line, 24 complex taps, LMS update                 1,950      4,500
-``eq_cmul_array``   four complex multipliers with two pipeline stages, shared by           600     13,000
-                    notch, update and FFE
-``eq_dfe_slicer``   8 complex taps on past decisions, slicer for QPSK to 64-QAM,           620      2,700
+``eq_ffe``          24-entry T/2 delay line, 24 complex taps, LMS update,         1,950   4,500  2,221  11,748
+                    operand selects, filter accumulators
+``eq_cmul_array``   four complex 16 x 16 multipliers with registered operands       600  13,000  1,680  27,284
+                    and three product stages, shared by notch, update and FFE
+``eq_dfe_slicer``   8 complex taps on past decisions, slicer for QPSK to 64-QAM,    620   2,700    844   7,058
                     error, soft symbol
-``eq_coef_store``   four ``eq_sram`` macros, their launch and capture registers,           600      2,000
+``eq_coef_store``   four ``eq_sram`` macros, their launch and capture registers,    600   2,000    637   2,071
                     load and write-back sequencer, arbiter
-``eq_lane_ctrl``    burst state, frame schedule, update enable, per-burst error            200      1,000
+``eq_lane_ctrl``    burst state, frame schedule, update enable, per-burst error     200   1,000    411   1,590
                     statistic, lane registers
-``eq_lane``         one lane, the six above                                              4,150     25,700
-``eq_regport``      register port on ``reg_clk``, request capture, handshake                90        500
-``eq_regctl``       main-side decode, lane register bus, access to the stores              250      1,500
-``yarraman_eq``     LANES lanes, register port, reset and clock wrappers                17,000    105,000
-=================== ================================================================== ======== ========
+``eq_lane``         one lane, the six above                                       4,150  25,700  6,184  52,306
+``eq_regport``      register port on ``reg_clk``, request capture, handshake         90     500     81      89
+``eq_regctl``       main-side decode, lane register bus, access to the stores       250   1,500     83     175
+``yarraman_eq``     LANES lanes, register port, reset and clock wrappers         17,000 105,000 12,544 104,908
+=================== ============================================================ ====== ======= ====== =======
 
 The flop counts follow the lane state of the *Interface and register specification*, section "Equalizer
-arithmetic". The active taps ``w`` and ``b`` alone take 32 x 48 = 1,536 flops a lane, the delay line 24 x 32 = 768
-and the past decisions 8 x 24 = 192. Every flop is a scan flop after insertion (sg13g2_sdfrbpq_1, 63.5 um2 in the
-kit's Liberty), so the 17,000 flops take 1.08 mm2, about half of the cell area. The floorplan below is drawn for
-1.9 mm2 of placed cells, the planning figure. The table's flop count points to about 2.0 mm2, and each 0.1 mm2 of
-cells adds 0.16 mm2 to the outline, about 20 um to its width and 26 um to its height.
+arithmetic". The active taps ``w`` and ``b`` alone take 32 x 48 = 1,536 flops a lane and the delay line
+24 x 32 = 768. The past decisions are held as 4-bit levels in nine places (the ninth keeps the history that the
+update reads), 72 flops. The lane is twice its planned size mainly because the plan counted two multiplier
+stages and no operand selects, and because every FFE tap carries its own update adder and saturation.
+Pipelining for the period added the multiplier's third product stage and the selects registered a cycle ahead.
+No function was cut and none was added to reach a size.
+
+Every flop is a scan flop after insertion (sg13g2_sdfrbpq_1, 63.5 um2 in the kit's Liberty), so the 12,544 flops
+of the trial netlist take 0.80 mm2, about half of its 1.67 mm2 of cells counted at their scan size. Each
+0.1 mm2 of cells adds 0.16 mm2 to the core at 62%, about 36 um to its width and 47 um to its height at the
+trial outline.
 
 Library cells stay out of the datapath RTL behind four wrappers:
 
@@ -70,51 +101,72 @@ Adaptation loop
 ---------------
 
 A symbol's error must update the notch coefficient and all 32 taps, and the updated filters must give the next
-symbol's error, within 30 cycles. A 12 x 16 multiply does not fit one period at the slow corner, so each
-multiplier has two stages, and every stage counts against the 30 cycles.
+symbol's error, within 30 cycles. A 16 x 16 multiply does not fit one period at the slow corner. Each multiplier
+of ``eq_cmul_array`` therefore registers its operands and takes the product through three stages (products of
+one operand with each 4-bit nibble of the other, sums of the low and high bytes, the full sums), so a product is
+ready four cycles after its operands are read. Every stage counts against the 30 cycles.
 
-The frame of symbol n + 1 starts when its completing sample is sampled, at edge E, and its schedule is the same at
-every symbol rate. Edge E + 1 carries the sample from the pin register into the lane. Frame cycle k is registered
-at edge E + 2 + k, and the outputs leave from an output register at frame cycle 30, which is edge E + 32 as the
-*Interface and register specification*, section "Output timing", requires. The table below is the planned
-schedule, to be replaced by the schedule of the RTL.
+The frame of a symbol starts when its completing sample is sampled into the lane's input register at edge E.
+Frame cycle k is the cycle that begins at edge E + k, and its work is registered at edge E + k + 1. The schedule
+is the same at every symbol rate. The output register is loaded at the end of cycle 31 and asserted at E + 32,
+as the *Interface and register specification*, section "Output timing", requires. The schedule of the RTL is:
 
-============ ============ =========================================================================================
-Frame cycle  Edge         Work
-============ ============ =========================================================================================
-             E            completing sample in the pin register
-             E + 1        sample and tags in the lane
-0            E + 2        error e(n) registered
-1            E + 3        magnitude code m(n) registered, step sizes applied as shifts
-2            E + 4        update enable registered
-2 to 4       E + 4 to 6   notch gradient step, DFE tap updates (decision products by shift and add)
-2 to 16      E + 4 to 18  multiplier array, four complex products a cycle: 24 update products e(n) conj(z[k]),
-                          24 FFE products with the updated taps, 4 notch products for the two new samples (the
-                          second waits for the first), each FFE pass following its update pass
-17 to 19     E + 19 to 21 adder tree, DFE sum
-20 to 23     E + 22 to 25 slicer, decision, error e(n+1), soft symbol
-24 to 29     E + 26 to 31 margin for stages added during closure
-30           E + 32       output register: ``sym_valid``, ``sym_end``, soft symbol and hard decision
-============ ============ =========================================================================================
+============ ================================================================================================
+Frame cycle  Work
+============ ================================================================================================
+0            completing sample in the input register, first operands read (the selection that also stands
+             while the lane is idle)
+0 to 6       FFE update reads, each tap written four cycles later (4 to 10)
+1            ``c`` takes ``c_next``
+1 to 8       DFE gradients of taps 0 to 7
+2 to 9       DFE step and tap read
+3 to 10      new DFE tap, written into the bank a cycle later (4 to 11)
+4 to 5       notch section 1 on ``x_a``
+6 to 7       notch section 2 on ``x_a``, the delay line taking u at the end of 7
+4 to 12      DFE terms and feedback sum
+6 to 14      FFE filter reads (tap 0 last, at 14), products in 10 to 18 into two accumulators
+10 to 11     notch section 1 on ``x_b``
+12 to 13     notch section 2 on ``x_b``, the delay line taking u at the end of 13
+19           filter output y
+20           decision k
+21           error e(n) and decision history
+22           magnitude code m(n) and notch signs
+23           update enable, running sums for ERRSUM and SYMCNT
+24           notch step into ``c_next``
+24 to 29     write-back after a burst's last symbol, otherwise spare
+31           output register, asserted at E + 32
+============ ================================================================================================
 
-The 52 complex products take 14 issue cycles of the array, and the dependent chain from e(n) to e(n+1) is 23
-cycles, which leaves 6 for closure. Stages added during closure use that margin and never move the output
-register, so the outputs stay on the model's cycles. The tap bank and the delay line rotate by four positions a
-cycle through the passes, so each multiplier reads fixed registers instead of a 6:1 select over 24 taps. Any
-restructuring must give the same integers as the model. Reordered sums and split products are exact, but a
-change of rounding changes the model first.
+A symbol takes 52 complex products (24 updates, 4 notch products and 24 filter products), whose operands are
+read in cycles 0 to 14, so 8 of the array's 60 slots stay idle. Multiplier m serves taps 6m to 6m + 5. Its first
+operand comes from the coefficient, the error or one of its six taps, and its second from a notch state or one
+of eight places of the delay line. The selects are registered a cycle ahead from the frame step, so the schedule
+decode stays off the operand paths. A tap's filter read comes five cycles or more after its update read, once
+the update has been written. The delay line shifts only at the ends of cycles 7 and 13, and the read tables of
+``eq_ffe`` count those shifts. The second notch sample waits for the first, since its section 1 reads ``v1``
+as the first sample left it.
 
-Tap and notch writes take effect only while the update enable is set. It is registered once a symbol, a cycle
-after m(n), and it holds through all the writes of that symbol, so the guard revision can gate it from a register
+The dependent chain runs from the update reads at cycle 0 to the notch step at cycle 24, whose ``c_next`` the
+next frame's notch products read in its cycle 0. At the highest rate that is cycle 30 of this frame, so cycles 25
+to 29 are spare. Stages added during closure use that margin and never move the output register, so the outputs
+stay on the model's cycles. Any restructuring must give the same integers as the model. Reordered sums and
+split products are exact, but a change of rounding changes the model first.
+
+Tap and notch writes take effect only while the update enable is set. It is registered once a symbol at
+cycle 23, a cycle after m(n), and it holds through every write that e(n) drives, the notch step at cycle 24 and
+the tap writes in cycles 4 to 11 of the next frame. The guard revision can therefore gate it from a register
 without splitting a symbol's updates.
 
-At the highest rate the next completing sample is sampled at E + 30, whose frame cycle 0 coincides with this
-frame's output register. The array of one frame is busy from E + 4 to E + 18, so frames never contend for it.
+At the highest rate the next completing sample is sampled at E + 30, and the next frame's cycle 0 is this
+frame's cycle 30. The operand reads of one frame end at cycle 14 and its products at 18, so frames never contend
+for the array. The output register at cycle 31 reads y and k, which hold until cycles 19 and 20 of the next
+frame.
 
-A burst's load takes four reads of two cycles after its start tag reaches the lane, in the order of the tap
-groups. Symbol 0 can complete one edge after its start tag, so its FFE passes must take the tap groups in the
-order they arrive, the last FFE group about eight cycles into the frame. Symbol 0 has no update passes, which
-leaves the array room for that, and it does not need the DFE taps, since its past decisions are zero.
+A burst's load reads one tap group every two cycles from the cycle after its start tag is sampled, and the last
+group (the DFE taps) is in its bank 12 edges after the start tag, 13 behind a register read already launched.
+Samples of a burst are at least 15 edges apart, so symbol 0 completes 15 edges or more after its start tag and
+its frame finds the whole set loaded. Symbol 0 has no updates, since the start tag clears the update enable, and
+its past decisions are zero.
 
 Lane state that the register port can see changes only at burst boundaries, so that every run is deterministic
 against the model. STEP and NOTCH writes go to shadow registers that the lane copies at its next start tag, and
@@ -152,7 +204,7 @@ multicycle path of two cycles with an RTL assertion that no access follows a rea
 early, data arrive at the capture registers about -1.0 + 5.46 x 1.05 + 0.2 = 4.93 ns after their clock edge,
 against 2 x 6.51 - 0.2 - 0.15 = 12.67 ns, a slack of about 7.7 ns. A single-cycle read would leave about 1.2 ns,
 and about 0.2 ns without the early clock. The two-cycle read keeps the read independent of the early offset,
-and the four extra cycles of a load fit the one-symbol gap.
+and a load of four such reads ends before symbol 0 of its burst can complete.
 
 **Write and hold.** The hold requirement of the macro inputs is large against the cells' clock-to-output
 (sg13g2_sdfrbpq_1 switches in about 0.35 ns at the slow corner with its wire). The macros' clock pins are
@@ -164,7 +216,7 @@ with the buffers' delay at the fast corner (sg13g2_buf_8 switches in 0.070 ns th
 smallest slews. The early clock costs setup time on the macro inputs. The launch registers then have 6.51 - 1.0 -
 0.45 - 0.2 = 4.86 ns for their clock-to-output and wire, which is ample at the pins. Fixing the hold with delay
 cells instead would put about 1 ns of delay on each of the 139 inputs of every macro (A_DIN 64, A_BM 64, A_ADDR 8
-and three enables), 2,224 nets in all.
+and three enables), 1,112 nets at two lanes.
 
 **Reset.** The registers that drive the macros' address, enables and data have no asynchronous reset. They are
 cleared synchronously by ``store_rst_n``, so the macro pins change only at clock edges, whenever ``rst_n`` falls.
@@ -172,10 +224,12 @@ A write-back cut by ``rst_n`` leaves the groups already written and the rest of 
 
 **Gap.** DOCSIS burst profiles keep at least five symbols of guard time between bursts (DOCSIS 2.0 Radio
 Frequency Interface Specification, burst profile attributes). A lane needs one symbol of gap, 30 cycles. The
-taps of the last symbol are final at frame cycle 16 of its frame, and the write-back (4 cycles) ends about
-E + 23, before the next start tag at E + 30 or later. The load (8 cycles) follows the start tag. Burst traffic has
-priority over register accesses, which wait at most one write-back and one load. A register write into the
-active SID's set after its load marks the set, and the burst's write-back is then skipped.
+taps of the last symbol are final once the DFE bank takes its last tap in frame cycle 11, but the write-back
+waits for the burst's error statistic, which takes the last symbol in cycle 23. Its four writes are launched in
+cycles 24 to 27, and the macros take them at edges E + 26 to E + 29, before the next start tag can be sampled at
+E + 30. The load (8 cycles) follows the start tag. Burst traffic has priority over register accesses, which wait
+at most one write-back and one load. A register write into the active SID's set after its load marks the set,
+and the burst's write-back is then skipped.
 
 Register port and crossings
 ---------------------------
@@ -196,9 +250,10 @@ traffic and so outlast a ``reg_rst_n`` pulse:
 * The held fields and the main side's read-data registers have no reset.
 
 The lane register bus fans out from registers in ``eq_regctl`` to a register stage at the entry of each lane,
-with a valid, a done and read data for each lane. Its longest paths run about 2.3 mm between the north strip and
-lane 3, buffered within one period. The address decode follows the *Interface and register
-specification*, section "Address map". The GUARD address is decoded in the base revision and reads 0.
+with a valid, a done and read data for each lane. Its longest paths run up to about 2.2 mm, between the north
+strip and the south end of lane 1, buffered within one period. The address decode follows the *Interface and
+register specification*, section "Address map". In the base revision the GUARD offset reads 0, as every unused
+offset of the register page does.
 
 ================= =================== ===================================== =================================
 Signal            Direction           Scheme                                Reset of the receiving stages
@@ -244,74 +299,93 @@ follow their pins directly.
 Test and clock gating
 ---------------------
 
-The block has full scan with mux-D flops and C = 4L + 1 chains, 17 at four lanes. Chains 4l to 4l + 3 run on
+The block has full scan with mux-D flops and C = 4L + 1 chains, nine at two lanes. Chains 4l to 4l + 3 run on
 ``clk`` in lane l, and chain 4L runs on ``reg_clk`` through the register port. No chain crosses a clock, so no
 lock-up latch is needed. The main-domain flops of the north strip join the four chains of lane 0, which lies
 next to it. Chains are stitched by placement within each band, and no chain ends on a synchronizer's first stage.
-A lane chain holds about 4,150 / 4 = 1,040 flops and a chain of lane 0 about 1,110, so one load takes about 22 us
-at the 50 MHz shift clock. The register chain holds about 100 flops. The macros are black boxes for scan. The
-whole store can be written and read over the register port, which is how the chip's test program covers the
-arrays (8,192 taps of 32 bits at four lanes).
+In the stitched trial netlist the chains of lane 1 hold 1,546 and 1,547 flops and those of lane 0 hold 1,568, so
+one load takes about 31 us at the 50 MHz shift clock. The register chain holds 87 flops. The macros are black
+boxes for scan. The whole store can be written and read over the register port, which is how the chip's test
+program covers the arrays (4,096 taps of 32 bits at two lanes).
 
 In shift, both clocks run at 50 MHz on their own pins, with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en``
 enables every clock gate through its SCE input, and ``test_mode`` bypasses the reset synchronizers.
 
-Clock gates sit on each lane's tap bank, delay line, notch state and macro capture registers, and on the
-register block. A gate takes the place of the level above the leaves and drives at most eight leaf buffers, so
-it covers up to 64 flops. That gives about 42 gates a lane and 170 in all.
+Clock gates sit on each lane's tap bank, delay line, notch state, decision history and macro capture registers,
+and on the register block. A gate takes the place of the level above the leaves and drives at most eight leaf
+buffers, so it covers up to 64 flops. Each tap has a gate of its own, which gives 43 gates a lane and four in
+the register units, 90 in all at two lanes. Two gates cover more than 64 flops, the delay line's (768) and the
+decision history's (96), and need buffer levels of their own below them.
 
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze. Until then the figures below are estimates, drawn for the planning figure of
-1.9 mm2 of placed cells.
+The outline is fixed at RTL freeze. Until then the figures below are those of the trial floorplan at two lanes,
+which the floorplan script draws from the synthesized netlist of run R7, counting every flop at the size of its
+scan twin. The plan's figures at four lanes stand beside them.
 
-================= ==========================================================================================
-Item              Plan
-================= ==========================================================================================
-macros            16 x 784.48 x 118.78 um = 16 x 93,181 um2 = 1.49 mm2 (kit's SRAM datasheet)
-cells             1.9 mm2 placed, with the tree, scan and repair buffers
-core area         (1.49 + 1.9) / 0.62 = 5.47 mm2 at 62% starting utilization
-margins           7.68 um (16 sites) on the west and east, 7.56 um (2 rows) on the north and south
-die               1.3 times as tall as wide, so the core is 4,269 sites of 0.48 um by 706 rows of 3.78 um,
-                  2,049.12 x 2,668.68 um, and the die 2,064.48 x 2,683.80 um
-macro column      east edge of the core, 784.48 um wide, the full core height
-north strip       16 rows (60.48 um) across the logic region, beside the column
-lane bands        (706 - 16) / 4 = 172.5 rows each, alternately 173 and 172 rows (653.94 and 650.16 um),
-                  lane 0 at the north
-logic region      2,049.12 - 784.48 - 3.78 (halo) = 1,260.54 um wide, after the column's left edge is
-                  rounded down to a site
-================= ==========================================================================================
+================= ============================================= ==================================================
+Item              Plan, four lanes                              Trial, two lanes
+================= ============================================= ==================================================
+macros            16 x 93,181 um2 = 1.49 mm2                    8 x 93,181 um2 = 0.75 mm2
+                  (784.48 x 118.78 um each, kit's SRAM
+                  datasheet)
+cells             1.9 mm2 placed, with the tree, scan and       1.67 mm2 synthesized, flops at their scan size
+                  repair buffers
+core area         (1.49 + 1.9) / 0.62 = 5.47 mm2                (0.75 + 1.67) / 0.62 = 3.90 mm2, 62.04% after
+                                                                rounding to sites and rows
+margins           7.68 um (16 sites) on the west and east,      the same
+                  7.56 um (2 rows) on the north and south
+core              4,269 sites of 0.48 um by 706 rows of         3,606 sites by 596 rows, 1,730.88 x 2,252.88 um
+                  3.78 um, 2,049.12 x 2,668.68 um
+die               2,064.48 x 2,683.80 um                        1,746.24 x 2,268.00 um
+macro column      east edge of the core, 784.48 um wide, the    the same, 45% of the die width
+                  full core height
+north strip       16 rows (60.48 um) across the logic region,   the same
+                  beside the column
+lane bands        172 or 173 rows (about 652 um), lane 0 at     (596 - 16) / 2 = 290 rows (1,096.20 um), lane 0 at
+                  the north                                     the north
+logic region      1,260.54 um wide                              942.30 um wide, after the column's left edge is
+                                                                rounded down to a site and the 3.78 um halo
+================= ============================================= ==================================================
 
-**Macro column.** The 16 macros stand in facing pairs, two pairs a lane. In each pair the upper macro is placed
-R0 with its pins down and the lower one MX with its pins up, around a channel of 70 to 80 um. The core height is
-divided into eight equal slots of 706 / 8 x 3.78 = 333.6 um, one pair centered in each, lane l in slots 2l and
-2l + 1. A channel is a whole number of rows, the largest up to 80 um that the slot leaves, so 21 rows (79.38 um)
-at the planning figure, and a pair is 2 x 118.78 + 79.38 = 316.94 um tall. The shortest channel accepted is 19
-rows (71.82 um), so the column needs 8 x (237.56 + 71.82) = 2,475 um, which a core reaches at about
-2.475 x 2.475 / 1.3 x 0.62 - 1.49 = 1.43 mm2 of cells. Each lane's slots lie beside its band, within about 60 um.
+The die is 1.3 times as tall as wide. Each 0.1 mm2 of cells that RTL freeze adds or removes moves the core by
+0.16 mm2, as derived under Units.
+
+**Macro column.** The eight macros stand in facing pairs, two pairs a lane. In each pair the upper macro is
+placed R0 with its pins down and the lower one MX with its pins up, around a channel of 70 to 80 um. The core
+height is divided into four equal slots of 596 / 4 = 149 rows (563.22 um), one pair centered in each, lane l in
+slots 2l and 2l + 1. A channel is a whole number of rows, the largest up to 80 um that the slot leaves, so 21
+rows (79.38 um), and a pair is 2 x 118.78 + 79.38 = 316.94 um tall. That leaves 246.28 um of each slot open. The
+shortest channel accepted is 19 rows (71.82 um), at which the column needs 4 x (237.56 + 71.82) = 1,238 um, so at
+two lanes the column sets no limit on the outline. Each lane's slots lie beside its band, within about 60 um.
 
 Each channel holds the launch and capture registers of its two macros at their pins, about 282 flops with their
-muxes and buffers (0.024 mm2). A keep-out of one row (3.78 um) at each macro edge leaves 19 rows of cells, 0.056
-mm2, so a channel starts at 43% utilization. The channel opens west into the lane's logic, and a halo of 3.78 um
-separates the column from the logic region. Cells enter the column only in the channels, and no signal crosses
-it other than the macros' own nets.
+muxes and buffers (0.024 mm2). A halo of one row (3.78 um) around each macro leaves 19 rows of cells in a
+channel, 0.056 mm2, which those registers fill to about 43%. The channel opens west into the lane's logic, and a
+halo of 3.78 um separates the column from the logic region. Closing the open space between the pairs would lose
+4 x 246.28 x 784.48 um = 0.77 mm2 of core, so each lane's region takes in its two slots of the column, channels
+and open space alike. Nothing lies east of the column, so no signal needs to cross it.
 
-**Lane bands.** Each band is about 1,260.54 x 652 um (0.82 mm2) of logic beside its two macro pairs, aligned with
+**Lane bands.** Each band is 942.30 x 1,096.20 um (1.03 mm2) of logic beside its two macro pairs, aligned with
 its 64 west pins. Samples flow east from the pins through the notch, the FFE and the multipliers, and results
-flow back west to the output registers at the pins. The tap bank faces the macro channels. A band holds about
-(1.9 - 0.04) / 4 - 2 x 0.024 = 0.42 mm2 of cells, 51% of its area. Inclusive regions keep each lane's cells in its
-band and its channels while other cells may enter. Clock-tree, scan-enable, reset and repair buffers are placed
-with their sinks and never pushed out of the bands.
+flow back west to the output registers at the pins. The tap bank faces the macro channels. A lane's region, its
+band with the open part of its slots, is about 1.5 mm2 and holds about 0.83 mm2 of cells, about 55% at the
+start. The placer closes every region to cells outside its group, so the flow puts each cell of no group into
+the group of the region it stands in, or of most of its neighbours, before global placement and after every
+repair (*First placements*, section "Fences close every region"). Clock-tree, scan-enable, reset and repair
+buffers are thus placed with their sinks and never pushed out of the bands. In run R7 the congestion lies in the
+east half of the logic and in the column, and it is the open problem of the floorplan.
 
-**North strip.** The strip holds ``eq_regport`` and ``eq_regctl``, about 2,000 cells and 0.040 mm2, 52% of its
-0.076 mm2. The register bus and the scan chains run south from it through the logic region.
+**North strip.** The strip holds ``eq_regport`` and ``eq_regctl``, 264 cells and about 0.011 mm2 in the trial
+netlist, about 20% of its 0.057 mm2. The register bus and the scan chains run south from it through the logic
+region.
 
 **Pins.** The west edge carries 64 pins a lane on Metal3, spread evenly over the lane's band, each at the middle
-of its 1/64 of the band (10.16 or 10.22 um apart) on the track grid. Lane 0 is at the north end. Within a lane
-the inputs come first and then the outputs, in the order of the *Interface and register specification*, section
-"Ports", with the bits of a bus in ascending order from north to south. The table gives the position k of each
-pin in lane l, counted from the north.
+of its 1/64 of the band on the track grid (16.80 or 17.22 um apart at two lanes). Lane 0 is at the north end.
+Within a lane the inputs come first and then the outputs, in the order of the *Interface and register
+specification*, section "Ports", with the bits of a bus in ascending order from north to south. The table gives
+the position k of each pin in lane l, counted from the north.
 
 ======== ======================================== ======== ========================================
 k        Pin                                      k        Pin
@@ -325,36 +399,40 @@ k        Pin                                      k        Pin
 33 to 35 ``tag_mod[3l]`` to ``tag_mod[3l+2]``
 ======== ======================================== ======== ========================================
 
-The north edge carries the other 121 pins at four lanes on Metal4, 4.80 um (10 tracks) apart, over the logic
-region only. ``clk`` stands over the middle of the logic region, and east of it follow ``reg_clk``, ``reg_req``,
-``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``rst_n``, ``reg_rst_n``, ``scan_en``,
-``test_mode``, ``scan_in`` and ``scan_out``, bits in ascending order. The last pin lies 120 x 4.80 = 576 um east
-of ``clk``, 54 um short of the halo. The south and east edges carry no pins.
+The north edge carries the other pins on Metal4, over the logic region only, 105 at two lanes (121 at four).
+``clk`` stands over the middle of the logic region, and east of it follow ``reg_clk``, ``reg_req``, ``reg_we``,
+``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out``, bits in ascending order. The pins are 4.80 um (10 tracks) apart where the east half
+of the logic region holds them all, and closer where it does not. At two lanes they are 4.32 um (9 tracks)
+apart, and the last pin lies 104 x 4.32 = 449.28 um east of ``clk``, 21.66 um short of the halo. The south and
+east edges carry no pins.
 
 **Routing layers.** Signals route on Metal2 to Metal5 and clocks on Metal3 to Metal5. Metal1 carries the cells'
 pins and rails. The specification's limit allows signals up to TopMetal1, but TopMetal1 is kept for the supply
 straps. TopMetal2 belongs to the chip and is not used. The macros obstruct Metal1 to Metal4, and Metal5 over the
-column carries their power straps, so no signal crosses the column.
+macros carries their power straps.
 
 Power grid
 ~~~~~~~~~~
 
 The cells' Metal1 rails (0.44 um) run along every row. Vertical TopMetal1 straps 2.2 um wide run the full core
 height at a pitch of 75.6 um for each net, the first VDD strap 13.6 um from the core's west edge and each VSS strap
-halfway between two VDD straps. That gives 27 straps of each net. Every strap crosses every rail, and a via stack
-joins each rail to each strap of its net. The straps are the block's supply pins.
+halfway between two VDD straps. That gives 23 straps of each net on the trial outline. Every strap crosses every
+rail, and a via stack joins each rail to each strap of its net. The straps are the block's supply pins.
 
 The macros' supply pins run upright on Metal4. VDD! runs within 38.8 um of the pin edge, with four full-height
 pins, VDDARRAY! runs beyond 45.5 um, and VSS! runs the full height. Over each macro, horizontal Metal5 straps
 2.0 um wide at a pitch of 20 um cross all of them, so both VDD! and VDDARRAY! are crossed by several VDD straps.
-Every TopMetal1 strap that crosses a Metal5 strap of its net joins it. VDDARRAY! joins VDD.
+Every TopMetal1 strap that crosses a Metal5 strap of its net joins it. VDDARRAY! joins VDD. The grid check of
+run R7 finds every shape of VDD and VSS connected.
 
 The static drop is judged with feed points on every TopMetal1 strap every 100 um along it, where the chip's
 TopMetal2 straps will cross. The block is one level, so the whole 3% is its own, counted from those points, and
-the chip budgets its grid down to them. Liberty's internal energies give about 100 mW at the typical corner
-(clocked flops 34 mW with 60% of them enabled, clock nets 15 mW, clock buffers 13 mW, logic 16 to 25 mW, macros up
-to 23 mW for back-to-back one-symbol bursts at the datasheet's 72.6 uW/MHz). That is 83 mA over 3.97 mm2 outside
-the macros, 21 mA/mm2.
+the chip budgets its grid down to them. The plan's power figures from Liberty's internal energies, scaled to the
+12,544 flops and eight macros of two lanes, give about 80 mW at the typical corner (clocked flops 25 mW with 60%
+of them enabled, clock nets 11 mW, clock buffers 10 mW, logic 16 to 25 mW, macros up to 12 mW for back-to-back
+one-symbol bursts at the datasheet's 72.6 uW/MHz). That is 67 mA over 3.15 mm2 outside the macros, 21 mA/mm2,
+the same density as planned at four lanes. No power analysis has been run.
 
 ================================================================= ====================
 Part                                                              Drop, mean density
@@ -369,8 +447,8 @@ budget, 3% of 1.20 V                                              36 mV
 
 The via stack is four cut levels of about five 20 ohm cuts each under a 2.2 um strap, and two TopVia1 cuts of 4
 ohm. The grid leaves most of the budget for local densities well above the mean. It depends on the chip's
-crossings, since straps fed only at the north and south edges would drop 13.5 mV at the mean density, over a
-third of the budget.
+crossings, since straps of the trial outline's height fed only at the north and south edges would drop about
+9.6 mV at the mean density, over a quarter of the budget.
 
 Clocking
 --------
@@ -387,15 +465,17 @@ net to a fanout of 8, clock nets included.
 
 The ``clk`` tree has its root at the north pin, in the middle of the logic region. A trunk runs south through the
 middle of the logic region to a sub-tree root at the center of each band, and each band's sub-tree stays in its
-band. At about 17,000 sinks and a fanout of at most 8 the tree has about 2,130 leaf buffers with 270, 34 and 5
-in the levels above them, about 2,450 with the trunk. The scan-enable and reset trees are built alike, so the
-three take about 7,300 buffers, counted in the placed area. Clock gates sit one level above the leaves.
+band. At about 12,500 sinks and a fanout of at most 8 the tree has about 1,560 leaf buffers with 195, 25 and 4
+in the levels above them, about 1,800 with the trunk. The scan-enable and reset trees are built alike, so the
+three take about 5,400 buffers. The trial outline is sized from the synthesized cells alone, so these buffers
+and the repair buffers take part of the remaining 38% of the core. Run R7 reached 64% after repair, with the
+reset and scan-enable trees built and ideal clocks. Clock gates sit one level above the leaves.
 
 Each macro's A_CLK is taken from its band's sub-tree above the leaf levels, so that it arrives 1.0 ns before the
 mean of the registers that launch into it at the slow corner, and never less than 0.8 ns. At least four leaves
 within 50 um of ``eq_regctl`` are built to a fanout of 7, so that a flop of the guard revision can join each.
 
-The ``reg_clk`` tree serves about 100 flops in the north strip, and its pin lies next to ``clk``.
+The ``reg_clk`` tree serves 87 flops in the north strip, and its pin lies next to ``clk``.
 
 Timing budgets
 --------------
@@ -418,11 +498,14 @@ crossings, asynchronous inputs  6.5 ns maximum delay, hold not checked
 macro inputs                    macro clock 1.0 ns early (at least 0.8 ns), 4.86 ns for the launch register's
                                 clock-to-output and wire, hold slack about 0.3 ns at slow and 0.26 ns at fast
 macro read                      two cycles, about 7.7 ns of slack at slow
-adaptation loop                 30 cycles, planned 23 with 6 for closure, output register at E + 32
-throughput                      20.48 Msym/s in the sustained run, and at most 30 cycles between a lane's
-                                symbols within a burst
+adaptation loop                 30 cycles, 25 used (frame cycles 0 to 24) and 5 spare, output register at
+                                E + 32
+throughput                      20.48 Msym/s in the sustained run for four lanes, and at most 30 cycles between
+                                a lane's symbols within a burst. Two lanes give 10.24 Msym/s, so the figure
+                                stays open.
 static IR drop                  3% a rail, from the feed points
-cells                           about 105,000 in the synthesized netlist at four lanes
+cells                           about 105,000 in the synthesized netlist, planned at four lanes and 104,908 in
+                                the trial at two
 =============================== ==============================================================================
 
 Guard revision
@@ -437,17 +520,19 @@ The base revision is prepared so that the change stays small:
 
 * Each lane registers m(n) as the first stage of its per-burst error statistic, and synthesis keeps those
   registers.
-* The notch and tap writes share one update-enable register a lane, loaded at frame cycle 2 and held through
-  all the writes of the symbol. The guard gates its input.
-* The GUARD address is decoded and reads 0.
+* The notch and tap writes share one update-enable register a lane, loaded at frame cycle 23 and held through
+  all the writes that the symbol's error drives. The guard gates its input.
+* The GUARD offset reads 0 through the register page's default decode, and the guard revision adds its own
+  decode.
 * Four clock leaves near ``eq_regctl`` have a spare fanout.
-* The north strip and the bands start near 50% utilization, so the new cells find room beside their logic.
+* The north strip starts near 20% utilization and each lane's region near 55% in the trial floorplan, so the
+  new cells find room beside their logic.
 
 The change is then a 4-bit register on ``clk`` with its decode and read-back (about 15 cells), buffers to carry
-its bits to four bands (about 16), and a 4-bit compare and gate in each lane (about 12), about
-15 + 16 + 4 x 12 = 79 cells. Without the registered code it would be about 230. The threshold's path to lane 3
-runs about 2.3 mm with four buffers a bit and is timed as an ordinary path. The four new flops join a chain of
-lane 0.
+its bits to the bands (about 16), and a 4-bit compare and gate in each lane (about 12), about
+15 + 16 + 2 x 12 = 55 cells at two lanes (79 at four). Without the registered code it would be about 130 at two
+lanes and 230 at four. The threshold's path to lane 1 runs up to about 2.2 mm with about four buffers a bit and
+is timed as an ordinary path. The four new flops join a chain of lane 0.
 
 The frozen design's RTL and scripts stay as they are, so that the build still reproduces its database. The RTL
 and test changes are a patch applied to a copy, and the ECO is a script on the frozen database that places the

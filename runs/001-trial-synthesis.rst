@@ -19,15 +19,15 @@ Three lanes would give about 148,000 cells, so LANES = 2 is the nearest. Area in
 Breakdown of one lane, each unit synthesized alone at the slow corner:
 
 ================== ======= ======= ================================================
-Unit               Cells   Flops   Planned cells
+Unit               Cells   Flops   Planned cells (block specification, Units)
 ================== ======= ======= ================================================
 eq_cmul_array      20,594  984     13,000
-eq_ffe             12,851  2,021   4,000
-eq_dfe_slicer      6,637   738     2,500
+eq_ffe             12,851  2,021   4,500
+eq_dfe_slicer      6,637   738     2,700
 eq_notch           2,179   208     2,500
 eq_coef_store      2,096   613     2,000 (plus four SRAMs)
 eq_lane_ctrl       1,536   411     1,000
-eq_lane            47,210  4,975   25,000
+eq_lane            47,210  4,975   25,700
 ================== ======= ======= ================================================
 
 The register units outside the lanes hold 81 flops (eq_regport) and 83 (eq_regctl).
@@ -35,7 +35,7 @@ The register units outside the lanes hold 81 flops (eq_regport) and 83 (eq_regct
 The plan's estimate was short in two places. The multiplier array has sixteen 16 x 16 products with three
 registered stages and its operand selects, where the plan counted two stages and no selects. The FFE's tap bank
 and delay line alone take 1,920 flops (24 complex taps of 2 x 24 bits and 24 complex samples of 2 x 16 bits),
-against 1,600 flops planned for the whole unit, and each tap carries its own update adder and saturation. No
+against 1,950 flops and 4,500 cells planned for the whole unit, and each tap carries its own update adder and saturation. No
 function was cut and none was added to reach a size.
 
 Consequences: the block carries two channels, so the chip's eight upstream channels need four instances
