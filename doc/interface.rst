@@ -239,7 +239,8 @@ The register port is a four-phase handshake on ``reg_clk``. The CMAC raises ``re
 ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. The block performs the
 access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The CMAC then drops ``reg_req``, the block drops
 ``reg_ack``, and the CMAC may raise the next request once it has seen ``reg_ack`` low. Accesses are performed in
-the order the CMAC issues them, one at a time. ``reg_rdata`` is 0 after a write.
+the order the CMAC issues them, one at a time. ``reg_rdata`` holds the data of the last read, and is 0 after a
+write and from ``reg_rst_n`` until the next read.
 
 An access takes about 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` and, behind burst traffic in the
 store, up to about 20 ``clk`` cycles more.
