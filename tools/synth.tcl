@@ -25,7 +25,8 @@ set_design_rules -same_polarity
 read_rtl -top yarraman_eq $sources
 read_sdc -read_dir [file dirname $sdc] -read_dir /opt/signoff $sdc
 
-synthesize
+# the stages guide the equivalence check and leave the netlist as it is
+synthesize -stages [file dirname $netlist]/stages
 report_results
 report_cell_usage > [file rootname $netlist].cells.txt
 write_netlist -flat -paths $netlist
