@@ -3,6 +3,7 @@ SHELL := bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 RUNS := workload rates modulation notch registers protocol reset_main reset_reg
 BENCH_DIR := $(BUILD)/bench
@@ -55,6 +56,6 @@ early: $(BUILD)/place/$(DESIGN).odb
 signoff: place
 	$(SIGNOFF)
 
-ci: model cases-check bench signoff-ci place early check-floorplan
+ci: model cases-check bench signoff-ci place early check-floorplan scan-shift equiv
 
 test: ci
