@@ -10,7 +10,7 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: ci test model cases cases-check bench bench-4state signoff-ci early signoff
+.PHONY: ci test model cases cases-check bench bench-4state feed-points signoff-ci early signoff
 
 # reference model and its vectors
 model:
@@ -45,6 +45,10 @@ bench: $(BENCH_DIR)/obj/sim
 
 bench-4state:
 	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk sim-4state RTL="$(RTL)" RUNS="$(RUNS)" BUILD=$(BUILD)
+
+# feed points of the static IR-drop run, from the routed grid
+feed-points: $(BUILD)/final/$(DESIGN).def
+	python3 scripts/feed_points.py $< --out signoff/$(DESIGN).power.toml
 
 # sign-off command: the groups that CI runs, and the placed layout's constraints
 signoff-ci:

@@ -1,4 +1,4 @@
-include = "signoff/yarraman_eq.limits.toml"
+include = ["signoff/yarraman_eq.limits.toml", "signoff/yarraman_eq.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -40,3 +40,42 @@ name = ["reg_*"]
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# crossings between clk and reg_clk, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request", "u_regctl.done", "u_regctl.idle"]
+reason = "request, done and idle levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_we", "u_regport.held_addr", "u_regport.held_wdata"]
+reason = "fields held from the accepted request until the access ends; the main side captures them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regctl.rdata"]
+reason = "read data held from done until the next access; the port loads reg_rdata only after the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, synchronized in both directions before it reaches the SRAM launch registers and the main domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode hands both reset pins straight to the flops while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "held by the tester for the whole of each mode"
