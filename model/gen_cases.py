@@ -7,7 +7,7 @@ import re
 import sys
 
 from eq_model import (BURST_GAP, DFE_TAPS, ERRSUM, FFE_TAPS, GUARD, LANES, LATENCY, NOTCH, SAMPLE_SPACING,
-                      STATUS, STEP, SYMBOL_SPACING, SYMCNT, Block, Lane, modulation, pack, page_address,
+                      STATUS, STEP, SYMBOL_SPACING, SYMCNT, Block, Burst, Lane, modulation, pack, page_address,
                       store_address)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -22,6 +22,11 @@ SPACING = 80
 BULK_SPACING = 48
 CHECK_SPACING = 48
 CHECKS_PER_SET = 8
+
+# workload: the second sets may be loaded from this edge on, and each planned burst has at least this
+# many symbols
+SECOND_READY = 9000
+PLANNED_SYMBOLS = 60
 
 MAIN_TAP = 10
 UNITY = 16384
@@ -135,6 +140,7 @@ class Case:
         self.port = 0
         self.shadows = {}
         self.aimed = {}
+        self.predicted = []
 
     # demodulator side
 
@@ -365,6 +371,10 @@ class Case:
             seen = [entry for entry in block.lanes[lane].trace if entry[0] in self.aimed[lane]]
             if seen != shadow.trace:
                 raise ValueError(f"{self.name}: lane {lane} left its aimed values")
+        for item, value in self.predicted:
+            if item.reply[0] != value:
+                raise ValueError(f"{self.name}: read at edge {item.edge} returns {item.reply[0]:#010x}, "
+                                 f"not the planned {value:#010x}")
 
     def lines(self, outputs):
         body = []
@@ -411,10 +421,23 @@ class Case:
         return self.edges
 
 
-def traffic(case, lanes, known, start, stop, steps=True, notches=True):
+# Planned writes are (earliest, latest, address, data, spacing). They go ahead of the random accesses,
+# the one with the earliest deadline first.
+def traffic(case, lanes, known, start, stop, steps=True, notches=True, planned=()):
     rng = case.rng
+    pending = sorted(planned)
     edge = start
     while edge < stop:
+        due = [item for item in pending if item[0] <= edge]
+        if due:
+            item = min(due, key=lambda entry: entry[1])
+            pending.remove(item)
+            earliest, latest, address, data, spacing = item
+            placed = case.write(address, data, edge, spacing)
+            if placed > latest:
+                raise ValueError(f"{case.name}: planned write at edge {placed}, after edge {latest}")
+            edge = placed + spacing
+            continue
         lane = rng.choice(lanes)
         choice = rng.random()
         write = True
@@ -435,14 +458,35 @@ def traffic(case, lanes, known, start, stop, steps=True, notches=True):
                 edge += 10
                 continue
             address = store_address(lane, rng.choice(ready), rng.randrange(32))
-        if case.slot(address, edge) > stop:
+        slot = case.slot(address, edge)
+        if pending and slot + SPACING > min(item[0] for item in pending):
+            edge = max(edge, min(item[0] for item in pending))
+            continue
+        if slot > stop:
             break
         placed = case.write(address, data, edge) if write else case.read(address, edge)
         edge = placed + SPACING + rng.randint(0, 60)
+    if pending:
+        raise ValueError(f"{case.name}: {len(pending)} planned writes left after edge {stop}")
+
+
+# Planned bursts of each lane take the rounding constant of the DFE update through each of its
+# positions, 2^(mu_dfe + 3 - log2 A) for A the unit of the modulation. Lane 0 does it with every mu_dfe
+# from 5 to 15 on 32- and 64-QAM, lane 1 on all four modulations, and mu_ffe runs from 15 down to 5 on
+# lane 0 and from 3 up to 13 on lane 1.
+def step_plan(rng, lane):
+    plan = []
+    for position in range(11):
+        mod = 2 + position % 2 if lane == 0 else (position + 1) % 4
+        unit = modulation(mod)[1]
+        mu_dfe = position + unit.bit_length() - 4
+        mu_ffe = 15 - position if lane == 0 else 3 + position
+        plan.append((step_code(mu_ffe, mu_dfe, rng.choice([0, 0, 1, 2])), mod))
+    return plan
 
 
 def run_workload():
-    case = Case("workload", 1, 24000, "sustained 5.12 Msym/s on both lanes with register traffic")
+    case = Case("workload", 1, 27500, "sustained 5.12 Msym/s on both lanes with register traffic")
     rng = case.rng
     first = [3 + 16 * lane for lane in range(LANES)]
     second = [4 + 16 * lane for lane in range(LANES)]
@@ -453,24 +497,47 @@ def run_workload():
         last = case.write_set(lane, first[lane], plausible_taps(rng))
         known[lane][first[lane]] = last
         ready.append(last + WINDOW + 10)
-    for lane in range(LANES):
-        last = case.write_set(lane, second[lane], plausible_taps(rng))
-        known[lane][second[lane]] = last
     writes_done = case.port
 
+    # the second sets are written by the traffic, to be loaded from SECOND_READY on
+    planned = []
     for lane in range(LANES):
+        for tap, value in enumerate(plausible_taps(rng)):
+            planned.append((writes_done, SECOND_READY - WINDOW, store_address(lane, second[lane], tap), pack(value),
+                            BULK_SPACING))
+        known[lane][second[lane]] = SECOND_READY
+
+    # each planned STEP code is written during the burst before its own
+    for lane in range(LANES):
+        plan = step_plan(rng, lane)
         start = ready[lane]
         sid = first[lane]
+        previous = None
         while True:
             symbols = rng.randint(25, 80)
             if start + SYMBOL_SPACING * symbols + 200 > case.edges:
                 break
             if start > known[lane][second[lane]] + WINDOW and rng.random() < 0.5:
                 sid = second[lane] if sid == first[lane] else first[lane]
-            end = case.burst(lane, start, sid, rng.randint(0, 3), symbols)
+            mod = rng.randint(0, 3)
+            if plan and previous is not None and previous[0] + WINDOW > writes_done:
+                code, mod = plan.pop(0)
+                symbols = max(symbols, PLANNED_SYMBOLS)
+                planned.append((previous[0] + WINDOW + 1, previous[1] - WINDOW - 1, page_address(lane, STEP), code,
+                                SPACING))
+            end = case.burst(lane, start, sid, mod, symbols)
+            previous = (start, end)
             start = end + BURST_GAP
+        if plan:
+            raise ValueError(f"workload: lane {lane} has no room for {len(plan)} of its planned bursts")
 
-    traffic(case, list(range(LANES)), known, writes_done, case.edges - 400)
+    traffic(case, list(range(LANES)), known, writes_done, case.edges - 2000, steps=False, planned=planned)
+
+    # every DFE tap of the four sets, which carry the write-backs of the planned bursts
+    for lane in range(LANES):
+        for sid in (first[lane], second[lane]):
+            for tap in range(FFE_TAPS, FFE_TAPS + DFE_TAPS):
+                case.read(store_address(lane, sid, tap), case.port, BULK_SPACING)
     return case
 
 
@@ -524,8 +591,64 @@ def slicer_targets(rng, mod):
     return targets
 
 
+# Runs one generator a lane, each yielding the earliest edge of its next register access, in the order
+# of those edges, so that the accesses of all lanes are placed in time order.
+def interleave(chains):
+    pending = [[next(chain), chain] for chain in chains]
+    while pending:
+        pending.sort(key=lambda item: item[0])
+        try:
+            pending[0][0] = pending[0][1].send(None)
+        except StopIteration:
+            pending.pop(0)
+
+
+# The write-back takes bits 23:7 of each tap part and saturates only at 0x0ffff. A target brings one
+# part to 0x0ffff with one bit clear, whose rounding must not saturate: the part is loaded just above
+# that window, at (V + 1) / 2, adapts down into it in small steps, and the burst ends on the first
+# symbol after which it lies there.
+WRITEBACK_TARGETS = {0: [(29, 0, 13), (3, 1, 6), (26, 1, 15)], 1: [(29, 0, 13), (12, 0, 9), (31, 1, 2)]}
+TARGET_STEP = 0x0FF
+TARGET_SYMBOLS = 40
+TARGET_TRIES = 20
+
+
+def writeback_burst(rng, taps, tap, part, bit, mod):
+    pattern = 0xFFFF & ~(1 << bit)
+    low = pattern << 7
+    start = list(taps)
+    value = list(start[tap])
+    value[part] = (pattern + 1) >> 1
+    start[tap] = tuple(value)
+    for _ in range(TARGET_TRIES):
+        data = Channel(rng, mod).samples(TARGET_SYMBOLS)
+        burst = Burst(start, mod, (0, 0), TARGET_STEP)
+        for n in range(TARGET_SYMBOLS):
+            burst.symbol(data[2 * n], data[2 * n + 1])
+            if low <= (burst.w + burst.b)[tap][part] <= low + 127:
+                return start, data[:2 * n + 2], burst.taps()
+    raise ValueError(f"no burst brings tap {tap} part {part} to {pattern:#07x}")
+
+
+# The targets are planned on a copy of the set, which takes a notch coefficient of 0. The model checks
+# each planned read.
+def writeback_targets(case, lane, sid, taps, after, mod):
+    yield after
+    step = case.write(page_address(lane, STEP), TARGET_STEP, after)
+    edge = step
+    for tap, part, bit in WRITEBACK_TARGETS[lane]:
+        start_taps, data, taps = writeback_burst(case.rng, taps, tap, part, bit, mod)
+        yield edge
+        written = case.write(store_address(lane, sid, tap), pack(start_taps[tap]), edge)
+        end = case.burst(lane, max(written, step) + WINDOW + 1, sid, mod, len(data) // 2, data=data)
+        yield end + WINDOW + 1
+        case.read(store_address(lane, sid, tap), end + WINDOW + 1)
+        case.predicted.append((case.port_items[-1], pack(taps[tap])))
+        edge = case.port
+
+
 def run_modulation():
-    case = Case("modulation", 3, 14000, "every tag_mod code, slicer thresholds, 32-QAM corners, saturation")
+    case = Case("modulation", 3, 16000, "every tag_mod code, slicer thresholds, 32-QAM corners, saturation")
     rng = case.rng
     aimed_sid = {0: 40, 1: 41}
     aimed_mods = {0: [2, 0, 4, 6], 1: [1, 3, 5, 7]}
@@ -554,8 +677,10 @@ def run_modulation():
         aimed_end[lane] = end
 
     # channel sets and the full-scale set, written while the aimed bursts run
+    channel_taps = {}
     for lane in range(LANES):
-        last = case.write_set(lane, channel_sid[lane], plausible_taps(rng))
+        channel_taps[lane] = plausible_taps(rng)
+        last = case.write_set(lane, channel_sid[lane], channel_taps[lane])
         known[lane][channel_sid[lane]] = last
     hot_taps = ([(32767, 32767), (-32768, 32767), (32767, -32768), (-32768, -32768)] + [(0, 0)] * 20
                 + [(32767, -32768)] * 8)
@@ -574,14 +699,24 @@ def run_modulation():
     ready[0] = case.write(page_address(0, STEP), 0x066, hot_end + WINDOW + 1) + WINDOW + 10
     ready[1] = case.write(page_address(1, STEP), 0x066, aimed_end[1] + WINDOW + 1) + WINDOW + 10
 
-    # every code through a channel, adapting
+    # every code through a channel, adapting, then the write-back targets from the adapted sets
+    chains = []
     for lane in range(LANES):
         start = ready[lane]
+        taps = channel_taps[lane]
         for mod in channel_mods[lane]:
-            end = case.burst(lane, start, channel_sid[lane], mod, rng.randint(22, 30))
-            if end + LATENCY + 300 > case.edges:
-                raise ValueError(f"modulation: lane {lane} runs past the end at tag_mod {mod}")
+            symbols = rng.randint(22, 30)
+            data = Channel(rng, mod).samples(symbols)
+            end = case.burst(lane, start, channel_sid[lane], mod, symbols, data=data)
+            burst = Burst(taps, mod, (0, 0), 0x066)
+            for n in range(symbols):
+                burst.symbol(data[2 * n], data[2 * n + 1])
+            taps = burst.taps()
             start = end + rng.choice([BURST_GAP, 45])
+        chains.append(writeback_targets(case, lane, channel_sid[lane], taps, end + WINDOW + 1, lane))
+    interleave(chains)
+    if max(max(bounds)[0] for bounds in case.bounds) + LATENCY + 300 > case.edges:
+        raise ValueError("modulation: the bursts run past the end")
 
     traffic(case, list(range(LANES)), known, case.port, case.edges - 400, steps=False, notches=False)
     return case
@@ -643,7 +778,7 @@ def run_notch():
 
 
 def run_registers():
-    case = Case("registers", 5, 11000, "register page, lane select, absent lanes, store window and shadowing")
+    case = Case("registers", 5, 13000, "register page, lane select, absent lanes, store window and shadowing")
     rng = case.rng
     page = [STEP, NOTCH, STATUS, ERRSUM, SYMCNT, GUARD, 6, 0x7FF]
 
@@ -696,6 +831,17 @@ def run_registers():
         case.read(page_address(0, offset), second_end + WINDOW + 1)
     for tap in (0, MAIN_TAP, 23, 24, 31):
         case.read(store_address(0, sid, tap), case.port)
+
+    # Taps 2k and 2k + 1 share a 64-bit memory word. One tap of each memory and half is written after
+    # its neighbour, which must read back unchanged.
+    pairs = [8 * ((memory + half) % 4) + 2 * memory + half for memory in range(4) for half in range(2)]
+    for lane in range(LANES):
+        for tap in pairs:
+            case.write(store_address(lane, 50, tap ^ 1), rng.getrandbits(32), case.port, BULK_SPACING)
+        for tap in pairs:
+            case.write(store_address(lane, 50, tap), rng.getrandbits(32), case.port, BULK_SPACING)
+        for tap in pairs:
+            case.read(store_address(lane, 50, tap ^ 1), case.port, BULK_SPACING)
     return case
 
 

@@ -112,10 +112,12 @@ def test_writeback_rounding():
     burst.w[0] = ((1 << 23) - 1, -129)
     burst.w[1] = (-128, 383)
     burst.w[2] = (384, -(1 << 23))
+    burst.b[5] = (0x6FFF80, 0x7FFF7F)
     taps = burst.taps()
     assert taps[0] == (32767, -1)
     assert taps[1] == (0, 1)
     assert taps[2] == (2, -32768)
+    assert taps[29] == (28672, 32767)
 
 
 def write_set(block, edge, lane, sid, taps):
