@@ -52,7 +52,7 @@ feed-points: $(BUILD)/final/$(DESIGN).def
 
 # sign-off command: the groups that CI runs, and the placed layout's constraints
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,mutants,goals -j 6 --out $(BUILD)/signoff-ci
 
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff-early
