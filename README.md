@@ -34,15 +34,20 @@ clock tree and the full sign-off run are still open (see below).
 
 Closed: the interface specification and the plan, the reference model with its vectors, the RTL at two lanes,
 the testbench (eight runs, bit- and cycle-exact against the model in both the two-state and the four-state
-simulator), the constraints for `func` and `shift`, and the flow from synthesis through placement, stitched scan
-chains and the floorplan check. `signoff run signoff/yarraman_eq.toml --only lock,design,bench` passes.
+simulator), the constraints for `func` and `shift`, and the flow from synthesis through placement with stitched
+scan chains. `signoff run signoff/yarraman_eq.toml --only lock,design,bench,mutants,goals` passes but for the
+listed throughput goal: coverage is 99.7% of lines and 99.4% of branches, and the mutant check catches 26 of 30
+over all modules and 17 of 20 in control logic (the seven survivors cannot change any port, as tb/README.rst
+shows). The constraint run of sign-off on the placed DEF passes in both modes. The scan shift simulation passes
+through all nine chains of the placed netlist, and the equivalence check proves the placed netlist equal to the
+RTL.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Routing. The placement at two lanes is congested (17% of the die over 100% by the placed estimate), and the clock
-  tree, hold repair, routing, GDS, parasitics and the full sign-off run have not been done.
-- Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give, because
-  trial synthesis set LANES = 2.
+- Routing and sign-off. The clock tree, hold repair, routing, GDS and the full sign-off run are not in the
+  committed flow yet; trial routes of the two-lane layout are under way.
+- Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give,
+  because trial synthesis set LANES = 2.
 - The RTL is not frozen, so the outline is a trial figure.
 
 ## Using it
@@ -53,7 +58,9 @@ in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench and mutants, the flow to placement, the constraint run on the placed DEF and the floorplan check |
+| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench, mutants and goals, the flow to placement, the constraint run on the placed DEF, the floorplan check, the scan shift simulation and the equivalence check |
+| `make scan-shift` | shifts patterns through every scan chain of the last netlist |
+| `make equiv` | proves the last netlist equal to the RTL |
 | `make bench` | the eight bench runs in Verilator |
 | `make bench-4state` | the same runs in the four-state simulator |
 | `make cases` | regenerates `tests/cases/` from the model |
