@@ -54,7 +54,8 @@ make_tracks TopMetal1
 
 # macro column
 # Each lane has two facing pairs: the upper macro in R0 with its pins down, the lower one
-# mirrored with its pins up, around a channel that holds the capture and launch registers.
+# mirrored with its pins up. A pair fills its slot, so its channel takes all the height that
+# the two macros leave, and the macros of neighbouring slots stand back to back.
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
@@ -65,23 +66,15 @@ set macro_height [microns [$macro_master getHeight]]
 set column_left [expr {floor(($core_right - $macro_width) / $site_width) * $site_width}]
 set lanes [llength [get_ports smp_valid*]]
 set pairs [expr {2 * $lanes}]
-set slots {}
+set channels {}
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set slot_top [expr {$core_bottom + ($rows - round($pair * $rows / double($pairs))) * $row_height}]
   set slot_bottom [expr {$core_bottom + ($rows - round(($pair + 1) * $rows / double($pairs))) * $row_height}]
-  set channel_rows [expr {int(floor(min($channel_max, $slot_top - $slot_bottom - 2 * $macro_height) / $row_height))}]
-  while {1} {
-    set channel [expr {$channel_rows * $row_height}]
-    set lowest [expr {ceil(($slot_bottom + $macro_height - $core_bottom) / $row_height - 1e-6)}]
-    set highest [expr {floor(($slot_top - $macro_height - $channel - $core_bottom) / $row_height + 1e-6)}]
-    if {$lowest <= $highest} break
-    incr channel_rows -1
+  set channel_bottom [expr {$core_bottom + ceil(($slot_bottom + $macro_height - $core_bottom) / $row_height - 1e-6) * $row_height}]
+  set channel_top [expr {$core_bottom + floor(($slot_top - $macro_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
+  if {$channel_top - $channel_bottom < $channel_min} {
+    error "pair $pair: a slot of [expr {$slot_top - $slot_bottom}] um leaves a channel of [expr {$channel_top - $channel_bottom}] um"
   }
-  if {$channel < $channel_min} {
-    error "pair $pair: a slot of [expr {$slot_top - $slot_bottom}] um leaves a channel of $channel um, under $channel_min"
-  }
-  set channel_bottom [expr {$core_bottom + round(($lowest + $highest) / 2.0) * $row_height}]
-  set channel_top [expr {$channel_bottom + $channel}]
   set lane [expr {$pair / 2}]
   set upper [expr {2 * ($pair % 2)}]
   set lower [expr {$upper + 1}]
@@ -89,13 +82,12 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     -location [list $column_left $channel_top] -orientation R0 -exact
   place_macro -macro_name "g_lane\[$lane\].u_lane.u_store.g_bank\[$lower\].u_sram.u_macro" \
     -location [list $column_left [expr {$channel_bottom - $macro_height}]] -orientation MX -exact
-  lappend slots [list $lane $slot_bottom $slot_top]
+  lappend channels [list $lane $upper $lower $channel_bottom $channel_top]
 }
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 
 # macro keep-outs
-# No cell stands within a row of a macro. The channels and the space between pairs stay open
-# to the lane whose slot they are in.
+# No cell stands within a row of a macro. The channels stay open to their lane.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   $inst setPlacementStatus FIRM
@@ -105,12 +97,34 @@ foreach inst [$block getInsts] {
     [expr {min([$box yMax] + [dbu $macro_keepout], [dbu $core_top])}]
 }
 
+# east edge
+# The few tracks between the column and the die's east edge would draw the nets between a
+# lane's two channels round the east end of the macros between them, far over their
+# capacity. The strip is closed to routing, and those nets pass at the west end.
+set die [$block getDieArea]
+foreach layer [lrange $track_layers 1 end] {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [dbu [expr {$column_left + $macro_width}]] \
+    [$die yMin] [$die xMax] [$die yMax]
+}
+
+# The bank whose pins a store register drives or captures, or -1.
+proc bank_of {name} {
+  if {[regexp {\.u_store\.g_(?:bank|launch)\[(\d+)\]\.} $name -> bank]} { return $bank }
+  if {[regexp {\.u_store\.launch_(data|addr|mask|enable|write)\[(\d+)\]} $name -> field index]} {
+    return [expr {$index / [dict get {data 64 addr 8 mask 2 enable 1 write 1} $field]}]
+  }
+  return -1
+}
+
 # lane regions
-# Inclusive regions hold each lane's cells in its band west of the column and in its two
-# slots of the column, while buffers and other cells may still enter.
+# Inclusive regions hold each lane's cells in its band west of the column, except the store
+# and the DFE, which stand in the lane's two channels. Every macro's launch and capture
+# registers stand in a strip of rows along its pin edge. Buffers and other cells may still
+# enter any region.
 set logic_right [expr {$column_left - $macro_keepout}]
 set band_rows [expr {($rows - round($north_strip / $row_height)) / double($lanes)}]
 set band_top_row [expr {$rows - round($north_strip / $row_height)}]
+set strip_height [expr {$pin_strip_rows * $row_height}]
 set bands {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set top [expr {$core_bottom + ($band_top_row - round($lane * $band_rows)) * $row_height}]
@@ -118,14 +132,39 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend bands [list $bottom $top]
   set region [odb::dbRegion_create $block "lane$lane"]
   odb::dbBox_create $region [dbu $core_left] [dbu $bottom] [dbu $logic_right] [dbu $top]
-  set lane_slots [lmap slot $slots { if {[lindex $slot 0] == $lane} { set slot } else continue }]
-  odb::dbBox_create $region [dbu $logic_right] [dbu [lindex $lane_slots end 1]] [dbu $core_right] \
-    [dbu [lindex $lane_slots 0 2]]
-  set group [odb::dbGroup_create $region "lane$lane"]
+  set lane_group [odb::dbGroup_create $region "lane$lane"]
+
+  set region [odb::dbRegion_create $block "column$lane"]
+  set column_group [odb::dbGroup_create $region "column$lane"]
+  set bank_groups {}
+  foreach channel $channels {
+    lassign $channel channel_lane upper lower channel_bottom channel_top
+    if {$channel_lane != $lane} continue
+    set lowest [expr {$channel_bottom + $macro_keepout}]
+    set highest [expr {$channel_top - $macro_keepout}]
+    odb::dbBox_create $region [dbu $logic_right] [dbu [expr {$lowest + $strip_height}]] [dbu $core_right] \
+      [dbu [expr {$highest - $strip_height}]]
+    set strip [odb::dbRegion_create $block "bank$lane$upper"]
+    odb::dbBox_create $strip [dbu $column_left] [dbu [expr {$highest - $strip_height}]] [dbu $core_right] [dbu $highest]
+    dict set bank_groups $upper [odb::dbGroup_create $strip "bank$lane$upper"]
+    set strip [odb::dbRegion_create $block "bank$lane$lower"]
+    odb::dbBox_create $strip [dbu $column_left] [dbu $lowest] [dbu $core_right] [dbu [expr {$lowest + $strip_height}]]
+    dict set bank_groups $lower [odb::dbGroup_create $strip "bank$lane$lower"]
+  }
+
   set prefix "g_lane\[$lane\]."
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[string first $prefix $name] == 0 && ![[$inst getMaster] isBlock]} { $group addInst $inst }
+    if {[string first $prefix $name] != 0 || [[$inst getMaster] isBlock]} continue
+    set bank [bank_of $name]
+    set unit [lindex [split [string range $name [string length "${prefix}u_lane."] end] .] 0]
+    if {$bank >= 0} {
+      [dict get $bank_groups $bank] addInst $inst
+    } elseif {$unit in $column_units} {
+      $column_group addInst $inst
+    } else {
+      $lane_group addInst $inst
+    }
   }
 }
 set strip_bottom [lindex $bands 0 1]

@@ -8,7 +8,7 @@ FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES) tools/tools.mk
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth floorplan scan grid global stitch place picture check-floorplan FORCE
+.PHONY: synth floorplan scan grid global stitch place cts route final gds picture final-picture check-floorplan FORCE
 
 # content stamps
 # A step runs again only when the content of an input changes. Its stamp holds the inputs'
@@ -50,11 +50,33 @@ $(eval $(call stage,grid,$(BUILD)/scan/$(DESIGN).odb))
 $(eval $(call stage,global,$(BUILD)/grid/$(DESIGN).odb))
 $(eval $(call stage,stitch,$(BUILD)/global/$(DESIGN).odb))
 $(eval $(call stage,place,$(BUILD)/stitch/$(DESIGN).odb))
+$(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb))
+$(eval $(call stage,route,$(BUILD)/cts/$(DESIGN).odb))
+
+# The route stage writes the final database, DEF and netlist beside its own.
+FINAL := $(BUILD)/final/$(DESIGN)
+
+final: $(FINAL).def $(FINAL).odb $(FINAL).v
+
+$(FINAL).def $(FINAL).odb $(FINAL).v: $(BUILD)/route/$(DESIGN).odb ;
+
+gds: $(FINAL).gds
+
+$(BUILD)/gds/inputs.md5: flow/gds.py $(FINAL).def tools/tools.mk FORCE
+	$(stamp)
+
+$(FINAL).gds: $(BUILD)/gds/inputs.md5
+	$(call logged,$(STREAM) flow/gds.py -rd def_file=$(FINAL).def -rd gds_file=$@,$(BUILD)/gds/gds.log)
 
 picture: $(BUILD)/place/$(DESIGN).png
 
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	$(call logged,PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_FILE=$@ PICTURE_RESOLUTION=2.5 $(PICTURE) flow/picture.tcl,$(BUILD)/place/picture.log)
+
+final-picture: $(FINAL).png
+
+$(FINAL).png: $(FINAL).def flow/picture.tcl
+	$(call logged,PICTURE_DEF=$(FINAL).def PICTURE_FILE=$@ PICTURE_RESOLUTION=2.5 $(PICTURE) flow/picture.tcl,$(BUILD)/final/picture.log)
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \

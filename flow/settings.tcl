@@ -23,8 +23,9 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set channel_min 70.0
-set channel_max 80.0
 set macro_keepout 3.78
+set column_units {u_store u_dfe}
+set pin_strip_rows 8
 set north_strip 60.0
 set register_units {u_regport u_regctl}
 set west_pin_layer Metal3
@@ -58,9 +59,23 @@ set macro_strap_pitch 20.0
 # placement
 set place_density 0.70
 set macro_clock_advance 1.0
-set layer_adjustment 0.3
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set area_per_period 10
 set tree_min_loads 500
 set tree_fanout 8
 set tree_cell sg13g2_buf_4
 set clock_pins {CLK A_CLK}
+
+# clock tree
+set leaf_fanout 7
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_skew 0.15
+set hold_margin 0.03
+set macro_hold_uncertainty 0.15
+
+# routing
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $kit/rcx_patterns.rules

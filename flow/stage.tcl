@@ -7,13 +7,77 @@ proc stage_database {stage} {
 }
 
 proc read_stage {stage {sdc ""}} {
-  global slow_libs rc_settings signal_layers clock_layers dont_use layer_adjustment
+  global slow_libs
   foreach lib $slow_libs { read_liberty $lib }
   read_db [stage_database $stage]
   if {$sdc ne ""} { read_sdc $sdc }
+  layout_settings
+}
+
+# Behind the clock tree a stage times both corners, and the shift mode beside the functional
+# one.
+proc read_stage_scenes {stage} {
+  global slow_libs fast_libs
+  define_corners slow fast
+  foreach lib $slow_libs { read_liberty -corner slow $lib }
+  foreach lib $fast_libs { read_liberty -corner fast $lib }
+  read_db [stage_database $stage]
+  read_constraints
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  layout_settings
+}
+
+# Hold into the macros is repaired to a wider margin than elsewhere, by a clock uncertainty on
+# their clock pins that only the flow sees.
+proc read_constraints {} {
+  global func_sdc shift_sdc macro_cell macro_hold_uncertainty
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_cell"] -filter "name == A_CLK"]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clocks
+  }
+  set_mode func
+}
+
+# Arrival of a rising clk at a pin, midway between early and late.
+proc rising_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { error "no rising clk at $pin in $scene" }
+  expr {($early + $late) / 2.0}
+}
+
+# Spread of the registers' clock arrivals at each corner, and the macros' lead on their mean.
+proc report_clock_arrivals {} {
+  global macro_cell clock_gate_cell
+  set registers {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] in [list $macro_cell $clock_gate_cell]} continue
+    lappend registers [get_full_name $pin]
+  }
+  set macros [lmap pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_cell"] -filter "name == A_CLK"] {
+    get_full_name $pin
+  }]
+  foreach scene {slow fast} {
+    set arrivals [lmap pin $registers { rising_arrival $pin $scene }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock %s: %d registers, arrival %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" $scene \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    foreach pin $macros {
+      set arrival [rising_arrival $pin $scene]
+      puts [format "clock %s: %s at %.3f ns, %.3f ns ahead of the mean" $scene $pin $arrival [expr {$mean - $arrival}]]
+    }
+  }
+}
+
+proc layout_settings {} {
+  global rc_settings signal_layers clock_layers dont_use layer_adjustments
   source $rc_settings
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  dict for {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
   set_dont_use $dont_use
 }
 

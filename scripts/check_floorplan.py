@@ -9,7 +9,7 @@ import sys
 
 UTILIZATION = 0.62
 ASPECT = 1.3
-CHANNEL = (70.0, 80.0)
+CHANNEL_MIN = 70.0
 CHAINS_PER_LANE = 4
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
@@ -22,7 +22,7 @@ MACRO = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.u_store\.g_bank\[(\d+)\]\.u_sram\
 
 
 def read_settings(path):
-    names = ["utilization", "aspect", "channel_min", "channel_max", "macro_keepout", "signal_layers",
+    names = ["utilization", "aspect", "channel_min", "macro_keepout", "signal_layers",
              "clock_layers", "chains_per_lane", "strap_layer", "lefs", "west_pin_layer",
              "north_pin_layer", "macro_cell", "site"]
     script = "source {%s}\n" % path + "".join('puts "%s=[set %s]"\n' % (name, name) for name in names)
@@ -194,8 +194,7 @@ def main():
     check.item("settings utilization", abs(float(settings["utilization"]) - UTILIZATION) < 1e-6,
                settings["utilization"])
     check.item("settings aspect", abs(float(settings["aspect"]) - ASPECT) < 1e-6, settings["aspect"])
-    channel = (float(settings["channel_min"]), float(settings["channel_max"]))
-    check.item("settings channel", CHANNEL[0] <= channel[0] <= channel[1] <= CHANNEL[1], "%g to %g um" % channel)
+    check.item("settings channel", float(settings["channel_min"]) >= CHANNEL_MIN, "at least %s um" % settings["channel_min"])
     for key in ("signal_layers", "clock_layers"):
         low, high = settings[key].split("-")
         check.item("settings " + key, low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, settings[key])
@@ -240,16 +239,28 @@ def main():
                "west edges at %s um, east edge %.2f um, core edge %.2f um" % (columns, east, core[2]))
     order = [key for key, place in sorted(macros.items(), key=lambda item: -item[1][1])]
     check.item("macro order", order == sorted(macros), "lane 0 at the north, banks 0 to 3 in each lane")
+    # A pair fills its slot of the core height, so that its channel takes all the height that the
+    # macros leave. At four lanes that is 70 to 80 um, and at two lanes about 320 um.
+    pairs = 2 * lanes
+    slot_rows = round((core[3] - core[1]) / row_height)
     channels = []
+    loose = []
     for lane in range(lanes):
         for upper in (0, 2):
-            if (lane, upper) in macros and (lane, upper + 1) in macros:
-                bottom_of_upper = macros[(lane, upper)][1]
-                top_of_lower = macros[(lane, upper + 1)][1] + macro_height
-                channels.append((lane, top_of_lower, bottom_of_upper))
-    widths = [top - low for _, low, top in channels]
-    check.item("channel width", widths and all(CHANNEL[0] <= width <= CHANNEL[1] for width in widths),
-               "%.2f to %.2f um" % (min(widths), max(widths)) if widths else "no pairs")
+            if (lane, upper) not in macros or (lane, upper + 1) not in macros:
+                continue
+            bottom_of_upper = macros[(lane, upper)][1]
+            top_of_lower = macros[(lane, upper + 1)][1] + macro_height
+            channels.append(bottom_of_upper - top_of_lower)
+            pair = 2 * lane + upper // 2
+            slot_top = core[1] + (slot_rows - round(pair * slot_rows / pairs)) * row_height
+            slot_bottom = core[1] + (slot_rows - round((pair + 1) * slot_rows / pairs)) * row_height
+            if slot_top - (bottom_of_upper + macro_height) >= row_height or top_of_lower - macro_height - slot_bottom >= row_height:
+                loose.append("lane %d pair %d" % (lane, upper // 2))
+    check.item("channel width", channels and min(channels) >= CHANNEL_MIN,
+               "%.2f to %.2f um" % (min(channels), max(channels)) if channels else "no pairs")
+    check.item("pairs fill their slots", channels and not loose,
+               "each pair within a row of its slot's edges" if not loose else "not filled: " + ", ".join(loose))
 
     # keep-outs
     guarded = [(x - keepout, y - keepout, x + macro_width + keepout, y + macro_height + keepout)
