@@ -57,7 +57,8 @@ The clock tree is built for the registers with at most seven sinks a leaf and a 
 SRAMs' clock pins keep the -1.0 ns latency that placement timed them with, built as skew, which gave leads of
 0.94 to 0.98 ns at the slow corner; taking each pair's clock from the nearest tree buffer instead gave leads of
 only 0.16 to 0.79 ns and 65 ns of hold TNS at A_DIN that hold repair could not place. After the tree, timing
-repair and hold repair, the stage's TNS is 0 at both corners. An earlier tree variant was routed in detail with
+repair and hold repair, the stage's own report gives a worst setup slack of +0.12 ns and a worst hold slack
+of +0.02 ns, with no negative slack. An earlier tree variant was routed in detail with
 no router violation, but the tree of the committed flow leaves a global-route overflow of 179 (3.8% of the die
 above 100%, tightest 115% at (893, 446) um), and the route stage stops there by design. Routing, the GDS and the
 sign-off run are therefore open.
