@@ -8,24 +8,25 @@ stored sets and the lane registers. The block is built with LANES = 2 (eight SRA
 
 <img src="doc/img/layout.png" alt="placed layout" width="300">
 
-The picture is the placed layout (SRAM column on the east, two lane bands, west-edge demodulator pins, north-edge
-register port and clocks).
+The picture is the placed layout of commit 987f57f: the SRAM column on the east with each lane's two 321 um
+channels, two lane bands, the west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit in the last column. The block is not signed off: routing, the
-clock tree and the full sign-off run are still open (see below).
+Figures come from the runs named, on the commit in the last column. The block is not signed off: routing and the
+full sign-off run are still open (see below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.51 ns | placed WNS +0.36 ns, TNS 0 (ideal clocks) | runs/002-first-placements.rst, R7 | see runs |
-| Trial netlist target | WNS within 0.33 ns | +0.36 ns | R7 | see runs |
-| Size | about 105,000 instances | 104,908 cells (LANES = 2) | R7 synthesis | see runs |
+| Main clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.51 ns | placed WNS +0.15 ns, TNS 0 (ideal clocks); after the clock tree +0.12 ns | runs/003-floorplan-for-routing.rst | 987f57f |
+| Trial netlist target | WNS within 0.33 ns | +0.15 ns placed | runs/003 | 987f57f |
+| Size | about 105,000 instances | 104,908 cells (LANES = 2) | runs/002, R7 synthesis | b59305c |
 | Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001-trial-synthesis.rst | 6448322 |
-| Adaptation loop | 30 cycles | error for the next symbol within the frame, output at E + 32 | bench, all runs | HEAD |
-| Throughput, sustained run | 20.48 Msym/s | 10.24 Msym/s (two lanes, each at 5.12) | bench workload | HEAD |
-| Symbol interval in a burst | at most 30 cycles | 30 | bench workload | HEAD |
-| Outline | 1.3:1, 62% starting utilization | 1746.24 x 2268.00 um, 62.04% | R7 floorplan | see runs |
+| Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | e091607 |
+| Throughput, sustained run | 20.48 Msym/s | 10.24 Msym/s (two lanes, each at 5.12) | bench workload | e091607 |
+| Symbol interval in a burst | at most 30 cycles | 30 | bench workload | e091607 |
+| Outline | 1.3:1, 62% starting utilization | 1746.24 x 2268.00 um, 62.04% (trial, before freeze) | runs/002, R7 | b59305c |
+| Routing | no overflow, no router violation | global route overflow 179 after the clock tree | runs/003 | 987f57f |
 | Hold at the fast corner | met | not yet run | | |
 | Static IR drop | 3% a rail | not yet run | | |
 | DRC, LVS | clean | not yet run | | |
@@ -44,8 +45,10 @@ RTL.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Routing and sign-off. The clock tree, hold repair, routing, GDS and the full sign-off run are not in the
-  committed flow yet; trial routes of the two-lane layout are under way.
+- Routing and sign-off. The floorplan was redrawn for routing and the clock-tree stage meets setup and hold by
+  its own report, but the route stage stops on a global-route overflow of 179, so the routed database, the GDS,
+  the hold check at the fast corner with extracted parasitics, IR drop, DRC, LVS and the full sign-off run are
+  open. The scan shift simulation and the equivalence check have run on the placed netlist only.
 - Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give,
   because trial synthesis set LANES = 2.
 - The RTL is not frozen, so the outline is a trial figure.
