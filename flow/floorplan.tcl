@@ -107,6 +107,18 @@ foreach layer [lrange $track_layers 1 end] {
     [$die yMin] [$die xMax] [$die yMax]
 }
 
+# channel corners
+# Where a channel's edge meets the logic region, the buses of the pin strips turn west and
+# the nets between a lane's channels pass round the macros. Placement keeps cells sparse there.
+foreach channel $channels {
+  foreach edge [lrange $channel 3 4] {
+    set corner [odb::dbBlockage_create $block [dbu [expr {$column_left - $corner_west}]] \
+      [dbu [expr {$edge - $corner_half_height}]] [dbu [expr {$column_left + $corner_east}]] \
+      [dbu [expr {$edge + $corner_half_height}]]]
+    $corner setMaxDensity $corner_density
+  }
+}
+
 # The bank whose pins a store register drives or captures, or -1.
 proc bank_of {name} {
   if {[regexp {\.u_store\.g_(?:bank|launch)\[(\d+)\]\.} $name -> bank]} { return $bank }

@@ -26,6 +26,10 @@ set channel_min 70.0
 set macro_keepout 3.78
 set column_units {u_store u_dfe}
 set pin_strip_rows 8
+set corner_west 80.0
+set corner_east 40.0
+set corner_half_height 40.0
+set corner_density 50
 set north_strip 60.0
 set register_units {u_regport u_regctl}
 set west_pin_layer Metal3
