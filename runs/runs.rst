@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row a run that decided something. WNS and TNS are for ``clk`` at the slow corner in the ``func`` mode. Area is
+One row a run that decided something. WNS and TNS are for ``clk`` at the slow corner in the ``func`` mode, by the
+stage's own estimate up to the clock tree and by sign-off's extraction after routing. DRC is the router's count. Area is
 the cell and SRAM area of the netlist the run started from. Records of each run are in the files named in the first
 column.
 
@@ -16,4 +17,5 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 003-floorplan-for-routing C0    placement  +0.36   0        n/a     68,932   n/a   104,908  2.24
 003-floorplan-for-routing Z4    placement  +0.30   0        n/a     5,489    n/a   104,908  2.24
 003 committed flow              cts        +0.12   0        +0.02   179      n/a   104,908  2.24
+004-first-route                 route      -2.42   -368     met     0        0     104,908  2.24
 =============================== ========== ======= ======== ======= ======== ===== ======== =========

@@ -26,8 +26,10 @@ full sign-off run are still open (see below).
 | Throughput, sustained run | 20.48 Msym/s | 10.24 Msym/s (two lanes, each at 5.12) | bench workload | e091607 |
 | Symbol interval in a burst | at most 30 cycles | 30 | bench workload | e091607 |
 | Outline | 1.3:1, 62% starting utilization | 1746.24 x 2268.00 um, 62.04% (trial, before freeze) | runs/002, R7 | b59305c |
-| Routing | no overflow, no router violation | global route overflow 179 after the clock tree | runs/003 | 987f57f |
-| Hold at the fast corner | met | not yet run | | |
+| Routing | no overflow, no router violation | no overflow, 0 router and 0 antenna violations | runs/004-first-route.rst | 0f99e5c |
+| Main clock after routing, extracted | 6.51 ns | setup -2.42 ns (878 endpoints), recovery -0.09 ns; hold met at every corner | runs/004 | 0f99e5c |
+| Slew and capacitance | Liberty limits | 163 pins over slew, 76 over capacitance at the slow corner | runs/004 | 0f99e5c |
+| Hold at the fast corner | met | met (routed, extracted) | runs/004 | 0f99e5c |
 | Static IR drop | 3% a rail | not yet run | | |
 | DRC, LVS | clean | not yet run | | |
 
@@ -45,10 +47,11 @@ RTL.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Routing and sign-off. The floorplan was redrawn for routing and the clock-tree stage meets setup and hold by
-  its own report, but the route stage stops on a global-route overflow of 179, so the routed database, the GDS,
-  the hold check at the fast corner with extracted parasitics, IR drop, DRC, LVS and the full sign-off run are
-  open. The scan shift simulation and the equivalence check have run on the placed netlist only.
+- Timing after routing and the full sign-off run. The layout routes with no overflow and no router or antenna
+  violation, but after extraction setup misses by 2.42 ns on the write-back path from the FFE taps to the store's
+  launch registers in the channels, 163 pins miss the slew limit and the reset tree misses recovery by 0.09 ns
+  (runs/004-first-route.rst). The GDS, IR drop, DRC, LVS, power, the RTL freeze with its fixed outline and the
+  full sign-off run have not been made, and CI runs the flow through placement only.
 - Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give,
   because trial synthesis set LANES = 2.
 - The RTL is not frozen, so the outline is a trial figure.
