@@ -2,7 +2,10 @@ First route
 ===========
 
 The flow of commit 0f99e5c routed the two-lane layout for the first time: the clock tree, timing and hold
-repair at both corners, global route without overflow, antenna repair, and detailed route. The route stage
+repair at both corners, global route, antenna repair, and detailed route. Global route did not reach zero: a
+repeat of the stage reported an overflow of 345 (500 tracks by the router's total), almost all one or two tracks
+over on the TopMetal1 strap lines and at the channel corners. The stage prints it and goes on, and detailed
+routing still ended clean. The route stage
 reported:
 
 .. code-block:: text
@@ -18,7 +21,7 @@ Channel corners
 The clock-tree database of runs/003 left a global-route overflow of 179 where each channel's edge meets the
 logic region: the buses of the pin strips turn west there, and the nets between a lane's two channels pass round
 the SRAMs. A placement blockage at 50% density over each corner (80 um west and 40 um east of the column edge,
-40 um each side of the channel edge) thinned the cells there, and global route then ended without overflow.
+40 um each side of the channel edge) thinned the cells there, and the overflow fell to a few hundred tracks, which is still open.
 
 Sign-off groups on the routed DEF
 ---------------------------------

@@ -17,5 +17,5 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 003-floorplan-for-routing C0    placement  +0.36   0        n/a     68,932   n/a   104,908  2.24
 003-floorplan-for-routing Z4    placement  +0.30   0        n/a     5,489    n/a   104,908  2.24
 003 committed flow              cts        +0.12   0        +0.02   179      n/a   104,908  2.24
-004-first-route                 route      -2.42   -368     met     0        0     104,908  2.24
+004-first-route                 route      -2.42   -368     met     345      0     104,908  2.24
 =============================== ========== ======= ======== ======= ======== ===== ======== =========

@@ -26,7 +26,7 @@ full sign-off run are still open (see below).
 | Throughput, sustained run | 20.48 Msym/s | 10.24 Msym/s (two lanes, each at 5.12) | bench workload | e091607 |
 | Symbol interval in a burst | at most 30 cycles | 30 | bench workload | e091607 |
 | Outline | 1.3:1, 62% starting utilization | 1746.24 x 2268.00 um, 62.04% (trial, before freeze) | runs/002, R7 | b59305c |
-| Routing | no overflow, no router violation | no overflow, 0 router and 0 antenna violations | runs/004-first-route.rst | 0f99e5c |
+| Routing | no overflow, no router violation | global-route overflow of about 345, 0 router and 0 antenna violations | runs/004-first-route.rst | 0f99e5c |
 | Main clock after routing, extracted | 6.51 ns | setup -2.42 ns (878 endpoints), recovery -0.09 ns; hold met at every corner | runs/004 | 0f99e5c |
 | Slew and capacitance | Liberty limits | 163 pins over slew, 76 over capacitance at the slow corner | runs/004 | 0f99e5c |
 | Hold at the fast corner | met | met (routed, extracted) | runs/004 | 0f99e5c |
@@ -47,8 +47,8 @@ RTL.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Timing after routing and the full sign-off run. The layout routes with no overflow and no router or antenna
-  violation, but after extraction setup misses by 2.42 ns on the write-back path from the FFE taps to the store's
+- Timing after routing and the full sign-off run. The layout routes with no router or antenna violation, but
+  global route still leaves an overflow of about 345, but after extraction setup misses by 2.42 ns on the write-back path from the FFE taps to the store's
   launch registers in the channels, 163 pins miss the slew limit and the reset tree misses recovery by 0.09 ns
   (runs/004-first-route.rst). The GDS, IR drop, DRC, LVS, power, the RTL freeze with its fixed outline and the
   full sign-off run have not been made, and CI runs the flow through placement only.
