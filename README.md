@@ -48,7 +48,7 @@ RTL.
 Open, each listed in `signoff/pending` where sign-off judges it:
 
 - Timing after routing and the full sign-off run. The layout routes with no router or antenna violation, but
-  global route still leaves an overflow of about 345, but after extraction setup misses by 2.42 ns on the write-back path from the FFE taps to the store's
+  global route still leaves an overflow of about 345, and after extraction setup misses by 2.42 ns on the write-back path from the FFE taps to the store's
   launch registers in the channels, 163 pins miss the slew limit and the reset tree misses recovery by 0.09 ns
   (runs/004-first-route.rst). The GDS, IR drop, DRC, LVS, power, the RTL freeze with its fixed outline and the
   full sign-off run have not been made, and CI runs the flow through placement only.
