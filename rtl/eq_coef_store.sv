@@ -10,8 +10,8 @@ module eq_coef_store (
   input  logic                  abandon,
   output logic                  writeback_done,
 
-  output logic                  load_valid,
-  output logic [1:0]            load_group,
+  output logic                  load_next,
+  output logic [1:0]            load_group_next,
   output logic [255:0]          load_data,
   output logic [1:0]            wb_group_next,
   input  logic [255:0]          ffe_taps,
@@ -43,6 +43,19 @@ module eq_coef_store (
   logic                     access_pending;
   logic                     access_pending_next;
 
+  // the access fields, copied at the request beside the macros; the lane holds them until done
+  logic                     request_write;
+  logic [5:0]               request_sid;
+  logic [4:0]               request_tap;
+  logic [31:0]              request_wdata;
+
+  // A write-back step waits one edge in the hold registers before it launches, because the tap
+  // bank stands too far from the macro pins for one cycle. The launch registers are then taken
+  // by that step, so no load or access may start in the same cycle.
+  logic                     write_pending;
+  logic [1:0]               pending_step;
+  logic [3:0][63:0]         write_hold;
+
   // launch registers, cleared synchronously so that the macro pins move only at clock edges
   logic [3:0]               launch_enable;
   logic [3:0]               launch_write;
@@ -64,7 +77,7 @@ module eq_coef_store (
 
   assign reading = launch_enable & ~launch_write;
   assign all_free = ~|reading_copy;
-  assign access_macro = access_tap[2:1];
+  assign access_macro = request_tap[2:1];
   assign access_free = ~reading_copy[access_macro];
 
   // arbiter, burst traffic first
@@ -72,9 +85,9 @@ module eq_coef_store (
   logic                     start_write;
   logic                     start_access;
 
-  assign start_load = loading & all_free;
+  assign start_load = loading & all_free & ~write_pending;
   assign start_write = writing & ~loading & all_free;
-  assign start_access = access_pending & ~loading & ~writing & access_free;
+  assign start_access = access_pending & ~loading & ~writing & access_free & ~write_pending;
 
   always_comb begin
     loading_next = loading;
@@ -102,7 +115,7 @@ module eq_coef_store (
     end
 
     for (int m = 0; m < 4; m++) begin
-      reading_next[m] = store_rst_n & (start_load | (start_access & (access_macro == 2'(m)) & ~access_write));
+      reading_next[m] = store_rst_n & (start_load | (start_access & (access_macro == 2'(m)) & ~request_write));
     end
   end
 
@@ -118,6 +131,8 @@ module eq_coef_store (
       access_pending <= 1'b0;
       reading_copy <= '0;
       writeback_done <= 1'b0;
+      write_pending <= 1'b0;
+      pending_step <= '0;
     end else begin
       loading <= loading_next;
       writing <= writing_next;
@@ -125,6 +140,8 @@ module eq_coef_store (
       access_pending <= access_pending_next;
       reading_copy <= reading_next;
       writeback_done <= 1'b0;
+      write_pending <= start_write;
+      pending_step <= write_step;
 
       if (load_request) begin
         active_sid <= load_sid;
@@ -149,9 +166,23 @@ module eq_coef_store (
         armed <= 1'b0;
       end
 
-      if (start_access && access_write && armed && access_sid == active_sid) begin
+      if (start_access && request_write && armed && request_sid == active_sid) begin
         skip <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_write <= 1'b0;
+      request_sid <= '0;
+      request_tap <= '0;
+      request_wdata <= '0;
+    end else if (access_request) begin
+      request_write <= access_write;
+      request_sid <= access_sid;
+      request_tap <= access_tap;
+      request_wdata <= access_wdata;
     end
   end
 
@@ -164,6 +195,7 @@ module eq_coef_store (
     logic writing_here;
     logic free_here;
     logic pending_here;
+    logic held_here;
     logic taps_dfe;
     logic load_here;
     logic write_here;
@@ -175,19 +207,27 @@ module eq_coef_store (
         writing_here <= 1'b0;
         free_here <= 1'b1;
         pending_here <= 1'b0;
+        held_here <= 1'b0;
         taps_dfe <= 1'b0;
       end else begin
         loading_here <= loading_next;
         writing_here <= writing_next;
         free_here <= ~|reading_next;
         pending_here <= access_pending_next;
+        held_here <= start_write;
         taps_dfe <= write_step_next == 2'd3;
       end
     end
 
-    assign load_here = loading_here & free_here;
+    assign load_here = loading_here & free_here & ~held_here;
     assign write_here = writing_here & ~loading_here & free_here;
-    assign access_here = pending_here & ~loading_here & ~writing_here & ~reading[m] & (access_macro == 2'(m));
+    assign access_here = pending_here & ~loading_here & ~writing_here & ~held_here & ~reading[m] & (access_macro == 2'(m));
+
+    always_ff @(posedge clk) begin
+      if (write_here) begin
+        write_hold[m] <= taps_dfe ? dfe_taps[64 * m +: 64] : ffe_taps[64 * m +: 64];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!store_rst_n) begin
@@ -196,22 +236,22 @@ module eq_coef_store (
         launch_addr[m] <= '0;
         launch_mask[m] <= '0;
         launch_data[m] <= '0;
+      end else if (held_here) begin
+        launch_enable[m] <= 1'b1;
+        launch_write[m] <= 1'b1;
+        launch_addr[m] <= {active_sid, pending_step};
+        launch_mask[m] <= 2'b11;
+        launch_data[m] <= write_hold[m];
       end else if (load_here) begin
         launch_enable[m] <= 1'b1;
         launch_write[m] <= 1'b0;
         launch_addr[m] <= {active_sid, load_step};
-      end else if (write_here) begin
-        launch_enable[m] <= 1'b1;
-        launch_write[m] <= 1'b1;
-        launch_addr[m] <= {active_sid, write_step};
-        launch_mask[m] <= 2'b11;
-        launch_data[m] <= taps_dfe ? dfe_taps[64 * m +: 64] : ffe_taps[64 * m +: 64];
       end else if (access_here) begin
         launch_enable[m] <= 1'b1;
-        launch_write[m] <= access_write;
-        launch_addr[m] <= {access_sid, access_tap[4:3]};
-        launch_mask[m] <= access_tap[0] ? 2'b10 : 2'b01;
-        launch_data[m] <= {access_wdata, access_wdata};
+        launch_write[m] <= request_write;
+        launch_addr[m] <= {request_sid, request_tap[4:3]};
+        launch_mask[m] <= request_tap[0] ? 2'b10 : 2'b01;
+        launch_data[m] <= {request_wdata, request_wdata};
       end else begin
         launch_enable[m] <= 1'b0;
         launch_write[m] <= 1'b0;
@@ -221,7 +261,7 @@ module eq_coef_store (
     // the copies must agree with the sequencer and with the launch registers
     copy_agrees : assert property (
       @(posedge clk) disable iff (core_rst_n !== 1'b1)
-      load_here == start_load && write_here == start_write
+      load_here == start_load && write_here == start_write && held_here == write_pending
       && access_here == (start_access && access_macro == 2'(m)) && reading_copy[m] == reading[m]
     );
   end
@@ -260,8 +300,8 @@ module eq_coef_store (
     end else begin
       launch_load <= start_load & store_rst_n;
       launch_group <= load_step;
-      launch_access <= start_access & ~access_write & store_rst_n;
-      launch_half <= access_tap[0];
+      launch_access <= start_access & ~request_write & store_rst_n;
+      launch_half <= request_tap[0];
       launch_macro <= access_macro;
     end
   end
@@ -280,8 +320,6 @@ module eq_coef_store (
       capture_access <= 1'b0;
       capture_half <= 1'b0;
       capture_macro <= '0;
-      load_valid <= 1'b0;
-      load_group <= '0;
       read_access <= 1'b0;
       read_half <= 1'b0;
       read_macro <= '0;
@@ -299,17 +337,32 @@ module eq_coef_store (
       capture_access <= idle_access;
       capture_half <= idle_half;
       capture_macro <= idle_macro;
-      load_valid <= capture_load;
-      load_group <= capture_group;
       read_access <= capture_access;
       read_half <= capture_half;
       read_macro <= capture_macro;
-      write_access <= start_access & access_write;
+      write_access <= start_access & request_write;
     end
   end
 
-  assign access_done = read_access | write_access;
-  assign access_rdata = read_access ? captured[read_macro][32 * read_half +: 32] : 32'd0;
+  // The read word is registered once more on its way back, as the macros of a lane stand in two
+  // channels.
+  logic                     read_done;
+  logic [31:0]              read_word;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_done <= 1'b0;
+      read_word <= '0;
+    end else begin
+      read_done <= read_access;
+      read_word <= read_access ? captured[read_macro][32 * read_half +: 32] : 32'd0;
+    end
+  end
+
+  assign access_done = read_done | write_access;
+  assign access_rdata = read_word;
+  assign load_next = capture_load;
+  assign load_group_next = capture_group;
 
   // macros and their capture registers
 

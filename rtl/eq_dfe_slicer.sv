@@ -14,8 +14,8 @@ module eq_dfe_slicer (
   input  logic signed [37:0]    acc_b_i,
   input  logic signed [37:0]    acc_b_q,
 
-  input  logic                  load_valid,
-  input  logic [1:0]            load_group,
+  input  logic                  load_next,
+  input  logic [1:0]            load_group_next,
   input  logic [255:0]          load_data,
   output logic [255:0]          wb_taps,
 
@@ -197,13 +197,24 @@ module eq_dfe_slicer (
     end
   end
 
+  // load enable, registered beside the taps
+  logic load_now;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      load_now <= 1'b0;
+    end else begin
+      load_now <= load_next & (load_group_next == 2'd3);
+    end
+  end
+
   for (genvar j = 0; j < 8; j++) begin : g_tap
     logic load;
     logic tap_clock;
     logic [23:0] held_i;
     logic [23:0] held_q;
 
-    assign load = load_valid & (load_group == 2'd3);
+    assign load = load_now;
 
     eq_clock_gate u_gate (
       .clk         (clk),

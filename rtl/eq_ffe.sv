@@ -30,8 +30,8 @@ module eq_ffe (
   input  logic [3:0][32:0]      p_i,
   input  logic [3:0][32:0]      p_q,
 
-  input  logic                  load_valid,
-  input  logic [1:0]            load_group,
+  input  logic                  load_next,
+  input  logic [1:0]            load_group_next,
   input  logic [255:0]          load_data,
   input  logic [1:0]            wb_group_next,
   output logic [255:0]          wb_taps,
@@ -297,6 +297,19 @@ module eq_ffe (
     return value[23:0];
   endfunction
 
+  // load enables, registered here so that each group's fan-out starts in the tap bank
+  logic [2:0] load_now;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      load_now <= '0;
+    end else begin
+      for (int g = 0; g < 3; g++) begin
+        load_now[g] <= load_next & (load_group_next == 2'(g));
+      end
+    end
+  end
+
   // tap bank, each tap behind its own clock gate
   for (genvar t = 0; t < 24; t++) begin : g_tap
 
@@ -311,7 +324,7 @@ module eq_ffe (
     logic [23:0] held_i;
     logic [23:0] held_q;
 
-    assign load = load_valid & (load_group == 2'(GROUP));
+    assign load = load_now[GROUP];
     assign enable = load | write_tap[M][J];
 
     eq_clock_gate u_gate (

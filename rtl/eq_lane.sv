@@ -80,8 +80,8 @@ module eq_lane (
   logic                 writeback_request;
   logic                 abandon;
   logic                 writeback_done;
-  logic                 load_valid;
-  logic [1:0]           load_group;
+  logic                 load_next;
+  logic [1:0]           load_group_next;
   logic [255:0]         load_data;
   logic [1:0]           wb_group_next;
   logic [255:0]         ffe_taps;
@@ -209,8 +209,8 @@ module eq_lane (
     .round_down    (round_down),
     .p_i           (p_i),
     .p_q           (p_q),
-    .load_valid    (load_valid),
-    .load_group    (load_group),
+    .load_next       (load_next),
+    .load_group_next (load_group_next),
     .load_data     (load_data),
     .wb_group_next (wb_group_next),
     .wb_taps       (ffe_taps),
@@ -248,8 +248,8 @@ module eq_lane (
     .acc_a_q       (acc_a_q),
     .acc_b_i       (acc_b_i),
     .acc_b_q       (acc_b_q),
-    .load_valid    (load_valid),
-    .load_group    (load_group),
+    .load_next       (load_next),
+    .load_group_next (load_group_next),
     .load_data     (load_data),
     .wb_taps       (dfe_taps),
     .e_i           (e_i),
@@ -269,8 +269,8 @@ module eq_lane (
     .writeback_request (writeback_request),
     .abandon           (abandon),
     .writeback_done    (writeback_done),
-    .load_valid        (load_valid),
-    .load_group        (load_group),
+    .load_next         (load_next),
+    .load_group_next   (load_group_next),
     .load_data         (load_data),
     .wb_group_next     (wb_group_next),
     .ffe_taps          (ffe_taps),
