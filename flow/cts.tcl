@@ -8,8 +8,8 @@ read_stage_scenes place
 set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_cell"] -filter "name == A_CLK"]
 set_clock_latency [expr {-$macro_clock_advance}] $macro_clocks
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $leaf_fanout -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -apply_ndr none -max_skew $clock_skew -latency_as_skew
+build_clock_tree -sink_clustering_size $leaf_fanout -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -apply_ndr none -max_skew $clock_skew
 join_regions
 detailed_placement
 

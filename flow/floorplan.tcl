@@ -66,10 +66,20 @@ set macro_height [microns [$macro_master getHeight]]
 set column_left [expr {floor(($core_right - $macro_width) / $site_width) * $site_width}]
 set lanes [llength [get_ports smp_valid*]]
 set pairs [expr {2 * $lanes}]
+# Each lane's rows are split between its two slots. The lower pair's channel holds the DFE, and
+# every net of the DFE leaves it through its west mouth, so that slot takes the larger share.
+set slot_rows {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set lane_top [expr {$rows - round($lane * $rows / double($lanes))}]
+  set lane_bottom [expr {$rows - round(($lane + 1) * $rows / double($lanes))}]
+  set middle [expr {$lane_top - round((1.0 - $dfe_slot_share) * ($lane_top - $lane_bottom))}]
+  lappend slot_rows [list $lane_top $middle] [list $middle $lane_bottom]
+}
 set channels {}
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  set slot_top [expr {$core_bottom + ($rows - round($pair * $rows / double($pairs))) * $row_height}]
-  set slot_bottom [expr {$core_bottom + ($rows - round(($pair + 1) * $rows / double($pairs))) * $row_height}]
+  lassign [lindex $slot_rows $pair] top_row bottom_row
+  set slot_top [expr {$core_bottom + $top_row * $row_height}]
+  set slot_bottom [expr {$core_bottom + $bottom_row * $row_height}]
   set channel_bottom [expr {$core_bottom + ceil(($slot_bottom + $macro_height - $core_bottom) / $row_height - 1e-6) * $row_height}]
   set channel_top [expr {$core_bottom + floor(($slot_top - $macro_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
   if {$channel_top - $channel_bottom < $channel_min} {
@@ -129,10 +139,11 @@ proc bank_of {name} {
 }
 
 # lane regions
-# Inclusive regions hold each lane's cells in its band west of the column, except the store
-# and the DFE, which stand in the lane's two channels. Every macro's launch and capture
-# registers stand in a strip of rows along its pin edge. Buffers and other cells may still
-# enter any region.
+# Inclusive regions hold each lane's cells in its band west of the column, except the DFE,
+# which takes the lower channel. Spread over both channels, its adder paths passed round the
+# macros between them. Every macro's launch and capture registers stand in a strip of rows
+# along its pin edge, and the rest of the store stands in the band at the channels' mouths.
+# Buffers and other cells may still enter any region.
 set logic_right [expr {$column_left - $macro_keepout}]
 set band_rows [expr {($rows - round($north_strip / $row_height)) / double($lanes)}]
 set band_top_row [expr {$rows - round($north_strip / $row_height)}]
@@ -146,16 +157,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   odb::dbBox_create $region [dbu $core_left] [dbu $bottom] [dbu $logic_right] [dbu $top]
   set lane_group [odb::dbGroup_create $region "lane$lane"]
 
-  set region [odb::dbRegion_create $block "column$lane"]
-  set column_group [odb::dbGroup_create $region "column$lane"]
+  set interiors {}
   set bank_groups {}
   foreach channel $channels {
     lassign $channel channel_lane upper lower channel_bottom channel_top
     if {$channel_lane != $lane} continue
     set lowest [expr {$channel_bottom + $macro_keepout}]
     set highest [expr {$channel_top - $macro_keepout}]
-    odb::dbBox_create $region [dbu $logic_right] [dbu [expr {$lowest + $strip_height}]] [dbu $core_right] \
-      [dbu [expr {$highest - $strip_height}]]
+    set interior [list [dbu $logic_right] [dbu [expr {$lowest + $strip_height}]] [dbu $core_right] \
+      [dbu [expr {$highest - $strip_height}]]]
+    lappend interiors [list $interior $upper $lower]
     set strip [odb::dbRegion_create $block "bank$lane$upper"]
     odb::dbBox_create $strip [dbu $column_left] [dbu [expr {$highest - $strip_height}]] [dbu $core_right] [dbu $highest]
     dict set bank_groups $upper [odb::dbGroup_create $strip "bank$lane$upper"]
@@ -163,6 +174,17 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     odb::dbBox_create $strip [dbu $column_left] [dbu $lowest] [dbu $core_right] [dbu [expr {$lowest + $strip_height}]]
     dict set bank_groups $lower [odb::dbGroup_create $strip "bank$lane$lower"]
   }
+
+  # The upper channel's interior gets a region of its own, with no cells at first, so that the
+  # buffers that placement and repair put there stay there.
+  lassign $interiors spare dfe
+  set region [odb::dbRegion_create $block "channel$lane"]
+  odb::dbBox_create $region {*}[lindex $dfe 0]
+  set channel_group [odb::dbGroup_create $region "channel$lane"]
+  set channel_banks [lrange $dfe 1 2]
+  set region [odb::dbRegion_create $block "spare$lane"]
+  odb::dbBox_create $region {*}[lindex $spare 0]
+  odb::dbGroup_create $region "spare$lane"
 
   set prefix "g_lane\[$lane\]."
   foreach inst [$block getInsts] {
@@ -172,8 +194,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set unit [lindex [split [string range $name [string length "${prefix}u_lane."] end] .] 0]
     if {$bank >= 0} {
       [dict get $bank_groups $bank] addInst $inst
-    } elseif {$unit in $column_units} {
-      $column_group addInst $inst
+    } elseif {[regexp {\.u_store\.write_hold\[(\d+)\]} $name -> bit]} {
+      # write-back data for the DFE channel's macros wait in that channel, the rest in the band
+      if {$bit / 64 in $channel_banks} { $channel_group addInst $inst } else { $lane_group addInst $inst }
+    } elseif {$unit in $channel_units} {
+      $channel_group addInst $inst
     } else {
       $lane_group addInst $inst
     }

@@ -3,7 +3,7 @@ BUILD ?= build
 RTL ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SDC_FILES := $(sort $(wildcard constraints/$(DESIGN).*.sdc))
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES) tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES) tools/tools.mk $(FLOW_TOOL_COMMANDS)
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)

@@ -13,6 +13,6 @@ report_tns
 report_wns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew}
-check_routability -report_file $build/global/congestion.rpt
+report_congestion $build/global/congestion.rpt
 
 write_stage global

@@ -12,13 +12,12 @@ join_regions
 detailed_placement
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_ports
 join_regions
 detailed_placement
 
-# Area counts for little at this utilization, and every end within reach is closed, so
-# that the paths left over are those that the RTL must shorten.
-set_opt_config -area_per_period $area_per_period -close_reachable 1
+# The paths left over after this repair are those that the RTL must shorten.
+tune_timing_repair
 estimate_parasitics -placement
 repair_timing -setup
 join_regions
@@ -33,7 +32,7 @@ report_check_types -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
 report_checks -path_delay max -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_cell"]] -digits 3
-report_failing_paths -format tsv -max_count 40 -file $build/place/failing.tsv
-check_routability -report_file $build/place/congestion.rpt
+report_path_causes $build/place/failing.tsv
+report_congestion $build/place/congestion.rpt
 
 write_stage place

@@ -48,10 +48,10 @@ puts "route: global route overflow $overflow"
 
 # detailed route
 detailed_route -output_drc $build/route/drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} { set violations [finish_route] }
+repair_routed $extraction_rules $hold_margin
+set violations [finish_detailed_route]
 set antennas [check_antennas -report_file $build/route/antenna.rpt]
-set faults [check_wiring]
+set faults [check_routed_wiring]
 puts "route: $violations router violations, $antennas antenna violations, $faults wiring faults"
 
 # final views
@@ -65,7 +65,7 @@ if {$violations || $antennas || $faults} { error "route: the layout is not clean
 write_stage route
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_design_area
 report_clock_arrivals
 report_clock_latency -digits 3

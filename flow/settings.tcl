@@ -24,7 +24,8 @@ set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set channel_min 70.0
 set macro_keepout 3.78
-set column_units {u_store u_dfe}
+set channel_units {u_dfe}
+set dfe_slot_share 0.6
 set pin_strip_rows 8
 set corner_west 80.0
 set corner_east 40.0
@@ -64,7 +65,6 @@ set macro_strap_pitch 20.0
 set place_density 0.70
 set macro_clock_advance 1.0
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
-set area_per_period 10
 set tree_min_loads 500
 set tree_fanout 8
 set tree_cell sg13g2_buf_4

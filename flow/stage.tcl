@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_TOOL_COMMANDS)
 set build $::env(FLOW_BUILD)
 
 proc stage_database {stage} {
@@ -91,37 +92,64 @@ proc write_stage {stage} {
 # The placer and legalizer keep every region closed to cells outside its group. To let
 # buffers and top-level cells stand among the lane's cells, each cell without a group joins
 # the region that it stands in or is nearest to, or before placement the one that most of
-# its neighbours are in.
+# its neighbours are in. Unplaced cells are taken in rounds, so that a gate whose neighbours
+# have no group yet follows them, and a cell left without any joins its lane, or else the
+# register strip.
 proc join_regions {} {
   set block [ord::get_db_block]
   set joined 0
+  set waiting {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    set chosen ""
     if {[$inst isPlaced]} {
       set box [$inst getBBox]
       set region [lindex [nearest_region [$box xMin] [$box yMin] [$box getDX] [$box getDY]] 0]
-      set chosen [lindex [$region getGroups] 0]
+      [lindex [$region getGroups] 0] addInst $inst
+      incr joined
     } else {
-      set votes {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} continue
-        foreach other [$net getITerms] {
-          set group [[$other getInst] getGroup]
-          if {$group ne "NULL"} { dict incr votes [$group getName] }
-        }
-      }
-      set best 0
-      dict for {name count} $votes {
-        if {$count > $best} { set best $count; set chosen [$block findGroup $name] }
-      }
-      if {$chosen eq ""} { set chosen [$block findGroup register] }
+      lappend waiting $inst
+    }
+  }
+  while {[llength $waiting]} {
+    set left {}
+    foreach inst $waiting {
+      set chosen [neighbours_group $block $inst]
+      if {$chosen eq ""} { lappend left $inst; continue }
+      $chosen addInst $inst
+      incr joined
+    }
+    if {[llength $left] == [llength $waiting]} break
+    set waiting $left
+  }
+  foreach inst $waiting {
+    if {[regexp {^\\?g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+      set chosen [$block findGroup "lane$lane"]
+    } else {
+      set chosen [$block findGroup register]
     }
     $chosen addInst $inst
     incr joined
   }
   puts "regions: $joined cells joined a group"
+}
+
+# The group that most of a cell's neighbours belong to, or nothing.
+proc neighbours_group {block inst} {
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} continue
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} { dict incr votes [$group getName] }
+    }
+  }
+  set best 0
+  set chosen ""
+  dict for {name count} $votes {
+    if {$count > $best} { set best $count; set chosen [$block findGroup $name] }
+  }
+  return $chosen
 }
 
 # The region nearest to a cell of the given size at x y, and the nearest place for the

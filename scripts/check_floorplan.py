@@ -239,12 +239,13 @@ def main():
                "west edges at %s um, east edge %.2f um, core edge %.2f um" % (columns, east, core[2]))
     order = [key for key, place in sorted(macros.items(), key=lambda item: -item[1][1])]
     check.item("macro order", order == sorted(macros), "lane 0 at the north, banks 0 to 3 in each lane")
-    # A pair fills its slot of the core height, so that its channel takes all the height that the
-    # macros leave. At four lanes that is 70 to 80 um, and at two lanes about 320 um.
-    pairs = 2 * lanes
-    slot_rows = round((core[3] - core[1]) / row_height)
+    # The pairs fill the column, so that each channel takes all the height that the macros leave:
+    # the column's end macros lie within a row of the core's edges, and neighbouring pairs stand
+    # back to back, each within a row of the slot edge between them. At four lanes a channel is
+    # 70 to 80 um, and at two lanes 200 to 450 um.
     channels = []
     loose = []
+    stack = []
     for lane in range(lanes):
         for upper in (0, 2):
             if (lane, upper) not in macros or (lane, upper + 1) not in macros:
@@ -252,15 +253,16 @@ def main():
             bottom_of_upper = macros[(lane, upper)][1]
             top_of_lower = macros[(lane, upper + 1)][1] + macro_height
             channels.append(bottom_of_upper - top_of_lower)
-            pair = 2 * lane + upper // 2
-            slot_top = core[1] + (slot_rows - round(pair * slot_rows / pairs)) * row_height
-            slot_bottom = core[1] + (slot_rows - round((pair + 1) * slot_rows / pairs)) * row_height
-            if slot_top - (bottom_of_upper + macro_height) >= row_height or top_of_lower - macro_height - slot_bottom >= row_height:
-                loose.append("lane %d pair %d" % (lane, upper // 2))
+            stack.append((bottom_of_upper + macro_height, top_of_lower - macro_height, "lane %d pair %d" % (lane, upper // 2)))
+    for index, (top, bottom, name) in enumerate(stack):
+        above, upper_gap = (core[3], 1) if index == 0 else (stack[index - 1][1], 2)
+        below, lower_gap = (core[1], 1) if index == len(stack) - 1 else (stack[index + 1][0], 2)
+        if above - top >= upper_gap * row_height or bottom - below >= lower_gap * row_height:
+            loose.append(name)
     check.item("channel width", channels and min(channels) >= CHANNEL_MIN,
                "%.2f to %.2f um" % (min(channels), max(channels)) if channels else "no pairs")
-    check.item("pairs fill their slots", channels and not loose,
-               "each pair within a row of its slot's edges" if not loose else "not filled: " + ", ".join(loose))
+    check.item("pairs fill the column", channels and not loose,
+               "each pair within a row of its neighbours and the core's edges" if not loose else "not filled: " + ", ".join(loose))
 
     # keep-outs
     guarded = [(x - keepout, y - keepout, x + macro_width + keepout, y + macro_height + keepout)
