@@ -10,7 +10,7 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: ci test model cases cases-check bench bench-4state feed-points signoff-ci early signoff
+.PHONY: ci test model cases cases-check bench bench-4state netlist-4state feed-points signoff-ci early signoff-layout signoff
 
 # reference model and its vectors
 model:
@@ -46,20 +46,31 @@ bench: $(BENCH_DIR)/obj/sim
 bench-4state:
 	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk sim-4state RTL="$(RTL)" RUNS="$(RUNS)" BUILD=$(BUILD)
 
+# a short four-state run of the last netlist from an unknown start: no control output may be
+# unknown after reset
+netlist-4state: $(BUILD)/$(NETLIST_STAGE)/$(DESIGN).v
+	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk netlist-4state BUILD=$(BUILD) \
+	  NETLIST_STAGE=$(NETLIST_STAGE) DESIGN=$(DESIGN)
+
 # feed points of the static IR-drop run, from the routed grid
 feed-points: $(BUILD)/final/$(DESIGN).def
 	python3 scripts/feed_points.py $< --out signoff/$(DESIGN).power.toml
 
-# sign-off command: the groups that CI runs, and the placed layout's constraints
+# sign-off command: the groups that CI runs, the placed layout's constraints, and the routed
+# layout's timing and structure
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,goals -j 6 --out $(BUILD)/signoff-ci
 
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff-early
 
-signoff: place
+signoff-layout: final
+	$(SIGNOFF) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack -j 4 --out $(BUILD)/signoff-layout
+
+# the whole block from a clean checkout, the project's own checks, then every sign-off check
+signoff: gds check-floorplan check-clock scan-shift equiv bench-4state netlist-4state
 	$(SIGNOFF)
 
-ci: model cases-check bench signoff-ci place early check-floorplan scan-shift equiv
+ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout
 
 test: ci

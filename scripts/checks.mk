@@ -1,4 +1,4 @@
-NETLIST_STAGE ?= place
+NETLIST_STAGE ?= final
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 CELL_LIBERTY := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBERTY := $(KIT_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -9,7 +9,19 @@ EQUIV_LIBERTY := $(CELL_LIBERTY) $(MACRO_LIBERTY)
 
 include tools/scan.mk tools/equiv.mk
 
-.PHONY: netlist scan-shift equiv
+.PHONY: netlist scan-shift equiv check-clock
+
+# clock tree against the clocking plan: skew, insertion delay, the macros' lead, fanout and the
+# spare leaves
+CLOCK_STAGE ?= final
+
+check-clock: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb scripts/check_clock.tcl
+	@mkdir -p $(BUILD)/check-clock
+	@CHECK_STAGE=$(CLOCK_STAGE) $(PNR) scripts/check_clock.tcl > $(BUILD)/check-clock/$(CLOCK_STAGE).log 2>&1; status=$$?; \
+	grep -E "^(pass|FAIL) " $(BUILD)/check-clock/$(CLOCK_STAGE).log | awk '!seen[$$0]++' | grep -v "^pass macro lead"; \
+	if [ $$status -eq 0 ] && grep -qx "CLOCK CHECK PASS $(CLOCK_STAGE)" $(BUILD)/check-clock/$(CLOCK_STAGE).log; \
+	then echo "CLOCK CHECK PASS $(CLOCK_STAGE)"; \
+	else tail -3 $(BUILD)/check-clock/$(CLOCK_STAGE).log; echo "CLOCK CHECK FAIL $(CLOCK_STAGE)"; exit 1; fi
 
 # netlist of the last layout stage
 netlist: $(BUILD)/$(NETLIST_STAGE)/$(DESIGN).v
