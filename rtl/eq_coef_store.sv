@@ -387,13 +387,11 @@ module eq_coef_store (
       .gated_clk   (capture_clock)
     );
 
-    // the macro's output settles late in the cycle after its edge, so it is taken one cycle later
-    always_ff @(posedge capture_clock or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        held <= '0;
-      end else begin
-        held <= rdata[m];
-      end
+    // The macro's output settles late in the cycle after its edge, so it is taken one cycle
+    // later. Every read writes these registers before its data are used, so they have no reset,
+    // which keeps the reset tree out of the far end of the channels.
+    always_ff @(posedge capture_clock) begin
+      held <= rdata[m];
     end
 
     assign captured[m] = held;
