@@ -5,10 +5,16 @@ proc tune_timing_repair {} {
   set_opt_config -area_per_period 10 -close_reachable 1
 }
 
-# scan_en and test_mode are under case analysis in the shift mode, and their nets would
+# from the clock tree on, repairs size and buffer but rebuild no logic, so that the routed
+# netlist stays within reach of the equivalence check
+proc keep_logic {} {
+  set_opt_config -keep_logic 1
+}
+
+# scan_en and test_mode are under case analysis in the functional mode, and their nets would
 # otherwise keep every load unbuffered
-proc repair_design_with_ports {} {
-  repair_design -case_ports
+proc repair_design_with_ports {args} {
+  repair_design -case_ports {*}$args
 }
 
 proc report_path_causes {file} {
@@ -24,8 +30,9 @@ proc build_clock_tree {args} {
   clock_tree_synthesis {*}$args -latency_as_skew
 }
 
-proc repair_routed {rules hold_margin} {
-  repair_routed_timing -extract_args "-ext_model_file $rules" -hold_args "-hold_margin $hold_margin"
+proc repair_routed {rules setup_margin hold_margin slew_margin cap_margin} {
+  repair_routed_timing -extract_args "-ext_model_file $rules" -setup_margin $setup_margin \
+    -hold_args "-hold_margin $hold_margin" -design_args "-case_ports -slew_margin $slew_margin -cap_margin $cap_margin"
 }
 
 # returns the count of router violations left
