@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 read_stage_scenes place
+keep_logic
 
 # register tree
 # Leaves drive one sink fewer than Liberty's fanout limit, so that a flop added later can join
@@ -22,11 +23,11 @@ estimate_parasitics -placement
 report_clock_arrivals
 
 # timing repair
-repair_design
+repair_design_with_ports -slew_margin $slew_margin -cap_margin $cap_margin
 join_regions
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement

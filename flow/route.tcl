@@ -11,8 +11,8 @@ global_route -verbose
 # repair on global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
+repair_design_with_ports -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
@@ -48,7 +48,7 @@ puts "route: global route overflow $overflow"
 
 # detailed route
 detailed_route -output_drc $build/route/drc.rpt -verbose 1
-repair_routed $extraction_rules $hold_margin
+repair_routed $extraction_rules $setup_margin $hold_margin $slew_margin $cap_margin
 set violations [finish_detailed_route]
 set antennas [check_antennas -report_file $build/route/antenna.rpt]
 set faults [check_routed_wiring]

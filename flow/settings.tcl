@@ -75,7 +75,14 @@ set leaf_fanout 7
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_skew 0.15
+# Sign-off's extraction read the routed paths 0.3 to 0.4 ns slower than the route stage's own,
+# so repairs from the clock tree on aim 0.4 ns past zero.
+set setup_margin 0.4
 set hold_margin 0.03
+# Sign-off's extraction read capacitance up to 9% over the router's, on nets that the repair had
+# left just under the limit.
+set slew_margin 10
+set cap_margin 15
 set macro_hold_uncertainty 0.15
 
 # routing

@@ -52,7 +52,7 @@ dict for {inst clock} $flops {
   } elseif {$clock eq "clk"} {
     set group [$inst getGroup]
     set lane 0
-    if {$group ne "NULL" && [regexp {^(?:lane|column|bank)(\d)\d*$} [$group getName] -> number]} { set lane $number }
+    if {$group ne "NULL" && [regexp {^(?:lane|column|channel|spare|bank)(\d)\d*$} [$group getName] -> number]} { set lane $number }
     dict lappend members $lane $inst
   } else {
     error "[$inst getName]: clocked by $clock"

@@ -9,6 +9,8 @@ import sys
 
 UTILIZATION = 0.62
 ASPECT = 1.3
+# die of the frozen netlist, fixed at RTL freeze, in um
+FROZEN_DIE = (1767.84, 2298.24)
 CHANNEL_MIN = 70.0
 CHAINS_PER_LANE = 4
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -217,6 +219,8 @@ def main():
     # outline
     left, bottom, right, top = [value / dbu for value in placed["die"]]
     aspect = (top - bottom) / (right - left)
+    check.item("frozen outline", abs(right - left - FROZEN_DIE[0]) < 1e-3 and abs(top - bottom - FROZEN_DIE[1]) < 1e-3,
+               "%.2f x %.2f um, fixed at %.2f x %.2f um" % (right - left, top - bottom, *FROZEN_DIE))
     check.item("die aspect", abs(aspect - ASPECT) <= 0.01 * ASPECT,
                "%.1f x %.1f um, %.3f" % (right - left, top - bottom, aspect))
 

@@ -79,7 +79,7 @@ class Cell:
         self.passes = None
         if len(self.inputs) == 1 and len(self.outputs) == 1:
             source = next(iter(self.inputs))
-            function = next(iter(functions.values())).strip("()")
+            function = re.sub(r"[()]", "", next(iter(functions.values())))
             if function == source:
                 self.passes = (source, next(iter(self.outputs)), 0)
             elif function in ("!" + source, source + "'"):
