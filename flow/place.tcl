@@ -12,14 +12,9 @@ join_regions
 detailed_placement
 
 estimate_parasitics -placement
-repair_design_with_ports -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_with_ports
 join_regions
 detailed_placement
-
-# scan_en is held static in both modes, so later repairs see nothing to gain on its tree and
-# took buffers out of it, which left 141 of its pins over the slew limit after routing. The tree
-# stays as this repair left it.
-keep_tree scan_en
 
 # The paths left over after this repair are those that the RTL must shorten.
 tune_timing_repair

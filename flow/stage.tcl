@@ -199,26 +199,6 @@ proc build_trees {} {
   }
 }
 
-# Marks the buffers and nets from an input port through its buffer tree as not to be touched.
-proc keep_tree {port} {
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  set kept 0
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set_dont_touch [get_nets [$net getName]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || ![string match "sg13g2_buf*" [[[$iterm getInst] getMaster] getName]]} continue
-      set buffer [$iterm getInst]
-      set_dont_touch [get_cells [$buffer getName]]
-      incr kept
-      set out [[$buffer findITerm X] getNet]
-      if {$out ne "NULL"} { lappend nets $out }
-    }
-  }
-  puts "tree: $port keeps $kept buffers"
-}
-
 proc iterm_place {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
