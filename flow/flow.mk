@@ -8,7 +8,7 @@ FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES) tools/tools.mk $(FL
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth floorplan scan grid global stitch place cts route final gds picture final-picture check-floorplan FORCE
+.PHONY: synth floorplan scan grid global stitch place cts route eco final gds picture final-picture readme-picture check-floorplan FORCE
 
 # content stamps
 # A step runs again only when the content of an input changes. Its stamp holds the inputs'
@@ -52,13 +52,15 @@ $(eval $(call stage,stitch,$(BUILD)/global/$(DESIGN).odb))
 $(eval $(call stage,place,$(BUILD)/stitch/$(DESIGN).odb))
 $(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb))
 $(eval $(call stage,route,$(BUILD)/cts/$(DESIGN).odb))
+$(eval $(call stage,eco,$(BUILD)/route/$(DESIGN).odb))
 
-# The route stage writes the final database, DEF and netlist beside its own.
+# The route stage writes the final database, DEF and netlist beside its own, for a look at a
+# faulty route, and the ECO stage writes them again from its own.
 FINAL := $(BUILD)/final/$(DESIGN)
 
 final: $(FINAL).def $(FINAL).odb $(FINAL).v
 
-$(FINAL).def $(FINAL).odb $(FINAL).v: $(BUILD)/route/$(DESIGN).odb ;
+$(FINAL).def $(FINAL).odb $(FINAL).v: $(BUILD)/eco/$(DESIGN).odb ;
 
 gds: $(FINAL).gds
 
@@ -81,3 +83,7 @@ $(FINAL).png: $(FINAL).def flow/picture.tcl
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --start $(BUILD)/scan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def
+
+# the README's picture, from the routed layout
+readme-picture: $(FINAL).png
+	convert $< -resize 480x -colors 64 doc/img/layout.png

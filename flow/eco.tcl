@@ -1,0 +1,88 @@
+source [file join [file dirname [info script]] stage.tcl]
+set ::clock_tree_built 1
+read_stage_scenes route
+set block [ord::get_db_block]
+
+# cells as routed
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# scan-enable tree
+# scan_en is static in both modes, and the repairs after placement sized its tree down to the
+# smallest buffer, which left 141 of its pins over the slew limit at sign-off. Its buffers go
+# back up to the tree's own cell and are kept there.
+set restored 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getIoType] ne "INPUT" || ![string match "sg13g2_buf_*" $master]} continue
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell $inst $tree_cell
+      incr restored
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    lappend nets [[$inst findITerm X] getNet]
+  }
+}
+puts "eco: $restored scan-enable buffers restored to $tree_cell"
+detailed_placement
+
+# Nets of resized and moved cells are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build/eco/drc.rpt -verbose 0
+
+# Sign-off read one register-access path 0.5 ns slower than the route stage did, so the last
+# repair aims further.
+set eco_setup_margin 0.6
+repair_routed $extraction_rules $eco_setup_margin $hold_margin $slew_margin $cap_margin
+
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $build/eco/drc.rpt -verbose 0
+set violations [finish_detailed_route]
+set antennas [check_antennas -report_file $build/eco/antenna.rpt]
+set faults [check_routed_wiring]
+puts "eco: $violations router violations, $antennas antenna violations, $faults wiring faults"
+
+file mkdir $build/final
+write_db $build/final/$design.odb
+write_def $build/final/$design.def
+write_verilog -remove_cells $fill_cells $build/final/$design.v
+if {$violations || $antennas || $faults} { error "eco: the layout is not clean" }
+write_stage eco
+
+extract_for_timing $extraction_rules
+report_clock_arrivals
+foreach scene {slow fast shift_slow shift_fast} {
+  puts "scene $scene"
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 3
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 3
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout
