@@ -79,3 +79,8 @@ reason = "test_mode hands both reset pins straight to the flops while the chains
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "held by the tester for the whole of each mode"
+
+# the extra rules of the kit's deck take over an hour on this die, and a release leaves them out above
+# 10,000 cells
+[decks]
+extra_rules = false
