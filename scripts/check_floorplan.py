@@ -347,7 +347,7 @@ def check_chains(check, design, cells, lanes):
         return design["components"][inst]["master"]
 
     def is_buffer(inst):
-        return inst != "PIN" and re.match(r"sg13g2_(buf|dlygate)", master(inst))
+        return inst != "PIN" and re.match(r"sg13g2_(buf|inv|dlygate)", master(inst))
 
     def output_pin(inst):
         return next(pin for pin, direction in cells[master(inst)]["pins"].items() if direction == "OUTPUT")
