@@ -54,9 +54,9 @@ design that followed. Each fix is in the *Block specification* or the *Interface
    * - R6
      - The column and the north strip needed 2,600 um, and at 1.62 mm2 of cells the core is 2,554 um tall.
      - medium
-     - The column runs the full core height with the north strip beside it, and its channels are 70 to 80 um,
-       so it fits down to about 1.43 mm2 of cells at four lanes. At two lanes its four pairs need at least
-       1,238 um of the 2,253 um core.
+     - The column runs the full core height with the north strip beside it, and its channels are 70 to 80 um
+       at four lanes, so it fits down to about 1.43 mm2 of cells. At two lanes each pair fills its slot, with
+       channels of 215.46 and 442.26 um on the frozen outline, and a channel may not fall under 70 um.
      - floorplan check in CI, on the frozen outline
    * - R7
      - The IR-drop limit was not shared between the block and the chip's grid.

@@ -3,11 +3,10 @@ Integration notes
 
 The chip receives eight upstream channels through four instances of ``yarraman_eq``, built with LANES = 2, the
 count that trial synthesis set (the *Block specification*, section "Lane count"). Lane l of instance i equalizes
-channel 2i + l, and no lane is unused. Each instance is a hard block of 1,746.24 x 2,268.00 um with its signal
-pins on the west and north edges and its supply pins on TopMetal1. The outline is fixed at RTL freeze, which has
-not been declared. Until then the outline, the pin positions, the strap count and the chain lengths in these
-notes are trial figures from the *Block specification*, section "Floorplan", and the supply current is an
-estimate.
+channel 2i + l, and no lane is unused. Each instance is a hard block of 1,767.84 x 2,298.24 um with its signal
+pins on the west and north edges and its supply pins on TopMetal1. The outline was fixed at RTL freeze (*RTL
+freeze* run record), and the pin positions follow from it as the *Block specification*, section "Floorplan",
+states.
 
 All four instances are placed in R0, with the west edge facing the demodulator. They share ``clk``, ``reg_clk``,
 ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its own register port, so the chip decodes the
@@ -64,8 +63,9 @@ halfway between two VDD straps. They run the full core height.
 The chip feeds them from horizontal TopMetal2 straps of its own. A TopMetal2 strap of each net must cross every
 TopMetal1 strap of that net at least every 100 um along it, with a TopVia2 array over the whole overlap. These
 crossings are the block's feed points. The block's static IR-drop budget of 3% a rail is counted from them, and
-the chip budgets the drop of its own grid down to them. An instance draws about 67 mA at the typical corner
-(estimate), about 0.13 mA a crossing at the mean density. Straps fed only at the block's north and south edges
+the chip budgets the drop of its own grid down to them. An instance draws about 83 mA at the typical corner
+on the workload run (99.83 mW at 1.2 V, *Closure and the first sign-off run* record), about 0.16 mA a crossing at
+the mean density, and the block's own static drop from these crossings is 0.11% on VDD and 0.13% on VSS. Straps fed only at the block's north and south edges
 would use over a quarter of the block's budget in TopMetal1 alone.
 
 TopMetal2 belongs to the chip. The block has no TopMetal2 shapes, and the chip may route power and signals over
@@ -114,11 +114,11 @@ traffic in the store.
 Scan and array test
 -------------------
 
-Each instance has nine chains, eight on ``clk`` of 1,546 to 1,568 flops and one on ``reg_clk`` of 87, in the
-stitched trial netlist. One load takes about 31 us at 50 MHz. The SRAMs are not on the chains. The chip's test
+Each instance has nine chains, eight on ``clk`` of 1,631 to 1,653 flops and one on ``reg_clk`` of 87, in the
+routed netlist. One load takes about 1,653 x 20 ns = 33 us at 50 MHz. The SRAMs are not on the chains. The chip's test
 program covers them over the register port, where the whole store of an instance is 4,096 taps of 32 bits.
 Writing and reading every tap once takes about 4,096 x 2 x 6 x 20 ns = 1.0 ms an instance, and the four
 instances have ports of their own.
 
-No view has been made yet. The outline, the pin positions, the strap count and the chain lengths come from the
-trial floorplan and the stitched trial netlist, and no other figure in these notes has been measured.
+Of the views, only the GDS (``make gds``) and the routed netlist and DEF (``make final``) are built so far. The
+LEF abstract, the timing models, the SPEF and the written SDC are not yet made.

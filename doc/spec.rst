@@ -36,16 +36,15 @@ default of the RTL. The run record *Trial synthesis and the lane count* gives th
 What has been run
 -----------------
 
-The RTL is pipelined for 6.51 ns at the slow corner. Its synthesis at two lanes gives 104,908 cells, of which
-12,544 are flops, and 2,236,711 um2 with the eight SRAMs. The first placement of that netlist (run R7 of *First
-placements*) has a WNS of +0.36 ns and a TNS of 0 at the slow corner with ideal clocks. Congestion is its open
-problem, with 17% of the die over 100% by the placed estimate. The testbench's eight runs pass on the RTL in
-both simulators, and the workload run measures 10.24 Msym/s.
+The RTL is pipelined for 6.51 ns at the slow corner and frozen (*RTL freeze* run record). Its synthesis at two
+lanes gives 107,441 cells, and the outline below is computed from that netlist. The testbench's eight runs pass on
+the RTL in both simulators, and the workload run measures 10.24 Msym/s.
 
-The unit sizes, the outline, the pin positions, the strap count and the chain lengths below are trial figures
-from these runs. RTL freeze, which has not been declared, replaces them and fixes the outline. The power, clock
-tree and guard figures are still estimates from the kit's Liberty and LEF data and from the unit figures. No
-clock tree, routing, extraction, IR-drop analysis or sign-off run has been made.
+The layout is built by the flow in ``flow/`` through scan, the clock tree, routing and the GDS, and the run
+records *First route*, *Store pipeline and DFE channel* and *First sign-off run* give its figures. The unit sizes
+in the next table are trial figures of the earlier netlist of run R7 (*First placements*). The power, guard and
+IR-drop figures of this plan are estimates from the kit's Liberty and LEF data, and the sign-off run gives the
+measured ones.
 
 Units
 -----
@@ -225,9 +224,11 @@ A write-back cut by ``rst_n`` leaves the groups already written and the rest of 
 **Gap.** DOCSIS burst profiles keep at least five symbols of guard time between bursts (DOCSIS 2.0 Radio
 Frequency Interface Specification, burst profile attributes). A lane needs one symbol of gap, 30 cycles. The
 taps of the last symbol are final once the DFE bank takes its last tap in frame cycle 11, but the write-back
-waits for the burst's error statistic, which takes the last symbol in cycle 23. Its four writes are launched in
-cycles 24 to 27, and the macros take them at edges E + 26 to E + 29, before the next start tag can be sampled at
-E + 30. The load (8 cycles) follows the start tag. Burst traffic has priority over register accesses, which wait
+waits for the burst's error statistic, which takes the last symbol in cycle 23. Each write waits one edge in
+hold registers beside the tap bank, because the taps stand too far from the macro pins for one cycle, so the
+four writes are launched in cycles 25 to 28 and the macros take them at edges E + 27 to E + 30. The next start
+tag is sampled at E + 30 at the earliest, and its load (8 cycles) launches only after the last write, since no
+load or access starts while a write waits in the hold registers. Burst traffic has priority over register accesses, which wait
 at most one write-back and one load. A register write into the active SID's set after its load marks the set,
 and the burst's write-back is then skipped.
 
@@ -320,69 +321,86 @@ decision history's (96), and need buffer levels of their own below them.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze. Until then the figures below are those of the trial floorplan at two lanes,
-which the floorplan script draws from the synthesized netlist of run R7, counting every flop at the size of its
-scan twin. The plan's figures at four lanes stand beside them.
+The outline is fixed at RTL freeze. The figures below are those that the floorplan script draws from the frozen
+netlist (*RTL freeze* run record), counting every flop at the area of its scan twin. The plan's figures at four
+lanes stand beside them.
 
 ================= ============================================= ==================================================
-Item              Plan, four lanes                              Trial, two lanes
+Item              Plan, four lanes                              Frozen netlist, two lanes
 ================= ============================================= ==================================================
-macros            16 x 93,181 um2 = 1.49 mm2                    8 x 93,181 um2 = 0.75 mm2
+macros            16 x 93,181 um2 = 1.49 mm2                    8 x 93,181 um2 = 0.745 mm2
                   (784.48 x 118.78 um each, kit's SRAM
                   datasheet)
-cells             1.9 mm2 placed, with the tree, scan and       1.67 mm2 synthesized, flops at their scan size
+cells             1.9 mm2 placed, with the tree, scan and       1.735 mm2 synthesized, flops at their scan size
                   repair buffers
-core area         (1.49 + 1.9) / 0.62 = 5.47 mm2                (0.75 + 1.67) / 0.62 = 3.90 mm2, 62.04% after
+core area         (1.49 + 1.9) / 0.62 = 5.47 mm2                (0.745 + 1.735) / 0.62 = 4.00 mm2, 62.01% after
                                                                 rounding to sites and rows
 margins           7.68 um (16 sites) on the west and east,      the same
                   7.56 um (2 rows) on the north and south
-core              4,269 sites of 0.48 um by 706 rows of         3,606 sites by 596 rows, 1,730.88 x 2,252.88 um
+core              4,269 sites of 0.48 um by 706 rows of         3,651 sites by 604 rows, 1,752.48 x 2,283.12 um
                   3.78 um, 2,049.12 x 2,668.68 um
-die               2,064.48 x 2,683.80 um                        1,746.24 x 2,268.00 um
-macro column      east edge of the core, 784.48 um wide, the    the same, 45% of the die width
+die               2,064.48 x 2,683.80 um                        1,767.84 x 2,298.24 um
+macro column      east edge of the core, 784.48 um wide, the    the same, 44% of the die width
                   full core height
+channels          70 to 80 um, one pair centered in each of     57 rows (215.46 um) in a lane's upper slot and
+                  eight equal slots                             117 rows (442.26 um) in its lower slot
 north strip       16 rows (60.48 um) across the logic region,   the same
                   beside the column
-lane bands        172 or 173 rows (about 652 um), lane 0 at     (596 - 16) / 2 = 290 rows (1,096.20 um), lane 0 at
+lane bands        172 or 173 rows (about 652 um), lane 0 at     (604 - 16) / 2 = 294 rows (1,111.32 um), lane 0 at
                   the north                                     the north
-logic region      1,260.54 um wide                              942.30 um wide, after the column's left edge is
+logic region      1,260.54 um wide                              963.90 um wide, after the column's left edge is
                                                                 rounded down to a site and the 3.78 um halo
 ================= ============================================= ==================================================
 
-The die is 1.3 times as tall as wide. Each 0.1 mm2 of cells that RTL freeze adds or removes moves the core by
-0.16 mm2, as derived under Units.
+The die is 1.3 times as tall as wide. Each 0.1 mm2 of cells added or removed moves the core by 0.16 mm2, as
+derived under Units.
 
-**Macro column.** The eight macros stand in facing pairs, two pairs a lane. In each pair the upper macro is
-placed R0 with its pins down and the lower one MX with its pins up, around a channel of 70 to 80 um. The core
-height is divided into four equal slots of 596 / 4 = 149 rows (563.22 um), one pair centered in each, lane l in
-slots 2l and 2l + 1. A channel is a whole number of rows, the largest up to 80 um that the slot leaves, so 21
-rows (79.38 um), and a pair is 2 x 118.78 + 79.38 = 316.94 um tall. That leaves 246.28 um of each slot open. The
-shortest channel accepted is 19 rows (71.82 um), at which the column needs 4 x (237.56 + 71.82) = 1,238 um, so at
-two lanes the column sets no limit on the outline. Each lane's slots lie beside its band, within about 60 um.
+**Macro column.** The eight macros stand in facing pairs, two pairs a lane. In each pair the upper macro is placed
+R0 with its pins down and the lower one MX with its pins up, around a channel. Each lane has 604 / 2 = 302 rows of
+the column, lane 0 at the north, and they are split between its two slots, 40% to the upper pair and 60% to the
+lower pair. The upper slot is 121 rows (457.38 um) and the lower slot 181 rows (684.18 um). Each pair fills its
+slot, so its channel takes all the height that the two macros leave. A macro is 118.78 um, 31.42 rows, and its
+channel edge is rounded inward to a row, so each macro takes 32 rows of its slot. The channel is therefore
+121 - 64 = 57 rows (215.46 um) in the upper slot and 181 - 64 = 117 rows (442.26 um) in the lower. The macros of
+neighbouring slots stand back to back, and the end macros lie within a row of the core's edges. The flow stops if
+a channel is under 70 um, so a channel has at least 19 rows (71.82 um). The upper channel would fall below that
+only in a slot under 64 + 19 = 83 rows, which means a lane under 207 rows, so at two lanes the column sets no
+limit on the outline. Each lane's slots lie beside its band, within 16 rows (60.48 um).
 
-Each channel holds the launch and capture registers of its two macros at their pins, about 282 flops with their
-muxes and buffers (0.024 mm2). A halo of one row (3.78 um) around each macro leaves 19 rows of cells in a
-channel, 0.056 mm2, which those registers fill to about 43%. The channel opens west into the lane's logic, and a
-halo of 3.78 um separates the column from the logic region. Closing the open space between the pairs would lose
-4 x 246.28 x 784.48 um = 0.77 mm2 of core, so each lane's region takes in its two slots of the column, channels
-and open space alike. Nothing lies east of the column, so no signal needs to cross it.
+A halo of one row (3.78 um) surrounds each macro. Beyond it, a strip of 8 rows (30.24 um) along each macro's pin
+edge holds that macro's launch and capture registers, so that no register stands in the other channel of its lane.
+The lower channel of each lane holds the lane's ``eq_dfe_slicer`` in a region of its own between the two strips,
+788.58 x 374.22 um (99 rows). The write-back hold registers of that channel's two macros stand there as well, so
+that the DFE's write-back data cross the mouth only once. The other hold registers and the rest of
+``eq_coef_store`` stand in the band at the channels' mouths. Every net of the DFE leaves its channel through the
+west mouth. With equal slots the mouth had 1,176 tracks for 1,127 such nets, so the DFE's slot takes the larger
+share of the lane's rows (*Store pipeline and DFE channel* run record). The interior of the upper channel, 39 rows
+(147.42 um) between its strips, is a region that holds no cells at the start, so that the buffers that placement
+and repair put there stay there.
 
-**Lane bands.** Each band is 942.30 x 1,096.20 um (1.03 mm2) of logic beside its two macro pairs, aligned with
+Where a channel's edge meets the logic region, the buses of the pin strips turn west and the nets between a
+lane's two channels pass round the macros. A placement blockage at 50% density covers each of these eight
+corners, from 80 um west to 40 um east of the column's west edge and 40 um to each side of the channel edge. The
+strip of 8.00 um between the column's east edge and the die edge is closed to routing on Metal2 to Metal5, so
+those nets pass at the west end of the macros.
+
+**Lane bands.** Each band is 963.90 x 1,111.32 um (1.07 mm2) of logic beside its two macro pairs, aligned with
 its 64 west pins. Samples flow east from the pins through the notch, the FFE and the multipliers, and results
-flow back west to the output registers at the pins. The tap bank faces the macro channels. A lane's region, its
-band with the open part of its slots, is about 1.5 mm2 and holds about 0.83 mm2 of cells, about 55% at the
-start. The placer closes every region to cells outside its group, so the flow puts each cell of no group into
-the group of the region it stands in, or of most of its neighbours, before global placement and after every
-repair (*First placements*, section "Fences close every region"). Clock-tree, scan-enable, reset and repair
-buffers are thus placed with their sinks and never pushed out of the bands. In run R7 the congestion lies in the
-east half of the logic and in the column, and it is the open problem of the floorplan.
+flow back west to the output registers at the pins. The tap bank faces the macro channels. The band's region
+holds all of the lane except the DFE, the macros' strips and the hold registers in the DFE channel. The placer
+closes every region to cells outside its group, so the flow makes the regions inclusive in effect before global
+placement and after every repair (*First placements*, section "Fences close every region"). Each placed cell of
+no group joins the group of the region that it stands in or is nearest to. Before placement, a cell joins the
+group of most of its neighbours, and cells are taken in rounds, so that a cell whose neighbours have no group yet
+follows them once they have one. A cell still left joins its lane's band, or the north strip if it belongs to no
+lane. Clock-tree, scan-enable, reset and repair buffers are thus placed with their sinks. Run D of the *Store
+pipeline and DFE channel* run record routed this floorplan with no router violation.
 
-**North strip.** The strip holds ``eq_regport`` and ``eq_regctl``, 264 cells and about 0.011 mm2 in the trial
-netlist, about 20% of its 0.057 mm2. The register bus and the scan chains run south from it through the logic
-region.
+**North strip.** The strip, 963.90 x 60.48 um (0.058 mm2), holds ``eq_regport`` and ``eq_regctl``, whose sizes
+are given under Units. The register bus and the scan chains run south from it through the logic region.
 
 **Pins.** The west edge carries 64 pins a lane on Metal3, spread evenly over the lane's band, each at the middle
-of its 1/64 of the band on the track grid (16.80 or 17.22 um apart at two lanes). Lane 0 is at the north end.
+of its 1/64 of the band on the track grid (17.22 or 17.64 um apart at two lanes). Lane 0 is at the north end.
 Within a lane the inputs come first and then the outputs, in the order of the *Interface and register
 specification*, section "Ports", with the bits of a bus in ascending order from north to south. The table gives
 the position k of each pin in lane l, counted from the north.
@@ -404,7 +422,7 @@ The north edge carries the other pins on Metal4, over the logic region only, 105
 ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out``, bits in ascending order. The pins are 4.80 um (10 tracks) apart where the east half
 of the logic region holds them all, and closer where it does not. At two lanes they are 4.32 um (9 tracks)
-apart, and the last pin lies 104 x 4.32 = 449.28 um east of ``clk``, 21.66 um short of the halo. The south and
+apart, and the last pin lies 104 x 4.32 = 449.28 um east of ``clk``, 32.70 um short of the halo. The south and
 east edges carry no pins.
 
 **Routing layers.** Signals route on Metal2 to Metal5 and clocks on Metal3 to Metal5. Metal1 carries the cells'
@@ -476,6 +494,22 @@ mean of the registers that launch into it at the slow corner, and never less tha
 within 50 um of ``eq_regctl`` are built to a fanout of 7, so that a flop of the guard revision can join each.
 
 The ``reg_clk`` tree serves 87 flops in the north strip, and its pin lies next to ``clk``.
+
+The clock check (``make check-clock``) holds the routed tree to the targets below. Skew is the spread of the
+registers' ``clk`` arrivals, and it is kept to a tenth of the period, since port budgets count from the mean
+arrival. Insertion delay is that mean, kept to half the period. The measured column is the final layout of the
+*Closure and the first sign-off run* record.
+
+=============================== ========================== ====================================
+Item                            Target                     Measured
+=============================== ========================== ====================================
+skew, slow / fast corner        at most 0.65 ns            0.489 / 0.358 ns
+insertion delay, slow / fast    at most 3.25 ns            2.301 / 1.055 ns
+macro lead on the mean, slow    0.8 to 1.2 ns              0.849 to 1.008 ns
+tree fanout                     at most 8                  8, over 2,472 nets
+leaves of fanout 7 near         at least 4 within 50 um    28
+``eq_regctl``
+=============================== ========================== ====================================
 
 Timing budgets
 --------------
