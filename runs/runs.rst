@@ -18,4 +18,8 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 003-floorplan-for-routing Z4    placement  +0.30   0        n/a     5,489    n/a   104,908  2.24
 003 committed flow              cts        +0.12   0        +0.02   179      n/a   104,908  2.24
 004-first-route                 route      -2.42   -368     met     345      0     104,908  2.24
+005 run D                       route      -0.44   -12.34   +0.036  713      0     108,085  2.30
+007 run E                       route      -0.089  -0.089   met     344      0     107,441  2.29
+007 run F (route stage's own)   route      -12.78  -5,068   -0.01   691      0     107,441  2.29
+007 run G                       eco        +0.231  0        +0.050  n/a      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========

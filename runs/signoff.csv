@@ -1,0 +1,17 @@
+name,figure,value
+yarraman_eq,bench_msym_per_s,10.241
+yarraman_eq,bench_symbol_cycles,30
+yarraman_eq,cell_area_um2,1.95717e+06
+yarraman_eq,core_area_um2,4.00112e+06
+yarraman_eq,die_area_um2,4.06292e+06
+yarraman_eq,excepted_endpoints,26576
+yarraman_eq,exceptions,10
+yarraman_eq,hold_slack_ns,0.05024
+yarraman_eq,max_delays_ns,6.5
+yarraman_eq,multicycles,3
+yarraman_eq,period_ns,6.51
+yarraman_eq,power_mw,99.8283
+yarraman_eq,setup_slack_ns,0.230563
+yarraman_eq,synth_cells,107433
+yarraman_eq,timed_endpoints,78417
+yarraman_eq,wire_length_um,7.80233e+06
