@@ -4,74 +4,84 @@ yarraman-eq is the upstream burst equalizer of a DOCSIS 2.0 headend receiver in 
 lane equalizes one A-TDMA channel (QPSK to 64-QAM, 0.16 to 5.12 Msym/s) with an adaptive ingress notch, a 24-tap
 T/2 feedforward equalizer and an 8-tap decision feedback equalizer, all adapted by LMS within one 30-cycle symbol,
 and keeps the converged taps of 64 SIDs in four 256x64 SRAMs. A register port on its own clock gives the CMAC the
-stored sets and the lane registers. The block is built with LANES = 2 (eight SRAMs, about 105,000 cells).
+stored sets and the lane registers. The block is built with LANES = 2 (eight SRAMs, about 107,000 cells).
 
-<img src="doc/img/layout.png" alt="placed layout" width="300">
+<img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the placed layout of commit 987f57f: the SRAM column on the east with each lane's two 321 um
-channels, two lane bands, the west-edge demodulator pins and the north-edge register port and clocks.
+The picture is the routed layout of commit 9c9adcc (run G of runs/007): the SRAM column on the east, each lane's DFE in the larger
+lower channel of its two macro pairs, the two lane bands west of the column, the west-edge demodulator pins and
+the north-edge register port and clocks.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit in the last column. The block is not signed off: routing and the
-full sign-off run are still open (see below).
+The block is **not signed off**: the sign-off run ends in SIGNOFF FAIL on the items listed in `signoff/pending`.
+Figures come from the runs named, on the commit in the last column. The block is one level, so its flat timing
+is sign-off's own.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.51 ns | placed WNS +0.15 ns, TNS 0 (ideal clocks); after the clock tree +0.12 ns | runs/003-floorplan-for-routing.rst | 987f57f |
-| Trial netlist target | WNS within 0.33 ns | +0.15 ns placed | runs/003 | 987f57f |
-| Size | about 105,000 instances | 104,908 cells (LANES = 2) | runs/002, R7 synthesis | b59305c |
+| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.231 ns over both modes, recovery met | runs/007, sign-off | 9c9adcc |
+| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.050 ns over every corner and mode | runs/007, sign-off | 9c9adcc |
+| Register-port clock, scan shift | 50 MHz each | met in both modes | runs/007, sign-off | 9c9adcc |
+| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups | runs/007, sign-off | 9c9adcc |
+| Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/007, sign-off | 9c9adcc |
+| Static IR drop | 3% a rail | VDD 0.11%, VSS 0.13% from the chip's crossings | runs/007, sign-off | 9c9adcc |
+| DRC, LVS | clean | clean (the kit's main rules) | runs/007, sign-off | 9c9adcc |
+| Routing | no overflow, no router violation | 0 router, antenna and wiring faults | runs/007, run G | 9c9adcc |
+| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4.06 mm2), 62.01%, fixed | runs/006-rtl-freeze.rst | 5d7550f |
+| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; TopMetal2 free | `make check-floorplan` | 9c9adcc |
+| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | macros 0.85 to 1.01 ns early, skew 0.49 ns (slow), widest fanout 8, 28 such leaves | `make check-clock` | 9c9adcc |
+| Size | about 105,000 instances | 107,441 cells (LANES = 2) | runs/006 | 5d7550f |
 | Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001-trial-synthesis.rst | 6448322 |
-| Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | e091607 |
-| Throughput, sustained run | 20.48 Msym/s | 10.24 Msym/s (two lanes, each at 5.12) | bench workload | e091607 |
-| Symbol interval in a burst | at most 30 cycles | 30 | bench workload | e091607 |
-| Outline | 1.3:1, 62% starting utilization | 1746.24 x 2268.00 um, 62.04% (trial, before freeze) | runs/002, R7 | b59305c |
-| Routing | no overflow, no router violation | global-route overflow of about 345, 0 router and 0 antenna violations | runs/004-first-route.rst | 0f99e5c |
-| Main clock after routing, extracted | 6.51 ns | setup -2.42 ns (878 endpoints), recovery -0.09 ns; hold met at every corner | runs/004 | 0f99e5c |
-| Slew and capacitance | Liberty limits | 163 pins over slew, 76 over capacitance at the slow corner | runs/004 | 0f99e5c |
-| Hold at the fast corner | met | met (routed, extracted) | runs/004 | 0f99e5c |
-| Static IR drop | 3% a rail | not yet run | | |
-| DRC, LVS | clean | not yet run | | |
+| Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | 9c9adcc |
+| Throughput, sustained run | 20.48 Msym/s | **10.24 Msym/s, open** (two lanes, each at 5.12) | bench workload | 9c9adcc |
+| Symbol interval in a burst | at most 30 cycles | 30 | bench workload | 9c9adcc |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.68% and 99.70%; 26 of 30 and 17 of 20 | runs/007, sign-off | 9c9adcc |
+| Scan | full scan, chains per lane, no chain across clocks | 9 chains of 87 to 1,653 flops, all shift | `make scan-shift` | 9c9adcc |
+| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved in 168 s; no unknown output after reset | `make equiv`, `make netlist-4state` | 9c9adcc |
+| Power (workload, typical corner) | none given | 99.83 mW | runs/007, sign-off | 9c9adcc |
 
 ## What is closed and what is open
 
-Closed: the interface specification and the plan, the reference model with its vectors, the RTL at two lanes,
-the testbench (eight runs, bit- and cycle-exact against the model in both the two-state and the four-state
-simulator), the constraints for `func` and `shift`, and the flow from synthesis through placement with stitched
-scan chains. `signoff run signoff/yarraman_eq.toml --only lock,design,bench,mutants,goals` passes but for the
-listed throughput goal: coverage is 99.7% of lines and 99.4% of branches, and the mutant check catches 26 of 30
-over all modules and 17 of 20 in control logic (the seven survivors cannot change any port, as tb/README.rst
-shows). The constraint run of sign-off on the placed DEF passes in both modes. The scan shift simulation passes
-through all nine chains of the placed netlist, and the equivalence check proves the placed netlist equal to the
-RTL.
+The last whole sign-off run (`make signoff` at commit 9c9adcc) ends in **SIGNOFF OPEN**: 28 checks pass and the
+one open item is the throughput goal. The block is therefore not signed off.
 
-Open, each listed in `signoff/pending` where sign-off judges it:
+Closed: the interface specification and the plan, the reference model with its vectors, the RTL (frozen at
+commit 5d7550f, runs/006), the testbench, the constraints for `func` and `shift`, and the flow from synthesis
+through scan, the clock tree, routing, an ECO stage for the last violations and the GDS. Every sign-off check
+that applies passes on the routed layout, among them setup and hold in both modes at every corner, slew and
+capacitance, DRC, LVS, static IR drop, equivalence and gate-level simulation. The project's own checks pass: the
+floorplan check, the clock check, the scan shift through all nine chains, the four-state run of the routed
+netlist and the equivalence proof. CI runs the flow through detailed routing and these checks on every landing.
 
-- Timing after routing and the full sign-off run. The layout routes with no router or antenna violation, but
-  global route still leaves an overflow of about 345, and after extraction setup misses by 2.42 ns on the write-back path from the FFE taps to the store's
-  launch registers in the channels, 163 pins miss the slew limit and the reset tree misses recovery by 0.09 ns
-  (runs/004-first-route.rst). The GDS, IR drop, DRC, LVS, power, the RTL freeze with its fixed outline and the
-  full sign-off run have not been made, and CI runs the flow through placement only.
+Open:
+
 - Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give,
-  because trial synthesis set LANES = 2.
-- The RTL is not frozen, so the outline is a trial figure.
+  because trial synthesis set LANES = 2. The locked goal assumes four lanes, and it stands in `signoff/pending`.
+- Hand-off views: the LEF abstract, the Liberty timing models per corner, the SPEF and the written SDC are not
+  made yet. The GDS and the routed netlist and DEF are.
+- The guard revision (the functional ECO) is not built.
+- The DRC run leaves out the kit's extra rules, as a release of over 10,000 cells does, and density was not
+  checked; the layout has no metal fill.
+- The kept scan-enable tree of run F broke the reset tree for a cause not yet found, so the flow restores the
+  tree in its ECO stage instead (runs/007).
+- Duplicated saturation helpers across the RTL units could move into one package.
 
 ## Using it
 
 The project needs the `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, the flow
-platform in `$FLOW_HOME`, Verilator, Python 3, and the synthesis, layout, simulation and equivalence tools named
-in [tools/README.rst](tools/README.rst).
+platform in `$FLOW_HOME`, Verilator, Python 3, KLayout, and the synthesis, layout, simulation and equivalence
+tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench, mutants and goals, the flow to placement, the constraint run on the placed DEF, the floorplan check, the scan shift simulation and the equivalence check |
-| `make scan-shift` | shifts patterns through every scan chain of the last netlist |
-| `make equiv` | proves the last netlist equal to the RTL |
-| `make bench` | the eight bench runs in Verilator |
-| `make bench-4state` | the same runs in the four-state simulator |
+| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench, mutants and goals, the flow through detailed routing, the constraint run on the placed DEF, the floorplan and clock checks, the scan shift and four-state runs and the equivalence proof of the routed netlist, and sign-off's constraint, structure, routing and slack groups on the routed DEF |
+| `make signoff` | the block from a clean checkout to GDS, the project's own checks, then the whole sign-off run |
+| `make final`, `make gds` | the routed database, DEF and netlist, and the GDS merged with the macros |
+| `make check-floorplan`, `make check-clock` | utilization, outline, keep-outs, pins, macros and chains; skew, insertion delay, the macros' early clock and the tree's fanout |
+| `make scan-shift`, `make netlist-4state`, `make equiv` | shift through every chain, the four-state run of the routed netlist, and its proof against the RTL |
+| `make bench`, `make bench-4state` | the eight bench runs in Verilator and in the four-state simulator |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make place` | synthesis and the flow through placement, in `build/` |
-| `make signoff` | the flow and the whole sign-off run |
 
 Documents: [doc/spec.rst](doc/spec.rst) (the plan), [doc/interface.rst](doc/interface.rst) (ports, registers,
 arithmetic), [doc/integration.rst](doc/integration.rst), [doc/design_review.rst](doc/design_review.rst), and the
