@@ -65,7 +65,7 @@ Open:
   checked; the layout has no metal fill.
 - The kept scan-enable tree of run F broke the reset tree for a cause not yet found, so the flow restores the
   tree in its ECO stage instead (runs/007).
-- Duplicated saturation helpers across the RTL units could move into one package.
+- Duplicated saturation functions across the RTL units could move into one package.
 
 ## Using it
 
