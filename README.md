@@ -8,13 +8,14 @@ stored sets and the lane registers. The block is built with LANES = 2 (eight SRA
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed layout of commit 9c9adcc (run G of runs/007): the SRAM column on the east, each lane's DFE in the larger
-lower channel of its two macro pairs, the two lane bands west of the column, the west-edge demodulator pins and
-the north-edge register port and clocks.
+The picture is the routed layout of commit 9c9adcc (run G of runs/007): the SRAM column on the east, each
+lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the column, the
+west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-The block is **not signed off**: the sign-off run ends in SIGNOFF FAIL on the items listed in `signoff/pending`.
+The block is **not signed off**: the sign-off run ends in SIGNOFF OPEN, with the throughput goal listed in
+`signoff/pending` as its one open item.
 Figures come from the runs named, on the commit in the last column. The block is one level, so its flat timing
 is sign-off's own.
 
