@@ -68,9 +68,9 @@ signoff-layout: final
 	$(SIGNOFF) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack -j 4 --out $(BUILD)/signoff-layout
 
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
-signoff: gds check-floorplan check-clock scan-shift equiv bench-4state netlist-4state
+signoff: gds views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state
 	$(SIGNOFF)
 
-ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout
+ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout views
 
 test: ci

@@ -17,7 +17,8 @@ Hand-off views
 --------------
 
 Both revisions, the base and the guard revision, are delivered with the views below. They share the outline,
-the pins, the power grid and the clock tree.
+the pins, the power grid and the clock tree. ``make views`` builds them from the routed database into
+``build/views/``, beside the GDS and netlist in ``build/final/``.
 
 ======================== ================================================================================
 View                     Contents
@@ -26,13 +27,20 @@ GDS                      the full layout on Metal1 to TopMetal1, with the kit's 
 LEF abstract             outline, signal pins, the supply straps as VDD and VSS pins on TopMetal1, and
                          obstructions over the whole outline on Metal1 to TopMetal1 outside the pins
 Liberty timing model     one file a corner and mode, at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-                         fast (1.32 V, -40 C), in ``func`` and ``shift``, each written in a session of its
-                         own so that no corner's delays leak into another's
+                         fast (1.32 V, -40 C), in ``func`` and ``shift``, each written in a session with
+                         one corner loaded, so that no corner's delays leak into another's
 netlist                  the routed Verilog netlist, with the SRAMs as instances of the kit's macro
-SPEF                     the routed parasitics at max RC (slow), nominal RC (typical) and min RC (fast)
-SDC                      the block's constraints for ``func`` and ``shift``
-west-edge pin order      each west pin with its position, lane 0 at the north
+SPEF                     the routed parasitics from the platform's extraction rules, which hold one
+                         (nominal) model. Sign-off extracts its own at max RC (slow) and min RC (fast).
+SDC                      the block's constraints for ``func`` and ``shift`` as the routed layout reads them,
+                         with the port budgets referred to the clock tree's mean arrival
+pin order                each signal pin with its edge, position and coordinates, the west edge from
+                         north to south, then the north edge from west to east
 ======================== ================================================================================
+
+The timing models are written from the constraints without the driving cell on the inputs, since the cell
+would otherwise be counted into every arc from a port. The chip's own timing adds its drivers. The views of
+the guard revision are not built yet.
 
 Pins
 ----
@@ -119,6 +127,3 @@ routed netlist. One load takes about 1,653 x 20 ns = 33 us at 50 MHz. The SRAMs 
 program covers them over the register port, where the whole store of an instance is 4,096 taps of 32 bits.
 Writing and reading every tap once takes about 4,096 x 2 x 6 x 20 ns = 1.0 ms an instance, and the four
 instances have ports of their own.
-
-Of the views, only the GDS (``make gds``) and the routed netlist and DEF (``make final``) are built so far. The
-LEF abstract, the timing models, the SPEF and the written SDC are not yet made.

@@ -8,7 +8,7 @@ FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES) tools/tools.mk $(FL
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth floorplan scan grid global stitch place cts route eco final gds picture final-picture readme-picture check-floorplan FORCE
+.PHONY: synth floorplan scan grid global stitch place cts route eco final gds views picture final-picture readme-picture check-floorplan FORCE
 
 # content stamps
 # A step runs again only when the content of an input changes. Its stamp holds the inputs'
@@ -69,6 +69,25 @@ $(BUILD)/gds/inputs.md5: flow/gds.py $(FINAL).def tools/tools.mk FORCE
 
 $(FINAL).gds: $(BUILD)/gds/inputs.md5
 	$(call logged,$(STREAM) flow/gds.py -rd def_file=$(FINAL).def -rd gds_file=$@,$(BUILD)/gds/gds.log)
+
+# hand-off views: the abstract, parasitics, constraints and pin order from one session, and
+# a timing model for each corner from a session of its own
+VIEWS := $(BUILD)/views/$(DESIGN)
+
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+TIMING_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)_$(corner)_$(mode).lib))
+
+views: $(FINAL).gds $(FINAL).v $(VIEWS).lef $(VIEWS).spef $(VIEWS).func.sdc $(VIEWS).shift.sdc $(VIEWS).pins.csv $(TIMING_MODELS)
+
+$(BUILD)/views/inputs.md5: flow/views.tcl $(FLOW_COMMON) $(FINAL).odb FORCE
+	$(stamp)
+
+$(VIEWS).lef $(VIEWS).spef $(VIEWS).func.sdc $(VIEWS).shift.sdc $(VIEWS).pins.csv &: $(BUILD)/views/inputs.md5
+	$(call logged,FLOW_VIEW=layout $(PNR) flow/views.tcl,$(BUILD)/views/layout.log)
+
+$(VIEWS)_%.lib: $(VIEWS).spef
+	$(call logged,FLOW_VIEW=$* $(PNR) flow/views.tcl,$(BUILD)/views/$*.log)
 
 picture: $(BUILD)/place/$(DESIGN).png
 

@@ -59,8 +59,9 @@ Open:
 
 - Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give,
   because trial synthesis set LANES = 2. The locked goal assumes four lanes, and it stands in `signoff/pending`.
-- Hand-off views: the LEF abstract, the Liberty timing models per corner, the SPEF and the written SDC are not
-  made yet. The GDS and the routed netlist and DEF are.
+- Hand-off views of the base revision are built by `make views` (LEF abstract, timing models for three corners
+  in both modes, SPEF, written SDC, pin order), but no sign-off check reads them, and the SPEF comes from the
+  platform's single extraction model, not from sign-off's corner extractions.
 - The guard revision (the functional ECO) is not built.
 - The DRC run leaves out the kit's extra rules, as a release of over 10,000 cells does, and density was not
   checked; the layout has no metal fill.
@@ -76,9 +77,10 @@ tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench, mutants and goals, the flow through detailed routing, the constraint run on the placed DEF, the floorplan and clock checks, the scan shift and four-state runs and the equivalence proof of the routed netlist, and sign-off's constraint, structure, routing and slack groups on the routed DEF |
-| `make signoff` | the block from a clean checkout to GDS, the project's own checks, then the whole sign-off run |
+| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench, mutants and goals, the flow through detailed routing, the constraint run on the placed DEF, the floorplan and clock checks, the scan shift and four-state runs and the equivalence proof of the routed netlist, sign-off's constraint, structure, routing and slack groups on the routed DEF, and the hand-off views |
+| `make signoff` | the block from a clean checkout to GDS and its views, the project's own checks, then the whole sign-off run |
 | `make final`, `make gds` | the routed database, DEF and netlist, and the GDS merged with the macros |
+| `make views` | the hand-off views in `build/views/`: LEF abstract, timing models, SPEF, SDC and pin order |
 | `make check-floorplan`, `make check-clock` | utilization, outline, keep-outs, pins, macros and chains; skew, insertion delay, the macros' early clock and the tree's fanout |
 | `make scan-shift`, `make netlist-4state`, `make equiv` | shift through every chain, the four-state run of the routed netlist, and its proof against the RTL |
 | `make bench`, `make bench-4state` | the eight bench runs in Verilator and in the four-state simulator |
