@@ -172,6 +172,15 @@ At the start of a burst ``v1``, ``v2``, ``z``, ``d`` and ``e`` are cleared, ``w`
 store (each stored 16-bit part ``t`` loads as ``t * 2^8``), ``c`` is loaded as stated under Notch register, and the
 step codes are copied from the STEP register. The burst's own adaptation never uses e(n) of its last symbol.
 
+Impulse-noise guard
+~~~~~~~~~~~~~~~~~~~
+
+The guard exists only in the guard revision. At the start of a burst the lane copies the threshold ``T`` from
+its GUARD register. For n >= 1, if ``T`` is not 0 and m(n-1) > ``T``, symbol n skips every update of step 1:
+the FFE taps, the DFE taps and the notch coefficient keep their values, as for n = 0. The decision history
+still takes D(n-1), and steps 2 to 5 run as usual. With ``T`` = 0 the guard revision behaves exactly as the base
+revision. The per-burst error statistic counts every symbol, skipped or not.
+
 Per-burst error statistic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -267,13 +276,14 @@ Offset Name      Access Reset         Fields
                                       finished or it is abandoned), [15:8] protocol error count, modulo 256.
 0x003  ERRSUM    R      0x0000_0000   [19:0] sum of m(n) over the last completed burst, modulo 2^20.
 0x004  SYMCNT    R      0x0000_0000   [15:0] symbols of the last completed burst, modulo 2^16.
-0x005  GUARD     R      0x0000_0000   Reserved for the impulse-noise guard threshold. Reads 0, and writes are
-                                      ignored, in the base revision.
+0x005  GUARD     R/W    0x0000_0000   [3:0] impulse-noise guard threshold ``T``, in the guard revision (0
+                                      disables the guard). Other bits read 0. In the base revision GUARD reads
+                                      0 and writes are ignored.
 others           R      0             Read 0, writes ignored.
 ====== ========= ====== ============= ========================================================================
 
 Lane state that the register port can see changes only at burst boundaries, so that every run can be predicted.
-STEP writes take effect at the lane's next start tag, and reads return the value last written. A NOTCH write is
+STEP and GUARD writes take effect at the lane's next start tag, and reads return the value last written. A NOTCH write is
 held until the lane's next start tag, which loads ``c`` from it. A start tag with no NOTCH write since the last
 one loads ``c`` from the saved value, so that the notch goes on from where the last burst left it. The saved
 value and the NOTCH read change only at the end of a burst that ends with ``tag_end``.
