@@ -15,6 +15,7 @@ ERRSUM = 0x003
 SYMCNT = 0x004
 GUARD = 0x005
 STEP_RESET = 0x066
+REVISIONS = ("base", "guard")
 
 # levels per axis and unit of each tag_mod code, reserved codes slice as 64-QAM
 MODULATIONS = {0: (2, 1024), 1: (4, 512), 2: (6, 256), 3: (8, 256)}
@@ -115,8 +116,9 @@ def magnitude_code(error):
 
 
 class Burst:
-    def __init__(self, taps, mod, c, step):
+    def __init__(self, taps, mod, c, step, guard=0):
         self.mod = mod
+        self.guard = guard
         self.mu_ffe = step & 0xF
         self.mu_dfe = (step >> 4) & 0xF
         self.mu_notch = (step >> 8) & 0xF
@@ -148,6 +150,9 @@ class Burst:
             scale = 1 << (self.mu_notch - 1)
             self.c = csat((self.c[0] + gi * scale, self.c[1] + gq * scale), 16)
 
+    def guarded(self):
+        return self.guard != 0 and magnitude_code(self.e) > self.guard
+
     def notch(self, x):
         p1 = crnd(cmul(self.c, self.v1), 14)
         p2 = crnd(cmul(self.c, self.v2), 14)
@@ -167,7 +172,8 @@ class Burst:
 
     def symbol(self, first, completing):
         if self.n >= 1:
-            self.adapt()
+            if not self.guarded():
+                self.adapt()
             self.d = [self.decision] + self.d[:-1]
 
         self.notch(first)
@@ -191,15 +197,20 @@ class Burst:
 
 
 class Lane:
-    def __init__(self):
+    def __init__(self, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.store = [[None] * TAPS for _ in range(SETS)]
         self.cut = {}
         self.log = []
         self.trace = []
+        self.bursts = []
         self.reset()
 
     def reset(self):
         self.step = STEP_RESET
+        self.guard = 0
         self.notch_written = None
         self.notch_saved = (0, 0)
         self.errors = 0
@@ -225,7 +236,9 @@ class Lane:
             self.notch_written = None
         else:
             c = self.notch_saved
-        self.burst = Burst(taps, mod, c, self.step)
+        settings = (list(taps), mod, c, self.step, self.guard)
+        self.burst = Burst(*settings)
+        self.bursts.append((edge, settings, self.burst))
         self.sid = sid
         self.skip = False
         self.first = None
@@ -315,6 +328,8 @@ class Lane:
             self.step = data & 0xFFF
         elif offset == NOTCH:
             self.notch_written = unpack(data)
+        elif offset == GUARD and self.revision == "guard":
+            self.guard = data & 0xF
 
     def read(self, edge, offset):
         if offset & 0x800:
@@ -333,6 +348,8 @@ class Lane:
             return self.errsum
         if offset == SYMCNT:
             return self.symcnt
+        if offset == GUARD:
+            return self.guard
         return 0
 
     def store_check(self, sid, taps_per_group=2):
@@ -348,8 +365,8 @@ class Lane:
 
 
 class Block:
-    def __init__(self, lanes=LANES):
-        self.lanes = [Lane() for _ in range(lanes)]
+    def __init__(self, lanes=LANES, revision="base"):
+        self.lanes = [Lane(revision) for _ in range(lanes)]
         self.outputs = {}
         self.fall = None
         self.rise = None

@@ -1,3 +1,4 @@
+import random
 import sys
 
 from eq_model import (Block, Burst, ModelError, NOTCH, STATUS, STEP, ERRSUM, SYMCNT, GUARD, LANES,
@@ -210,6 +211,118 @@ def test_main_reset():
         raise AssertionError("a cut set was loaded")
     assert block.access(200, 0, page_address(0, STEP))[0] == 0x66
     assert sorted(block.outputs) == [(147, 0)]
+
+
+def guarded_symbol(code, guard):
+    bursts = []
+    for threshold in (guard, 0):
+        burst = Burst(identity_taps(), 0, (100, 0), 0x366, threshold)
+        burst.n = 1
+        burst.e = (-min(code << 7, 2048), 40)
+        burst.decision = (-1024, 1024)
+        burst.z[0] = (1000, 200)
+        burst.d[0] = (1024, -1024)
+        burst.v1 = (-10, 3)
+        bursts.append(burst)
+    outputs = [burst.symbol((-400, 700), (-900, 1000)) for burst in bursts]
+    return bursts, outputs
+
+
+def test_guard_skip():
+    (burst, plain), _ = guarded_symbol(4, 3)
+    assert burst.w == [(16384 << 8, 0)] + [(0, 0)] * 23
+    assert burst.b == [(0, 0)] * 8
+    assert burst.c == (100, 0)
+    assert plain.w != burst.w and plain.b != burst.b and plain.c != burst.c
+    assert burst.d[:2] == [(-1024, 1024), (1024, -1024)]
+    assert burst.z == plain.z
+    assert burst.n == 2 and burst.errsum == magnitude_code(burst.e)
+    assert burst.e == (burst.decision[0] - burst.y[0], burst.decision[1] - burst.y[1])
+
+    for code, guard in ((3, 3), (15, 15), (15, 0), (1, 1)):
+        (burst, plain), outputs = guarded_symbol(code, guard)
+        assert (burst.w, burst.b, burst.c, burst.d) == (plain.w, plain.b, plain.c, plain.d), (code, guard)
+        assert outputs[0] == outputs[1]
+
+
+def test_guard_first_symbol():
+    burst = Burst(identity_taps(), 0, (0, 0), 0x066, 1)
+    burst.e = (-2048, 0)
+    burst.symbol((0, 0), (300, -700))
+    assert burst.w[0] == (16384 << 8, 0)
+    assert burst.d == [(0, 0)] * 8
+
+
+def test_guard_register():
+    block = Block(revision="guard")
+    read = lambda lane: block.access(10, 0, page_address(lane, GUARD))[0]
+    assert [read(lane) for lane in range(4)] == [0, 0, 0, 0]
+    block.access(10, 1, page_address(1, GUARD), 0xFFFFFFF9)
+    assert read(1) == 9 and read(0) == 0
+    block.access(10, 1, page_address(0, GUARD), 0x10)
+    assert read(0) == 0
+    for lane in range(LANES, 4):
+        block.access(10, 1, page_address(lane, GUARD), 7)
+        assert read(lane) == 0
+    assert block.access(10, 0, page_address(1, STEP))[0] == 0x66
+
+    base = Block()
+    base.access(10, 1, page_address(1, GUARD), 7)
+    assert base.access(10, 0, page_address(1, GUARD))[0] == 0
+
+
+def test_guard_shadow():
+    block = Block(revision="guard")
+    write_set(block, 0, 0, 7, identity_taps())
+    block.access(0, 1, page_address(0, GUARD), 4)
+    block.sample(100, 0, 0, 0, 1, 0, 7, 0)
+    block.access(105, 1, page_address(0, GUARD), 9)
+    assert block.access(110, 0, page_address(0, GUARD))[0] == 9
+    assert block.lanes[0].burst.guard == 4
+    block.sample(115, 0, 300, -700, 0, 1, 0, 0)
+    block.sample(200, 0, 0, 0, 1, 0, 7, 0)
+    assert block.lanes[0].burst.guard == 9
+    block.access(205, 1, page_address(0, GUARD), 0)
+    block.sample(215, 0, 300, -700, 0, 1, 0, 0)
+    block.sample(300, 0, 0, 0, 1, 0, 7, 0)
+    assert block.lanes[0].burst.guard == 0
+
+    block.access(310, 1, page_address(0, GUARD), 5)
+    block.reset_pin(320, "rst_n", 0)
+    block.reset_pin(340, "rst_n", 1)
+    assert block.access(400, 0, page_address(0, GUARD))[0] == 0
+
+
+def impulse_run(revision, guard, seed=3):
+    rng = random.Random(seed)
+    block = Block(revision=revision)
+    taps = [(rng.randint(-300, 300), rng.randint(-300, 300)) for _ in range(32)]
+    taps[10] = (16384, 0)
+    write_set(block, 0, 0, 7, taps)
+    block.access(0, 1, page_address(0, STEP), 0x133)
+    block.access(0, 1, page_address(0, GUARD), guard)
+    edge = 100
+    for index in range(4):
+        for n in range(40):
+            scale = 2000 if rng.random() < 0.15 else 600
+            x = [rng.randint(-scale, scale) for _ in range(4)]
+            block.sample(edge, 0, x[0], x[1], int(n == 0), 0, 7, index)
+            block.sample(edge + 15, 0, x[2], x[3], 0, int(n == 39), 0, 0)
+            edge += 30
+        edge += 30
+    reads = [block.access(edge + 200, 0, page_address(0, offset))[0] for offset in (NOTCH, ERRSUM, SYMCNT)]
+    reads += [block.access(edge + 200, 0, store_address(0, 7, tap))[0] for tap in range(32)]
+    return block.finish(edge + 300), reads
+
+
+def test_guard_zero_is_base():
+    base = impulse_run("base", 0)
+    assert impulse_run("guard", 0) == base
+    assert impulse_run("guard", 15) == base
+    assert impulse_run("base", 3) == base
+    guarded = impulse_run("guard", 3)
+    assert guarded[0] != base[0] and guarded[1] != base[1]
+    assert guarded[1][2] == base[1][2] == 40
 
 
 def main():
