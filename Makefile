@@ -6,11 +6,15 @@ include flow/flow.mk
 include scripts/checks.mk
 
 RUNS := workload rates modulation notch registers protocol reset_main reset_reg
+# The guard revision replaces the register run by its own and adds the guard run. A run
+# named FOLDER/NAME reads tests/cases/FOLDER/NAME.vec.
+GUARD_RUNS := workload rates modulation notch protocol reset_main reset_reg guard/registers guard/guard
+run_args = $$(echo $(1) | sed -E 's|^(.*)/([^/]*)$$|+cases=tests/cases/\1 +test=\2|; t; s|^|+test=|')
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: ci test model cases cases-check bench bench-4state netlist-4state feed-points signoff-ci early signoff-layout signoff
+.PHONY: ci test model cases cases-check bench bench-4state guard-bench netlist-4state feed-points signoff-ci early signoff-layout signoff
 
 # reference model and its vectors
 model:
@@ -35,16 +39,21 @@ $(BENCH_DIR)/obj/sim: $(BENCH_DIR)/inputs.md5
 bench: $(BENCH_DIR)/obj/sim
 	@pass=0; fail=0; \
 	for run in $(RUNS); do \
-	  $(BENCH_DIR)/obj/sim +verilator+quiet +test=$$run +period_ns=6.51 > $(BENCH_DIR)/$$run.log 2>&1; \
-	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; \
+	  log=$(BENCH_DIR)/$${run//\//_}.log; \
+	  $(BENCH_DIR)/obj/sim +verilator+quiet $(call run_args,$$run) +period_ns=6.51 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
 	  then pass=$$((pass+1)); echo "pass $$run"; \
-	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 $(BENCH_DIR)/$$run.log; fi; \
+	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 $$log; fi; \
 	done; \
 	grep FIGURE $(BENCH_DIR)/workload.log || true; \
 	echo "bench: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
 bench-4state:
 	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk sim-4state RTL="$(RTL)" RUNS="$(RUNS)" BUILD=$(BUILD)
+
+# the guard revision's bench runs on its patched RTL
+guard-bench: guard-rtl
+	$(GUARD_MAKE) RUNS="$(GUARD_RUNS)" bench
 
 # a short four-state run of the last netlist from an unknown start: no control output may be
 # unknown after reset

@@ -89,6 +89,51 @@ $(VIEWS).lef $(VIEWS).spef $(VIEWS).func.sdc $(VIEWS).shift.sdc $(VIEWS).pins.cs
 $(VIEWS)_%.lib: $(VIEWS).spef
 	$(call logged,FLOW_VIEW=$* $(PNR) flow/views.tcl,$(BUILD)/views/$*.log)
 
+# guard revision
+# The patch in eco/ is applied to a copy of the RTL, which synthesis builds for the
+# equivalence check, and the ECO script changes a copy of the frozen routed database.
+GUARD := $(BUILD)/guard
+GUARD_LAYOUT := $(GUARD)/layout/$(DESIGN)
+GUARD_RTL := $(patsubst rtl/%,$(GUARD)/src/rtl/%,$(RTL))
+GUARD_MAKE = $(MAKE) --no-print-directory BUILD=$(GUARD) RTL="$(GUARD_RTL)" REVISION=guard
+
+.PHONY: guard-rtl guard-synth guard guard-gds guard-checks
+
+# the guard revision's own build runs the base rules on its copy
+ifndef REVISION
+
+guard-rtl: $(GUARD_RTL)
+
+$(GUARD)/src/inputs.md5: $(RTL) eco/guard.patch FORCE
+	$(stamp)
+
+$(GUARD_RTL) &: $(GUARD)/src/inputs.md5
+	@rm -rf $(GUARD)/src/rtl && cp -r rtl $(GUARD)/src/rtl
+	patch -s -p1 -d $(GUARD)/src < eco/guard.patch
+
+guard-synth: $(GUARD_RTL)
+	$(GUARD_MAKE) synth
+
+$(GUARD)/layout/inputs.md5: flow/guard.tcl $(FLOW_COMMON) $(FINAL).odb FORCE
+	$(stamp)
+
+$(GUARD_LAYOUT).odb: $(GUARD)/layout/inputs.md5
+	$(call logged,$(PNR) flow/guard.tcl,$(GUARD)/layout/guard.log)
+
+$(GUARD_LAYOUT).def $(GUARD_LAYOUT).v: $(GUARD_LAYOUT).odb ;
+
+guard: $(GUARD_LAYOUT).def $(GUARD_LAYOUT).v
+
+guard-gds: $(GUARD_LAYOUT).gds
+
+$(GUARD_LAYOUT).gds: $(GUARD_LAYOUT).def flow/gds.py
+	$(call logged,$(STREAM) flow/gds.py -rd def_file=$< -rd gds_file=$@,$(GUARD)/layout/gds.log)
+
+# the project's own checks on the guard revision's routed netlist and tree
+guard-checks: guard guard-synth
+	$(GUARD_MAKE) NETLIST_STAGE=layout CLOCK_STAGE=layout equiv scan-shift netlist-4state check-clock
+endif
+
 picture: $(BUILD)/place/$(DESIGN).png
 
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl

@@ -1,0 +1,102 @@
+include = ["signoff/yarraman_eq.limits.toml", "signoff/yarraman_eq.power.toml"]
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/guard/synth/yarraman_eq.v"
+def = "build/guard/layout/yarraman_eq.def"
+gds = "build/guard/layout/yarraman_eq.gds"
+
+# the base revision's routed layout, which the ECO changes
+[frozen]
+start = "build/final/yarraman_eq.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["g_lane[*].u_lane.u_ctrl.guard_written[*]*", "g_lane[*].u_lane.u_ctrl.guard[*]*"]
+reason = "the guard's threshold registers join existing clock leaves, as the ECO plan states"
+
+# the ECO's own bounds, from the specification
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 1500
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yarraman_eq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yarraman_eq.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+# scan shift keeps the functional ports' budgets, so that no endpoint is left unconstrained in that mode
+[[timing.port]]
+name = ["smp_*", "tag_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.3]
+
+[[timing.port]]
+name = ["sym_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# crossings between clk and reg_clk, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request", "u_regctl.done", "u_regctl.idle"]
+reason = "request, done and idle levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_we", "u_regport.held_addr", "u_regport.held_wdata"]
+reason = "fields held from the accepted request until the access ends; the main side captures them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regctl.rdata"]
+reason = "read data held from done until the next access; the port loads reg_rdata only after the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, synchronized in both directions before it reaches the SRAM launch registers and the main domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode hands both reset pins straight to the flops while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "held by the tester for the whole of each mode"
+
+# the extra rules of the kit's deck take over an hour on this die, and a release leaves them out above
+# 10,000 cells
+[decks]
+extra_rules = false
