@@ -71,23 +71,28 @@ $(FINAL).gds: $(BUILD)/gds/inputs.md5
 	$(call logged,$(STREAM) flow/gds.py -rd def_file=$(FINAL).def -rd gds_file=$@,$(BUILD)/gds/gds.log)
 
 # hand-off views: the abstract, parasitics, constraints and pin order from one session, and
-# a timing model for each corner from a session of its own
-VIEWS := $(BUILD)/views/$(DESIGN)
-
+# a timing model for each corner and mode from a session of its own
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-TIMING_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)_$(corner)_$(mode).lib))
 
-views: $(FINAL).gds $(FINAL).v $(VIEWS).lef $(VIEWS).spef $(VIEWS).func.sdc $(VIEWS).shift.sdc $(VIEWS).pins.csv $(TIMING_MODELS)
+# views of one revision: name, database, folder
+define views
+$(1)_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(3)/$(DESIGN)_$(corner)_$(mode).lib))
+$(1)_LAYOUT := $(3)/$(DESIGN).lef $(3)/$(DESIGN).spef $(3)/$(DESIGN).func.sdc $(3)/$(DESIGN).shift.sdc $(3)/$(DESIGN).pins.csv
 
-$(BUILD)/views/inputs.md5: flow/views.tcl $(FLOW_COMMON) $(FINAL).odb FORCE
-	$(stamp)
+$(3)/inputs.md5: flow/views.tcl $(FLOW_COMMON) $(2) FORCE
+	$$(stamp)
 
-$(VIEWS).lef $(VIEWS).spef $(VIEWS).func.sdc $(VIEWS).shift.sdc $(VIEWS).pins.csv &: $(BUILD)/views/inputs.md5
-	$(call logged,FLOW_VIEW=layout $(PNR) flow/views.tcl,$(BUILD)/views/layout.log)
+$$($(1)_LAYOUT) &: $(3)/inputs.md5
+	$$(call logged,FLOW_VIEW=layout FLOW_VIEW_DATABASE=$(2) FLOW_VIEW_FOLDER=$(3) $(PNR) flow/views.tcl,$(3)/layout.log)
 
-$(VIEWS)_%.lib: $(VIEWS).spef
-	$(call logged,FLOW_VIEW=$* $(PNR) flow/views.tcl,$(BUILD)/views/$*.log)
+$(3)/$(DESIGN)_%.lib: $(3)/$(DESIGN).spef
+	$$(call logged,FLOW_VIEW=$$* FLOW_VIEW_DATABASE=$(2) FLOW_VIEW_FOLDER=$(3) $(PNR) flow/views.tcl,$(3)/$$*.log)
+endef
+
+$(eval $(call views,BASE_VIEWS,$(FINAL).odb,$(BUILD)/views))
+
+views: $(FINAL).gds $(FINAL).v $(BASE_VIEWS_LAYOUT) $(BASE_VIEWS_MODELS)
 
 # guard revision
 # The patch in eco/ is applied to a copy of the RTL, which synthesis builds for the
@@ -97,7 +102,7 @@ GUARD_LAYOUT := $(GUARD)/layout/$(DESIGN)
 GUARD_RTL := $(patsubst rtl/%,$(GUARD)/src/rtl/%,$(RTL))
 GUARD_MAKE = $(MAKE) --no-print-directory BUILD=$(GUARD) RTL="$(GUARD_RTL)" REVISION=guard
 
-.PHONY: guard-rtl guard-synth guard guard-gds guard-checks
+.PHONY: guard-rtl guard-synth guard guard-gds guard-views guard-checks
 
 # the guard revision's own build runs the base rules on its copy
 ifndef REVISION
@@ -128,6 +133,10 @@ guard-gds: $(GUARD_LAYOUT).gds
 
 $(GUARD_LAYOUT).gds: $(GUARD_LAYOUT).def flow/gds.py
 	$(call logged,$(STREAM) flow/gds.py -rd def_file=$< -rd gds_file=$@,$(GUARD)/layout/gds.log)
+
+$(eval $(call views,GUARD_VIEWS,$(GUARD_LAYOUT).odb,$(GUARD)/views))
+
+guard-views: $(GUARD_LAYOUT).gds $(GUARD_LAYOUT).v $(GUARD_VIEWS_LAYOUT) $(GUARD_VIEWS_MODELS)
 
 # the project's own checks on the guard revision's routed netlist and tree
 guard-checks: guard guard-synth

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
-set views $build/views
+set views $::env(FLOW_VIEW_FOLDER)
 set view $::env(FLOW_VIEW)
 file mkdir $views
 
@@ -29,7 +29,7 @@ switch $corner {
   default { error "views: no view $view" }
 }
 foreach lib $libs { read_liberty $lib }
-read_db $build/final/$design.odb
+read_db $::env(FLOW_VIEW_DATABASE)
 layout_settings
 
 if {$view eq "layout"} {
