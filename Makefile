@@ -13,8 +13,11 @@ run_args = $$(echo $(1) | sed -E 's|^(.*)/([^/]*)$$|+cases=tests/cases/\1 +test=
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv
 SIGNOFF := signoff run signoff/$(DESIGN).toml
+GUARD_SIGNOFF := signoff run signoff/$(DESIGN)_guard.toml
+LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,placement,routing,slack
 
-.PHONY: ci test model cases cases-check bench bench-4state guard-bench netlist-4state feed-points signoff-ci early signoff-layout signoff
+.PHONY: ci test model cases cases-check bench bench-4state guard-bench guard-bench-4state netlist-4state feed-points signoff-ci \
+  early signoff-layout signoff-guard-layout signoff
 
 # reference model and its vectors
 model:
@@ -55,6 +58,9 @@ bench-4state:
 guard-bench: guard-rtl
 	$(GUARD_MAKE) RUNS="$(GUARD_RUNS)" bench
 
+guard-bench-4state: guard-rtl
+	$(GUARD_MAKE) RUNS="$(GUARD_RUNS)" bench-4state
+
 # a short four-state run of the last netlist from an unknown start: no control output may be
 # unknown after reset
 netlist-4state: $(BUILD)/$(NETLIST_STAGE)/$(DESIGN).v
@@ -74,12 +80,19 @@ early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff-early
 
 signoff-layout: final
-	$(SIGNOFF) --only constrained,sdc,exceptions,macros,grid,placement,routing,slack -j 4 --out $(BUILD)/signoff-layout
+	$(SIGNOFF) --only $(LAYOUT_CHECKS) -j 4 --out $(BUILD)/signoff-layout
+
+# the same groups on the guard revision, and what the ECO left of the frozen layout
+signoff-guard-layout: guard guard-synth
+	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen -j 4 --out $(BUILD)/signoff-guard-layout
 
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
-signoff: gds views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state
+signoff: gds views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
+  guard-gds guard-views guard-checks guard-bench guard-bench-4state
 	$(SIGNOFF)
+	$(GUARD_SIGNOFF)
 
-ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout views
+ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout views \
+  guard-bench guard-checks signoff-guard-layout
 
 test: ci
