@@ -112,9 +112,14 @@ proc guard_flop {lane name data anchor} {
   set reset [spare_net [tree_of [pin_net $anchor RESET_B]] $x $y]
   set enable [spare_net [tree_of [pin_net $anchor SCE]] $x $y]
   set clock [spare_net $clock_leaves $x $y]
-  set q [new_net "eco_guard_${lane}_${name}_q"]
-  set flop [gate $lane $flop_cell $name [list D $data CLK $clock RESET_B $reset SCE $enable Q $q]]
-  $flop rename "g_lane\[$lane\].u_lane.u_ctrl.$name\$_DFFE_PN0P_"
+  set plain [string map {[ _ ] ""} $name]
+  set q [new_net "eco_guard_${lane}_${plain}_q"]
+  set flop [gate $lane $flop_cell $plain [list D $data CLK $clock RESET_B $reset SCE $enable Q $q]]
+  # the database keeps the brackets of a hierarchical name escaped, as synthesis wrote them
+  $flop rename [string map {[ \\[ ] \\]} "g_lane\[$lane\].u_lane.u_ctrl.$name"]\$_DFFE_PN0P_
+  lassign [inst_center [[$clock getFirstOutput] getInst]] dx dy
+  puts [format "guard: %s on %s, %.1f um from its driver, %d loads" [$flop getName] [$clock getName] \
+    [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}] [input_count $clock]]
   return $flop
 }
 
