@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
-R1 to R10 came from the review of the plan, and R11 to R15 from the review of the reset, register-port and guard
-design that followed. Each fix is in the *Block specification* or the *Interface and register specification*.
+R1 to R10 came from the review of the plan, R11 to R15 from the review of the reset, register-port and guard
+design that followed, and R16 to R19 from the review of the guard revision as changed after the freeze. Each fix is in the *Block specification* or the *Interface and register specification*.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +87,9 @@ design that followed. Each fix is in the *Block specification* or the *Interface
      - medium
      - Each lane registers m(n) as the statistic's first stage and synthesis keeps it. The update enable is
        registered a cycle after it, and leaves near ``eq_regctl`` keep a spare fanout. The change is about 79
-       cells at four lanes and 55 at two.
-     - ECO run, added-cell count
+       cells at four lanes and 55 at two. The guard revision as built keeps a register and its burst copy in
+       each lane instead (R16 to R19), 41 cells a lane.
+     - ECO run, added-cell count (84 at two lanes, *Guard revision* run record)
    * - R11
      - ``rst_n`` falling about 0.1 ns before a ``clk`` edge during a write-back made the registers that drive the
        macros capture a mix of old and cleared values, and a word of another SID was written.
@@ -119,8 +120,39 @@ design that followed. Each fix is in the *Block specification* or the *Interface
      - A threshold written during a symbol could leave that symbol's updates half applied.
      - medium
      - In the base revision one update-enable register a lane is loaded once a symbol, after the registered
-       m(n), and held through all the updates. The guard will gate its input.
-     - the ECO's test and equivalence run, not built yet
+       m(n), and held through all the updates. The guard gates its input.
+     - guard run of the guard revision, and the equivalence proof of its ECO netlist
+
+   * - R16
+     - The plan kept spare clock loads only near ``eq_regctl``, for one shared threshold register. The per-lane
+       registers need about eight loads in each lane's band, over 1 mm from those leaves, and a gated leaf would
+       miss GUARD writes while the lane is idle.
+     - high
+     - The ECO takes only ungated ``clk`` leaves with a load to spare, nearest the lane's control unit, and
+       fails if none is left. The frozen tree had sixteen such leaves within 82 um of the anchor registers.
+       The plan now says that nothing reserves them.
+     - ECO run, leaf report and the frozen clock-tree check
+   * - R17
+     - A GUARD write whose request rose a few edges before ``tag_start`` reached the burst copy at edge S - 1 or
+       S depending on the clocks' phase, so the burst ran with either threshold, and the specification fixed
+       neither. STEP and NOTCH had the same gap.
+     - medium
+     - The specification leaves free whether a STEP, NOTCH or GUARD write raised within 100 edges of a start
+       tag takes effect at that start tag or the next, as it already did for reads and store writes. The
+       vectors keep register-page accesses out of these windows.
+     - registers and guard runs
+   * - R18
+     - At four lanes the guard needs 164 cells before repair buffers and hold cells, against 150.
+     - low
+     - The plan states that this ECO is defined for LANES up to three, and counts repair cells against the
+       remaining margin (68 at two lanes).
+     - ECO run, added-cell count
+   * - R19
+     - "Clears the update enable's load" could be built as a suppressed load strobe, which keeps the enable at 1
+       from the previous symbol and updates a symbol that the model skips.
+     - low
+     - The plan says the compare forces the enable's next state to 0. The ECO gates the enable's D input.
+     - guard run, equivalence proof
 
 The loop, the store's work in a one-symbol gap, the SRAM figures, the store layout, the address split, the pin
 counts, the macro orientation and the scan plan at two and three lanes were worked through and needed no change.
@@ -132,8 +164,6 @@ been reviewed in the same way. The rows above are stated for the block as built,
 the plan where they differ.
 
 The testbench runs named above (workload, rates, registers, protocol, reset_main and reset_reg) pass on the
-pipelined RTL at two lanes, in both simulators. The first placement at two lanes (*First placements*, section
-"Two lanes") has been made. Its grid check finds both supply nets connected, and the floorplan check passes on
-its trial outline. The clock tree, the static IR run and the ECO run have not been made. Cases R7, R10 and R15,
-the IR drop of R8 and the clock slew and skew of R9 are therefore not yet covered, and R6 waits for the frozen
-outline.
+pipelined RTL at two lanes, in both simulators, and the guard run passes on the guard revision's RTL. The routed
+layout, its clock tree and its static IR run (*Closure and the first sign-off run* record) cover R6 to R9, and
+the guard revision's ECO run (*Guard revision* record) covers R10 and R15 to R19.

@@ -235,8 +235,9 @@ Each protocol error adds one to the lane's error count in STATUS.
 
 Whether a register write to a set lands before or after the load or the write-back of that set is free when the
 write's request is raised within 100 edges of the burst's ``tag_start`` or ``tag_end``. In the same windows a read
-of that set, or of the lane's register page, may return the value from before or after the boundary. Outside
-those windows the outcome is as stated.
+of that set, or of the lane's register page, may return the value from before or after the boundary, and a
+write to STEP, NOTCH or GUARD may take effect at that start tag or at the lane's next one. Outside those windows
+the outcome is as stated.
 
 Register port
 -------------

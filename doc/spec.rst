@@ -562,13 +562,36 @@ The base revision is prepared so that the change stays small:
 * The north strip starts near 20% utilization and each lane's region near 55% in the trial floorplan, so the
   new cells find room beside their logic.
 
-The change is then a 4-bit register on ``clk`` with its decode and read-back (about 15 cells), buffers to carry
-its bits to the bands (about 16), and a 4-bit compare and gate in each lane (about 12), about
-15 + 16 + 2 x 12 = 55 cells at two lanes (79 at four). Without the registered code it would be about 130 at two
-lanes and 230 at four. The threshold's path to lane 1 runs up to about 2.2 mm with about four buffers a bit and
-is timed as an ordinary path. The four new flops join a chain of lane 0.
+Each lane's register page holds the GUARD register (*Interface and register specification*, section "Address
+map"), and the lane copies it at its next start tag, as it copies STEP. A threshold written during a burst
+therefore never changes that burst, so that every run can still be predicted from the model. This differs from
+the first plan, which had one threshold register beside ``eq_regctl`` with buffers to the bands. That register
+would have taken effect at a symbol set by the register-port crossing, which finding R4 rules out, and the page
+is per lane in any case. The change in each lane is:
+
+============================================ ======= ==================================================
+Logic                                        Cells   Function
+============================================ ======= ==================================================
+offset decode                                8       page access, offset 0x005, write and read strobes
+GUARD register                               4 + 4   four scan flops, each with a load mux
+burst copy of the threshold                  4 + 4   four scan flops, loaded while burst_start is high
+read-back                                    4       ORed into the lane's read data register
+compare m(n) > T, T not 0, and gate          13      forces the update enable's next state to 0 at
+                                                     frame cycle 23 when T is not 0 and m(n) > T
+============================================ ======= ==================================================
+
+That is 41 cells a lane, 82 at two lanes and 123 at three, before the buffers and hold cells that the repair
+adds, against the limit of 150 added cells. At four lanes it would be 164, so this ECO is defined for LANES up to
+three. The eight new flops of a lane join ungated clock leaves of ``clk`` near the lane's control unit that have
+a load to spare, the reset and scan-enable trees at nets that have one too, and the lane's chain just ahead of
+``mu_ffe[0]``. The leaves near ``eq_regctl`` that the clock plan keeps at a fanout of 7 served the first plan,
+and nothing in the plan reserves loads near the control units. The frozen tree has them: each new flop found an
+ungated leaf with seven loads whose buffer lies within 82 um of ``mu_ffe[0]`` (*Guard revision* run record).
 
 The frozen design's RTL and scripts stay as they are, so that the build still reproduces its database. The RTL
-and test changes are a patch applied to a copy, and the ECO is a script on the frozen database that places the
-new cells, restitches the chain and routes incrementally. The ECO netlist is proved equivalent to the patched RTL
-and signed off against the same limits, with the macros, pins and clock tree held frozen.
+change is ``eco/guard.patch``, which make applies to a copy, and the reference model and the vectors carry both
+revisions. The ECO stage draws the new logic gate by gate into the routed database, places the new cells
+beside the cells they connect to while every old cell stays locked, restitches the chain, and routes again only
+the touched nets. No synthesis tool writes the patch: the equivalence check proves the ECO netlist equal to the
+patched RTL instead. The guard revision is signed off against the same limits, with the base layout frozen
+(ports, pins, pin order, outline and clock tree, the new flops excepted) and the ECO's bounds as goals.
