@@ -1,5 +1,8 @@
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_BUDGET := 1200
+# The checker's search runs on several threads, and the same proof has taken from 41 s to over
+# 1,200 s. A proof left undecided within the budget is started once more from scratch, and a
+# second undecided answer fails.
+EQUIV_BUDGET := 600
 EQUIV_LIBERTY_LIST = $(shell printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//')
 
 # Proves the netlist of stage % against the RTL, with scan held off. The checker refuses a path
@@ -15,7 +18,11 @@ equiv-%: $(BUILD)/%/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v tools/equiv.job scrip
 	@sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e 's|@THREADS@|$(THREADS)|' \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.job > $(EQUIV_DIR)/$*/job.yaml
 	@cd $$(realpath $(EQUIV_DIR)/$*) && start=$$(date +%s) && \
-	  $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 2 ]; then \
+	    grep -h "Verdict:" run.log | sed 's/.*Verdict: /first attempt: /'; mv run.log run.first.log; \
+	    $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  fi; seconds=$$(( $$(date +%s) - start )); \
 	  grep -h "Verdict:" run.log | sed 's/.*Verdict: //'; \
 	  if [ $$status -eq 0 ]; then echo "EQUIV PASS $* ($$seconds s)"; \
 	  else tail -5 run.log; echo "EQUIV FAIL $*: exit $$status after $$seconds s"; false; fi
