@@ -39,8 +39,10 @@ pin order                each signal pin with its edge, position and coordinates
 ======================== ================================================================================
 
 The timing models are written from the constraints without the driving cell on the inputs, since the cell
-would otherwise be counted into every arc from a port. The chip's own timing adds its drivers. The views of
-the guard revision are not built yet.
+would otherwise be counted into every arc from a port. The chip's own timing adds its drivers. ``make
+guard-views`` builds the guard revision's views into ``build/guard/views/`` and its GDS into
+``build/guard/layout/``. The two revisions' LEF abstracts and pin orders are identical, so the chip can take
+either revision without a change to its floorplan or routing.
 
 Pins
 ----
