@@ -3,6 +3,8 @@ EQUIV_DIR := $(BUILD)/equiv
 # 1,200 s. A proof left undecided within the budget is started once more from scratch, and a
 # second undecided answer fails.
 EQUIV_BUDGET := 600
+# On 4 threads the proofs took 41 to over 1,000 s, and on 8 threads 72 to 114 s in four runs.
+EQUIV_THREADS := 8
 EQUIV_LIBERTY_LIST = $(shell printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//')
 
 # Proves the netlist of stage % against the RTL, with scan held off. The checker refuses a path
@@ -15,7 +17,7 @@ equiv-%: $(BUILD)/%/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v tools/equiv.job scrip
 	@$(SYNTH) ref --top $(DESIGN) $(EQUIV_LIBERTY:%=--lib %) $(SCAN_OUTPUTS:%=--remove-port %) \
 	  --findings $(EQUIV_DIR)/$*/in/findings.txt -o $(EQUIV_DIR)/$*/in/ref.v $(RTL) \
 	  > $(EQUIV_DIR)/$*/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$*/ref.log; echo "EQUIV FAIL $*: no reference"; false; }
-	@sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e 's|@THREADS@|$(THREADS)|' \
+	@sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.job > $(EQUIV_DIR)/$*/job.yaml
 	@cd $$(realpath $(EQUIV_DIR)/$*) && start=$$(date +%s) && \
 	  $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
