@@ -22,4 +22,5 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 007 run E                       route      -0.089  -0.089   met     344      0     107,441  2.29
 007 run F (route stage's own)   route      -12.78  -5,068   -0.01   691      0     107,441  2.29
 007 run G                       eco        +0.231  0        +0.050  n/a      0     107,441  2.29
+008 guard revision              guard ECO  +0.221  0        +0.050  n/a      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
