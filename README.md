@@ -30,7 +30,7 @@ so its flat timing is sign-off's own.
 | Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/008, sign-off | 293a191 |
 | Static IR drop | 3% a rail | VDD 0.11%, VSS 0.13% from the chip's crossings | runs/008, sign-off | 293a191 |
 | DRC, LVS | clean | clean (the kit's main rules) | runs/008, sign-off | 293a191 |
-| Routing | no overflow, no router violation | 0 router, antenna and wiring faults | runs/007, run G | 9c9adcc |
+| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route still overflows by 344 tracks, open** | runs/010 | 9c9adcc |
 | Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4.06 mm2), 62.01%, fixed | runs/006-rtl-freeze.rst | 5d7550f |
 | West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; TopMetal2 free | `make check-floorplan` | 9c9adcc |
 | Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | macros 0.85 to 1.01 ns early, skew 0.49 ns (slow), widest fanout 8, 28 such leaves | `make check-clock` | 9c9adcc |
@@ -73,6 +73,8 @@ Open:
   extraction model, not from sign-off's corner extractions.
 - The guard ECO as built adds 41 cells a lane, so it fits the 150-cell bound at two lanes but would not at four
   (164). The design review's R16 to R19 came from the review of the changed guard plan.
+- Global-route overflow: the guides for detailed routing come from a global route that overflows by 344
+  tracks, mostly at the west mouths of the DFE channels (runs/010). Detailed routing clears it with no fault.
 - Metal density: the layout has no metal fill, and every metal from Metal1 to TopMetal1 is below the kit's
   minimum density (runs/009). The DRC run also leaves out the kit's extra rules, as a release of over 10,000
   cells does.
