@@ -16,7 +16,10 @@ store's write-back and launch nets.
 One experiment on run G's clock-tree database lowered the global router's layer adjustments from Metal2 0.4,
 Metal3 0.3, Metal4 and Metal5 0.15 to 0.3, 0.15, 0.1 and 0.1. The overflow fell to 122 tracks, and detailed
 routing again ended with 0 router, antenna and wiring faults. It was not taken into the flow, since it only
-lends the global router capacity and leaves the crowding at the channel mouths where it is. The cause calls
-for a floorplan change instead: the corner keep-outs at those channel edges (80 um west and 40 um east of the
-column, 40 um each side of the edge, at 50% density) are shorter than the 100 to 120 um over which the
-overflow lies. That change has not been tried.
+lends the global router capacity and leaves the crowding at the channel mouths where it is.
+
+A second experiment, from synthesis on, tried the floorplan instead. The corner keep-outs at the channel
+edges (80 um west and 40 um east of the column, 40 um each side of the edge, at 50% density) are shorter
+than the 100 to 120 um over which the overflow lies, so they were stretched to 120 um each side. The last
+global route then overflowed by 551 tracks, against 344, with detailed routing still clean: the cells kept
+out of the corners crowd the logic beside them. It was dropped, and the overflow stays open.
