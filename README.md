@@ -57,9 +57,9 @@ Closed: the interface specification and the plan, the reference model with its v
 commit 5d7550f, runs/006), the testbench, the constraints for `func` and `shift`, and the flow from synthesis
 through scan, the clock tree, routing, an ECO stage for the last violations and the GDS, the guard revision
 (its RTL patch in `eco/`, the model and vectors for both revisions, and the ECO stage on the routed database),
-and the hand-off views of both revisions. Every sign-off check
-that applies passes on the routed layout, among them setup and hold in both modes at every corner, slew and
-capacitance, DRC, LVS, static IR drop, equivalence and gate-level simulation. The project's own checks pass: the
+and the hand-off views of both revisions. Every sign-off check that applies passes on both routed layouts,
+among them setup and hold in both modes at every corner, slew and capacitance, DRC, LVS, static IR drop,
+equivalence and gate-level simulation. The project's own checks pass: the
 floorplan check, the clock check, the scan shift through all nine chains, the four-state run of the routed
 netlist and the equivalence proof, on both revisions. CI runs the flow through detailed routing, the guard
 revision's ECO, and these checks on every landing.
