@@ -41,7 +41,9 @@ lanes gives 107,441 cells, and the outline below is computed from that netlist. 
 the RTL in both simulators, and the workload run measures 10.24 Msym/s.
 
 The layout is built by the flow in ``flow/`` through scan, the clock tree, routing and the GDS, and the run
-records *First route*, *Store pipeline and DFE channel* and *First sign-off run* give its figures. The unit sizes
+records *First route*, *Store pipeline and DFE channel* and *Closure and the first sign-off run* give its
+figures. The guard revision is built by an ECO on that routed database (*Guard revision* run record), and the
+hand-off views of both revisions by ``make views`` and ``make guard-views``. The unit sizes
 in the next table are trial figures of the earlier netlist of run R7 (*First placements*). The power, guard and
 IR-drop figures of this plan are estimates from the kit's Liberty and LEF data, and the sign-off run gives the
 measured ones.
