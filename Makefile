@@ -87,12 +87,12 @@ signoff-guard-layout: guard guard-synth
 	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen -j 4 --out $(BUILD)/signoff-guard-layout
 
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
-signoff: gds views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
-  guard-gds guard-views guard-checks guard-bench guard-bench-4state
+signoff: gds check-views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
+  guard-gds guard-check-views guard-checks guard-bench guard-bench-4state
 	$(SIGNOFF)
 	$(GUARD_SIGNOFF)
 
-ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout views \
-  guard-bench guard-checks signoff-guard-layout
+ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout \
+  check-views guard-bench guard-checks signoff-guard-layout guard-check-views
 
 test: ci

@@ -108,5 +108,21 @@ coverage (99.68% of lines, 99.70% of branches) and the mutants (26 of 30, 18 of 
 In the same run the base revision's equivalence proof was left undecided after its first 600 s and proved on
 the second attempt (1,031 s in all). The checker now runs on 8 threads (commit ee5895c).
 
-Not run: the kit's extra DRC rules and its density rules (see *Metal density*), and no timing view or LEF of
-either revision is read by any check.
+Not run: the kit's extra DRC rules and its density rules (see *Metal density*).
+
+Hand-off views
+--------------
+
+``make check-views`` (``scripts/check_views.py``) holds each revision's views to its routed netlist and DEF:
+the LEF's outline, pins and directions, each timing model's voltage, cell, pins, output arcs and input
+setup and hold checks, a clock-to-output delay that falls from slow to typical to fast, and the pin order.
+Both revisions pass all 40 items. On a copy with ``reg_ack`` taken out of the LEF and the slow model written
+over the fast one (with the fast voltage), it failed on exactly those two:
+
+.. code-block:: text
+
+   FAIL lef pins                       232 signal pins and 2 supplies, differ from the netlist at ['reg_ack']
+   FAIL func corner delays             sym_valid[0] clock to output, latest: slow 4.357 ns, typical 2.853 ns, fast 4.357 ns
+   VIEWS CHECK FAIL /tmp/badviews: 2 items
+
+No chip-level run has read the views, and sign-off reads none of them.

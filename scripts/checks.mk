@@ -54,3 +54,13 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v scripts/scan_chains.py scripts/s
 
 # equivalence of the synthesized and the last netlist to the RTL
 equiv: equiv-$(NETLIST_STAGE)
+
+# hand-off views against the routed layout and each other: pins, directions, outline, each corner's own
+# delays, timing arcs at the ports, and the pin order
+.PHONY: check-views guard-check-views
+
+check-views: views scripts/check_views.py
+	python3 scripts/check_views.py $(BUILD)/views --netlist $(FINAL).v --def $(FINAL).def --top $(DESIGN)
+
+guard-check-views: guard-views scripts/check_views.py
+	python3 scripts/check_views.py $(GUARD)/views --netlist $(GUARD_LAYOUT).v --def $(GUARD_LAYOUT).def --top $(DESIGN)

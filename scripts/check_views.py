@@ -1,0 +1,149 @@
+import argparse
+import csv
+import os
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="Hold a revision's hand-off views to its routed layout and to each other.")
+parser.add_argument("views", help="folder of the views")
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
+parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+args = parser.parse_args()
+
+VOLTAGES = {"slow": 1.08, "typical": 1.20, "fast": 1.32}
+SUPPLIES = {"VDD", "VSS"}
+failures = []
+
+
+def item(name, good, detail):
+    print(f"{'pass' if good else 'FAIL'} {name:30s} {detail}")
+    if not good:
+        failures.append(name)
+
+
+def read(path):
+    if not os.path.isfile(path):
+        item(os.path.basename(path), False, "missing")
+        return None
+    with open(path) as handle:
+        return handle.read()
+
+
+def expand(names, width):
+    if width is None:
+        return names
+    return [f"{name}[{bit}]" for name in names for bit in range(min(width), max(width) + 1)]
+
+
+# ports of the routed netlist's top module
+text = read(args.netlist)
+ports = {}
+if text is not None:
+    module = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\b.*?;(.*?)\bendmodule", text, re.S)
+    if module:
+        for direction, high, low, names in re.findall(
+                r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(1), re.M):
+            width = (int(high), int(low)) if high else None
+            for name in expand([part.strip() for part in names.split(",")], width):
+                ports[name] = direction
+item("netlist ports", len(ports) > 0, f"{len(ports)} signal ports of {args.top}")
+
+# die of the routed layout
+text = read(args.def_file)
+die = None
+if text is not None:
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if units and area:
+        scale = int(units.group(1))
+        die = ((int(area.group(3)) - int(area.group(1))) / scale, (int(area.group(4)) - int(area.group(2))) / scale)
+item("layout die", die is not None, f"{die[0]:.2f} x {die[1]:.2f} um" if die else "no DIEAREA")
+
+# LEF abstract
+text = read(os.path.join(args.views, f"{args.top}.lef"))
+if text is not None:
+    macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M)
+    item("lef macro", macro is not None and macro.group(1) == args.top,
+         macro.group(1) if macro else "no MACRO")
+    if macro:
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(2))
+        item("lef size", bool(size and die and abs(float(size.group(1)) - die[0]) < 0.01
+                              and abs(float(size.group(2)) - die[1]) < 0.01),
+             f"{size.group(1)} x {size.group(2)} um" if size else "no SIZE")
+        pins = dict(re.findall(r"^\s*PIN\s+(\S+)\s.*?DIRECTION\s+(\w+)", macro.group(2), re.S | re.M))
+        signal = {name: direction.lower() for name, direction in pins.items() if name not in SUPPLIES}
+        item("lef pins", set(signal) == set(ports) and SUPPLIES <= set(pins),
+             f"{len(signal)} signal pins and {len(SUPPLIES & set(pins))} supplies"
+             + ("" if set(signal) == set(ports) else
+                f", differ from the netlist at {sorted(set(signal) ^ set(ports))[:4]}"))
+        wrong = [name for name in signal if name in ports and signal[name] != ports[name]]
+        item("lef pin directions", not wrong, f"{len(wrong)} differ from the netlist" + (f": {wrong[:4]}" if wrong else ""))
+
+# timing models, one a corner and mode
+arrivals = {}
+for corner in args.corners:
+    for mode in args.modes:
+        name = f"{args.top}_{corner}_{mode}"
+        text = read(os.path.join(args.views, f"{name}.lib"))
+        if text is None:
+            continue
+        voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
+        item(f"{name} voltage", bool(voltage and abs(float(voltage.group(1)) - VOLTAGES[corner]) < 1e-6),
+             f"{voltage.group(1)} V" if voltage else "no nom_voltage")
+        cell = re.search(r"\bcell\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+        item(f"{name} cell", bool(cell and cell.group(1) == args.top), cell.group(1) if cell else "no cell")
+        blocks = {}
+        for match in re.finditer(r"\bpin\(\"([^\"]+)\"\)\s*\{", text):
+            start = match.end()
+            following = text.find('pin("', start)
+            blocks[match.group(1)] = text[start:following if following > 0 else len(text)]
+        directions = {pin: re.search(r"direction\s*:\s*(\w+)", body).group(1) for pin, body in blocks.items()
+                      if re.search(r"direction\s*:\s*(\w+)", body)}
+        item(f"{name} pins", set(directions) == set(ports) and all(directions[p] == ports[p] for p in ports if p in directions),
+             f"{len(directions)} pins" + ("" if set(directions) == set(ports) else
+                                          f", differ from the netlist at {sorted(set(directions) ^ set(ports))[:4]}"))
+        outputs = [pin for pin, direction in ports.items() if direction == "output"]
+        untimed = [pin for pin in outputs if "rising_edge" not in blocks.get(pin, "")]
+        item(f"{name} output arcs", not untimed, f"{len(outputs) - len(untimed)} of {len(outputs)} outputs timed"
+             + (f", none at {untimed[:4]}" if untimed else ""))
+        data = [pin for pin in ports if re.match(r"(smp_|tag_|reg_req|reg_we|reg_addr|reg_wdata)", pin)]
+        unchecked = [pin for pin in data if "setup_rising" not in blocks.get(pin, "")
+                     or "hold_rising" not in blocks.get(pin, "")]
+        item(f"{name} input checks", not unchecked, f"{len(data) - len(unchecked)} of {len(data)} data inputs with setup and hold"
+             + (f", none at {unchecked[:4]}" if unchecked else ""))
+        body = blocks.get("sym_valid[0]", "")
+        values = [float(value) for table in re.findall(r"cell_rise\([^)]*\)\s*\{\s*values\(([^;]*)\);", body, re.S)
+                  for value in re.findall(r"-?\d+\.\d+", table)]
+        if values:
+            arrivals[(corner, mode)] = max(values)
+
+# A corner's model must carry its own delays, not another corner's.
+for mode in args.modes:
+    delays = [arrivals.get((corner, mode)) for corner in args.corners]
+    ordered = None not in delays and all(earlier > later for earlier, later in zip(delays, delays[1:]))
+    item(f"{mode} corner delays", ordered, "sym_valid[0] clock to output, latest: "
+         + ", ".join(f"{corner} {delay:.3f} ns" if delay is not None else f"{corner} none"
+                     for corner, delay in zip(args.corners, delays)))
+
+# pin order
+path = os.path.join(args.views, f"{args.top}.pins.csv")
+if os.path.isfile(path):
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle))
+    listed = {row["pin"]: row["direction"] for row in rows}
+    item("pin order pins", set(listed) == set(ports) and all(listed[p] == ports[p] for p in ports if p in listed),
+         f"{len(rows)} pins, {sum(row['edge'] == 'west' for row in rows)} on the west edge")
+    west = [row for row in rows if row["edge"] == "west"]
+    falling = all(float(a["y_um"]) > float(b["y_um"]) for a, b in zip(west, west[1:]))
+    item("pin order west edge", falling and [int(row["position"]) for row in west] == list(range(len(west))),
+         "north to south" if falling else "not in order from north to south")
+else:
+    item("pin order", False, "missing")
+
+if failures:
+    print(f"VIEWS CHECK FAIL {args.views}: {len(failures)} items")
+    sys.exit(1)
+print(f"VIEWS CHECK PASS {args.views}")

@@ -45,7 +45,7 @@ so its flat timing is sign-off's own.
 | Power (workload, typical corner) | none given | 99.83 mW | runs/008, sign-off | 293a191 |
 | Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 84 added, none moved or resized; frozen check passes, 16 new flops on existing leaves | runs/008, sign-off | 293a191 |
 | Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.221 ns, hold +0.050 ns; proved; 9 bench runs pass | runs/008, sign-off | 293a191 |
-| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, both revisions | built by `make views` and `make guard-views`; read by no check | `make views` | 293a191 |
+| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, both revisions | built by `make views` and `make guard-views`; held to each revision's layout by the views check (pins, outline, each corner's own delays, port arcs, pin order); sign-off reads none | `make check-views` | 293a191 |
 
 ## What is closed and what is open
 
@@ -69,8 +69,9 @@ Open:
 - Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give,
   because trial synthesis set LANES = 2. The locked goal assumes four lanes, and it stands in `signoff/pending`.
 - Hand-off views of both revisions are built (LEF abstract, timing models for three corners in both modes,
-  SPEF, written SDC, pin order), but no sign-off check reads them, and the SPEF comes from the platform's single
-  extraction model, not from sign-off's corner extractions.
+  SPEF, written SDC, pin order) and held to the layout by the project's views check, but no sign-off check reads
+  them, no chip-level run has used them, and the SPEF comes from the platform's single extraction model, not
+  from sign-off's corner extractions.
 - The guard ECO as built adds 41 cells a lane, so it fits the 150-cell bound at two lanes but would not at four
   (164). The design review's R16 to R19 came from the review of the changed guard plan.
 - Global-route overflow: the guides for detailed routing come from a global route that overflows by 344
@@ -92,12 +93,13 @@ tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench, mutants and goals, the flow through detailed routing, the constraint run on the placed DEF, the floorplan and clock checks, the scan shift and four-state runs and the equivalence proof of the routed netlist, sign-off's constraint, structure, routing and slack groups on the routed DEF, the hand-off views, and for the guard revision its bench, its ECO, its own checks and sign-off's layout groups with the frozen check |
+| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench, mutants and goals, the flow through detailed routing, the constraint run on the placed DEF, the floorplan and clock checks, the scan shift and four-state runs and the equivalence proof of the routed netlist, sign-off's constraint, structure, routing and slack groups on the routed DEF, the hand-off views and their check, and for the guard revision its bench, its ECO, its own checks and sign-off's layout groups with the frozen check |
 | `make signoff` | both revisions from a clean checkout to GDS and views, the project's own checks, then the whole sign-off run of each |
 | `make final`, `make gds` | the routed database, DEF and netlist, and the GDS merged with the macros |
 | `make views` | the hand-off views in `build/views/`: LEF abstract, timing models, SPEF, SDC and pin order |
 | `make guard`, `make guard-gds`, `make guard-views` | the guard revision: the ECO on the routed database, its GDS and its views, under `build/guard/` |
 | `make guard-bench`, `make guard-checks` | the guard revision's bench runs on its patched RTL, and the equivalence, scan, four-state and clock checks on its netlist |
+| `make check-views`, `make guard-check-views` | each revision's views against its routed netlist and DEF and against each other |
 | `make check-floorplan`, `make check-clock` | utilization, outline, keep-outs, pins, macros and chains; skew, insertion delay, the macros' early clock and the tree's fanout |
 | `make scan-shift`, `make netlist-4state`, `make equiv` | shift through every chain, the four-state run of the routed netlist, and its proof against the RTL |
 | `make bench`, `make bench-4state` | the eight bench runs in Verilator and in the four-state simulator |
