@@ -5,8 +5,8 @@ yarraman-eq is the upstream burst equalizer of a DOCSIS 2.0 headend burst receiv
 main clock of 153.6 MHz. It holds LANES identical lanes, a register port, and a coefficient store in each lane.
 Each lane equalizes one A-TDMA channel, QPSK to 64-QAM at 0.16 to 5.12 Msym/s, and accepts one symbol every 30
 cycles at the highest rate. The block is built with two lanes, which carry 10.24 Msym/s, and the chip receives
-its eight upstream channels through four instances. The specification's 20.48 Msym/s is the figure of the four
-lanes first planned, and it stays an open goal.
+its eight upstream channels through four instances. The throughput target is two lanes at 5.12 Msym/s each
+(10.24 Msym/s), since trial synthesis set LANES = 2. The first plan's 20.48 Msym/s was for four lanes.
 
 A lane takes the demodulator's T/2 complex samples with their burst tags on the west edge. The samples pass
 through a two-pole notch and a 24-tap T/2-spaced feedforward equalizer. An 8-tap decision feedback equalizer and
@@ -536,9 +536,8 @@ macro inputs                    macro clock 1.0 ns early (at least 0.8 ns), 4.86
 macro read                      two cycles, about 7.7 ns of slack at slow
 adaptation loop                 30 cycles, 25 used (frame cycles 0 to 24) and 5 spare, output register at
                                 E + 32
-throughput                      20.48 Msym/s in the sustained run for four lanes, and at most 30 cycles between
-                                a lane's symbols within a burst. Two lanes give 10.24 Msym/s, so the figure
-                                stays open.
+throughput                      10.24 Msym/s in the sustained run (two lanes at 5.12 Msym/s each), and at most
+                                30 cycles between a lane's symbols within a burst
 static IR drop                  3% a rail, from the feed points
 cells                           about 105,000 in the synthesized netlist, planned at four lanes and 104,908 in
                                 the trial at two

@@ -39,12 +39,16 @@ synthesized netlist             107,441 cells, 2,288,448 um2 with the eight macr
 cells at scan size              1,735,463 um2
 macros                          8 x 784.48 x 118.78 um = 745,444 um2
 core needed                     (1,735,463 + 745,444) / 0.62 = 4,001,463 um2
-core                            3,651 sites x 604 rows = 1,752.48 x 2,283.12 um = 4,001,085 um2
+core                            3,651 sites x 604 rows = 1,752.48 x 2,283.12 um = 4,001,122 um2
 margins                         7.68 um (16 sites) west and east, 7.56 um (2 rows) north and south
-die                             1,767.84 x 2,298.24 um = 4,062,911 um2 (4.06 mm2), aspect 1.300
+die                             1,767.84 x 2,298.24 um = 4,062,921 um2 (4.06 mm2), aspect 1.300
 starting utilization            62.01%
 =============================== ===================================================================
 
 The core width solves W x 1.3 W = core area with the margins included, and is rounded to whole sites, and the
 height to whole rows of the needed area. The floorplan check holds the placed die to 1,767.84 x 2,298.24 um, so
 a netlist that would give another outline fails it.
+
+The die and core areas in the table above were first recorded as 4,062,911 and 4,001,085 um2, which are not the
+products of their sides. They are corrected to 4,062,921 um2 (4,062,920.6) and 4,001,122 um2. The outline itself
+is unchanged, and the specification's die-area limit of 4,062,921 um2 is this product.

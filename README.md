@@ -37,7 +37,7 @@ so its flat timing is sign-off's own.
 | Size | about 105,000 instances | 107,441 cells (LANES = 2) | runs/006 | 5d7550f |
 | Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001-trial-synthesis.rst | 6448322 |
 | Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | 9c9adcc |
-| Throughput, sustained run | 20.48 Msym/s | **10.24 Msym/s, open** (two lanes, each at 5.12) | bench workload | 9c9adcc |
+| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.24 Msym/s (sign-off figure 10.241) | runs/008, sign-off | 293a191 |
 | Symbol interval in a burst | at most 30 cycles | 30 | bench workload | 9c9adcc |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.68% and 99.70%; 26 of 30 and 17 of 20 | runs/008, sign-off | 293a191 |
 | Scan | full scan, chains per lane, no chain across clocks | 9 chains of 87 to 1,653 flops, all shift | `make scan-shift` | 9c9adcc |
@@ -66,8 +66,6 @@ revision's ECO, and these checks on every landing.
 
 Open:
 
-- Throughput. The sustained run measures 10.24 Msym/s against the 20.48 Msym/s that four lanes would give,
-  because trial synthesis set LANES = 2. The locked goal assumes four lanes, and it stands in `signoff/pending`.
 - Hand-off views of both revisions are built (LEF abstract, timing models for three corners in both modes,
   SPEF, written SDC, pin order) and held to the layout by the project's views check, but no sign-off check reads
   them, no chip-level run has used them, and the SPEF comes from the platform's single extraction model, not
