@@ -23,6 +23,25 @@ check-clock: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb scripts/check_clock.tcl
 	then echo "CLOCK CHECK PASS $(CLOCK_STAGE)"; \
 	else tail -3 $(BUILD)/check-clock/$(CLOCK_STAGE).log; echo "CLOCK CHECK FAIL $(CLOCK_STAGE)"; exit 1; fi
 
+# clock arrivals at each corner, for the integration notes, one session a corner
+REPORT_CORNERS := slow typical fast
+REPORT_CLOCKS := $(BUILD)/report-clocks
+
+.PHONY: report-clocks guard-report-clocks
+
+report-clocks: $(REPORT_CLOCKS)/clocks.rst
+	@cat $<
+
+$(REPORT_CLOCKS)/%.rows: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb scripts/report_clocks.tcl $(FLOW_COMMON)
+	$(call logged,REPORT_CORNER=$* REPORT_DATABASE=$< REPORT_ROWS=$@ $(PNR) scripts/report_clocks.tcl,$(@D)/$*.log)
+
+guard-report-clocks: guard
+	$(GUARD_MAKE) CLOCK_STAGE=layout report-clocks
+
+# Every corner's file opens with the table's border and head, which is taken once.
+$(REPORT_CLOCKS)/clocks.rst: $(foreach corner,$(REPORT_CORNERS),$(REPORT_CLOCKS)/$(corner).rows)
+	@{ head -3 $<; for rows in $^; do tail -n +4 $$rows; done; head -1 $<; } > $@
+
 # netlist of the last layout stage
 netlist: $(BUILD)/$(NETLIST_STAGE)/$(DESIGN).v
 
