@@ -1,17 +1,298 @@
 Integration notes
 =================
 
-The chip receives eight upstream channels through four instances of ``yarraman_eq``, built with LANES = 2, the
-count that trial synthesis set (the *Block specification*, section "Lane count"). Lane l of instance i equalizes
-channel 2i + l, and no lane is unused. Each instance is a hard block of 1,767.84 x 2,298.24 um with its signal
-pins on the west and north edges and its supply pins on TopMetal1. The outline was fixed at RTL freeze (*RTL
-freeze* run record), and the pin positions follow from it as the *Block specification*, section "Floorplan",
-states.
+``yarraman_eq`` is delivered to the chip as a hard block in IHP SG13G2, 1,767.84 x 2,298.24 um (4.06 mm2), built
+with LANES = 2 and eight SRAM macros. Its demodulator pins are on the west edge, its register port, clocks,
+resets and test pins on the north edge, and its supply pins are TopMetal1 straps across the whole block. It runs
+on ``clk`` at 153.6 MHz and ``reg_clk`` at 50 MHz from one supply of 1.20 V. The outline was fixed at RTL freeze
+(*RTL freeze and outline* run record).
 
-All four instances are placed in R0, with the west edge facing the demodulator. They share ``clk``, ``reg_clk``,
-``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its own register port, so the chip decodes the
-instance ahead of ``reg_addr``. Within an instance, addresses with ``reg_addr[13]`` = 1 belong to absent lanes,
-which read 0 and ignore writes.
+Figures in these notes come from the routed layout of commit 6951eee, which is the layout that the sign-off runs
+on the tree of commit 293a191 read, and from those sign-off runs, unless a section names another run.
+
+Instances
+---------
+
+The chip receives its eight upstream channels through four instances, since trial synthesis set LANES = 2 (the
+*Block specification*, section "Lane count"). Lane l of instance i equalizes channel 2i + l, and no lane is
+unused. All four are placed in R0 with the west edge facing the demodulator, and the pin positions, straps and
+feed points below hold for R0.
+
+The instances share ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its
+own register port and its own scan ports, so the chip decodes the instance ahead of ``reg_addr``. Within an
+instance, addresses with ``reg_addr[13]`` = 1 belong to lanes 2 and 3, which are absent, read 0 and ignore
+writes. Together the four instances take 16.25 mm2 and draw about 400 mW on the workload run at the typical
+corner.
+
+Revisions
+~~~~~~~~~
+
+Two revisions are delivered. The guard revision adds the impulse-noise guard of the *Interface and register
+specification*, section "Impulse-noise guard", by a functional ECO on the base revision's routed database
+(*Guard revision* run record). Its ports, pins, outline, supply grid and clock tree are those of the base
+revision, so the chip can take either revision without a change to its floorplan or routing. With GUARD at 0,
+its reset value, the guard revision behaves as the base revision.
+
+============================== ============================ ================================================
+Item                           Base revision                Guard revision
+============================== ============================ ================================================
+ports, pins, LEF abstract      as listed below              identical files
+GUARD, offset 0x005 of each    reads 0, writes ignored      read and write, threshold in [3:0], reset 0
+lane's register page
+cells added by the ECO         none                         84 (82 of the guard, 2 repair buffers), none
+                                                            moved
+scan flops                     13,226                       13,242, eight more in each of chains 0 and 4
+setup and hold slack           +0.231 ns, +0.050 ns         +0.221 ns, +0.050 ns
+workload power, typical        99.83 mW                     100.00 mW
+views                          built from its own layout    its own netlist, SPEF, SDC, timing models and
+                                                            GDS, and a LEF and pin order identical to the
+                                                            base revision's
+============================== ============================ ================================================
+
+Outline and layers
+------------------
+
+The LEF abstract is a CLASS BLOCK macro of 1,767.84 by 2,298.24 um with its origin at the lower left corner. The
+rows stop 7.68 um inside the west and east edges and 7.56 um inside the north and south edges, and the SRAM
+column stands along the east edge (*Block specification*, section "Floorplan").
+
+============ ======================================================== ===============================================
+Layer        Use in the block                                         Chip, inside the outline
+============ ======================================================== ===============================================
+Metal1       cell pins and rails                                      nothing
+Metal2       signals                                                  nothing
+Metal3       signals and clocks, west-edge pins                       nothing
+Metal4       signals and clocks, north-edge pins, SRAM supply pins    nothing
+Metal5       signals and clocks, supply straps over the SRAMs         nothing
+TopMetal1    VDD and VSS straps, which are the block's supply pins    nothing
+TopVia2      none                                                     via arrays onto the straps at the feed points
+TopMetal2    none                                                     supply straps and signals
+============ ======================================================== ===============================================
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline outside the pins, so the chip places no cells and
+routes nothing on those layers inside it. TopMetal2 belongs to the chip, which may run its supply straps and its
+own signals across the block there. The block's TopMetal1 carries supply straps alone, so a chip signal on
+TopMetal2 over the block couples only to the supply. The block asks for no keep-out outside its outline.
+
+The block is delivered with metal fill on Metal1 to Metal5 and TopMetal1 in its GDS, and the chip draws no fill
+of its own on those layers inside the outline. TopMetal2 is left empty there, and the chip fills it with the rest
+of its own TopMetal2.
+
+Pins
+----
+
+============ ============ =========== ================================================================
+Edge         Pins         Layer       Placement
+============ ============ =========== ================================================================
+west         64 a lane,   Metal3      each lane's pins spread evenly over its band on the track grid,
+             128 in all               17.22 or 17.64 um apart, lane 0 at the north, inputs then
+                                      outputs, bits of a bus ascending from north to south
+north        105          Metal4      4.32 um apart over the logic region, ``clk`` over its middle
+                                      and the others east of it in the order of the next table
+south, east  none
+============ ============ =========== ================================================================
+
+The order within a lane is that of the *Interface and register specification*, section "Ports", and the *Block
+specification*, section "Floorplan", gives each pin's position in its band. A west pin is 0.72 um deep and
+0.20 um wide at the edge, and a north pin 0.20 um wide and 0.72 um deep.
+
+========== ==========================================
+Position   North-edge pins, from west to east
+========== ==========================================
+0          ``clk``
+1          ``reg_clk``
+2, 3       ``reg_req``, ``reg_we``
+4 to 17    ``reg_addr[0]`` to ``reg_addr[13]``
+18 to 49   ``reg_wdata[0]`` to ``reg_wdata[31]``
+50         ``reg_ack``
+51 to 82   ``reg_rdata[0]`` to ``reg_rdata[31]``
+83, 84     ``rst_n``, ``reg_rst_n``
+85, 86     ``scan_en``, ``test_mode``
+87 to 95   ``scan_in[0]`` to ``scan_in[8]``
+96 to 104  ``scan_out[0]`` to ``scan_out[8]``
+========== ==========================================
+
+The pin-order view, ``yarraman_eq.pins.csv``, gives every signal pin with its edge, position, direction and the
+coordinates of its center, the west edge from north to south and then the north edge from west to east. In the
+views of commit 6951eee the west pins run from ``smp_valid[0]`` at y = 2,221.38 um to ``sym_hard[11]`` at
+y = 16.38 um, and the north pins from ``clk`` at x = 489.60 um to ``scan_out[8]`` at x = 938.88 um.
+
+Every port is timed as driven by an sg13g2_buf_2 and loaded with 20 fF.
+
+Supply
+------
+
+The block has one supply, VDD and VSS at 1.20 V, and the SRAMs' array supply is joined to VDD inside. Its supply
+pins are 23 vertical TopMetal1 straps of each net, 2.2 um wide, at a pitch of 75.6 um for each net, with each VSS
+strap halfway between two VDD straps. They run from y = 7.34 um to 2,290.90 um.
+
+The chip feeds them from horizontal TopMetal2 straps of its own, with a TopVia2 array over each crossing of a
+strap of the same net. These crossings are the block's feed points. The block's static IR-drop limit of 3% a
+rail is counted from them, and the chip budgets the drop of its own grid down to them. The sign-off run takes a
+crossing on every strap of each net every 100 um along it, as ``make feed-points`` writes them from the routed
+DEF into the sign-off power settings.
+
+================================ ==============================================================================
+Item                             Figure
+================================ ==============================================================================
+VDD straps, center               x = 59.08 + 75.6k um, k = 0 to 22
+VSS straps, center               x = 21.28 + 75.6k um, k = 0 to 22
+feed points assumed              y = 57.34 + 100k um, k = 0 to 22, on every strap of each net, 529 a net
+static drop, VDD                 1.34 mV (0.112%), worst at (1,021.68, 1,303.59) um
+static drop, VSS                 1.61 mV (0.134%), worst at (1,046.64, 1,300.71) um
+================================ ==============================================================================
+
+The guard revision's drops are the same to 0.01 mV. The sign-off run takes each feed point as an ideal source at
+the crossing, with both nets fed at the same heights, and does not model the chip's TopMetal2 straps or vias.
+Straps fed only at the block's north and south edges would drop about 9.6 mV at the mean current density in
+TopMetal1 alone, over a quarter of the limit (*Block specification*, section "Power grid").
+
+The power below is sign-off's, on the bench's workload run (179.2 us of sustained bursts at 5.12 Msym/s on both
+lanes) in the ``func`` mode at the typical corner. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+================================ ================ ================
+Figure                           Base revision    Guard revision
+================================ ================ ================
+total                            99.83 mW         100.00 mW
+internal                         70.39 mW         70.49 mW
+switching                        29.41 mW         29.48 mW
+leakage                          0.03 mW          0.03 mW
+clock network                    22.69 mW         22.75 mW
+registers                        55.73 mW         55.83 mW
+combinational logic              21.38 mW         21.38 mW
+SRAM macros                      0.04 mW          0.04 mW
+================================ ================ ================
+
+The mean supply current is 83 mA, about 0.16 mA a feed point. The workload reaches the store only at burst
+boundaries, so the SRAM figure is small. Back-to-back one-symbol bursts would draw up to about 12 mW in the
+macros (*Block specification*, section "Power grid").
+
+Clocks and port timing
+----------------------
+
+============ ===========================================================================================
+Clock        What the chip provides
+============ ===========================================================================================
+``clk``      153.6 MHz (6.51 ns) in functional operation, 50 MHz in scan shift. It must run while
+             ``rst_n`` is low.
+``reg_clk``  50 MHz in both modes, asynchronous to ``clk``
+============ ===========================================================================================
+
+The table below gives each clock's arrival at the clock pins of the registers and, apart from them, at the SRAMs'
+A_CLK, with the routed wires extracted by the flow's extraction rules and each corner read in a session of its own.
+An arrival is taken midway between its early and late times, which the constraints' 5% derate sets apart. Skew is
+the spread from the earliest to the latest pin of a row. Reference is the arrival at the register from which the
+views' constraints and timing models count the port budgets, chosen as the views choose it.
+
+=========== ======== ============ ====== ======= ======= ======= ======= =========
+Clock       Corner   Pins          Count  Min ns Mean ns  Max ns Skew ns Reference
+=========== ======== ============ ====== ======= ======= ======= ======= =========
+``clk``     slow     registers     13139   2.078   2.301   2.567   0.489     2.259
+``clk``     slow     SRAM A_CLK        8   1.293   1.383   1.452   0.158
+``reg_clk`` slow     registers        87   0.864   0.867   0.870   0.006     0.869
+``clk``     typical  registers     13139   1.320   1.508   1.735   0.416     1.484
+``clk``     typical  SRAM A_CLK        8   0.848   0.928   1.011   0.163
+``reg_clk`` typical  registers        87   0.553   0.559   0.561   0.008     0.560
+``clk``     fast     registers     13139   0.896   1.055   1.254   0.358     1.027
+``clk``     fast     SRAM A_CLK        8   0.605   0.668   0.757   0.152
+``reg_clk`` fast     registers        87   0.371   0.372   0.373   0.003     0.372
+=========== ======== ============ ====== ======= ======= ======= ======= =========
+
+The table is the output of ``make report-clocks`` on the routed layout of commit 6951eee. ``make
+guard-report-clocks`` gives the same figures for the guard revision's layout within 0.004 ns, with 13,155
+registers on ``clk``. Clock gates are not counted as registers. The SRAMs' clock pins are taken from the tree
+ahead of the registers on purpose, for hold at the macro inputs (*Block specification*, section "Clocking"), and
+are left out of the registers' skew.
+
+The chip's tree must give the demodulator's registers ``clk`` at the block's mean register arrival, so the
+block's ``clk`` pin is fed earlier than those registers by the mean of the table at each corner. The same holds
+for ``reg_clk`` against the registers of the CMAC. An imbalance at any corner adds to the port budgets below.
+The timing models carry the insertion delay of both clocks as clock-tree-path arcs.
+
+Sign-off extracts the layout at each corner with its own rules and reads the registers' mean arrival later than the
+table does, ``clk`` at 2.519, 1.656 and 1.161 ns (about 10% later) and ``reg_clk`` at 0.888, 0.567 and 0.376 ns at
+the slow, typical and fast corners. The views' SPEF and timing models come from the flow's extraction, and OpenROAD
+reading that SPEF gives the table's typical mean of ``clk`` within 0.001 ns. Until the two are reconciled, the chip
+should carry the difference, up to 0.22 ns at the slow corner, as margin on the ``clk`` ports. Sign-off also finds
+the 144 registers at the ``clk`` ports within 0.324 ns of the mean at the slow corner, and the 82 at the
+``reg_clk`` ports within 0.008 ns.
+
+The budgets outside the block count from the clock edge at the block's mean register arrival. The constraints
+take that edge from the ``at_mean_arrival`` procedure of sign-off's SDC helper, which names the register nearest
+the mean as the reference pin of every port delay. The budgets inside the block are derived in the *Block
+specification*, section "Timing budgets".
+
+=============================== ========================================== ==============================
+Ports                           Budget outside the block                   Minimum
+=============================== ========================================== ==============================
+``smp_*``, ``tag_*``            2.3 ns after the ``clk`` edge              0
+``sym_*``                       2.6 ns before the next ``clk`` edge        0
+``reg_req``, ``reg_we``,        9 ns after the ``reg_clk`` edge            0
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``      9 ns before the next ``reg_clk`` edge      0
+``scan_in``, ``scan_out``       40% of the period of the chain's clock,    0
+                                8 ns in scan shift
+``rst_n``, ``reg_rst_n``        asynchronous
+=============================== ========================================== ==============================
+
+With a minimum of 0 on every port, hold at the boundary assumes that the chip's registers at the other end see
+their clock at the block's mean arrival. The register port follows the four-phase handshake of the *Interface
+and register specification*, section "Register port". An access takes about 6 ``reg_clk`` cycles, and up to
+about 20 ``clk`` cycles more behind burst traffic in the store.
+
+Resets
+------
+
+============= ==========================================================================================
+Reset         What the chip provides
+============= ==========================================================================================
+``rst_n``     low for at least 8 ``clk`` cycles and 4 ``reg_clk`` cycles (80 ns at 50 MHz), with both
+              clocks running. It may fall at any time.
+``reg_rst_n`` asserted at any time, low for at least one ``reg_clk`` cycle
+============= ==========================================================================================
+
+At power-up the chip asserts both resets together with both clocks running, holds them for the minimum of
+``rst_n`` and then releases them, as the testbench does. Each reset can also be asserted alone. ``rst_n`` resets
+the main domain, the lanes' register pages and any burst in progress, and keeps the stored coefficient sets.
+``reg_rst_n`` resets the register port alone. The cycles of each reset and the outcome of a register access that
+a reset cuts are specified in the *Interface and register specification*, section "Resets". Both resets must be
+free of glitches.
+
+Test
+----
+
+================= ===================================================================================
+Port              Functional operation and scan shift
+================= ===================================================================================
+``scan_en``       0 in functional operation, 1 in scan shift
+``test_mode``     0 in functional operation, 1 in scan shift
+``scan_in[8:0]``  a constant in functional operation, the chain inputs in scan shift
+``scan_out[8:0]`` unused in functional operation, the chain outputs in scan shift
+================= ===================================================================================
+
+In functional operation the chip ties ``scan_en`` and ``test_mode`` to 0, since the constraints hold them
+constant, and drives ``scan_in`` to a constant. ``scan_out`` may be left open. In scan shift both clocks run at
+50 MHz on their own pins and both resets are held high, because ``test_mode`` = 1 hands each reset pin straight
+to its flops.
+
+Each instance has nine chains of mux-D scan flops. The lengths are those that ``make scan-shift`` and ``make
+guard-checks`` traced and shifted in the routed netlists of commit 6951eee's build.
+
+======= ============ ============================================ =========== ===========
+Chain   Clock        Flops of                                     Base        Guard
+======= ============ ============================================ =========== ===========
+0       ``clk``      lane 0 and the north strip                   1,653       1,661
+1 to 3  ``clk``      lane 0 and the north strip                   1,653 each  1,653 each
+4       ``clk``      lane 1                                       1,631       1,639
+5 to 7  ``clk``      lane 1                                       1,632 each  1,632 each
+8       ``reg_clk``  the register port                            87          87
+======= ============ ============================================ =========== ===========
+
+One load of the longest chain takes 1,653 x 20 ns = 33.1 us (33.2 us in the guard revision). The SRAMs are not
+on the chains. The chip's test program covers them over the register port, where the whole store of an instance
+is 4,096 taps of 32 bits. Writing and reading every tap once takes about 4,096 x 2 x 6 x 20 ns = 1.0 ms an
+instance, and the four instances have ports of their own.
 
 Hand-off views
 --------------
@@ -38,94 +319,37 @@ pin order                each signal pin with its edge, position and coordinates
                          north to south, then the north edge from west to east
 ======================== ================================================================================
 
-The timing models are written from the constraints without the driving cell on the inputs, since the cell
-would otherwise be counted into every arc from a port. The chip's own timing adds its drivers. ``make
-guard-views`` builds the guard revision's views into ``build/guard/views/`` and its GDS into
-``build/guard/layout/``. The two revisions' LEF abstracts and pin orders are identical, so the chip can take
-either revision without a change to its floorplan or routing.
+The timing models are written from the constraints without the driving cell on the inputs, since the cell would
+otherwise be counted into every arc from a port. The chip's own timing adds its drivers. ``make guard-views``
+builds the guard revision's views into ``build/guard/views/`` and its GDS into ``build/guard/layout/``.
+``make check-views`` and ``make guard-check-views`` hold each revision's views to its own routed netlist and DEF.
 
-Pins
-----
+What has not been run
+---------------------
 
-============ ============ =========== ===============================================================
-Edge         Pins         Layer       Placement
-============ ============ =========== ===============================================================
-west         64 a lane,   Metal3      spread evenly over each lane's band (16.80 or 17.22 um apart), lane
-             128 in all               0 at the north, inputs then outputs, bits of a bus ascending from
-                                      north to south
-north        105          Metal4      4.32 um apart over the logic region, ``clk`` over its middle,
-                                      then eastward the register port, the resets, ``scan_en``,
-                                      ``test_mode``, ``scan_in`` and ``scan_out``
-south, east  none
-============ ============ =========== ===============================================================
-
-Every port is timed as driven by an sg13g2_buf_2 and loaded with 20 fF. The order within a lane is the
-order of the *Interface and register specification*, section "Ports", and the *Block specification*, section
-"Floorplan", gives the position of each pin in its band.
-
-Supply
-------
-
-The block has one supply, VDD and VSS at 1.20 V, and the SRAMs' array supply is joined to VDD inside. Its supply
-pins are 23 vertical TopMetal1 straps of each net, 2.2 um wide, at a pitch of 75.6 um for each net, with VSS
-halfway between two VDD straps. They run the full core height.
-
-The chip feeds them from horizontal TopMetal2 straps of its own. A TopMetal2 strap of each net must cross every
-TopMetal1 strap of that net at least every 100 um along it, with a TopVia2 array over the whole overlap. These
-crossings are the block's feed points. The block's static IR-drop budget of 3% a rail is counted from them, and
-the chip budgets the drop of its own grid down to them. An instance draws about 83 mA at the typical corner
-on the workload run (99.83 mW at 1.2 V, *Closure and the first sign-off run* record), about 0.16 mA a crossing at
-the mean density, and the block's own static drop from these crossings is 0.11% on VDD and 0.13% on VSS. Straps fed only at the block's north and south edges
-would use over a quarter of the block's budget in TopMetal1 alone.
-
-TopMetal2 belongs to the chip. The block has no TopMetal2 shapes, and the chip may route power and signals over
-it on TopMetal2. The chip places no cells and routes nothing on TopMetal1 or below inside the outline.
-
-Clocks and resets
------------------
-
-================= ==================================================================================
-Signal            What the chip provides
-================= ==================================================================================
-``clk``           153.6 MHz in functional operation, 50 MHz in scan shift. It must run while
-                  ``rst_n`` is low.
-``reg_clk``       50 MHz, asynchronous to ``clk``, in both modes
-``rst_n``         low for at least 8 ``clk`` cycles and 4 ``reg_clk`` cycles, with both clocks
-                  running. It may fall at any time and must be free of glitches.
-``reg_rst_n``     asynchronous assertion, low for at least one ``reg_clk`` cycle, free of glitches
-``scan_en``       0 in functional operation, 1 in scan shift
-``test_mode``     0 in functional operation, 1 in scan shift
-================= ==================================================================================
-
-In scan shift both resets are held high, since ``test_mode`` hands each reset pin straight to its flops. What
-each reset does is stated in the *Interface and register specification*, section "Resets".
-
-The block's port budgets count from the mean clock arrival at its registers. The timing model gives the
-insertion delay from ``clk`` and ``reg_clk`` to that mean, and the chip's clock tree allows for it on the paths
-between the demodulator and the block.
-
-Port timing
------------
-
-================================ ======================================================================
-Interface                        Budget outside the block
-================================ ======================================================================
-demodulator inputs               2.3 ns after the ``clk`` edge
-demodulator outputs              2.6 ns before the next ``clk`` edge
-register port, in and out        9 ns against ``reg_clk``
-scan ports                       40% of the shift period (8 ns)
-``rst_n``, ``reg_rst_n``         asynchronous
-================================ ======================================================================
-
-The register port follows the four-phase handshake of the *Interface and register specification*, section
-"Register port". An access takes about 6 ``reg_clk`` cycles, and up to about 20 ``clk`` cycles more behind burst
-traffic in the store.
-
-Scan and array test
--------------------
-
-Each instance has nine chains, eight on ``clk`` of 1,631 to 1,653 flops and one on ``reg_clk`` of 87, in the
-routed netlist. One load takes about 1,653 x 20 ns = 33 us at 50 MHz. The SRAMs are not on the chains. The chip's test
-program covers them over the register port, where the whole store of an instance is 4,096 taps of 32 bits.
-Writing and reading every tap once takes about 4,096 x 2 x 6 x 20 ns = 1.0 ms an instance, and the four
-instances have ports of their own.
+* No chip-level run has read the views. No chip floorplan, grid, route or timing has used the LEF abstract, the
+  timing models, the SPEF or the SDC, and no DRC or LVS has checked the block's GDS placed in a chip, so the
+  block's edges have not been checked against neighbouring cells.
+* The views check compares pin names and directions and the outline with the netlist and DEF, and checks each
+  timing model's voltage, cell name and the presence of its output arcs and of setup and hold at the
+  demodulator and register inputs, the order of one clock-to-output delay across the corners, and the order of
+  the west edge in the pin-order view. It does not check the LEF's pin and strap geometry or its obstructions
+  against the DEF, the order and coordinates of the north edge, any timing model's values against the flat
+  timing of the layout (port arcs, clock-tree-path arcs and the scan ports' arcs among them), or the GDS, and it
+  does not read the SPEF or the written SDC. It does not compare the two revisions' views with each other. Their
+  LEF abstracts and pin-order views are identical files in the build of commit 6951eee, but no check holds them so.
+* The SPEF and the timing models come from the flow's single extraction model, and neither has been compared
+  with sign-off's timing at its own corner extractions.
+* The views' sessions read the constraints before the parasitics, so ``at_mean_arrival`` chooses the reference
+  register of the port budgets on unextracted arrivals. The ``clk`` reference of the table's Reference column
+  (``g_lane[0].u_lane.u_ffe.g_tap[20].held_i[0]`` in the written SDC) arrives 0.023 to 0.042 ns ahead of the
+  mean, so the views count the ``clk`` budgets from an edge up to 0.042 ns earlier than the mean.
+* The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
+  been analysed. Power was computed at the typical corner on the workload run alone.
+* Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode
+  (``test_mode`` = 1 with ``scan_en`` = 0) is not constrained or timed, and no test patterns or fault coverage
+  have been produced.
+* Sign-off ran the kit's main DRC rules on the block alone, without its extra rules.
+* The last whole sign-off runs, on the tree of commit 293a191, ended in SIGNOFF OPEN on the throughput goal,
+  whose limit then assumed four lanes. The limits now ask for two lanes at 5.12 Msym/s each, which the measured
+  10.24 Msym/s meets, and no whole sign-off run has been made since.
