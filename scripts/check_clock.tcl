@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow stage.tcl]
 set stage $::env(CHECK_STAGE)
 set ::clock_tree_built 1
 read_stage_scenes $stage
-if {$stage in {route final}} {
+if {$stage in {route final layout}} {
   extract_for_timing $extraction_rules
 } else {
   estimate_parasitics -placement
