@@ -64,3 +64,28 @@ check-views: views scripts/check_views.py
 
 guard-check-views: guard-views scripts/check_views.py
 	python3 scripts/check_views.py $(GUARD)/views --netlist $(GUARD_LAYOUT).v --def $(GUARD_LAYOUT).def --top $(DESIGN)
+
+# endpoints that each exception of the constraints covers on the last netlist, in each mode
+EXCEPTION_NETLIST ?= $(BUILD)/$(NETLIST_STAGE)/$(DESIGN).v
+EXCEPTION_DIR := $(BUILD)/report-exceptions
+
+.PHONY: report-exceptions
+
+report-exceptions: $(EXCEPTION_NETLIST) scripts/report_exceptions.tcl $(SDC_FILES)
+	@mkdir -p $(EXCEPTION_DIR)
+	@for mode in func shift; do \
+	  REPORT_MODE=$$mode REPORT_NETLIST=$(EXCEPTION_NETLIST) REPORT_FOLDER=$(EXCEPTION_DIR) \
+	    $(PNR) scripts/report_exceptions.tcl > $(EXCEPTION_DIR)/$$mode.log 2>&1 \
+	    || { tail -20 $(EXCEPTION_DIR)/$$mode.log; echo "REPORT EXCEPTIONS FAIL $$mode"; exit 1; }; \
+	done
+	@awk -F'\t' 'FILENAME != file { file = FILENAME; mode++ } \
+	  !($$1 in line) { order[++count] = $$1; line[$$1] = $$4 } \
+	  { ends[$$1, mode] = $$3; sum[$$2, mode] += $$3 } \
+	  END { \
+	    printf "%-28s %7s %7s %7s  %s\n", "exception", "func", "shift", "total", "constraint"; \
+	    for (i = 1; i <= count; i++) { name = order[i]; \
+	      printf "%-28s %7d %7d %7d  %s\n", name, ends[name, 1], ends[name, 2], ends[name, 1] + ends[name, 2], line[name] } \
+	    printf "%-28s %7d %7d %7d\n", "path exceptions", sum["path", 1], sum["path", 2], sum["path", 1] + sum["path", 2]; \
+	    printf "%-28s %7d %7d %7d\n", "case analysis", sum["case", 1], sum["case", 2], sum["case", 1] + sum["case", 2] }' \
+	  $(EXCEPTION_DIR)/func.tsv $(EXCEPTION_DIR)/shift.tsv | tee $(EXCEPTION_DIR)/summary.rpt
+	@echo "endpoints by group in $(EXCEPTION_DIR)/func.rpt and shift.rpt"

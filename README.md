@@ -100,6 +100,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make check-views`, `make guard-check-views` | each revision's views against its routed netlist and DEF and against each other |
 | `make check-floorplan`, `make check-clock` | utilization, outline, keep-outs, pins, macros and chains; skew, insertion delay, the macros' early clock and the tree's fanout |
 | `make scan-shift`, `make netlist-4state`, `make equiv` | shift through every chain, the four-state run of the routed netlist, and its proof against the RTL |
+| `make report-exceptions` | the endpoints that each exception of the constraints covers in `func` and `shift`, by register group, on the routed netlist |
 | `make bench`, `make bench-4state` | the eight bench runs in Verilator and in the four-state simulator |
 | `make cases` | regenerates `tests/cases/` from the model |
 
