@@ -78,11 +78,3 @@ set reset_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay 6.5 -ignore_clock_latency -from $reset_inputs
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from $reset_inputs
-
-# coefficient store: A_DOUT is valid two cycles after the access, and the store issues no
-# access to that macro in the cycle between, as an RTL assertion checks
-set macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"]
-set captures [all_registers -data_pins]
-set_multicycle_path -setup 2 -from $macros -to $captures
-# hold stays at the launch edge of the read
-set_multicycle_path -hold 1 -from $macros -to $captures
