@@ -543,6 +543,58 @@ cells                           about 105,000 in the synthesized netlist, planne
                                 the trial at two
 =============================== ==============================================================================
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints hold ten exceptions, which the table groups by the paths that they name. A path exception covers
+the endpoints of the timed paths that it selects, and a case analysis those whose timed paths its constant cuts
+or whose pins it holds. The counts come from ``make report-exceptions`` with these constraints on the routed
+layout of commit 6951eee, which was built from the same flow and RTL as commit 293a191, and the report breaks
+each one down by register group. Where a row holds two exceptions, each of them covers the endpoints given.
+
+======================== =================== ====== ====== ================================== ========================
+Paths                    Exceptions          func   shift  Endpoints of each                  Proof
+======================== =================== ====== ====== ================================== ========================
+``scan_en``              case analysis       13,316 13,316 SCE of the 13,226 scan flops and   static in each mode
+                                                           the 90 clock gates, with no timed
+                                                           path cut
+``test_mode``            case analysis       12,091 12,091 the reset pins of 11,462 flops and static in each mode
+                                                           D of 629 registers that
+                                                           ``store_rst_n`` reaches, which
+                                                           ``func`` cuts from the reset pins
+                                                           and ``shift`` from the
+                                                           synchronizers
+``clk`` to ``reg_clk``   maximum delay 6.5   34     34     ``reg_rdata`` and the first stages asynchronous clocks
+                         ns, hold false path               of the done and idle synchronizers
+``reg_clk`` to ``clk``   maximum delay 6.5   48     48     ``bus_addr``, ``bus_wdata``,       asynchronous clocks
+                         ns, hold false path               ``bus_we`` and ``lane`` of
+                                                           ``eq_regctl``, and the first stage
+                                                           of the request synchronizer
+``rst_n``, ``reg_rst_n`` maximum delay 6.5   6      12,094 in ``func`` the first stages of    asynchronous inputs
+                         ns, hold false path               ``u_rst_store`` and ``u_rst_reg``
+                                                           and the inputs of the three
+                                                           test-mode muxes, and in ``shift``
+                                                           the first stages and the 12,091
+                                                           pins that ``test_mode`` cuts in
+                                                           ``func``
+macro read               multicycle path,    512    none   D of the 512 capture registers     assertion
+                         setup 2, hold 1                   (``g_bank[*].held``)               ``no_access_after_read``
+======================== =================== ====== ====== ================================== ========================
+
+The macro read is the only exception inside one clock. The assertion ``no_access_after_read`` of
+``eq_coef_store`` requires that a macro read at one ``clk`` edge gets no access at the next, and every bench run
+checks it in Verilator. With the arbiter's check of the read in progress taken out of a copy of the RTL, so that
+a register access can follow a read of its macro, the assertion fails in the modulation and reset_reg runs.
+
+The multicycle path is set in ``func`` alone. In ``shift`` the chains load the launch registers with any value
+and the capture registers take their scan input, so that mode times the read in one 20 ns cycle, which leaves
+14.3 ns of setup slack at the slow corner (routed netlist of commit 6951eee with the SPEF of its hand-off views).
+The false paths cut only hold, between the asynchronous clocks and from the asynchronous reset inputs, and the
+maximum delays keep those paths within one main period.
+
+The path exceptions cover 1,200 endpoints in ``func`` and 24,352 in ``shift``. The constraint checks of the
+sign-off command count these 25,552 of the 78,417 timed endpoints of both modes on the same layout.
+
 Guard revision
 --------------
 
