@@ -509,8 +509,7 @@ skew, slow / fast corner        at most 0.65 ns            0.489 / 0.358 ns
 insertion delay, slow / fast    at most 3.25 ns            2.301 / 1.055 ns
 macro lead on the mean, slow    0.8 to 1.2 ns              0.849 to 1.008 ns
 tree fanout                     at most 8                  8, over 2,472 nets
-leaves of fanout 7 near         at least 4 within 50 um    28
-``eq_regctl``
+leaves of fanout 7 by eq_regctl at least 4 within 50 um    28
 =============================== ========================== ====================================
 
 Timing budgets
