@@ -373,8 +373,10 @@ A halo of one row (3.78 um) surrounds each macro. Beyond it, a strip of 8 rows (
 edge holds that macro's launch and capture registers, so that no register stands in the other channel of its lane.
 The lower channel of each lane holds the lane's ``eq_dfe_slicer`` in a region of its own between the two strips,
 788.58 x 374.22 um (99 rows). The write-back hold registers of that channel's two macros stand there as well, so
-that the DFE's write-back data cross the mouth only once. The other hold registers and the rest of
-``eq_coef_store`` stand in the band at the channels' mouths. Every net of the DFE leaves its channel through the
+that the DFE's write-back data cross the mouth only once. So do the muxes ahead of those registers and ahead of
+the channel's launch registers: every store cell whose loads all stand in one of the channel's groups joins that
+group, which takes about 1,000 cells a lane and a quarter of the mouth's nets (*Channel mouth demand* run record).
+The other hold registers, their muxes and the rest of ``eq_coef_store`` stand in the band at the channels' mouths. Every net of the DFE leaves its channel through the
 west mouth. With equal slots the mouth had 1,176 tracks for 1,127 such nets, so the DFE's slot takes the larger
 share of the lane's rows (*Store pipeline and DFE channel* run record). The interior of the upper channel, 39 rows
 (147.42 um) between its strips, is a region that holds no cells at the start, so that the buffers that placement
@@ -436,8 +438,10 @@ Power grid
 ~~~~~~~~~~
 
 The cells' Metal1 rails (0.44 um) run along every row. Vertical TopMetal1 straps 2.2 um wide run the full core
-height at a pitch of 75.6 um for each net, the first VDD strap 13.6 um from the core's west edge and each VSS strap
-halfway between two VDD straps. That gives 23 straps of each net on the trial outline. Every strap crosses every
+height at a pitch of 75.6 um for each net, the first VSS strap 20.8 um from the core's west edge and each VDD strap
+halfway between two VSS straps. That gives 23 straps of each net, and puts a VSS strap in the macro keep-out beside the
+column (x = 973.5 um), where the rows beside the macros are cut and the strap has no via stacks, so that the nets
+that turn round the macros' west ends into the channels keep their tracks (*Channel mouth demand* run record). Every strap crosses every
 rail, and a via stack joins each rail to each strap of its net. The straps are the block's supply pins.
 
 The macros' supply pins run upright on Metal4. VDD! runs within 38.8 um of the pin edge, with four full-height

@@ -149,6 +149,7 @@ set band_rows [expr {($rows - round($north_strip / $row_height)) / double($lanes
 set band_top_row [expr {$rows - round($north_strip / $row_height)}]
 set strip_height [expr {$pin_strip_rows * $row_height}]
 set bands {}
+set dfe_groups {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set top [expr {$core_bottom + ($band_top_row - round($lane * $band_rows)) * $row_height}]
   set bottom [expr {$core_bottom + ($band_top_row - round(($lane + 1) * $band_rows)) * $row_height}]
@@ -182,6 +183,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   odb::dbBox_create $region {*}[lindex $dfe 0]
   set channel_group [odb::dbGroup_create $region "channel$lane"]
   set channel_banks [lrange $dfe 1 2]
+  lappend dfe_groups "channel$lane" {*}[lmap bank $channel_banks { string cat bank $lane $bank }]
   set region [odb::dbRegion_create $block "spare$lane"]
   odb::dbBox_create $region {*}[lindex $spare 0]
   odb::dbGroup_create $region "spare$lane"
@@ -204,6 +206,39 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
   }
 }
+# store logic beside its registers
+# The muxes ahead of the launch and write-back registers of the DFE channel's macros carry no
+# register's name, so they fell to the lane band while their registers wait in the channel,
+# and their nets crossed the channel's mouth twice. A store cell whose loads all stand in one
+# of the DFE channel's groups joins that group, and rounds follow the cone back until no cell
+# moves. The other pair's write-back registers stand in the band, so its muxes stay there.
+set moved 0
+while 1 {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![string match "lane*" [$group getName]] || [[$inst getMaster] isSequential]} continue
+    if {![string match {*.u_store.*} [string map {\\ ""} [$inst getName]]]} continue
+    set load_groups {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} { lappend load_groups NULL }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend load_groups [[$load getInst] getGroup] }
+      }
+    }
+    set load_groups [lsort -unique $load_groups]
+    if {[llength $load_groups] != 1 || $load_groups eq "NULL" || [[lindex $load_groups 0] getName] ni $dfe_groups} continue
+    $group removeInst $inst
+    [lindex $load_groups 0] addInst $inst
+    incr joined
+  }
+  if {!$joined} break
+  incr moved $joined
+}
+puts "regions: $moved store cells joined the DFE channel's groups of their loads"
+
 set strip_bottom [lindex $bands 0 1]
 set region [odb::dbRegion_create $block register]
 odb::dbBox_create $region [dbu $core_left] [dbu $strip_bottom] [dbu $logic_right] [dbu $core_top]

@@ -56,7 +56,11 @@ set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 2.2
 set strap_pitch 75.6
-set strap_offset 13.6
+# This offset puts a strap in the macro keep-out beside the column. Beside the macros the rows
+# are cut there, so that strap has no via stacks. At 13.6 um a strap stood 10 um west of the
+# column, with a via stack on every row, just where the nets between a lane's two channels
+# pass the macros' west ends and turn into the mouths.
+set strap_offset 20.8
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
@@ -78,7 +82,9 @@ set clock_skew 0.15
 # Sign-off's extraction read the routed paths 0.3 to 0.4 ns slower than the route stage's own,
 # so repairs from the clock tree on aim 0.4 ns past zero.
 set setup_margin 0.4
-set hold_margin 0.03
+# Sign-off's fast corner reads the wires at its minimum RC, and a scan hop from a capture
+# register on the early gated clock, left 0.03 ns over hold here, read 0.012 ns short there.
+set hold_margin 0.06
 # Sign-off's extraction read capacitance up to 9% over the router's, on nets that the repair had
 # left just under the limit.
 set slew_margin 10

@@ -23,3 +23,6 @@ edges (80 um west and 40 um east of the column, 40 um each side of the edge, at 
 than the 100 to 120 um over which the overflow lies, so they were stretched to 120 um each side. The last
 global route then overflowed by 551 tracks, against 344, with detailed routing still clean: the cells kept
 out of the corners crowd the logic beside them. It was dropped, and the overflow stays open.
+
+A third attempt counted the demand at each mouth and removed what the count showed to be wrong (*Channel
+mouth demand* run record).

@@ -23,4 +23,8 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 007 run F (route stage's own)   route      -12.78  -5,068   -0.01   691      0     107,441  2.29
 007 run G                       eco        +0.231  0        +0.050  n/a      0     107,441  2.29
 008 guard revision              guard ECO  +0.221  0        +0.050  n/a      0     107,441  2.29
+013 run H1 (route stage's own)  route      -0.95   -7.89    +0.01   214      0     107,441  2.29
+013 run H2                      eco        +0.206  0        -0.012  136      0     107,441  2.29
+013 run H3 (route stage's own)  route      +0.42   0        +0.04   114      0     107,441  2.29
+013 run H4                      eco        +0.296  0        +0.052  165      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========

@@ -108,3 +108,8 @@ report-exceptions: $(EXCEPTION_NETLIST) scripts/report_exceptions.tcl $(SDC_FILE
 	    printf "%-28s %7d %7d %7d\n", "case analysis", sum["case", 1], sum["case", 2], sum["case", 1] + sum["case", 2] }' \
 	  $(EXCEPTION_DIR)/func.tsv $(EXCEPTION_DIR)/shift.tsv | tee $(EXCEPTION_DIR)/summary.rpt
 	@echo "endpoints by group in $(EXCEPTION_DIR)/func.rpt and shift.rpt"
+
+# nets across each channel mouth by class, against the mouth's horizontal tracks
+.PHONY: mouth-demand
+mouth-demand: $(BUILD)/cts/$(DESIGN).odb
+	python3 scripts/mouth_demand.py $(BUILD)/cts/$(DESIGN).def --settings flow/settings.tcl

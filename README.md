@@ -99,6 +99,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make guard-bench`, `make guard-checks` | the guard revision's bench runs on its patched RTL, and the equivalence, scan, four-state and clock checks on its netlist |
 | `make check-views`, `make guard-check-views` | each revision's views against its routed netlist and DEF and against each other |
 | `make check-floorplan`, `make check-clock` | utilization, outline, keep-outs, pins, macros and chains; skew, insertion delay, the macros' early clock and the tree's fanout |
+| `make mouth-demand` | the nets that cross each channel mouth, by class, against its horizontal tracks, on the clock-tree DEF |
 | `make report-clocks`, `make guard-report-clocks` | each clock's arrival at the registers and at the SRAMs at the slow, typical and fast corners, as the table of the integration notes |
 | `make scan-shift`, `make netlist-4state`, `make equiv` | shift through every chain, the four-state run of the routed netlist, and its proof against the RTL |
 | `make report-exceptions` | the endpoints that each exception of the constraints covers in `func` and `shift`, by register group, on the routed netlist |
