@@ -1,10 +1,11 @@
 EQUIV_DIR := $(BUILD)/equiv
-# The checker's search runs on several threads, and the same proof has taken from 41 s to over
-# 1,200 s. A proof left undecided within the budget is started once more from scratch, and a
-# second undecided answer fails.
+# Two proofs may run side by side under make -j4 (base and guard revision), so each takes 3 threads.
+EQUIV_THREADS := 3
+# The steps budget is three times what either revision's proof takes. The wall budget only guards
+# against a stalled run, and an undecided answer fails at once, since a second start would take the
+# same path.
+EQUIV_STEPS := 2000000000
 EQUIV_BUDGET := 600
-# On 4 threads the proofs took 41 to over 1,000 s, and on 8 threads 72 to 114 s in four runs.
-EQUIV_THREADS := 8
 EQUIV_LIBERTY_LIST = $(shell printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//')
 
 # Proves the netlist of stage % against the RTL, with scan held off. The checker refuses a path
@@ -18,13 +19,10 @@ equiv-%: $(BUILD)/%/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v tools/equiv.job scrip
 	  --findings $(EQUIV_DIR)/$*/in/findings.txt -o $(EQUIV_DIR)/$*/in/ref.v $(RTL) \
 	  > $(EQUIV_DIR)/$*/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$*/ref.log; echo "EQUIV FAIL $*: no reference"; false; }
 	@sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
-	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.job > $(EQUIV_DIR)/$*/job.yaml
+	  -e 's|@STEPS@|$(EQUIV_STEPS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.job > $(EQUIV_DIR)/$*/job.yaml
 	@cd $$(realpath $(EQUIV_DIR)/$*) && start=$$(date +%s) && \
-	  $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	  if [ $$status -eq 2 ]; then \
-	    grep -h "Verdict:" run.log | sed 's/.*Verdict: /first attempt: /'; mv run.log run.first.log; \
-	    $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	  fi; seconds=$$(( $$(date +%s) - start )); \
+	  $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	  grep -h "Verdict:" run.log | sed 's/.*Verdict: //'; \
-	  if [ $$status -eq 0 ]; then echo "EQUIV PASS $* ($$seconds s)"; \
-	  else tail -5 run.log; echo "EQUIV FAIL $*: exit $$status after $$seconds s"; false; fi
+	  steps=$$(python3 -c "import json; print(json.load(open('report.json'))['resources'].get('steps') or '?')" 2>/dev/null); \
+	  if [ $$status -eq 0 ]; then echo "EQUIV PASS $* ($$seconds s, $$steps steps)"; \
+	  else tail -5 run.log; echo "EQUIV FAIL $*: exit $$status after $$seconds s, $$steps steps"; false; fi
