@@ -41,7 +41,7 @@ so its flat timing is sign-off's own.
 | Symbol interval in a burst | at most 30 cycles | 30 | bench workload | 9c9adcc |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.68% and 99.70%; 26 of 30 and 17 of 20 | runs/008, sign-off | 293a191 |
 | Scan | full scan, chains per lane, no chain across clocks | 9 chains of 87 to 1,653 flops, all shift | `make scan-shift` | 9c9adcc |
-| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved (72 to 1,031 s in recent runs); no unknown output after reset | `make equiv`, `make netlist-4state` | 293a191 |
+| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved (21 to 28 s on 3 threads, runs/011); no unknown output after reset | `make equiv`, `make netlist-4state` | 09de47a |
 | Power (workload, typical corner) | none given | 99.83 mW | runs/008, sign-off | 293a191 |
 | Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 84 added, none moved or resized; frozen check passes, 16 new flops on existing leaves | runs/008, sign-off | 293a191 |
 | Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.221 ns, hold +0.050 ns; proved; 9 bench runs pass | runs/008, sign-off | 293a191 |
@@ -77,8 +77,6 @@ Open:
 - Metal density: the layout has no metal fill, and every metal from Metal1 to TopMetal1 is below the kit's
   minimum density (runs/009). The DRC run also leaves out the kit's extra rules, as a release of over 10,000
   cells does.
-- The equivalence proofs vary in time from run to run; an undecided attempt is repeated once, and a second
-  undecided answer fails.
 - The kept scan-enable tree of run F broke the reset tree for a cause not yet found, so the flow restores the
   tree in its ECO stage instead (runs/007).
 - Duplicated saturation functions across the RTL units could move into one package.
