@@ -87,10 +87,12 @@ signoff-guard-layout: guard guard-synth
 	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen -j 4 --out $(BUILD)/signoff-guard-layout
 
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
+# (RECORD=--record writes the runs' figures into runs/signoff.csv, RELEASE=--release adds the
+# release bars)
 signoff: gds check-views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
   guard-gds guard-check-views guard-checks guard-bench guard-bench-4state
-	$(SIGNOFF)
-	$(GUARD_SIGNOFF)
+	$(SIGNOFF) $(RECORD) $(RELEASE)
+	$(GUARD_SIGNOFF) $(RECORD) $(RELEASE)
 
 ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout \
   check-views guard-bench guard-checks signoff-guard-layout guard-check-views
