@@ -62,13 +62,25 @@ final: $(FINAL).def $(FINAL).odb $(FINAL).v
 
 $(FINAL).def $(FINAL).odb $(FINAL).v: $(BUILD)/eco/$(DESIGN).odb ;
 
-gds: $(FINAL).gds
-
 $(BUILD)/gds/inputs.md5: flow/gds.py $(FINAL).def tools/tools.mk FORCE
 	$(stamp)
 
 $(FINAL).gds: $(BUILD)/gds/inputs.md5
 	$(call logged,$(STREAM) flow/gds.py -rd def_file=$(FINAL).def -rd gds_file=$@,$(BUILD)/gds/gds.log)
+
+# metal fill of a streamed layout: layout, folder
+define fill
+$(2)/inputs.md5: flow/fill.py $(1) tools/tools.mk FORCE
+	$$(stamp)
+
+$(2)/$(DESIGN).gds: $(2)/inputs.md5
+	$$(call logged,$(STREAM) flow/fill.py -rd gds_file=$(1) -rd fill_file=$$@ -rd threads=$(THREADS),$(2)/fill.log)
+endef
+
+FILLED := $(BUILD)/fill/$(DESIGN).gds
+$(eval $(call fill,$(FINAL).gds,$(BUILD)/fill))
+
+gds: $(FILLED)
 
 # hand-off views: the abstract, parasitics, constraints and pin order from one session, and
 # a timing model for each corner and mode from a session of its own
@@ -92,7 +104,7 @@ endef
 
 $(eval $(call views,BASE_VIEWS,$(FINAL).odb,$(BUILD)/views))
 
-views: $(FINAL).gds $(FINAL).v $(BASE_VIEWS_LAYOUT) $(BASE_VIEWS_MODELS)
+views: $(FILLED) $(FINAL).v $(BASE_VIEWS_LAYOUT) $(BASE_VIEWS_MODELS)
 
 # guard revision
 # The patch in eco/ is applied to a copy of the RTL, which synthesis builds for the
@@ -129,14 +141,17 @@ $(GUARD_LAYOUT).def $(GUARD_LAYOUT).v: $(GUARD_LAYOUT).odb ;
 
 guard: $(GUARD_LAYOUT).def $(GUARD_LAYOUT).v
 
-guard-gds: $(GUARD_LAYOUT).gds
-
 $(GUARD_LAYOUT).gds: $(GUARD_LAYOUT).def flow/gds.py
 	$(call logged,$(STREAM) flow/gds.py -rd def_file=$< -rd gds_file=$@,$(GUARD)/layout/gds.log)
 
+GUARD_FILLED := $(GUARD)/fill/$(DESIGN).gds
+$(eval $(call fill,$(GUARD_LAYOUT).gds,$(GUARD)/fill))
+
+guard-gds: $(GUARD_FILLED)
+
 $(eval $(call views,GUARD_VIEWS,$(GUARD_LAYOUT).odb,$(GUARD)/views))
 
-guard-views: $(GUARD_LAYOUT).gds $(GUARD_LAYOUT).v $(GUARD_VIEWS_LAYOUT) $(GUARD_VIEWS_MODELS)
+guard-views: $(GUARD_FILLED) $(GUARD_LAYOUT).v $(GUARD_VIEWS_LAYOUT) $(GUARD_VIEWS_MODELS)
 
 # the project's own checks on the guard revision's routed netlist and tree
 guard-checks: guard guard-synth
