@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/synth/yarraman_eq.v"
 def = "build/final/yarraman_eq.def"
-gds = "build/final/yarraman_eq.gds"
+gds = "build/fill/yarraman_eq.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/guard/synth/yarraman_eq.v"
 def = "build/guard/layout/yarraman_eq.def"
-gds = "build/guard/layout/yarraman_eq.gds"
+gds = "build/guard/fill/yarraman_eq.gds"
 
 # the base revision's routed layout, which the ECO changes
 [frozen]
