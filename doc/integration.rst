@@ -17,21 +17,26 @@ Hand-off views
 --------------
 
 Both revisions, the base and the guard revision, are delivered with the views below. They share the outline,
-the pins, the power grid and the clock tree. ``make views`` builds them from the routed database into
-``build/views/``, beside the GDS and netlist in ``build/final/``.
+the pins, the power grid and the clock tree. ``make views`` builds all of them into ``build/views/``: the
+abstract, timing models, parasitics, constraints and pin order from the routed database, and copies of the
+filled GDS and the routed netlist.
 
 ======================== ================================================================================
 View                     Contents
 ======================== ================================================================================
-GDS                      the full layout on Metal1 to TopMetal1, with the kit's SRAM layouts merged
+GDS                      the full layout on Metal1 to TopMetal1, with the kit's SRAM layouts merged and
+                         metal fill on the kit's fill datatype (22) in the top cell, on Metal1 to
+                         TopMetal1 but not on Metal1 to Metal4 over the SRAMs. TopMetal2 is empty.
 LEF abstract             outline, signal pins, the supply straps as VDD and VSS pins on TopMetal1, and
                          obstructions over the whole outline on Metal1 to TopMetal1 outside the pins
 Liberty timing model     one file a corner and mode, at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
                          fast (1.32 V, -40 C), in ``func`` and ``shift``, each written in a session with
                          one corner loaded, so that no corner's delays leak into another's
 netlist                  the routed Verilog netlist, with the SRAMs as instances of the kit's macro
-SPEF                     the routed parasitics from the platform's extraction rules, which hold one
-                         (nominal) model. Sign-off extracts its own at max RC (slow) and min RC (fast).
+SPEF                     the routed parasitics at nominal RC, without the fill, from the platform's
+                         ``rcx_patterns.rules``, an identical copy of the kit's ``IHP_rcx_patterns.rules``
+                         that sign-off reads. Sign-off's max RC (slow) and min RC (fast) are its
+                         capacitance times 1.12 and 0.88.
 SDC                      the block's constraints for ``func`` and ``shift`` as the routed layout reads them,
                          with the port budgets referred to the clock tree's mean arrival
 pin order                each signal pin with its edge, position and coordinates, the west edge from
@@ -40,8 +45,8 @@ pin order                each signal pin with its edge, position and coordinates
 
 The timing models are written from the constraints without the driving cell on the inputs, since the cell
 would otherwise be counted into every arc from a port. The chip's own timing adds its drivers. ``make
-guard-views`` builds the guard revision's views into ``build/guard/views/`` and its GDS into
-``build/guard/layout/``. The two revisions' LEF abstracts and pin orders are identical, so the chip can take
+guard-views`` builds the guard revision's views, its filled GDS and netlist among them, into
+``build/guard/views/``. The two revisions' LEF abstracts and pin orders are identical, so the chip can take
 either revision without a change to its floorplan or routing.
 
 Pins
@@ -79,7 +84,8 @@ the mean density, and the block's own static drop from these crossings is 0.11% 
 would use over a quarter of the block's budget in TopMetal1 alone.
 
 TopMetal2 belongs to the chip. The block has no TopMetal2 shapes, and the chip may route power and signals over
-it on TopMetal2. The chip places no cells and routes nothing on TopMetal1 or below inside the outline.
+it on TopMetal2. The chip's own fill must bring TopMetal2 to the kit's minimum density of 25%, since the
+block's fill stops at TopMetal1. The chip places no cells and routes nothing on TopMetal1 or below inside the outline.
 
 Clocks and resets
 -----------------

@@ -82,15 +82,25 @@ $(eval $(call fill,$(FINAL).gds,$(BUILD)/fill))
 
 gds: $(FILLED)
 
-# hand-off views: the abstract, parasitics, constraints and pin order from one session, and
-# a timing model for each corner and mode from a session of its own
+# hand-off views: the abstract, parasitics, constraints and pin order from one session, a
+# timing model for each corner and mode from a session of its own, and copies of the filled
+# layout and the netlist, so that one folder holds all that the chip receives
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 
-# views of one revision: name, database, folder
+# views of one revision: name, database, folder, filled layout, netlist
 define views
 $(1)_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(3)/$(DESIGN)_$(corner)_$(mode).lib))
 $(1)_LAYOUT := $(3)/$(DESIGN).lef $(3)/$(DESIGN).spef $(3)/$(DESIGN).func.sdc $(3)/$(DESIGN).shift.sdc $(3)/$(DESIGN).pins.csv
+$(1)_COPIES := $(3)/$(DESIGN).gds $(3)/$(DESIGN).v
+
+$(3)/$(DESIGN).gds: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(DESIGN).v: $(5)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(3)/inputs.md5: flow/views.tcl $(FLOW_COMMON) $(2) FORCE
 	$$(stamp)
@@ -102,9 +112,9 @@ $(3)/$(DESIGN)_%.lib: $(3)/$(DESIGN).spef
 	$$(call logged,FLOW_VIEW=$$* FLOW_VIEW_DATABASE=$(2) FLOW_VIEW_FOLDER=$(3) $(PNR) flow/views.tcl,$(3)/$$*.log)
 endef
 
-$(eval $(call views,BASE_VIEWS,$(FINAL).odb,$(BUILD)/views))
+$(eval $(call views,BASE_VIEWS,$(FINAL).odb,$(BUILD)/views,$(FILLED),$(FINAL).v))
 
-views: $(FILLED) $(FINAL).v $(BASE_VIEWS_LAYOUT) $(BASE_VIEWS_MODELS)
+views: $(BASE_VIEWS_COPIES) $(BASE_VIEWS_LAYOUT) $(BASE_VIEWS_MODELS)
 
 # guard revision
 # The patch in eco/ is applied to a copy of the RTL, which synthesis builds for the
@@ -149,9 +159,9 @@ $(eval $(call fill,$(GUARD_LAYOUT).gds,$(GUARD)/fill))
 
 guard-gds: $(GUARD_FILLED)
 
-$(eval $(call views,GUARD_VIEWS,$(GUARD_LAYOUT).odb,$(GUARD)/views))
+$(eval $(call views,GUARD_VIEWS,$(GUARD_LAYOUT).odb,$(GUARD)/views,$(GUARD_FILLED),$(GUARD_LAYOUT).v))
 
-guard-views: $(GUARD_FILLED) $(GUARD_LAYOUT).v $(GUARD_VIEWS_LAYOUT) $(GUARD_VIEWS_MODELS)
+guard-views: $(GUARD_VIEWS_COPIES) $(GUARD_VIEWS_LAYOUT) $(GUARD_VIEWS_MODELS)
 
 # the project's own checks on the guard revision's routed netlist and tree
 guard-checks: guard guard-synth

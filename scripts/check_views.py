@@ -1,20 +1,26 @@
 import argparse
 import csv
+import filecmp
 import os
 import re
 import sys
+
+import klayout.db as db
 
 parser = argparse.ArgumentParser(description="Hold a revision's hand-off views to its routed layout and to each other.")
 parser.add_argument("views", help="folder of the views")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
+parser.add_argument("--layer-map", required=True, help="the platform's map of LEF layers to GDS layers")
 parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 args = parser.parse_args()
 
 VOLTAGES = {"slow": 1.08, "typical": 1.20, "fast": 1.32}
 SUPPLIES = {"VDD", "VSS"}
+FILLED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+CHIP_LAYERS = ["TopMetal2"]
 failures = []
 
 
@@ -38,8 +44,12 @@ def expand(names, width):
     return [f"{name}[{bit}]" for name in names for bit in range(min(width), max(width) + 1)]
 
 
-# ports of the routed netlist's top module
-text = read(args.netlist)
+# ports of the delivered netlist's top module, which is a copy of the routed one
+netlist = os.path.join(args.views, f"{args.top}.v")
+text = read(netlist)
+if text is not None:
+    item("netlist copy", os.path.isfile(args.netlist) and filecmp.cmp(netlist, args.netlist, shallow=False),
+         f"same as {args.netlist}")
 ports = {}
 if text is not None:
     module = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\b.*?;(.*?)\bendmodule", text, re.S)
@@ -64,6 +74,8 @@ item("layout die", die is not None, f"{die[0]:.2f} x {die[1]:.2f} um" if die els
 
 # LEF abstract
 text = read(os.path.join(args.views, f"{args.top}.lef"))
+lef_size = None
+lef_pins = {}
 if text is not None:
     macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M)
     item("lef macro", macro is not None and macro.group(1) == args.top,
@@ -81,6 +93,80 @@ if text is not None:
                 f", differ from the netlist at {sorted(set(signal) ^ set(ports))[:4]}"))
         wrong = [name for name in signal if name in ports and signal[name] != ports[name]]
         item("lef pin directions", not wrong, f"{len(wrong)} differ from the netlist" + (f": {wrong[:4]}" if wrong else ""))
+        if size:
+            lef_size = (float(size.group(1)), float(size.group(2)))
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)\s(.*?)^\s*END\s+\1\s*$", macro.group(2), re.S | re.M):
+            layer = None
+            for keyword, value in re.findall(r"\b(LAYER|RECT)\s+([^;]+);", pin.group(2)):
+                if keyword == "LAYER":
+                    layer = value.split()[0]
+                else:
+                    box = tuple(round(float(number) * 1000) for number in value.split())
+                    lef_pins.setdefault(pin.group(1), set()).add((layer, box))
+
+# filled layout against the abstract: outline, pin shapes and labels, fill, and nothing on the
+# chip's own layers
+layers = {}
+if os.path.isfile(args.layer_map):
+    with open(args.layer_map) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and not line.startswith("#"):
+                layers[(fields[0], fields[1])] = (int(fields[2]), int(fields[3]))
+item("layer map", bool(layers), args.layer_map)
+path = os.path.join(args.views, f"{args.top}.gds")
+top = None
+if not os.path.isfile(path):
+    item("gds", False, "missing")
+elif layers and lef_size:
+    layout = db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    item("gds top cell", tops == [args.top], ", ".join(tops))
+    top = layout.cell(args.top)
+if top is not None:
+    # LEF coordinates in nm
+    scale = round(1e-3 / layout.dbu)
+    outline = db.Box(0, 0, round(lef_size[0] * 1000) * scale, round(lef_size[1] * 1000) * scale)
+    boundary = [shape.bbox() for shape in top.shapes(layout.layer(*layers[("DIEAREA", "ALL")])).each()]
+    item("gds outline", boundary == [outline] and top.bbox().inside(outline),
+         f"boundary {', '.join(str(box) for box in boundary) or 'none'}, extent {top.bbox()}")
+
+    pin_layers = sorted({layer for rects in lef_pins.values() for layer, _ in rects})
+    shapes = set()
+    for layer in pin_layers:
+        for shape in top.shapes(layout.layer(*layers[(layer, "PIN,LEFPIN")])).each():
+            box = shape.bbox()
+            shapes.add((layer, (box.left // scale, box.bottom // scale, box.right // scale, box.top // scale)))
+    wanted = {rect for rects in lef_pins.values() for rect in rects}
+    item("gds pin shapes", shapes == wanted, f"{len(shapes)} on {', '.join(pin_layers)}, {len(wanted)} in the abstract"
+         + ("" if shapes == wanted else f", {len(wanted - shapes)} missing, {len(shapes - wanted)} not in the abstract"))
+
+    # every label inside a shape of its own pin, and every pin labelled
+    misplaced = []
+    labelled = set()
+    for layer in pin_layers:
+        for shape in top.shapes(layout.layer(*layers[("NAME", f"{layer}/PIN")])).each():
+            if not shape.is_text():
+                continue
+            x, y = shape.text_pos.x // scale, shape.text_pos.y // scale
+            if any(pin_layer == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                   for pin_layer, box in lef_pins.get(shape.text_string, ())):
+                labelled.add(shape.text_string)
+            else:
+                misplaced.append(shape.text_string)
+    unlabelled = sorted(set(lef_pins) - labelled)
+    item("gds pin labels", not misplaced and not unlabelled,
+         f"{len(labelled)} of {len(lef_pins)} pins labelled inside their shapes"
+         + (f", outside: {misplaced[:4]}" if misplaced else "") + (f", none: {unlabelled[:4]}" if unlabelled else ""))
+
+    empty = [layer for layer in FILLED if top.shapes(layout.layer(*layers[(layer, "FILL")])).is_empty()]
+    item("gds fill", not empty, f"on {', '.join(layer for layer in FILLED if layer not in empty)}"
+         + (f", none on {', '.join(empty)}" if empty else ""))
+    numbers = {layers[(layer, "FILL")][0] for layer in CHIP_LAYERS}
+    used = [str(layout.get_info(index)) for index in layout.layer_indexes()
+            if layout.get_info(index).layer in numbers and not db.Region(top.begin_shapes_rec(index)).is_empty()]
+    item("gds chip layers", not used, f"no shape on {', '.join(CHIP_LAYERS)}" + (f", but on {', '.join(used)}" if used else ""))
 
 # timing models, one a corner and mode
 arrivals = {}

@@ -56,11 +56,15 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v scripts/scan_chains.py scripts/s
 equiv: equiv-$(NETLIST_STAGE)
 
 # hand-off views against the routed layout and each other: pins, directions, outline, each corner's own
-# delays, timing arcs at the ports, and the pin order
+# delays, timing arcs at the ports, the pin order, and the filled GDS's outline, pins and fill
 .PHONY: check-views guard-check-views
 
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
 check-views: views scripts/check_views.py
-	python3 scripts/check_views.py $(BUILD)/views --netlist $(FINAL).v --def $(FINAL).def --top $(DESIGN)
+	python3 scripts/check_views.py $(BUILD)/views --netlist $(FINAL).v --def $(FINAL).def --top $(DESIGN) \
+	  --layer-map $(LAYER_MAP)
 
 guard-check-views: guard-views scripts/check_views.py
-	python3 scripts/check_views.py $(GUARD)/views --netlist $(GUARD_LAYOUT).v --def $(GUARD_LAYOUT).def --top $(DESIGN)
+	python3 scripts/check_views.py $(GUARD)/views --netlist $(GUARD_LAYOUT).v --def $(GUARD_LAYOUT).def --top $(DESIGN) \
+	  --layer-map $(LAYER_MAP)
