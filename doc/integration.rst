@@ -75,8 +75,10 @@ own signals across the block there. The block's TopMetal1 carries supply straps 
 TopMetal2 over the block couples only to the supply. The block asks for no keep-out outside its outline.
 
 The block is delivered with metal fill on Metal1 to Metal5 and TopMetal1 in its GDS, and the chip draws no fill
-of its own on those layers inside the outline. TopMetal2 is left empty there, and the chip fills it with the rest
-of its own TopMetal2.
+of its own on those layers inside the outline. With the fill every one of those layers meets the kit's density
+rules (*Metal fill* run record). TopMetal2 is left empty there, and the chip's own fill must bring it to the kit's
+minimum density of 25% over the block. The block was timed without the fill, which the setup and hold slacks must
+cover (*Metal fill* run record, section on the timing margin).
 
 Pins
 ----
@@ -298,21 +300,26 @@ Hand-off views
 --------------
 
 Both revisions, the base and the guard revision, are delivered with the views below. They share the outline,
-the pins, the power grid and the clock tree. ``make views`` builds them from the routed database into
-``build/views/``, beside the GDS and netlist in ``build/final/``.
+the pins, the power grid and the clock tree. ``make views`` builds all of them into ``build/views/``: the
+abstract, timing models, parasitics, constraints and pin order from the routed database, and copies of the
+filled GDS and the routed netlist.
 
 ======================== ================================================================================
 View                     Contents
 ======================== ================================================================================
-GDS                      the full layout on Metal1 to TopMetal1, with the kit's SRAM layouts merged
+GDS                      the full layout on Metal1 to TopMetal1, with the kit's SRAM layouts merged and
+                         metal fill on the kit's fill datatype (22) in the top cell, on Metal1 to
+                         TopMetal1 but not on Metal1 to Metal4 over the SRAMs. TopMetal2 is empty.
 LEF abstract             outline, signal pins, the supply straps as VDD and VSS pins on TopMetal1, and
                          obstructions over the whole outline on Metal1 to TopMetal1 outside the pins
 Liberty timing model     one file a corner and mode, at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
                          fast (1.32 V, -40 C), in ``func`` and ``shift``, each written in a session with
                          one corner loaded, so that no corner's delays leak into another's
 netlist                  the routed Verilog netlist, with the SRAMs as instances of the kit's macro
-SPEF                     the routed parasitics from the platform's extraction rules, which hold one
-                         (nominal) model. Sign-off extracts its own at max RC (slow) and min RC (fast).
+SPEF                     the routed parasitics at nominal RC, without the fill, from the platform's
+                         ``rcx_patterns.rules``, an identical copy of the kit's ``IHP_rcx_patterns.rules``
+                         that sign-off reads. Sign-off's max RC (slow) and min RC (fast) are its
+                         capacitance times 1.12 and 0.88.
 SDC                      the block's constraints for ``func`` and ``shift`` as the routed layout reads them,
                          with the port budgets referred to the clock tree's mean arrival
 pin order                each signal pin with its edge, position and coordinates, the west edge from
@@ -321,7 +328,7 @@ pin order                each signal pin with its edge, position and coordinates
 
 The timing models are written from the constraints without the driving cell on the inputs, since the cell would
 otherwise be counted into every arc from a port. The chip's own timing adds its drivers. ``make guard-views``
-builds the guard revision's views into ``build/guard/views/`` and its GDS into ``build/guard/layout/``.
+builds the guard revision's views, its filled GDS and netlist among them, into ``build/guard/views/``.
 ``make check-views`` and ``make guard-check-views`` hold each revision's views to its own routed netlist and DEF.
 
 What has not been run
