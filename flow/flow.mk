@@ -151,8 +151,11 @@ $(GUARD_LAYOUT).def $(GUARD_LAYOUT).v: $(GUARD_LAYOUT).odb ;
 
 guard: $(GUARD_LAYOUT).def $(GUARD_LAYOUT).v
 
-$(GUARD_LAYOUT).gds: $(GUARD_LAYOUT).def flow/gds.py
-	$(call logged,$(STREAM) flow/gds.py -rd def_file=$< -rd gds_file=$@,$(GUARD)/layout/gds.log)
+$(GUARD)/gds/inputs.md5: flow/gds.py $(GUARD_LAYOUT).def tools/tools.mk FORCE
+	$(stamp)
+
+$(GUARD_LAYOUT).gds: $(GUARD)/gds/inputs.md5
+	$(call logged,$(STREAM) flow/gds.py -rd def_file=$(GUARD_LAYOUT).def -rd gds_file=$@,$(GUARD)/layout/gds.log)
 
 GUARD_FILLED := $(GUARD)/fill/$(DESIGN).gds
 $(eval $(call fill,$(GUARD_LAYOUT).gds,$(GUARD)/fill))
