@@ -177,7 +177,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 
   # skip: a non-zero threshold below the magnitude code
-  set magnitude [lmap bit {0 1 2 3} { output_of $lane "magnitude\[$bit\]" }]
+  # The magnitude code stands by the DFE and the update enable by the control unit, up to
+  # 650 um apart. A buffer beside each magnitude register drives that wire, so that the
+  # register's own small output stage does not.
+  set magnitude [lmap bit {0 1 2 3} {
+    gate_net $lane sg13g2_buf_4 magnitude_$bit [list A [output_of $lane "magnitude\[$bit\]"]] X
+  }]
   foreach bit {0 1 2 3} {
     set above($bit) [gate_net $lane sg13g2_nor2b_1 above_$bit [list A [lindex $threshold $bit] B_N [lindex $magnitude $bit]] Y]
   }
@@ -213,8 +218,9 @@ puts "guard: [llength $added] cells added in $lanes lanes"
 
 
 # Each new cell starts at the middle of the old cells that it connects to, and a flop beside
-# the register that it joins the chain ahead of. Only new cells move when the rows are
-# legalized.
+# the register that it joins the chain ahead of. The magnitude buffers stand beside their
+# registers and the compare beside the update enable, so that only the buffered code crosses
+# the lane. Only new cells move when the rows are legalized.
 set new_names [lmap inst $added { $inst getName }]
 foreach inst $added {
   set xs {}
@@ -229,8 +235,15 @@ foreach inst $added {
       lappend ys $y
     }
   }
-  if {[[$inst getMaster] getName] eq $flop_cell || ![llength $xs]} {
-    lassign [inst_center [lindex $anchors [dict get $lane_of $inst]]] x y
+  set lane [dict get $lane_of $inst]
+  if {[[$inst getMaster] getName] eq $flop_cell} {
+    lassign [inst_center [lindex $anchors $lane]] x y
+  } elseif {[regexp "^eco_guard_${lane}_magnitude_(\\d)\$" [$inst getName] -> bit]} {
+    lassign [inst_center [register $lane "magnitude\[$bit\]"]] x y
+  } elseif {[regexp "^eco_guard_${lane}_(above|equal|greater|nonzero|keep|enable)" [$inst getName]]} {
+    lassign [inst_center [register $lane update_enable]] x y
+  } elseif {![llength $xs]} {
+    lassign [inst_center [lindex $anchors $lane]] x y
   } else {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
