@@ -83,8 +83,9 @@ Of the 84 added cells, 82 are the guard's logic and two are buffers from the rep
 routed ECO takes about four minutes. The project's own checks pass on the guard netlist (``make
 guard-checks``): the equivalence proof, the scan shift through all nine chains, the four-state run, and the
 clock check (skew 0.517 ns slow and 0.371 ns fast, against 0.489 and 0.358 before). The rise in skew and in the
-mean fast-corner insertion delay (1.133 ns against 1.055) was not traced to its nets. The sixteen leaves that
-took a new flop were routed again, and the router may also have moved other clock wiring.
+mean fast-corner insertion delay (1.133 ns against 1.055) was later found to be the check's own: on the guard
+revision's database it timed placement estimates instead of extracted wires. Extracted, the guard revision's
+tree gives the base revision's figures within 0.004 ns, and the check now extracts that database too.
 
 Full sign-off of both revisions
 -------------------------------
