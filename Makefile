@@ -72,19 +72,20 @@ feed-points: $(BUILD)/final/$(DESIGN).def
 	python3 scripts/feed_points.py $< --out signoff/$(DESIGN).power.toml
 
 # sign-off command: the groups that CI runs, the placed layout's constraints, and the routed
-# layout's timing and structure
+# layout's timing and structure. The goals need the bench's figures and the layout's area, so
+# they are judged with the layout groups.
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants,goals -j 6 --out $(BUILD)/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff-ci
 
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff-early
 
 signoff-layout: final
-	$(SIGNOFF) --only $(LAYOUT_CHECKS) -j 4 --out $(BUILD)/signoff-layout
+	$(SIGNOFF) --only $(LAYOUT_CHECKS),bench,goals -j 4 --out $(BUILD)/signoff-layout
 
 # the same groups on the guard revision, and what the ECO left of the frozen layout
 signoff-guard-layout: guard guard-synth
-	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen -j 4 --out $(BUILD)/signoff-guard-layout
+	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,goals -j 4 --out $(BUILD)/signoff-guard-layout
 
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
 # (RECORD=--record writes the runs' figures into runs/signoff.csv, RELEASE=--release adds the
