@@ -117,3 +117,21 @@ report-exceptions: $(EXCEPTION_NETLIST) scripts/report_exceptions.tcl $(SDC_FILE
 .PHONY: mouth-demand
 mouth-demand: $(BUILD)/cts/$(DESIGN).odb
 	python3 scripts/mouth_demand.py $(BUILD)/cts/$(DESIGN).def --settings flow/settings.tcl
+
+# metal density of each revision's filled layout, by the kit's density rules
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+define density_run
+	@rm -rf $(2) && mkdir -p $(2)
+	-@python3 $(DENSITY_DECK) --path=$(abspath $(1)) --topcell=$(DESIGN) --run_dir=$(abspath $(2)) \
+	  --density_only --density_thr=$(THREADS) > $(2)/deck.log 2>&1
+	python3 scripts/density_report.py $(2)
+endef
+
+.PHONY: density guard-density
+
+density: $(FILLED)
+	$(call density_run,$(FILLED),$(BUILD)/density)
+
+guard-density: $(GUARD_FILLED)
+	$(call density_run,$(GUARD_FILLED),$(GUARD)/density)
