@@ -7,8 +7,8 @@ resets and test pins on the north edge, and its supply pins are TopMetal1 straps
 on ``clk`` at 153.6 MHz and ``reg_clk`` at 50 MHz from one supply of 1.20 V. The outline was fixed at RTL freeze
 (*RTL freeze and outline* run record).
 
-Figures in these notes come from the routed layout of commit 6951eee, which is the layout that the sign-off runs
-on the tree of commit 293a191 read, and from those sign-off runs, unless a section names another run.
+Figures in these notes come from the routed layout of commit 2385b53 and from the sign-off runs of both revisions
+on that commit (*Sign-off of both revisions* run record), unless a section names another run.
 
 Instances
 ---------
@@ -39,11 +39,11 @@ Item                           Base revision                Guard revision
 ports, pins, LEF abstract      as listed below              identical files
 GUARD, offset 0x005 of each    reads 0, writes ignored      read and write, threshold in [3:0], reset 0
 lane's register page
-cells added by the ECO         none                         84 (82 of the guard, 2 repair buffers), none
-                                                            moved
+cells added by the ECO         none                         94 (90 of the guard, 4 repair buffers), and
+                                                            2 existing cells moved by less than 1 um
 scan flops                     13,226                       13,242, eight more in each of chains 0 and 4
-setup and hold slack           +0.231 ns, +0.050 ns         +0.221 ns, +0.050 ns
-workload power, typical        99.83 mW                     100.00 mW
+setup and hold slack           +0.296 ns, +0.052 ns         +0.270 ns, +0.052 ns
+workload power, typical        99.51 mW                     99.66 mW
 views                          built from its own layout    its own netlist, SPEF, SDC, timing models and
                                                             GDS, and a LEF and pin order identical to the
                                                             base revision's
@@ -116,7 +116,7 @@ Position   North-edge pins, from west to east
 
 The pin-order view, ``yarraman_eq.pins.csv``, gives every signal pin with its edge, position, direction and the
 coordinates of its center, the west edge from north to south and then the north edge from west to east. In the
-views of commit 6951eee the west pins run from ``smp_valid[0]`` at y = 2,221.38 um to ``sym_hard[11]`` at
+views of commit 2385b53 the west pins run from ``smp_valid[0]`` at y = 2,221.38 um to ``sym_hard[11]`` at
 y = 16.38 um, and the north pins from ``clk`` at x = 489.60 um to ``scan_out[8]`` at x = 938.88 um.
 
 Every port is timed as driven by an sg13g2_buf_2 and loaded with 20 fF.
@@ -126,7 +126,8 @@ Supply
 
 The block has one supply, VDD and VSS at 1.20 V, and the SRAMs' array supply is joined to VDD inside. Its supply
 pins are 23 vertical TopMetal1 straps of each net, 2.2 um wide, at a pitch of 75.6 um for each net, with each VSS
-strap halfway between two VDD straps. They run from y = 7.34 um to 2,290.90 um.
+strap halfway between two VDD straps. The VDD straps and the ten VSS straps east of x = 1,000 um run from
+y = 7.34 um to 2,290.90 um, and the 13 VSS straps west of it from y = 6.93 um to 2,291.31 um.
 
 The chip feeds them from horizontal TopMetal2 straps of its own, with a TopVia2 array over each crossing of a
 strap of the same net. These crossings are the block's feed points. The block's static IR-drop limit of 3% a
@@ -137,15 +138,17 @@ DEF into the sign-off power settings.
 ================================ ==============================================================================
 Item                             Figure
 ================================ ==============================================================================
-VDD straps, center               x = 59.08 + 75.6k um, k = 0 to 22
-VSS straps, center               x = 21.28 + 75.6k um, k = 0 to 22
-feed points assumed              y = 57.34 + 100k um, k = 0 to 22, on every strap of each net, 529 a net
-static drop, VDD                 1.34 mV (0.112%), worst at (1,021.68, 1,303.59) um
-static drop, VSS                 1.61 mV (0.134%), worst at (1,046.64, 1,300.71) um
+VDD straps, center               x = 66.28 + 75.6k um, k = 0 to 22
+VSS straps, center               x = 28.48 + 75.6k um, k = 0 to 22
+feed points assumed              y = 57.34 + 100k um on the VDD straps and the ten eastern VSS straps, and
+                                 y = 56.93 + 100k um on the 13 western VSS straps, k = 0 to 22, 529 a net
+static drop, VDD                 3.26 mV (0.272%), worst at (965.52, 1,115.61) um
+static drop, VSS                 1.61 mV (0.134%), worst at (965.52, 1,118.49) um
 ================================ ==============================================================================
 
-The guard revision's drops are the same to 0.01 mV. The sign-off run takes each feed point as an ideal source at
-the crossing, with both nets fed at the same heights, and does not model the chip's TopMetal2 straps or vias.
+The guard revision's drops and worst points are the same. The sign-off run takes each feed point as an ideal
+source at the crossing, with the two nets fed within 0.41 um of the same heights, and does not model the chip's
+TopMetal2 straps or vias.
 Straps fed only at the block's north and south edges would drop about 9.6 mV at the mean current density in
 TopMetal1 alone, over a quarter of the limit (*Block specification*, section "Power grid").
 
@@ -156,19 +159,19 @@ glitch power is left out.
 ================================ ================ ================
 Figure                           Base revision    Guard revision
 ================================ ================ ================
-total                            99.83 mW         100.00 mW
-internal                         70.39 mW         70.49 mW
-switching                        29.41 mW         29.48 mW
+total                            99.51 mW         99.66 mW
+internal                         70.69 mW         70.80 mW
+switching                        28.79 mW         28.84 mW
 leakage                          0.03 mW          0.03 mW
-clock network                    22.69 mW         22.75 mW
-registers                        55.73 mW         55.83 mW
-combinational logic              21.38 mW         21.38 mW
+clock network                    23.21 mW         23.26 mW
+registers                        55.90 mW         56.01 mW
+combinational logic              20.36 mW         20.36 mW
 SRAM macros                      0.04 mW          0.04 mW
 ================================ ================ ================
 
-The mean supply current is 83 mA, about 0.16 mA a feed point. The workload reaches the store only at burst
-boundaries, so the SRAM figure is small. Back-to-back one-symbol bursts would draw up to about 12 mW in the
-macros (*Block specification*, section "Power grid").
+The mean supply current is 83 mA in either revision, about 0.16 mA a feed point. The workload reaches the store
+only at burst boundaries, so the SRAM figure is small. Back-to-back one-symbol bursts would draw up to about
+12 mW in the macros (*Block specification*, section "Power grid").
 
 Clocks and port timing
 ----------------------
@@ -190,22 +193,23 @@ views' constraints and timing models count the port budgets, chosen as the views
 =========== ======== ============ ====== ======= ======= ======= ======= =========
 Clock       Corner   Pins          Count  Min ns Mean ns  Max ns Skew ns Reference
 =========== ======== ============ ====== ======= ======= ======= ======= =========
-``clk``     slow     registers     13139   2.078   2.301   2.567   0.489     2.259
-``clk``     slow     SRAM A_CLK        8   1.293   1.383   1.452   0.158
-``reg_clk`` slow     registers        87   0.864   0.867   0.870   0.006     0.869
-``clk``     typical  registers     13139   1.320   1.508   1.735   0.416     1.484
-``clk``     typical  SRAM A_CLK        8   0.848   0.928   1.011   0.163
-``reg_clk`` typical  registers        87   0.553   0.559   0.561   0.008     0.560
-``clk``     fast     registers     13139   0.896   1.055   1.254   0.358     1.027
-``clk``     fast     SRAM A_CLK        8   0.605   0.668   0.757   0.152
-``reg_clk`` fast     registers        87   0.371   0.372   0.373   0.003     0.372
+``clk``     slow     registers     13139   2.365   2.462   2.590   0.224     2.491
+``clk``     slow     SRAM A_CLK        8   1.398   1.427   1.460   0.061
+``reg_clk`` slow     registers        87   0.859   0.861   0.867   0.007     0.863
+``clk``     typical  registers     13139   1.539   1.603   1.682   0.144     1.635
+``clk``     typical  SRAM A_CLK        8   0.920   0.943   0.982   0.062
+``reg_clk`` typical  registers        87   0.553   0.553   0.555   0.002     0.555
+``clk``     fast     registers     13139   1.051   1.101   1.164   0.112     1.121
+``clk``     fast     SRAM A_CLK        8   0.632   0.661   0.701   0.069
+``reg_clk`` fast     registers        87   0.368   0.369   0.371   0.004     0.369
 =========== ======== ============ ====== ======= ======= ======= ======= =========
 
-The table is the output of ``make report-clocks`` on the routed layout of commit 6951eee. ``make
-guard-report-clocks`` gives the same figures for the guard revision's layout within 0.004 ns, with 13,155
-registers on ``clk``. Clock gates are not counted as registers. The SRAMs' clock pins are taken from the tree
-ahead of the registers on purpose, for hold at the macro inputs (*Block specification*, section "Clocking"), and
-are left out of the registers' skew.
+The table is the output of ``make report-clocks`` on the routed layout of commit 2385b53. The guard revision's
+table (``make guard-report-clocks``) was not made for this layout. Its clock check in ``make guard-checks`` on
+the same commit counts 13,155 registers on ``clk`` and gives their mean at the slow and fast corners within
+0.002 ns of the base revision's, and their skew within 0.004 ns. Clock gates are not counted as registers. The
+SRAMs' clock pins are taken from the tree ahead of the registers on purpose, for hold at the macro inputs
+(*Block specification*, section "Clocking"), and are left out of the registers' skew.
 
 The chip's tree must give the demodulator's registers ``clk`` at the block's mean register arrival, so the
 block's ``clk`` pin is fed earlier than those registers by the mean of the table at each corner. The same holds
@@ -213,12 +217,11 @@ for ``reg_clk`` against the registers of the CMAC. An imbalance at any corner ad
 The timing models carry the insertion delay of both clocks as clock-tree-path arcs.
 
 Sign-off extracts the layout at each corner with its own rules and reads the registers' mean arrival later than the
-table does, ``clk`` at 2.519, 1.656 and 1.161 ns (about 10% later) and ``reg_clk`` at 0.888, 0.567 and 0.376 ns at
-the slow, typical and fast corners. The views' SPEF and timing models come from the flow's extraction, and OpenROAD
-reading that SPEF gives the table's typical mean of ``clk`` within 0.001 ns. Until the two are reconciled, the chip
-should carry the difference, up to 0.22 ns at the slow corner, as margin on the ``clk`` ports. Sign-off also finds
-the 144 registers at the ``clk`` ports within 0.324 ns of the mean at the slow corner, and the 82 at the
-``reg_clk`` ports within 0.008 ns.
+table does, ``clk`` at 2.677, 1.721 and 1.173 ns (about 7 to 9% later) and ``reg_clk`` at 0.877, 0.559 and
+0.370 ns at the slow, typical and fast corners. The views' SPEF and timing models come from the flow's
+extraction, as the table does. Until the two extractions are reconciled, the chip should carry the difference,
+0.215 ns at the slow corner, as margin on the ``clk`` ports. Sign-off also finds the 144 registers at the ``clk``
+ports within 0.108 ns of the mean at the slow corner, and the 81 at the ``reg_clk`` ports within 0.003 ns.
 
 The budgets outside the block count from the clock edge at the block's mean register arrival. The constraints
 take that edge from the ``at_mean_arrival`` procedure of sign-off's SDC helper, which names the register nearest
@@ -279,7 +282,7 @@ constant, and drives ``scan_in`` to a constant. ``scan_out`` may be left open. I
 to its flops.
 
 Each instance has nine chains of mux-D scan flops. The lengths are those that ``make scan-shift`` and ``make
-guard-checks`` traced and shifted in the routed netlists of commit 6951eee's build.
+guard-checks`` traced and shifted in the routed netlists of commit 2385b53's build.
 
 ======= ============ ============================================ =========== ===========
 Chain   Clock        Flops of                                     Base        Guard
@@ -337,26 +340,28 @@ What has not been run
 * No chip-level run has read the views. No chip floorplan, grid, route or timing has used the LEF abstract, the
   timing models, the SPEF or the SDC, and no DRC or LVS has checked the block's GDS placed in a chip, so the
   block's edges have not been checked against neighbouring cells.
-* The views check compares pin names and directions and the outline with the netlist and DEF, and checks each
-  timing model's voltage, cell name and the presence of its output arcs and of setup and hold at the
+* The views check compares pin names and directions and the outline with the netlist and DEF, and holds the
+  netlist copy to the routed netlist byte for byte. It holds the filled GDS to the LEF abstract: the outline,
+  every pin shape and its label, fill present on each of Metal1 to TopMetal1, and no shape on TopMetal2. It
+  checks each timing model's voltage, cell name and the presence of its output arcs and of setup and hold at the
   demodulator and register inputs, the order of one clock-to-output delay across the corners, and the order of
   the west edge in the pin-order view. It does not check the LEF's pin and strap geometry or its obstructions
-  against the DEF, the order and coordinates of the north edge, any timing model's values against the flat
-  timing of the layout (port arcs, clock-tree-path arcs and the scan ports' arcs among them), or the GDS, and it
-  does not read the SPEF or the written SDC. It does not compare the two revisions' views with each other. Their
-  LEF abstracts and pin-order views are identical files in the build of commit 6951eee, but no check holds them so.
+  against the DEF, the order and coordinates of the north edge, or any timing model's values against the flat
+  timing of the layout (port arcs, clock-tree-path arcs and the scan ports' arcs among them), and it does not
+  read the SPEF or the written SDC. It does not compare the two revisions' views with each other. Their LEF
+  abstracts and pin-order views are identical files in the build of commit 2385b53, but no check holds them so.
 * The SPEF and the timing models come from the flow's single extraction model, and neither has been compared
   with sign-off's timing at its own corner extractions.
 * The views' sessions read the constraints before the parasitics, so ``at_mean_arrival`` chooses the reference
-  register of the port budgets on unextracted arrivals. The ``clk`` reference of the table's Reference column
-  (``g_lane[0].u_lane.u_ffe.g_tap[20].held_i[0]`` in the written SDC) arrives 0.023 to 0.042 ns ahead of the
-  mean, so the views count the ``clk`` budgets from an edge up to 0.042 ns earlier than the mean.
+  register of the port budgets on unextracted arrivals. The ``clk`` references of the table's Reference column
+  arrive 0.020 to 0.032 ns after the mean, so the views count the ``clk`` budgets from an edge up to 0.032 ns
+  later than the mean. The written SDC names ``g_lane[1].u_lane.u_store.g_launch[2].taps_dfe``, the slow
+  corner's reference, and at the typical and fast corners the reference is another register.
 * The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
   been analysed. Power was computed at the typical corner on the workload run alone.
 * Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode
   (``test_mode`` = 1 with ``scan_en`` = 0) is not constrained or timed, and no test patterns or fault coverage
   have been produced.
 * Sign-off ran the kit's main DRC rules on the block alone, without its extra rules.
-* The last whole sign-off runs, on the tree of commit 293a191, ended in SIGNOFF OPEN on the throughput goal,
-  whose limit then assumed four lanes. The limits now ask for two lanes at 5.12 Msym/s each, which the measured
-  10.24 Msym/s meets, and no whole sign-off run has been made since.
+* The sign-off runs on commit 2385b53 ended in SIGNOFF PASS for both the base and the guard revision. The
+  locked throughput goal of two lanes at 5.12 Msym/s each is met, at 10.241 Msym/s.
