@@ -137,3 +137,30 @@ label moved 5 um north, the check failed on that item alone:
 
 Not run: sign-off's timing with the fill extracted, because sign-off extracts from the DEF, which carries no fill,
 and the kit's extra DRC rules over the whole die, of which only the fill rules above were checked.
+
+On the layout of the channel mouth work
+---------------------------------------
+
+The figures above are from the layout of commit 6951eee. The floorplan then changed (*Channel mouth demand*
+run record), and the fill of the layout that both revisions signed off on (*Sign-off of both revisions* run
+record, commit 2385b53) was measured again with the kit's density deck and the project's own density check
+(``scripts/density_report.py``, which ``make density`` and ``make guard-density`` run, and which failed on the
+unfilled GDS on M1.j to M5.j, M2Fil.h to M5Fil.h and TM1.c):
+
+========== ======= =======
+Layer      Base    Guard
+========== ======= =======
+Metal1     47.17%  47.16%
+Metal2     43.90%  43.88%
+Metal3     42.80%  42.77%
+Metal4     41.49%  41.47%
+Metal5     45.09%  45.06%
+TopMetal1  35.84%  35.84%
+TopMetal2  0.00%   0.00%
+Activ      35.67%  35.68%
+GatPoly    21.47%  21.46%
+========== ======= =======
+
+The only broken rule is TM2.c again. On that layout sign-off reads setup +0.296 ns (base) and +0.270 ns (guard)
+and hold +0.052 ns. Taking the estimate above of 0.20 ns of setup and 0.01 ns of hold for the fill, which was
+not measured again on this layout, leaves about +0.10 ns and +0.07 ns of setup and +0.04 ns of hold.

@@ -27,4 +27,6 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 013 run H2                      eco        +0.206  0        -0.012  136      0     107,441  2.29
 013 run H3 (route stage's own)  route      +0.42   0        +0.04   114      0     107,441  2.29
 013 run H4                      eco        +0.296  0        +0.052  165      0     107,441  2.29
+014 base revision               sign-off   +0.296  0        +0.052  165      0     107,441  2.29
+014 guard revision              sign-off   +0.270  0        +0.052  165      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
