@@ -504,16 +504,16 @@ The ``reg_clk`` tree serves 87 flops in the north strip, and its pin lies next t
 The clock check (``make check-clock``) holds the routed tree to the targets below. Skew is the spread of the
 registers' ``clk`` arrivals, and it is kept to a tenth of the period, since port budgets count from the mean
 arrival. Insertion delay is that mean, kept to half the period. The measured column is the final layout of the
-*Closure and the first sign-off run* record.
+*Sign-off of both revisions* record.
 
 =============================== ========================== ====================================
 Item                            Target                     Measured
 =============================== ========================== ====================================
-skew, slow / fast corner        at most 0.65 ns            0.489 / 0.358 ns
-insertion delay, slow / fast    at most 3.25 ns            2.301 / 1.055 ns
-macro lead on the mean, slow    0.8 to 1.2 ns              0.849 to 1.008 ns
-tree fanout                     at most 8                  8, over 2,472 nets
-leaves of fanout 7 by eq_regctl at least 4 within 50 um    28
+skew, slow / fast corner        at most 0.65 ns            0.224 / 0.112 ns
+insertion delay, slow / fast    at most 3.25 ns            2.462 / 1.101 ns
+macro lead on the mean, slow    0.8 to 1.2 ns              1.002 to 1.063 ns
+tree fanout                     at most 8                  8, over 2,504 nets
+leaves of fanout 7 by eq_regctl at least 4 within 50 um    26
 =============================== ========================== ====================================
 
 Timing budgets
