@@ -596,7 +596,8 @@ The false paths cut only hold, between the asynchronous clocks and from the asyn
 maximum delays keep those paths within one main period.
 
 The path exceptions cover 1,200 endpoints in ``func`` and 24,352 in ``shift``. The constraint checks of the
-sign-off command count these 25,552 of the 78,417 timed endpoints of both modes on the same layout.
+sign-off command count these 25,552 of the 78,417 timed endpoints of both modes on the same layout, and the
+same on the signed-off layout of commit 2385b53.
 
 Guard revision
 --------------
