@@ -84,7 +84,7 @@ Open:
   each revision's views to its own layout, but does not compare the two revisions' views with each other. The
   views' SPEF and timing models come from the layout tool's extraction with the same rules file that sign-off
   reads, but that extraction reads the worst setup about 0.12 ns better than sign-off's (runs/012). The views
-  also count the `clk` port budgets from a register that arrives up to 0.04 ns ahead of the mean (integration
+  also count the `clk` port budgets from a register that arrives up to 0.03 ns after the mean (integration
   notes, "What has not been run").
 - Fill and timing. Timing was extracted without the fill. An estimate with grounded fill takes about 0.20 ns
   of setup and 0.01 ns of hold, which the slacks above cover with about 0.1 ns to spare (runs/012). No sign-off
