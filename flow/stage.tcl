@@ -84,6 +84,7 @@ proc layout_settings {} {
 
 proc write_stage {stage} {
   global build design
+  if {[llength [[ord::get_db_block] getRegions]]} { report_region_strays }
   file mkdir $build/$stage
   write_db [stage_database $stage]
   write_def $build/$stage/$design.def
@@ -95,8 +96,24 @@ proc write_stage {stage} {
 # its neighbours are in. Unplaced cells are taken in rounds, so that a gate whose neighbours
 # have no group yet follows them, and a cell left without any joins its lane, or else the
 # register strip.
+#
+# A repair can move a buffer far from its old sinks and out of its group's region, and
+# legalization would then pull it back inside, up to millimetres from its load. A buffer or
+# inverter that stands wholly outside its group's region is first taken out of the group, so
+# that it joins the region it stands in.
 proc join_regions {} {
   set block [ord::get_db_block]
+  set regrouped 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![$inst isPlaced] || ![is_buffer $inst]} continue
+    if {[outside_region $inst [$group getRegion]]} {
+      $group removeInst $inst
+      incr regrouped
+    }
+  }
+  puts "regions: $regrouped buffers stood wholly outside their group's region and were regrouped"
+
   set joined 0
   set waiting {}
   foreach inst [$block getInsts] {
@@ -131,6 +148,31 @@ proc join_regions {} {
     incr joined
   }
   puts "regions: $joined cells joined a group"
+}
+
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
+}
+
+proc outside_region {inst region} {
+  set box [$inst getBBox]
+  foreach boundary [$region getBoundaries] {
+    if {[$box xMax] > [$boundary xMin] && [$box xMin] < [$boundary xMax]
+        && [$box yMax] > [$boundary yMin] && [$box yMin] < [$boundary yMax]} { return 0 }
+  }
+  return 1
+}
+
+# Buffers and inverters left wholly outside their group's region after legalization.
+proc report_region_strays {} {
+  set strays 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![is_buffer $inst]} continue
+    if {[outside_region $inst [$group getRegion]]} { incr strays }
+  }
+  puts "regions: $strays buffers stand wholly outside their group's region"
 }
 
 # The group that most of a cell's neighbours belong to, or nothing.
