@@ -51,6 +51,22 @@ set asynchronous_inputs {rst_n reg_rst_n}
 set clock_gate_cell sg13g2_slgcp_1
 set port_buffer_cell sg13g2_buf_1
 
+# spare cells
+set spare_pitch 210.0
+set spare_row_width 30.0
+set spare_cells {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_a21oi_1   1
+  sg13g2_a21o_1    1
+  sg13g2_o21ai_1   1
+  sg13g2_mux2_1    1
+  sg13g2_xor2_1    1
+  sg13g2_inv_1     2
+  sg13g2_buf_1     2
+}
+
 # grid
 set rail_width 0.44
 set strap_layer TopMetal1

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 read_stage global $func_sdc
+source [file join [file dirname [info script]] spares.tcl]
 
 set block [ord::get_db_block]
 set scan_cells [dict values $scan_twins]
