@@ -320,6 +320,45 @@ buffers, so it covers up to 64 flops. Each tap has a gate of its own, which give
 the register units, 90 in all at two lanes. Two gates cover more than 64 flops, the delay line's (768) and the
 decision history's (96), and need buffer levels of their own below them.
 
+Spare cells
+-----------
+
+Spare cells are placed for metal-only changes to the logic that is most likely to change: the lane
+controller's enables, the update gating and the register controller's decode. They stand in clusters of 20
+cells, each able to build a registered enable with its gating term or a small decode.
+
+==================  =====  =============================================================
+Cell                Count  Use
+==================  =====  =============================================================
+``sdfrbpq_1``       2      a register with reset, for a missed enable or pipeline stage
+``nand2_1``         2      enables and decode terms
+``nor2_1``          2      enables and decode terms
+``a21oi_1``         1      gating term, AND-OR with inverted output
+``a21o_1``          1      gating term, AND-OR
+``o21ai_1``         1      gating term, OR-AND with inverted output
+``mux2_1``          1      a hold loop or a select in the decode
+``xor2_1``          1      a compare or a polarity change
+``inv_1``           2      polarity
+``buf_1``           2      a repeater for a rewired net
+``tielo``           4      the 28 inputs held low, at most eight each
+``tiehi``           1      the two flops' resets
+==================  =====  =============================================================
+
+Each lane band holds a grid of five by five clusters, at the band's width and height divided by five (about
+193 um by 222 um). One more cluster stands at the centre of the placed cells of each ``eq_lane_ctrl`` and one
+at that of ``eq_regctl``. At two lanes that gives 53 clusters and 1,060 cells, 1.0% of the block's cells. Each
+cluster joins the placement group of the region that it stands in.
+
+The clusters are created after global placement and before the chains are stitched, and detailed placement
+legalizes them with the other cells. Gate inputs are tied low, outputs are left open, and the gates and ties
+are set dont_touch so that no repair removes or resizes them. The flops cannot be set dont_touch, because the
+clock tree builder does not connect a dont_touch sink. They are ordinary sinks of the ungated ``clk`` instead,
+with D tied low, RESET_B tied high and SCE on ``scan_en``, and they are stitched into the chains of their lane,
+so scan tests them and a change only rewires D, Q and RESET_B. The flops of ``eq_regctl`` run on a gated
+``clk``, and its spare flops take ``clk`` ahead of the gate. Its cluster's flops join the chains of lane 0,
+like the other main-domain flops of the north strip. The spare flops add 54 flops to the chains of lane 0 and
+52 to those of lane 1.
+
 Floorplan
 ---------
 

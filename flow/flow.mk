@@ -8,7 +8,8 @@ FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES) tools/tools.mk $(FL
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth floorplan scan grid global stitch place cts route eco final gds views picture final-picture readme-picture check-floorplan FORCE
+.PHONY: synth floorplan scan grid global stitch place cts route eco final gds views picture final-picture readme-picture spares-picture \
+  check-floorplan FORCE
 
 # content stamps
 # A step runs again only when the content of an input changes. Its stamp holds the inputs'
@@ -188,3 +189,15 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 # the README's picture, from the routed layout
 readme-picture: $(FINAL).png
 	convert $< -resize 480x -colors 64 doc/img/layout.png
+
+# The viewer cannot mark cells without its window, so each spare cluster is circled on the
+# routed layout's picture by its first flop, from the DEF. The picture holds the die at its
+# middle at 2.5 um a pixel.
+spares-picture: $(FINAL).png $(FINAL).def
+	awk -v w=$$(identify -format %w $<) -v h=$$(identify -format %h $<) -v res=2.5 ' \
+	  $$1 == "UNITS" { unit = $$4 } \
+	  $$1 == "DIEAREA" { ox = (w - $$7 / unit / res) / 2; oy = (h + $$8 / unit / res) / 2 } \
+	  $$1 == "-" && $$2 ~ /^spare_.*_sdfrbpq_1_0$$/ { x = ox + $$7 / unit / res; y = oy - $$8 / unit / res; \
+	    printf "circle %d,%d %d,%d ", x, y, x + 7, y }' $(FINAL).def > $(BUILD)/final/spares.draw
+	convert $< -fill none -stroke red -strokewidth 3 -draw "$$(cat $(BUILD)/final/spares.draw)" \
+	  -resize 480x -colors 64 doc/img/spares.png
