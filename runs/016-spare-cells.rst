@@ -6,7 +6,7 @@ chains are stitched (``flow/spares.tcl``, sourced by the stitch stage). Each lan
 five clusters, and one more cluster stands beside each lane controller and the register controller. Gates and
 ties are dont_touch. The 106 spare flops are sinks of the ungated ``clk`` and are stitched into their lane's
 chains, so the clock tree counted 13,253 sinks on ``clk`` where it had 13,147. The chains of lane 0 grew from
-1,653 and 1,631 flops to 1,666 or 1,667, those of lane 1 from 1,631 or 1,632 to 1,644 or 1,645, and the register chain
+1,653 flops to 1,666 or 1,667, those of lane 1 from 1,631 or 1,632 to 1,644 or 1,645, and the register chain
 kept its 87.
 
 Results
