@@ -21,12 +21,14 @@ rails ending at the keep-out        971.52 um       974.88 um
 check_power_grid, VDD and VSS       connected       connected
 global route overflow (route stage) 165 tracks      133 tracks
 worst setup / hold (route stage)    +0.46 / +0.05   +0.46 / +0.06
+worst setup / hold (ECO stage)      +0.62 / +0.05   +0.63 / +0.06
+router DRC faults (ECO stage)       0               0
 =================================== =============== ===============
 
 What was not run
 ----------------
 
-The ECO stage was still running when this record was written, so its timing, the sign-off checks (grid, ir,
-power and routing) and the IR drop on the new layout were not read, and the kit's DRC was not run. The new
+The flow ran from the grid stage to the final DEF, but the sign-off checks (grid, ir, power and routing) were
+not run on it, so the IR drop of the new layout is not known yet, and the kit's DRC was not run either. The new
 stacks close most of the Metal2 to Metal5 tracks of the keep-out strip at every other row, which the router's
 count of DRC faults and the overflow above should be watched for.

@@ -29,5 +29,5 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 013 run H4                      eco        +0.296  0        +0.052  165      0     107,441  2.29
 014 base revision               sign-off   +0.296  0        +0.052  165      0     107,441  2.29
 014 guard revision              sign-off   +0.270  0        +0.052  165      0     107,441  2.29
-019 strap vias (route stage's)  route      +0.46   0        +0.06   133      n/a   107,441  2.29
+019 strap vias (route stage's)  route      +0.46   0        +0.06   133      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
