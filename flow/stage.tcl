@@ -151,7 +151,7 @@ proc join_regions {} {
 }
 
 proc is_buffer {inst} {
-  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
 }
 
