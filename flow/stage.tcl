@@ -169,7 +169,7 @@ proc report_region_strays {} {
   set strays 0
   foreach inst [[ord::get_db_block] getInsts] {
     set group [$inst getGroup]
-    if {$group eq "NULL" || ![is_buffer $inst]} continue
+    if {$group eq "NULL" || ![$inst isPlaced] || ![is_buffer $inst]} continue
     if {[outside_region $inst [$group getRegion]]} { incr strays }
   }
   puts "regions: $strays buffers stand wholly outside their group's region"
