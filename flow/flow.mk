@@ -82,16 +82,22 @@ $(eval $(call fill,$(FINAL).gds,$(BUILD)/fill))
 
 gds: $(FILLED)
 
-# hand-off views: the abstract, parasitics, constraints and pin order from one session, a
-# timing model for each corner and mode from a session of its own, and copies of the filled
-# layout and the netlist, so that one folder holds all that the chip receives
+# hand-off views: the parasitics of each corner from one extraction, the abstract,
+# constraints and pin order from one session, a timing model for each corner and mode from a
+# session of its own, and copies of the filled layout and the netlist, so that one folder
+# holds all that the chip receives
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 
-# views of one revision: name, database, folder, filled layout, netlist
+# The router's extraction reads the median net's capacitance 8% over sign-off's extraction,
+# which OpenROAD's reproduces exactly, so the views are extracted with OpenROAD.
+EXTRACT := openroad -exit -no_splash -threads $(THREADS)
+
+# views of one revision: name, database, folder, filled layout, netlist, DEF
 define views
 $(1)_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(3)/$(DESIGN)_$(corner)_$(mode).lib))
-$(1)_LAYOUT := $(3)/$(DESIGN).lef $(3)/$(DESIGN).spef $(3)/$(DESIGN).func.sdc $(3)/$(DESIGN).shift.sdc $(3)/$(DESIGN).pins.csv
+$(1)_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(3)/$(DESIGN)_$(corner).spef)
+$(1)_LAYOUT := $(3)/$(DESIGN).lef $(3)/$(DESIGN).func.sdc $(3)/$(DESIGN).shift.sdc $(3)/$(DESIGN).pins.csv
 $(1)_COPIES := $(3)/$(DESIGN).gds $(3)/$(DESIGN).v
 
 $(3)/$(DESIGN).gds: $(4)
@@ -102,19 +108,25 @@ $(3)/$(DESIGN).v: $(5)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(3)/inputs.md5: flow/views.tcl $(FLOW_COMMON) $(2) FORCE
+$(3)/parasitics.md5: flow/parasitics.tcl flow/settings.tcl tools/tools.mk $(6) FORCE
+	$$(stamp)
+
+$$($(1)_PARASITICS) &: $(3)/parasitics.md5
+	$$(call logged,FLOW_VIEW_DEF=$(6) FLOW_VIEW_FOLDER=$(3) $(EXTRACT) flow/parasitics.tcl,$(3)/parasitics.log)
+
+$(3)/inputs.md5: flow/views.tcl $(FLOW_COMMON) $(2) $$($(1)_PARASITICS) FORCE
 	$$(stamp)
 
 $$($(1)_LAYOUT) &: $(3)/inputs.md5
 	$$(call logged,FLOW_VIEW=layout FLOW_VIEW_DATABASE=$(2) FLOW_VIEW_FOLDER=$(3) $(PNR) flow/views.tcl,$(3)/layout.log)
 
-$(3)/$(DESIGN)_%.lib: $(3)/$(DESIGN).spef
+$(3)/$(DESIGN)_%.lib: $(3)/$(DESIGN).func.sdc
 	$$(call logged,FLOW_VIEW=$$* FLOW_VIEW_DATABASE=$(2) FLOW_VIEW_FOLDER=$(3) $(PNR) flow/views.tcl,$(3)/$$*.log)
 endef
 
-$(eval $(call views,BASE_VIEWS,$(FINAL).odb,$(BUILD)/views,$(FILLED),$(FINAL).v))
+$(eval $(call views,BASE_VIEWS,$(FINAL).odb,$(BUILD)/views,$(FILLED),$(FINAL).v,$(FINAL).def))
 
-views: $(BASE_VIEWS_COPIES) $(BASE_VIEWS_LAYOUT) $(BASE_VIEWS_MODELS)
+views: $(BASE_VIEWS_COPIES) $(BASE_VIEWS_PARASITICS) $(BASE_VIEWS_LAYOUT) $(BASE_VIEWS_MODELS)
 
 # guard revision
 # The patch in eco/ is applied to a copy of the RTL, which synthesis builds for the
@@ -124,7 +136,7 @@ GUARD_LAYOUT := $(GUARD)/layout/$(DESIGN)
 GUARD_RTL := $(patsubst rtl/%,$(GUARD)/src/rtl/%,$(RTL))
 GUARD_MAKE = $(MAKE) --no-print-directory BUILD=$(GUARD) RTL="$(GUARD_RTL)" REVISION=guard
 
-.PHONY: guard-rtl guard-synth guard guard-gds guard-views guard-checks
+.PHONY: guard-rtl guard-synth guard guard-gds guard-views guard-checks commit-views
 
 # the guard revision's own build runs the base rules on its copy
 ifndef REVISION
@@ -162,9 +174,19 @@ $(eval $(call fill,$(GUARD_LAYOUT).gds,$(GUARD)/fill))
 
 guard-gds: $(GUARD_FILLED)
 
-$(eval $(call views,GUARD_VIEWS,$(GUARD_LAYOUT).odb,$(GUARD)/views,$(GUARD_FILLED),$(GUARD_LAYOUT).v))
+$(eval $(call views,GUARD_VIEWS,$(GUARD_LAYOUT).odb,$(GUARD)/views,$(GUARD_FILLED),$(GUARD_LAYOUT).v,$(GUARD_LAYOUT).def))
 
-guard-views: $(GUARD_VIEWS_COPIES) $(GUARD_VIEWS_LAYOUT) $(GUARD_VIEWS_MODELS)
+guard-views: $(GUARD_VIEWS_COPIES) $(GUARD_VIEWS_PARASITICS) $(GUARD_VIEWS_LAYOUT) $(GUARD_VIEWS_MODELS)
+
+# The small views of a release are committed under views/, each revision in a folder of its own.
+# They carry the build's own marking line, so the committed files equal the built ones.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).func.sdc $(DESIGN).shift.sdc $(DESIGN).pins.csv \
+  $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(corner)_$(mode).lib))
+
+commit-views: views guard-views
+	@mkdir -p views/base views/guard
+	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/base/
+	cp $(addprefix $(GUARD)/views/,$(COMMITTED_VIEWS)) views/guard/
 
 # the project's own checks on the guard revision's routed netlist and tree
 guard-checks: guard guard-synth
