@@ -3,7 +3,10 @@ import csv
 import filecmp
 import os
 import re
+import shlex
+import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 import klayout.db as db
 
@@ -15,6 +18,12 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--layer-map", required=True, help="the platform's map of LEF layers to GDS layers")
 parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+parser.add_argument("--timer", help="command line of the timer that times the port paths; none leaves them out")
+parser.add_argument("--work", help="folder for the port timing sessions")
+parser.add_argument("--jobs", type=int, default=6, help="timing sessions run side by side")
+parser.add_argument("--tolerance", type=float, default=0.02, help="largest model-to-layout slack difference, ns")
+parser.add_argument("--asynchronous", nargs="*", default=[],
+                    help="ports whose bound ignores the clock latency, reported but not compared")
 args = parser.parse_args()
 
 VOLTAGES = {"slow": 1.08, "typical": 1.20, "fast": 1.32}
@@ -51,12 +60,14 @@ if text is not None:
     item("netlist copy", os.path.isfile(args.netlist) and filecmp.cmp(netlist, args.netlist, shallow=False),
          f"same as {args.netlist}")
 ports = {}
+buses = []
 if text is not None:
     module = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\b.*?;(.*?)\bendmodule", text, re.S)
     if module:
         for direction, high, low, names in re.findall(
                 r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(1), re.M):
             width = (int(high), int(low)) if high else None
+            buses += [(direction, width, part.strip()) for part in names.split(",")]
             for name in expand([part.strip() for part in names.split(",")], width):
                 ports[name] = direction
 item("netlist ports", len(ports) > 0, f"{len(ports)} signal ports of {args.top}")
@@ -213,6 +224,71 @@ for mode in args.modes:
     item(f"{mode} corner delays", ordered, "sym_valid[0] clock to output, latest: "
          + ", ".join(f"{corner} {delay:.3f} ns" if delay is not None else f"{corner} none"
                      for corner, delay in zip(args.corners, delays)))
+
+# port paths of each model against the routed netlist with its corner's parasitics
+def port_slacks(kind, corner, mode, wrapper):
+    out = os.path.join(args.work, f"{kind}_{corner}_{mode}.tsv")
+    log = os.path.join(args.work, f"{kind}_{corner}_{mode}.log")
+    environment = dict(os.environ, CHECK_KIND=kind, CHECK_CORNER=corner, CHECK_MODE=mode,
+                       CHECK_VIEWS=args.views, CHECK_WRAPPER=wrapper, CHECK_OUT=out)
+    if os.path.exists(out):
+        os.remove(out)
+    with open(log, "w") as handle:
+        status = subprocess.run(shlex.split(args.timer) + ["scripts/port_timing.tcl"], env=environment,
+                                stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not os.path.isfile(out):
+        return None
+    slacks = {}
+    with open(out) as handle:
+        for line in handle:
+            port, direction, side, slack = line.rstrip("\n").split("\t")
+            slacks[(port, side)] = None if slack in ("", "INF", "-INF", "inf") or abs(float(slack)) > 1e20 else float(slack)
+    return slacks
+
+
+if args.timer:
+    os.makedirs(args.work, exist_ok=True)
+    wrapper = os.path.join(args.work, "wrapper.v")
+    with open(wrapper, "w") as handle:
+        names = [name for _, _, name in buses]
+        handle.write(f"module {args.top}_wrapper ({', '.join(names)});\n")
+        for direction, width, name in buses:
+            handle.write(f"  {direction} {f'[{width[0]}:{width[1]}] ' if width else ''}{name};\n")
+        handle.write(f"  {args.top} block ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+    sessions = [(kind, corner, mode) for corner in args.corners for mode in args.modes for kind in ("layout", "model")]
+    with ThreadPoolExecutor(args.jobs) as pool:
+        results = dict(zip(sessions, pool.map(lambda session: port_slacks(*session, wrapper), sessions)))
+    for corner in args.corners:
+        for mode in args.modes:
+            layout, model = results[("layout", corner, mode)], results[("model", corner, mode)]
+            name = f"{args.top}_{corner}_{mode} ports"
+            if layout is None or model is None:
+                item(name, False, f"no port timing, see {args.work}/{'layout' if layout is None else 'model'}_{corner}_{mode}.log")
+                continue
+            worst = (0.0, "")
+            optimistic = []
+            unchecked = []
+            for key, slack in sorted(layout.items()):
+                other = model.get(key)
+                if slack is None:
+                    continue
+                if key[0] in args.asynchronous:
+                    print(f"note {name:30s} {key[0]} {key[1]}: model {other if other is None else f'{other:.3f}'}, "
+                          f"layout {slack:.3f} ns, not compared")
+                    continue
+                if other is None:
+                    unchecked.append(f"{key[0]} {key[1]}")
+                    continue
+                difference = other - slack
+                if abs(difference) > abs(worst[0]):
+                    worst = (difference, f"{key[0]} {key[1]}")
+                if abs(difference) > args.tolerance:
+                    optimistic.append(f"{key[0]} {key[1]} {difference:+.3f}")
+            timed = sum(slack is not None and key[0] not in args.asynchronous for key, slack in layout.items())
+            item(name, not optimistic and not unchecked,
+                 f"{timed} port checks, model minus layout slack at most {worst[0]:+.3f} ns ({worst[1] or 'none'})"
+                 + (f", {len(optimistic)} beyond {args.tolerance} ns: {optimistic[:3]}" if optimistic else "")
+                 + (f", {len(unchecked)} untimed in the model: {unchecked[:3]}" if unchecked else ""))
 
 # pin order
 path = os.path.join(args.views, f"{args.top}.pins.csv")

@@ -75,18 +75,30 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v scripts/scan_chains.py scripts/s
 equiv: equiv-$(NETLIST_STAGE)
 
 # hand-off views against the routed layout and each other: pins, directions, outline, each corner's own
-# delays, timing arcs at the ports, the pin order, and the filled GDS's outline, pins and fill
-.PHONY: check-views guard-check-views
+# delays, the port paths of every model against the routed netlist with its corner's parasitics, the pin
+# order, and the filled GDS's outline, pins and fill
+# rst_n and reg_rst_n are bounded without the clock latency, which a model can't hold, so their paths
+# are reported but not compared.
+.PHONY: check-views guard-check-views check-views-revisions
 
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+VIEW_CHECK_OPTIONS := --top $(DESIGN) --layer-map $(LAYER_MAP) --timer "$(PNR)" --jobs 6 --asynchronous rst_n reg_rst_n
 
-check-views: views scripts/check_views.py
-	python3 scripts/check_views.py $(BUILD)/views --netlist $(FINAL).v --def $(FINAL).def --top $(DESIGN) \
-	  --layer-map $(LAYER_MAP)
+check-views: views scripts/check_views.py scripts/port_timing.tcl
+	python3 scripts/check_views.py $(BUILD)/views --netlist $(FINAL).v --def $(FINAL).def \
+	  --work $(BUILD)/check-views $(VIEW_CHECK_OPTIONS)
 
-guard-check-views: guard-views scripts/check_views.py
-	python3 scripts/check_views.py $(GUARD)/views --netlist $(GUARD_LAYOUT).v --def $(GUARD_LAYOUT).def --top $(DESIGN) \
-	  --layer-map $(LAYER_MAP)
+guard-check-views: guard-views scripts/check_views.py scripts/port_timing.tcl
+	python3 scripts/check_views.py $(GUARD)/views --netlist $(GUARD_LAYOUT).v --def $(GUARD_LAYOUT).def \
+	  --work $(GUARD)/check-views $(VIEW_CHECK_OPTIONS)
+	@$(MAKE) --no-print-directory check-views-revisions
+
+# The guard revision keeps the base revision's abstract and pin order.
+check-views-revisions: views guard-views
+	@status=0; for view in $(DESIGN).lef $(DESIGN).pins.csv; do \
+	  if cmp -s $(BUILD)/views/$$view $(GUARD)/views/$$view; then echo "pass revisions $$view equal"; \
+	  else echo "FAIL revisions $$view differs between $(BUILD)/views and $(GUARD)/views"; status=1; fi; done; \
+	if [ $$status -eq 0 ]; then echo "VIEWS REVISIONS PASS"; else echo "VIEWS REVISIONS FAIL"; exit 1; fi
 
 # endpoints that each exception of the constraints covers on the last netlist, in each mode
 EXCEPTION_NETLIST ?= $(BUILD)/$(NETLIST_STAGE)/$(DESIGN).v
