@@ -80,6 +80,23 @@ scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "held by the tester for the whole of each mode"
 
+# the small views committed for the release, as make commit-views copies them
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/base/*.csv"
+built = "build/views/*.csv"
+
 # the extra rules of the kit's deck take over an hour on this die, and a release leaves them out above
 # 10,000 cells
 [decks]

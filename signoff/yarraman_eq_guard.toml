@@ -96,6 +96,23 @@ scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "held by the tester for the whole of each mode"
 
+# the small views committed for the release, as make commit-views copies them
+[[rebuilt]]
+committed = "views/guard/*.lef"
+built = "build/guard/views/*.lef"
+
+[[rebuilt]]
+committed = "views/guard/*.lib"
+built = "build/guard/views/*.lib"
+
+[[rebuilt]]
+committed = "views/guard/*.sdc"
+built = "build/guard/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/guard/*.csv"
+built = "build/guard/views/*.csv"
+
 # the extra rules of the kit's deck take over an hour on this die, and a release leaves them out above
 # 10,000 cells
 [decks]
