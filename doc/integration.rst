@@ -218,9 +218,8 @@ The timing models carry the insertion delay of both clocks as clock-tree-path ar
 
 Sign-off extracts the layout at each corner with its own rules and reads the registers' mean arrival later than the
 table does, ``clk`` at 2.677, 1.721 and 1.173 ns (about 7 to 9% later) and ``reg_clk`` at 0.877, 0.559 and
-0.370 ns at the slow, typical and fast corners. The views' SPEF and timing models come from the flow's
-extraction, as the table does. Until the two extractions are reconciled, the chip should carry the difference,
-0.215 ns at the slow corner, as margin on the ``clk`` ports. Sign-off also finds the 144 registers at the ``clk``
+0.370 ns at the slow, typical and fast corners. The views' SPEF and timing models come from sign-off's
+extraction and scaling, so their insertion delays follow sign-off's figures rather than the table's. Sign-off also finds the 144 registers at the ``clk``
 ports within 0.108 ns of the mean at the slow corner, and the 81 at the ``reg_clk`` ports within 0.003 ns.
 
 The budgets outside the block count from the clock edge at the block's mean register arrival. The constraints
@@ -317,14 +316,18 @@ LEF abstract             outline, signal pins, the supply straps as VDD and VSS 
                          obstructions over the whole outline on Metal1 to TopMetal1 outside the pins
 Liberty timing model     one file a corner and mode, at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
                          fast (1.32 V, -40 C), in ``func`` and ``shift``, each written in a session with
-                         one corner loaded, so that no corner's delays leak into another's
+                         one corner loaded and that corner's SPEF, so that no corner's delays leak into
+                         another's
 netlist                  the routed Verilog netlist, with the SRAMs as instances of the kit's macro
-SPEF                     the routed parasitics at nominal RC, without the fill, from the platform's
-                         ``rcx_patterns.rules``, an identical copy of the kit's ``IHP_rcx_patterns.rules``
-                         that sign-off reads. Sign-off's max RC (slow) and min RC (fast) are its
-                         capacitance times 1.12 and 0.88.
-SDC                      the block's constraints for ``func`` and ``shift`` as the routed layout reads them,
-                         with the port budgets referred to the clock tree's mean arrival
+SPEF                     the routed parasitics without the fill, one file a corner
+                         (``yarraman_eq_slow.spef``, ``_typical``, ``_fast``), from one extraction
+                         with the kit's ``IHP_rcx_patterns.rules`` and the LEF's cut resistances.
+                         The slow and fast files scale ground and coupling capacitance by 1.12 and
+                         0.88 and keep the resistance. They equal sign-off's three SPEFs of the
+                         same layout net for net.
+SDC                      the block's constraints for ``func`` and ``shift`` as the routed layout reads them
+                         at the slow corner, with the port budgets referred to the register nearest the
+                         mean of the extracted clock arrivals
 pin order                each signal pin with its edge, position and coordinates, the west edge from
                          north to south, then the north edge from west to east
 ======================== ================================================================================
@@ -333,6 +336,23 @@ The timing models are written from the constraints without the driving cell on t
 otherwise be counted into every arc from a port. The chip's own timing adds its drivers. ``make guard-views``
 builds the guard revision's views, its filled GDS and netlist among them, into ``build/guard/views/``.
 ``make check-views`` and ``make guard-check-views`` hold each revision's views to its own routed netlist and DEF.
+The check also times every port path of each model at each corner and mode, in a wrapper of one instance, and
+through the routed netlist with that corner's SPEF, under the same constraints, and requires each setup and
+hold slack to agree within 0.02 ns. Both sessions count the port budgets from the clock port's edge, since a
+model has no register to refer them to. ``make guard-check-views`` also requires the two revisions' LEF abstracts
+and pin-order views to be equal files. The small views of a release are committed under ``views/`` by ``make
+commit-views``, and sign-off holds them equal to the built ones.
+
+============ ====================================== ==============================================
+Corner       Router's nominal-RC model, release 1.0 Per-corner model, worst difference
+============ ====================================== ==============================================
+slow         up to 0.607 ns optimistic              0.006 ns pessimistic, none optimistic
+typical      up to 0.379 ns optimistic              0.001 ns pessimistic, none optimistic
+fast         up to 0.260 ns optimistic              0.001 ns pessimistic, none optimistic
+============ ====================================== ==============================================
+
+The figures are the same in ``func`` and ``shift`` and hold for the layout of commit 9822dd4 (*Views per
+corner* run record).
 
 What has not been run
 ---------------------
@@ -343,20 +363,20 @@ What has not been run
 * The views check compares pin names and directions and the outline with the netlist and DEF, and holds the
   netlist copy to the routed netlist byte for byte. It holds the filled GDS to the LEF abstract: the outline,
   every pin shape and its label, fill present on each of Metal1 to TopMetal1, and no shape on TopMetal2. It
-  checks each timing model's voltage, cell name and the presence of its output arcs and of setup and hold at the
-  demodulator and register inputs, the order of one clock-to-output delay across the corners, and the order of
-  the west edge in the pin-order view. It does not check the LEF's pin and strap geometry or its obstructions
-  against the DEF, the order and coordinates of the north edge, or any timing model's values against the flat
-  timing of the layout (port arcs, clock-tree-path arcs and the scan ports' arcs among them), and it does not
-  read the SPEF or the written SDC. It does not compare the two revisions' views with each other. Their LEF
-  abstracts and pin-order views are identical files in the build of commit 2385b53, but no check holds them so.
-* The SPEF and the timing models come from the flow's single extraction model, and neither has been compared
-  with sign-off's timing at its own corner extractions.
-* The views' sessions read the constraints before the parasitics, so ``at_mean_arrival`` chooses the reference
-  register of the port budgets on unextracted arrivals. The ``clk`` references of the table's Reference column
-  arrive 0.020 to 0.032 ns after the mean, so the views count the ``clk`` budgets from an edge up to 0.032 ns
-  later than the mean. The written SDC names ``g_lane[1].u_lane.u_store.g_launch[2].taps_dfe``, the slow
-  corner's reference, and at the typical and fast corners the reference is another register.
+  times every port of each timing model against the routed netlist with its corner's SPEF. It does not check
+  the LEF's pin and strap geometry or its obstructions against the DEF, the order and coordinates of the north
+  edge, the models' clock-tree-path arcs, or the written SDC.
+* ``rst_n`` and ``reg_rst_n`` are bounded in the constraints by 6.5 ns without the clock latency. A model cannot
+  hold that, and its arcs at these two ports count the internal clock latency, so they read up to 2.85 ns
+  (slow, ``rst_n``) better than the netlist. The views check reports them and does not compare them.
+* The port timing of the views check counts the budgets from the clock port's edge, not from the reference
+  register of the written SDC. The chip must feed the block's ``clk`` earlier than its own registers by the
+  mean arrival of the table above.
+* The written SDC chooses the reference register on the slow corner's extracted arrivals
+  (``g_lane[0].u_lane.u_store.write_hold[238]`` for ``clk`` in the base revision), and each model on its own
+  corner's. The reference's offset from the mean has not been measured on the extracted arrivals.
+* The views committed under ``views/`` were built from the layout of commit 9822dd4, which will change before
+  release 1.1, and must be built again from the final layout.
 * The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
   been analysed. Power was computed at the typical corner on the workload run alone.
 * Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode
