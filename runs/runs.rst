@@ -31,4 +31,5 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 014 guard revision              sign-off   +0.270  0        +0.052  165      0     107,441  2.29
 016 spare cells (eco stage's)   eco        +0.617  0        +0.038  118      n/a   107,441  2.29
 019 strap vias (route stage's)  route      +0.46   0        +0.06   133      0     107,441  2.29
+017 views per corner            views      +0.296  0        +0.052  165      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
