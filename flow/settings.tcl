@@ -96,3 +96,10 @@ set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $kit/rcx_patterns.rules
+
+# timing with fill
+# The filled layout is timed with sign-off's extraction, the kit's pattern rules with each
+# cut's resistance from the technology LEF, and its corners, which scale capacitance alone.
+set fill_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set fill_via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set fill_cap_scale {slow 1.12 typical 1.0 fast 0.88}
