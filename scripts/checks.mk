@@ -135,3 +135,32 @@ density: $(FILLED)
 
 guard-density: $(GUARD_FILLED)
 	$(call density_run,$(GUARD_FILLED),$(GUARD)/density)
+
+# timing of each revision's filled layout: the fill from the filled GDS is put into a copy of
+# the routed DEF, extracted as grounded metal and timed at every corner and mode, each in a
+# session of its own; run with make -j 6
+FILL_TIMER := openroad -exit -no_splash
+FILL_TIMING_STEPS := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner)_$(mode)))
+
+# name, routed DEF, filled layout, folder
+define fill_timing
+$(4)/inputs.md5: flow/fill_def.py flow/fill_timing.tcl $(FLOW_COMMON) $(2) $(3) FORCE
+	$$(stamp)
+
+$(4)/$(DESIGN).def: $(4)/inputs.md5
+	$$(call logged,$(STREAM) flow/fill_def.py -rd gds_file=$(3) -rd def_file=$(2) -rd filled_file=$$@,$(4)/fill_def.log)
+
+$(4)/layout.odb $(4)/slow.spef $(4)/typical.spef $(4)/fast.spef &: $(4)/$(DESIGN).def
+	$$(call logged,FLOW_FILL_STEP=extract FLOW_FILL_FOLDER=$(4) FLOW_FILL_DEF=$$< FLOW_FILL_SHAPES=1 $(FILL_TIMER) -threads $(THREADS) flow/fill_timing.tcl,$(4)/extract.log)
+
+$(4)/%.slack: $(4)/layout.odb $(4)/slow.spef
+	$$(call logged,FLOW_FILL_STEP=$$* FLOW_FILL_FOLDER=$(4) $(FILL_TIMER) -threads 1 flow/fill_timing.tcl,$(4)/$$*.log)
+
+$(1): $(foreach step,$(FILL_TIMING_STEPS),$(4)/$(step).slack)
+	python3 scripts/fill_timing_table.py $(4) $(5) | tee $(4)/table.txt; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+.PHONY: fill-timing guard-fill-timing
+
+$(eval $(call fill_timing,fill-timing,$(FINAL).def,$(FILLED),$(BUILD)/fill-timing,base))
+$(eval $(call fill_timing,guard-fill-timing,$(GUARD_LAYOUT).def,$(GUARD_FILLED),$(GUARD)/fill-timing,guard))
