@@ -44,12 +44,19 @@ base     typical func   +1.8009      +1.6091     +0.1120      +0.1112
 base     typical shift  +3.0764      +2.9849     +0.1120      +0.1112
 base     fast    func   +2.4378      +2.3127     +0.0523      +0.0471
 base     fast    shift  +4.2244      +4.1726     +0.0523      +0.0471
+guard    slow    func   +0.270       **-0.0123** n/a          +0.1908
+guard    slow    shift  n/a          +0.7737     n/a          +0.1908
+guard    typical func   n/a          +1.6081     n/a          +0.1112
+guard    typical shift  n/a          +2.9832     n/a          +0.1112
+guard    fast    func   n/a          +2.3114     +0.052       +0.0471
+guard    fast    shift  n/a          +4.1717     n/a          +0.0471
 ======== ======= ====== ============ =========== ============ ===========
 
-The figures without fill are sign-off's. The guard revision's run had extracted its filled layout (730,083
-rectangles) but not finished its timing when this record was written, so its rows are missing.
+The figures without fill are sign-off's, for the guard revision only its worst setup and hold (*Sign-off of
+both revisions* run record). The guard revision's fill has 730,083 rectangles. Both revisions fail the slow
+func setup check with the fill grounded, and every hold check keeps at least +0.047 ns.
 
-The failing path runs from the store's reset synchronizer (``u_rst_store.chain[1]``) through its fanout tree
+On both revisions the failing path runs from the store's reset synchronizer (``u_rst_store.chain[1]``) through its fanout tree
 into ``g_lane[1].u_lane.u_store.launch_data[99]``. Most of its delay is one ``sg13g2_o21ai_1`` (1.60 ns),
 which is driven by an ``sg13g2_buf_1`` on a loaded net. The fill spacing to the nets of this path was not
 examined. The proposed fix is a keep-away that the fill stage takes from the timing report: the nets of every
@@ -82,7 +89,7 @@ should come from the filled layout, or the integration notes should give these f
 Not run
 -------
 
-The guard revision's timing with fill did not finish in time. The keep-away was not implemented, and DRC and
+The guard revision's per-corner figures without fill were not run again. The keep-away was not implemented, and DRC and
 density were not run again, because no layout changed. Only the grounded bound was timed, not floating fill.
 A scratch configuration that points sign-off at a filled DEF is not committed. The checks were seen to fail on
 bad input: a timing session with no SPEF stops with ``no parasitics``, the table fails with ``missing``

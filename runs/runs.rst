@@ -30,4 +30,5 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 014 base revision               sign-off   +0.296  0        +0.052  165      0     107,441  2.29
 014 guard revision              sign-off   +0.270  0        +0.052  165      0     107,441  2.29
 018 base, with grounded fill    fill STA   -0.007  n/a      +0.047  n/a      n/a   107,441  2.29
+018 guard, with grounded fill   fill STA   -0.012  n/a      +0.047  n/a      n/a   107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
