@@ -90,8 +90,8 @@ signoff-guard-layout: guard guard-synth
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
 # (RECORD=--record writes the runs' figures into runs/signoff.csv, RELEASE=--release adds the
 # release bars)
-signoff: gds check-views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
-  guard-gds guard-check-views guard-checks guard-bench guard-bench-4state
+signoff: gds fill-timing check-views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
+  guard-gds guard-fill-timing guard-check-views guard-checks guard-bench guard-bench-4state
 	$(SIGNOFF) $(RECORD) $(RELEASE)
 	$(GUARD_SIGNOFF) $(RECORD) $(RELEASE)
 

@@ -82,6 +82,16 @@ print("fill: %d macros, none filled on %s" % (placed, ", ".join(sorted({
 if placed == 0:
     fail("no macro of %s is placed" % ", ".join(sorted(macros)))
 
+# keep-away around the wires of nets that the fill would slow too much
+keepaway = {name: pya.Region() for name in layers}
+if keepaway_file:
+    with open(keepaway_file) as handle:
+        for line in handle:
+            name, x1, y1, x2, y2 = line.split()
+            keepaway[name].insert(pya.DBox(float(x1), float(y1), float(x2), float(y2)).to_itype(dbu))
+    print("fill: keep-away on %s" % ", ".join(
+        "%s %d" % (name, region.count()) for name, region in keepaway.items() if not region.is_empty()))
+
 for name, (number, space, width, height, gap, smallest) in layers.items():
     space_dbu = round(space / dbu)
     gap_dbu = round(gap / dbu)
@@ -116,6 +126,7 @@ for name, (number, space, width, height, gap, smallest) in layers.items():
     processor.input("nofill", layout, top.cell_index(), pya.LayerInfo(number, NO_FILL))
     processor.input("inside", inside)
     processor.input("macro", macro)
+    processor.input("keepaway", keepaway[name])
     processor.input("cuts", cuts)
     processor.var("space", space_dbu)
     processor.var("gap", gap_dbu)
@@ -128,7 +139,7 @@ for name, (number, space, width, height, gap, smallest) in layers.items():
     # A corner-to-corner marker has no area and touches nothing until it is enlarged.
     processor.queue("""
       var drawn = wire + pin;
-      var free = (_tile & inside) - drawn.sized(space) - nofill - macro - cuts;
+      var free = (_tile & inside) - drawn.sized(space) - nofill - macro - keepaway - cuts;
       var kept = free.sized(1 - half).sized(half - 1).merged;
       kept = kept - kept.interacting((kept.width_check(smallest) + kept.space_check(gap)).polygons(1));
       _output(pieces, kept);

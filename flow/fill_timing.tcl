@@ -65,6 +65,19 @@ report_checks -path_delay max -format full_clock_expanded -digits 4 > $folder/$s
 report_checks -path_delay min -format full_clock_expanded -digits 4 > $folder/$step.hold.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+# nets of the paths that end within the keep-away slack, for the fill to keep clear of
+set nets {}
+foreach path [find_timing_paths -path_delay max -slack_max $::env(FLOW_FILL_KEEPAWAY_SLACK) -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+  }
+}
+set result [open $folder/$step.nets w]
+foreach net [dict keys $nets] { puts $result $net }
+close $result
+puts "fill timing: $step has [dict size $nets] nets on paths within $::env(FLOW_FILL_KEEPAWAY_SLACK) ns"
+
 set result [open $folder/$step.slack w]
 puts $result [format "%s %s %.4f %.4f" $corner $mode $setup $hold]
 close $result

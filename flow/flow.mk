@@ -69,17 +69,32 @@ $(BUILD)/gds/inputs.md5: flow/gds.py $(FINAL).def tools/tools.mk FORCE
 $(FINAL).gds: $(BUILD)/gds/inputs.md5
 	$(call logged,$(STREAM) flow/gds.py -rd def_file=$(FINAL).def -rd gds_file=$@,$(BUILD)/gds/gds.log)
 
-# metal fill of a streamed layout: layout, folder
+# metal fill of a streamed layout: layout, folder, keep-away rectangles (none for a trial)
 define fill
-$(2)/inputs.md5: flow/fill.py $(1) tools/tools.mk FORCE
+$(2)/inputs.md5: flow/fill.py $(1) $(3) tools/tools.mk FORCE
 	$$(stamp)
 
 $(2)/$(DESIGN).gds: $(2)/inputs.md5
-	$$(call logged,$(STREAM) flow/fill.py -rd gds_file=$(1) -rd fill_file=$$@ -rd threads=$(THREADS),$(2)/fill.log)
+	$$(call logged,$(STREAM) flow/fill.py -rd gds_file=$(1) -rd fill_file=$$@ -rd threads=$(THREADS) -rd keepaway_file=$(3),$(2)/fill.log)
+endef
+
+# The layout is filled once as a trial and timed with that fill. The nets of the paths that
+# it leaves within the keep-away slack are then kept clear of fill, and the layout is filled
+# again.
+FILL_TIMING_STEPS := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner)_$(mode)))
+FILL_KEEPAWAY_SLACK := 0.1
+FILL_KEEPAWAY_UM := 5.0
+
+# keep-away of one revision: routed DEF, trial timing folder, file
+define keepaway
+$(3): flow/fill_keepaway.py $(1) $(foreach step,$(FILL_TIMING_STEPS),$(2)/$(step).slack)
+	python3 flow/fill_keepaway.py --def $(1) --distance $(FILL_KEEPAWAY_UM) --out $$@ $(2)/*.nets
 endef
 
 FILLED := $(BUILD)/fill/$(DESIGN).gds
-$(eval $(call fill,$(FINAL).gds,$(BUILD)/fill))
+$(eval $(call fill,$(FINAL).gds,$(BUILD)/fill/trial))
+$(eval $(call keepaway,$(FINAL).def,$(BUILD)/fill/trial-timing,$(BUILD)/fill/keepaway.txt))
+$(eval $(call fill,$(FINAL).gds,$(BUILD)/fill,$(BUILD)/fill/keepaway.txt))
 
 gds: $(FILLED)
 
@@ -171,7 +186,9 @@ $(GUARD_LAYOUT).gds: $(GUARD)/gds/inputs.md5
 	$(call logged,$(STREAM) flow/gds.py -rd def_file=$(GUARD_LAYOUT).def -rd gds_file=$@,$(GUARD)/layout/gds.log)
 
 GUARD_FILLED := $(GUARD)/fill/$(DESIGN).gds
-$(eval $(call fill,$(GUARD_LAYOUT).gds,$(GUARD)/fill))
+$(eval $(call fill,$(GUARD_LAYOUT).gds,$(GUARD)/fill/trial))
+$(eval $(call keepaway,$(GUARD_LAYOUT).def,$(GUARD)/fill/trial-timing,$(GUARD)/fill/keepaway.txt))
+$(eval $(call fill,$(GUARD_LAYOUT).gds,$(GUARD)/fill,$(GUARD)/fill/keepaway.txt))
 
 guard-gds: $(GUARD_FILLED)
 

@@ -152,7 +152,6 @@ guard-density: $(GUARD_FILLED)
 # the routed DEF, extracted as grounded metal and timed at every corner and mode, each in a
 # session of its own; run with make -j 6
 FILL_TIMER := openroad -exit -no_splash
-FILL_TIMING_STEPS := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner)_$(mode)))
 
 # name, routed DEF, filled layout, folder
 define fill_timing
@@ -166,7 +165,7 @@ $(4)/layout.odb $(4)/slow.spef $(4)/typical.spef $(4)/fast.spef &: $(4)/$(DESIGN
 	$$(call logged,FLOW_FILL_STEP=extract FLOW_FILL_FOLDER=$(4) FLOW_FILL_DEF=$$< FLOW_FILL_SHAPES=1 $(FILL_TIMER) -threads $(THREADS) flow/fill_timing.tcl,$(4)/extract.log)
 
 $(4)/%.slack: $(4)/layout.odb $(4)/slow.spef
-	$$(call logged,FLOW_FILL_STEP=$$* FLOW_FILL_FOLDER=$(4) $(FILL_TIMER) -threads 1 flow/fill_timing.tcl,$(4)/$$*.log)
+	$$(call logged,FLOW_FILL_STEP=$$* FLOW_FILL_FOLDER=$(4) FLOW_FILL_KEEPAWAY_SLACK=$(FILL_KEEPAWAY_SLACK) $(FILL_TIMER) -threads 1 flow/fill_timing.tcl,$(4)/$$*.log)
 
 $(1): $(foreach step,$(FILL_TIMING_STEPS),$(4)/$(step).slack)
 	python3 scripts/fill_timing_table.py $(4) $(5) | tee $(4)/table.txt; test $$$${PIPESTATUS[0]} -eq 0
@@ -174,5 +173,7 @@ endef
 
 .PHONY: fill-timing guard-fill-timing
 
+$(eval $(call fill_timing,fill-trial-timing,$(FINAL).def,$(BUILD)/fill/trial/$(DESIGN).gds,$(BUILD)/fill/trial-timing,base))
+$(eval $(call fill_timing,guard-fill-trial-timing,$(GUARD_LAYOUT).def,$(GUARD)/fill/trial/$(DESIGN).gds,$(GUARD)/fill/trial-timing,guard))
 $(eval $(call fill_timing,fill-timing,$(FINAL).def,$(FILLED),$(BUILD)/fill-timing,base))
 $(eval $(call fill_timing,guard-fill-timing,$(GUARD_LAYOUT).def,$(GUARD_FILLED),$(GUARD)/fill-timing,guard))
