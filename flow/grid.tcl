@@ -27,40 +27,7 @@ add_pdn_stripe -grid column -layer $macro_strap_layer -width $macro_strap_width 
 add_pdn_connect -grid column -layers [list Metal4 $macro_strap_layer]
 add_pdn_connect -grid column -layers [list $macro_strap_layer $strap_layer]
 
-# rails across the keep-out
-# Rows stop a keep-out short of the macros, so a strap there would meet no rail. Each such
-# row is drawn across the keep-out, one site clear of the macro, while the grid is built, and
-# is then put back so that placement never sees the longer row.
-set block [ord::get_db_block]
-set keepout [expr {round($macro_keepout * [$block getDbUnitsPerMicron])}]
-set cut_rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_cell} continue
-  set macro [$inst getBBox]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set site [$row getSite]
-    set gap [expr {[$macro xMin] - [$box xMax]}]
-    if {$gap < $keepout || $gap >= $keepout + [$site getWidth]} continue
-    if {[$box yMax] <= [$macro yMin] - $keepout || [$box yMin] >= [$macro yMax] + $keepout} continue
-    lappend cut_rows [list [$row getName] $site [$box xMin] [$box yMin] [$row getOrient] [$row getDirection] \
-      [$row getSiteCount] [$row getSpacing] [expr {$gap / [$site getWidth] - 1}]]
-    odb::dbRow_destroy $row
-  }
-}
-set long_rows {}
-foreach row $cut_rows {
-  lassign $row name site x y orient direction count spacing extra
-  lappend long_rows [odb::dbRow_create $block $name $site $x $y $orient $direction [expr {$count + $extra}] $spacing]
-}
-puts "rails across the keep-out: [llength $cut_rows] rows"
-
 pdngen
-foreach long_row $long_rows { odb::dbRow_destroy $long_row }
-foreach row $cut_rows {
-  lassign $row name site x y orient direction count spacing
-  odb::dbRow_create $block $name $site $x $y $orient $direction $count $spacing
-}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

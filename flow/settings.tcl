@@ -72,10 +72,10 @@ set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 2.2
 set strap_pitch 75.6
-# This offset puts a strap in the macro keep-out beside the column. The rows beside the macros
-# stop short of it, so the grid runs their rails across the keep-out to meet it. At 13.6 um a
-# strap stood 10 um west of the column, with a via stack on every row, just where the nets
-# between a lane's two channels pass the macros' west ends and turn into the mouths.
+# This offset puts a strap in the macro keep-out beside the column. Beside the macros the rows
+# are cut there, so that strap has no via stacks. At 13.6 um a strap stood 10 um west of the
+# column, with a via stack on every row, just where the nets between a lane's two channels
+# pass the macros' west ends and turn into the mouths.
 set strap_offset 20.8
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
