@@ -25,10 +25,31 @@ worst setup / hold (ECO stage)      +0.62 / +0.05   +0.63 / +0.06
 router DRC faults (ECO stage)       0               0
 =================================== =============== ===============
 
+Outcome
+-------
+
+The change was taken out again before release 1.1. With the spare cells and the region fix in the same flow,
+sign-off's slack check (``--only slack``) read the worst setup at +0.023 ns with these rails and +0.270 ns
+without them, and the hold at +0.031 ns and +0.053 ns. The worst paths with the rails ran from
+``g_lane[1].u_lane.u_store.request_wdata[13]`` to the store's launch registers, whose nets now carried 0.26
+to 0.39 pF and slewed at up to 1.6 ns, because the new stacks close most tracks of the strip through which
+the store's nets pass the macros' west ends. With the fill timed as grounded metal that layout read -0.361
+ns before the fill's keep-away and -0.037 ns after it (*Timing with metal fill* run record).
+
+============================================= =============== ===============
+Layout with spares and region fix             With the rails  Without
+============================================= =============== ===============
+sign-off worst setup, slow func               +0.023 ns       +0.270 ns
+sign-off worst hold                           +0.031 ns       +0.053 ns
+global route overflow (route stage)           176 tracks      110 tracks
+============================================= =============== ===============
+
+The strap in the keep-out therefore keeps its 172 stacks on the channel rows, and the rails beside the macros
+stay fed from the strap 75.6 um west. A via stack under that strap needs a Metal1 rail beneath it, which only
+a row through the keep-out gives, and every such rail takes the tracks that the store's nets need there. The
+drop is measured again in release 1.1 (*Release 1.1* run record).
+
 What was not run
 ----------------
 
-The flow ran from the grid stage to the final DEF, but the sign-off checks (grid, ir, power and routing) were
-not run on it, so the IR drop of the new layout is not known yet, and the kit's DRC was not run either. The new
-stacks close most of the Metal2 to Metal5 tracks of the keep-out strip at every other row, which the router's
-count of DRC faults and the overflow above should be watched for.
+The IR drop, the grid, routing and DRC checks were not run on the layouts with the rails.

@@ -30,7 +30,8 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 014 base revision               sign-off   +0.296  0        +0.052  165      0     107,441  2.29
 014 guard revision              sign-off   +0.270  0        +0.052  165      0     107,441  2.29
 016 spare cells (eco stage's)   eco        +0.617  0        +0.038  118      n/a   107,441  2.29
-019 strap vias (route stage's)  route      +0.46   0        +0.06   133      0     107,441  2.29
+019 rails under keep-out strap  sign-off   +0.023  0        +0.031  176      0     107,441  2.29
+019 the same, rails taken out   sign-off   +0.270  0        +0.053  110      0     107,441  2.29
 017 views per corner            views      +0.296  0        +0.052  165      0     107,441  2.29
 018 base, with grounded fill    fill STA   -0.007  n/a      +0.047  n/a      n/a   107,441  2.29
 018 guard, with grounded fill   fill STA   -0.012  n/a      +0.047  n/a      n/a   107,441  2.29
