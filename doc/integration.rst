@@ -8,7 +8,8 @@ on ``clk`` at 153.6 MHz and ``reg_clk`` at 50 MHz from one supply of 1.20 V. The
 (*RTL freeze and outline* run record).
 
 Figures in these notes come from the routed layout of commit 2385b53 and from the sign-off runs of both revisions
-on that commit (*Sign-off of both revisions* run record), unless a section names another run.
+on that commit (*Sign-off of both revisions* run record), unless a section names another run. The views, the
+timing with fill and the spare cells are those of the release 1.1 layout (*Layout of release 1.1* run record).
 
 Instances
 ---------
@@ -77,8 +78,13 @@ TopMetal2 over the block couples only to the supply. The block asks for no keep-
 The block is delivered with metal fill on Metal1 to Metal5 and TopMetal1 in its GDS, and the chip draws no fill
 of its own on those layers inside the outline. With the fill every one of those layers meets the kit's density
 rules (*Metal fill* run record). TopMetal2 is left empty there, and the chip's own fill must bring it to the kit's
-minimum density of 25% over the block. The block was timed without the fill, which the setup and hold slacks must
-cover (*Metal fill* run record, section on the timing margin).
+minimum density of 25% over the block. Sign-off's extraction leaves fill out, even where the database holds it, so
+each revision's filled layout is also timed with the fill as grounded metal (``make fill-timing``, *Timing with
+metal fill* run record). The fill stage keeps the fill 5 um clear of the nets on paths that come within 0.1 ns
+of zero with it. The worst slacks with the fill are +0.159 ns setup and +0.053 ns hold in the base revision, and
++0.153 ns and +0.027 ns in the guard revision. The delivered SPEF files and timing models are extracted without
+the fill. The grounded fill adds 7.9% to the total net capacitance (median net 5.1%, 90th percentile 20%), and up
+to 70% on port nets near the die edge, so the chip should take the models as missing that much load.
 
 Pins
 ----
@@ -375,8 +381,9 @@ What has not been run
 * The written SDC chooses the reference register on the slow corner's extracted arrivals
   (``g_lane[0].u_lane.u_store.write_hold[238]`` for ``clk`` in the base revision), and each model on its own
   corner's. The reference's offset from the mean has not been measured on the extracted arrivals.
-* The views committed under ``views/`` were built from the layout of commit 9822dd4, which will change before
-  release 1.1, and must be built again from the final layout.
+* The views committed under ``views/`` were built from the layout of release 1.1 and held to the ones that the
+  whole sign-off run of the base revision built (``rebuilt``). The guard revision's were held by a run of
+  selected sign-off checks only (*Layout of release 1.1* run record).
 * The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
   been analysed. Power was computed at the typical corner on the workload run alone.
 * Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode

@@ -27,10 +27,20 @@ spare cells                     0          1,060
 
 The hold slack after the ECO is below the flow's hold margin of 0.06 ns, though still positive.
 
+Integrated layout
+-----------------
+
+The layout of release 1.1 carries the spares with the region fix, without the rails under the keep-out strap
+(*Strap vias in the macro keep-out* run record). There ``flow/spares.tcl`` placed the same 53 clusters and
+1,060 cells, the clock tree took 13,245 register clock pins on ``clk``, and the scan shift passed through all
+nine chains of both revisions. Sign-off's slack check read the worst setup at +0.270 ns and the worst hold at
++0.053 ns, against +0.296 ns and +0.052 ns on the layout without spares, and the route stage's last global
+route overflowed by 110 tracks, against 165. Structure, equivalence, placement and crossings passed on the
+spares' first layout (``signoff run --only placement,structure,equiv,crossings``) with no ``[[allow]]`` entry.
+The whole sign-off run of release 1.1 is in the *Layout of release 1.1* run record.
+
 Not checked
 -----------
 
-The sign-off checks (structure, equiv, rtl, crossings, slack, electrical, clocks, placement), the guard
-revision with its frozen bounds, the scan shift and the equivalence check were started on this layout but
-had not finished when this record was written. The structure check is expected to need allow entries for
-the spares' constant outputs, and none are in the sign-off files yet.
+On the spares' first layout the run of the sign-off groups was stopped after placement, structure, equiv and
+crossings, before rtl, slack, electrical and clocks.

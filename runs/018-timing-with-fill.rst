@@ -64,6 +64,42 @@ path within a margin of zero (0.1 ns, say) get a wider fill spacing, for example
 free area is cut. The density margin of each layer must then be checked again with ``make density``. A
 repair in the ECO stage that sizes the ``buf_1`` and the ``o21ai_1`` would serve as well. Neither was done.
 
+Keep-away
+---------
+
+The fill stage now keeps the fill clear of the nets that it would slow most. Each revision is filled once as
+a trial, and the trial is timed as above. The nets of every path that ends within 0.1 ns of zero at any corner
+and mode (``FILL_KEEPAWAY_SLACK``) are then read from the routed DEF, and the fill keeps 5 um from their wires
+on their own layer and the layers next to them (``flow/fill_keepaway.py``). The layout is then filled again,
+and ``make fill-timing`` and ``make guard-fill-timing`` time that final fill. Both now run in ``make signoff``.
+
+On the layout of release 1.1 (spares and the region fix, *Layout of release 1.1* run record):
+
+======== ======= ====== ============ ============ ============ ===========
+Revision Corner  Mode   Setup ns,    Setup ns,    Hold ns,     Keep-away
+                        trial fill   final fill   final fill   rectangles
+======== ======= ====== ============ ============ ============ ===========
+base     slow    func   +0.1587      +0.1587      +0.2155      0
+base     slow    shift  +0.6126      +0.6126      +0.2155
+base     typical func   +1.5697      +1.5697      +0.1157
+base     typical shift  +2.8900      +2.8900      +0.1157
+base     fast    func   +2.1519      +2.1519      +0.0532
+base     fast    shift  +4.1448      +4.1448      +0.0532
+guard    slow    func   +0.0779      +0.1531      +0.2017      1,070
+guard    slow    shift  n/a          +0.6133      +0.2017
+guard    typical func   n/a          +1.5672      +0.0893
+guard    typical shift  n/a          +2.8903      +0.0893
+guard    fast    func   n/a          +2.1498      +0.0270
+guard    fast    shift  n/a          +4.1449      +0.0270
+======== ======= ====== ============ ============ ============ ===========
+
+On the base revision no path came within 0.1 ns, so its final fill equals the trial. On the guard revision the
+keep-away took the slow func setup from +0.078 ns to +0.153 ns. On an earlier layout of this release, with
+rails under the keep-out strap, the keep-away took the slow func setup from -0.361 ns to -0.037 ns, from 32 nets
+and 3,828 rectangles, and that layout was dropped for its setup without fill (*Strap vias in the macro
+keep-out* run record). Metal1 to Metal5 of the base revision's final fill reach 42.5 to 47.2% with the drawn
+metal, and TopMetal1 35.8%.
+
 Parasitics
 ----------
 
@@ -89,8 +125,7 @@ should come from the filled layout, or the integration notes should give these f
 Not run
 -------
 
-The guard revision's per-corner figures without fill were not run again. The keep-away was not implemented, and DRC and
-density were not run again, because no layout changed. Only the grounded bound was timed, not floating fill.
+The guard revision's per-corner figures without fill were not run again. Only the grounded bound was timed, not floating fill.
 A scratch configuration that points sign-off at a filled DEF is not committed. The checks were seen to fail on
 bad input: a timing session with no SPEF stops with ``no parasitics``, the table fails with ``missing``
 figures when the slack files are absent, and ``make fill-timing`` fails on the slow func setup slack above.

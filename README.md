@@ -10,16 +10,17 @@ on the base revision's routed database.
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed base layout of commit 2385b53 (runs/014): the SRAM column on the east, each lane's
-DFE in the larger lower channel of its two macro pairs, the two lane bands west of the column, the west-edge
-demodulator pins and the north-edge register port and clocks.
+The picture is the routed base layout of commit cc30521, the layout of release 1.1 (runs/020): the SRAM column on
+the east, each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the
+column, the west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Both revisions are **signed off**: the clean-checkout run of `make signoff` on commit 2385b53 ends in SIGNOFF PASS
-for each (runs/014), and so do the release runs of both configurations (runs/015). One item of the project's
-own stays open, the global-route overflow. Figures come from the runs named, on the commit in the last column,
-and are the base revision's unless a row names the guard revision. The block is one level, so its flat timing is sign-off's own.
+Release 1.0 (commit 2385b53) is **signed off** in both revisions: the clean-checkout run of `make signoff` ends in
+SIGNOFF PASS for each (runs/014), and so do the release runs of both configurations (runs/015). The table gives
+its figures. Release 1.1, which adds spare cells, per-corner views, the timing with fill and the region fix, is
+**not yet made**; its layout and runs so far are in the section "Release 1.1" below. Figures come from the runs
+named, on the commit in the last column, and are the base revision's unless a row names the guard revision. The block is one level, so its flat timing is sign-off's own.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -62,6 +63,40 @@ SIGNOFF PASS yarraman_eq_guard: 31 passed; not applicable: rebuilt, levels, faul
 The release carries one open item of the project's own, the global-route overflow below, which sign-off does
 not judge.
 
+## Release 1.1
+
+Release 1.1 is the flow of commit cc30521 on the frozen RTL, with the views of both revisions committed under
+`views/` (commit e929907 and the one after it) and named under `[[rebuilt]]` in both sign-off configurations. Its
+layout and checks so far (runs/020):
+
+| Item | Release 1.0 (runs/014) | Release 1.1 layout | Run |
+|---|---|---|---|
+| Worst setup, sign-off, without fill | +0.296 ns | +0.270 ns (slack check, `--only slack`) | runs/020, sign-off |
+| Worst hold, sign-off, without fill | +0.052 ns | +0.053 ns (slack check, `--only slack`) | runs/020, sign-off |
+| Guard revision, setup and hold | +0.270 / +0.052 ns | +0.175 / +0.029 ns | runs/020, sign-off checks |
+| Worst setup and hold with the fill as grounded metal, base | not measured (estimate 0.20 ns lost) | +0.159 / +0.053 ns | `make fill-timing`, runs/018 |
+| The same, guard revision | not measured | +0.153 / +0.027 ns | `make guard-fill-timing`, runs/018 |
+| Spare cells | none | 1,060 in 53 clusters, 1.0% of the cells | runs/016 |
+| Last global route overflow | 165 tracks | 110 tracks | route stage log, runs/020 |
+| Views' port timing against the netlist, per corner | up to 0.61 ns more optimistic | never more optimistic, within 0.006 ns | `make check-views`, runs/017 |
+| LEF abstract and pin order, base against guard | not compared | equal | `make guard-check-views` |
+| Buffers outside their group's region after a stage | not counted | none at any stage | runs/020 |
+| Static IR drop | 0.27% (VDD) | not finished | runs/020, sign-off |
+| Power (workload, typical corner) | 99.51 mW | not finished | runs/020, sign-off |
+| Guard ECO | 94 added, 2 moved | 94 added, none moved; frozen check passes | runs/020 |
+
+The base revision's whole sign-off run on this layout had passed 26 checks (lock, rebuilt, design, size,
+bench, structure, placement, grid, coverage, antenna, crossings, equiv, parasitics, electrical, slack, corners,
+lvs, drc, exceptions, clocks, constrained, macros, sdc, routing, gatesim and activity) with none failed when this
+commit was made, and had not ended, so it has no verdict here. The guard revision passed all 21 of the checks
+that it was given, the frozen check among them.
+
+Release 1.1 is not made yet: `make signoff` from a clean checkout and `signoff run --release` on both
+configurations have not been run on it, and the guard revision has had only the sign-off checks listed in
+runs/020. The rails that would give the VDD strap in the macro keep-out its via stacks were tried and taken out,
+because the stacks close the tracks that the store's nets need beside the macros and cost 0.25 ns of setup
+(runs/019).
+
 ## What is closed and what is open
 
 Closed: the interface specification and the plan, the reference model with its vectors, the RTL (frozen at
@@ -77,23 +112,24 @@ flow through detailed routing, the guard revision's ECO and all of these checks 
 Open:
 
 - Global-route overflow. The last global route before detailed routing, which gives the router its guides,
-  overflows by 165 tracks, down from 344 (runs/013). Most of it lies in lane 0's logic below the top of the
+  overflows by 165 tracks on release 1.0, down from 344 (runs/013), and by 110 on the release 1.1 layout. Most of it lies in lane 0's logic below the top of the
   DFE channel's mouth, one or two tracks over a gcell. Detailed routing ends with no fault. It stands in
   `signoff/pending` under `global-route-overflow`, a key of the project's own.
-- Hand-off views. No chip-level run has read them, and no sign-off check reads them. The views check holds
-  each revision's views to its own layout, but does not compare the two revisions' views with each other. The
-  views' SPEF and timing models come from the layout tool's extraction with the same rules file that sign-off
-  reads, but that extraction reads the worst setup about 0.12 ns better than sign-off's (runs/012). The views
-  also count the `clk` port budgets from a register that arrives up to 0.03 ns after the mean (integration
-  notes, "What has not been run").
-- Fill and timing. Timing was extracted without the fill. An estimate with grounded fill takes about 0.20 ns
-  of setup and 0.01 ns of hold, which the slacks above cover with about 0.1 ns to spare (runs/012). No sign-off
-  run has extracted the fill. Activ and GatPoly meet their density rules without fill, Activ by 0.8 points.
+- Release 1.1. Its layout, views and fill timing are built and checked as above, but the clean-checkout
+  `make signoff`, the release runs and the guard revision's whole sign-off run are still to be run on it.
+- Hand-off views. No chip-level run has read them. From release 1.1 each corner has its own SPEF, extracted as
+  sign-off extracts, and each timing model comes from its own corner's SPEF. The views check times every port
+  through each model against the routed netlist and fails beyond 0.02 ns, but leaves out `rst_n` and
+  `reg_rst_n`, whose bound a model cannot hold (integration notes, "What has not been run").
+- Fill and timing. Sign-off's extraction leaves the fill out, even from the database, so the project's own run
+  times each filled layout with the fill as grounded metal, and the fill keeps clear of the nets of paths it
+  would bring within 0.1 ns of zero (runs/018). The delivered SPEF and models are extracted without the fill.
+- The VDD strap in the macro keep-out has via stacks only on the channel rows. Rails under it took the tracks
+  of the store's nets and cost 0.25 ns of setup, so they were taken out again (runs/019).
 - The kit's extra DRC rules were not run, as a release of over 10,000 cells leaves them out.
 - The guard ECO adds 45 cells a lane, so it fits the 150-cell bound at two lanes but would not at four.
-- The repairs can move a placed buffer out of its placement region without changing its group, and the
-  legalizer then pulls it back, which is what broke run F's reset tree (runs/007). The committed flow moves
-  such buffers by at most 62 um, but the hazard stays in `join_regions`.
+- The repairs could move a placed buffer out of its placement region without changing its group (runs/007).
+  From release 1.1 `join_regions` regroups such a buffer, and each stage counts those left outside (runs/020).
 - Duplicated saturation functions across the RTL units could move into one package. The RTL is frozen, and this
   alone does not justify reopening the netlist.
 
@@ -110,12 +146,13 @@ Open:
 | `yarraman_eq_typical_func.lib`, `yarraman_eq_typical_shift.lib` | timing models at the typical corner (1.20 V, 25 C) |
 | `yarraman_eq_fast_func.lib`, `yarraman_eq_fast_shift.lib` | timing models at the fast corner (1.32 V, -40 C) |
 | `yarraman_eq.v` | the routed netlist |
-| `yarraman_eq.spef` | the routed parasitics at nominal RC, without fill |
+| `yarraman_eq_slow.spef`, `yarraman_eq_typical.spef`, `yarraman_eq_fast.spef` | the routed parasitics of each corner (maximum, nominal and minimum RC), without fill |
 | `yarraman_eq.func.sdc`, `yarraman_eq.shift.sdc` | the constraints of each mode as the routed layout reads them |
 | `yarraman_eq.pins.csv` | the pin order: each signal pin with its edge, position and coordinates |
 
-The SPEF comes from the kit's `IHP_rcx_patterns.rules`, the same rules file that sign-off reads. Sign-off
-scales its capacitance by 1.12 and 0.88 for the slow and fast corners. The integration notes say what the chip
+The SPEF files come from the kit's `IHP_rcx_patterns.rules`, the same rules file that sign-off reads, with the
+capacitance scaled by 1.12 and 0.88 for the slow and fast corners as sign-off scales it. The LEF abstract, the
+timing models, both SDC files and the pin order of each revision are also committed under `views/`. The integration notes say what the chip
 must provide and what has not been run.
 
 ## Using it
@@ -133,6 +170,8 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make guard`, `make guard-gds`, `make guard-views` | the guard revision: the ECO on the routed database, its filled GDS and its views, under `build/guard/` |
 | `make guard-bench`, `make guard-checks` | the guard revision's bench runs on its patched RTL, and the equivalence, scan, four-state and clock checks on its netlist |
 | `make check-views`, `make guard-check-views` | each revision's views against its routed netlist, DEF and filled GDS |
+| `make fill-timing`, `make guard-fill-timing` | each revision's filled layout timed at every corner and mode with the fill as grounded metal, failing on a negative slack |
+| `make commit-views` | copies both revisions' small views into `views/` for committing |
 | `make density`, `make guard-density` | each revision's filled GDS against the kit's density rules, all but TopMetal2's |
 | `make check-floorplan`, `make check-clock` | utilization, outline, keep-outs, pins, macros and chains; skew, insertion delay, the macros' early clock and the tree's fanout |
 | `make mouth-demand` | the nets that cross each channel mouth, by class, against its horizontal tracks, on the clock-tree DEF |
