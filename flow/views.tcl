@@ -21,15 +21,19 @@ proc mark_generated {file open close} {
 # constraints for the views
 # The driving cell on every input names one corner's library, and a timing model would
 # count it into each arc from a port, so the views read a copy of the constraints without it.
-file mkdir $views/sdc
-foreach sdc [list $func_sdc $shift_sdc] { file copy -force $sdc $views/sdc }
-set source [open constraints/$design.common.sdc]
-set target [open $views/sdc/$design.common.sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell *" $line]} { puts $target $line }
+# The layout view writes the copy before the models start, since the models' sessions run side
+# by side and copies of their own into one folder collided.
+if {$view eq "layout"} {
+  file mkdir $views/sdc
+  foreach sdc [list $func_sdc $shift_sdc] { file copy -force $sdc $views/sdc }
+  set source [open constraints/$design.common.sdc]
+  set target [open $views/sdc/$design.common.sdc w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell *" $line]} { puts $target $line }
+  }
+  close $source
+  close $target
 }
-close $source
-close $target
 
 # Each corner's timing model is written in a session of its own, because with both corners
 # loaded the fast model takes the slow corner's clock-to-output delays.
