@@ -9,7 +9,10 @@ on ``clk`` at 153.6 MHz and ``reg_clk`` at 50 MHz from one supply of 1.20 V. The
 
 Figures in these notes come from the routed layout of commit 2385b53 and from the sign-off runs of both revisions
 on that commit (*Sign-off of both revisions* run record), unless a section names another run. The views, the
-timing with fill and the spare cells are those of the release 1.1 layout (*Layout of release 1.1* run record).
+timing with fill and the spare cells are those of release 1.1, the layout of commit 3a30fa1, whose sign-off and
+release runs pass in both revisions (*Release 1.1* run record). On that layout the worst setup slack is
++0.270 ns (guard +0.175 ns), the worst hold slack +0.053 ns (guard +0.029 ns), the static drop 0.16% on VDD and
+0.08% on VSS, and the workload power 100.43 mW (guard 100.59 mW).
 
 Instances
 ---------
@@ -382,13 +385,13 @@ What has not been run
   (``g_lane[0].u_lane.u_store.write_hold[238]`` for ``clk`` in the base revision), and each model on its own
   corner's. The reference's offset from the mean has not been measured on the extracted arrivals.
 * The views committed under ``views/`` were built from the layout of release 1.1 and held to the ones that the
-  whole sign-off run of the base revision built (``rebuilt``). The guard revision's were held by a run of
-  selected sign-off checks only (*Layout of release 1.1* run record).
+  clean-checkout sign-off and release runs of both revisions built (``rebuilt``, *Release 1.1* run record).
 * The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
   been analysed. Power was computed at the typical corner on the workload run alone.
 * Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode
   (``test_mode`` = 1 with ``scan_en`` = 0) is not constrained or timed, and no test patterns or fault coverage
   have been produced.
 * Sign-off ran the kit's main DRC rules on the block alone, without its extra rules.
-* The sign-off runs on commit 2385b53 ended in SIGNOFF PASS for both the base and the guard revision. The
+* The sign-off runs on commit 2385b53, and the clean-checkout and release runs of release 1.1 on commit
+  3a30fa1, ended in SIGNOFF PASS for both the base and the guard revision. The
   locked throughput goal of two lanes at 5.12 Msym/s each is met, at 10.241 Msym/s.

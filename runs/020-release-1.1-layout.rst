@@ -77,3 +77,5 @@ Not run
 ``make signoff`` from a clean checkout and ``signoff run --release`` on either configuration were not run on
 this layout, so release 1.1 is not made. The guard revision's bench, coverage, mutants, gate-level simulation,
 power, IR drop, DRC and LVS checks were not run on it. The kit's extra DRC rules were not run.
+
+The clean-checkout run and the release runs followed on commit 3a30fa1 (*Release 1.1* run record).

@@ -10,44 +10,44 @@ on the base revision's routed database.
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed base layout of commit cc30521, the layout of release 1.1 (runs/020): the SRAM column on
+The picture is the routed base layout of release 1.1, commit 3a30fa1 (runs/023): the SRAM column on
 the east, each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the
 column, the west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Release 1.0 (commit 2385b53) is **signed off** in both revisions: the clean-checkout run of `make signoff` ends in
-SIGNOFF PASS for each (runs/014), and so do the release runs of both configurations (runs/015). The table gives
-its figures. Release 1.1, which adds spare cells, per-corner views, the timing with fill and the region fix, is
-**not yet made**; its layout and runs so far are in the section "Release 1.1" below. Figures come from the runs
-named, on the commit in the last column, and are the base revision's unless a row names the guard revision. The block is one level, so its flat timing is sign-off's own.
+Release 1.1 (commit 3a30fa1) is **signed off** in both revisions: the clean-checkout run of `make signoff` ends
+in SIGNOFF PASS for each, and so do the release runs of both configurations with the committed views under
+`rebuilt` (runs/023). The table gives its figures. Release 1.0 (commit 2385b53) was signed off before it
+(runs/014, runs/015). Figures come from the runs named, on the commit in the last column, and are the base
+revision's unless a row names the guard revision. The block is one level, so its flat timing is sign-off's own.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.296 ns over both modes, recovery met | runs/014, sign-off | 2385b53 |
-| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.052 ns over every corner and mode | runs/014, sign-off | 2385b53 |
-| Register-port clock, scan shift | 50 MHz each | met in both modes | runs/014, sign-off | 2385b53 |
-| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups | runs/014, sign-off | 2385b53 |
-| Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/014, sign-off | 2385b53 |
-| Static IR drop | 3% a rail | 0.27% on the worse rail, from the chip's crossings | runs/014, sign-off | 2385b53 |
-| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/014, sign-off | 2385b53 |
-| Metal density | the kit's density rules | Metal1 to Metal5 filled to 41.5 to 47.2%, TopMetal1 to 35.8%; only TM2.c broken, since TopMetal2 is left to the chip | runs/012, `make density` | 2385b53 |
-| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route still overflows by 165 tracks, open** | runs/013 | 2385b53 |
-| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), 62.01%, fixed | runs/006, sign-off goal | 2385b53 |
-| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; TopMetal2 free | `make check-floorplan` | 2385b53 |
-| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | macros 1.00 to 1.06 ns early, skew 0.22 ns (slow), widest fanout 8, 26 such leaves | `make check-clock` | 2385b53 |
-| Size | about 105,000 instances | 107,433 cells in the synthesized netlist (LANES = 2) | runs/014, sign-off | 2385b53 |
+| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.270 ns over both modes, recovery met; +0.159 ns with the fill as grounded metal | runs/023, sign-off and `make fill-timing` | 3a30fa1 |
+| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.053 ns over every corner and mode, also with the fill | runs/023, sign-off | 3a30fa1 |
+| Register-port clock, scan shift | 50 MHz each | met in both modes | runs/023, sign-off | 3a30fa1 |
+| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups | runs/023, sign-off | 3a30fa1 |
+| Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/023, sign-off | 3a30fa1 |
+| Static IR drop | 3% a rail | 0.16% on the worse rail (VDD), from the chip's crossings | runs/023, sign-off | 3a30fa1 |
+| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/023, sign-off | 3a30fa1 |
+| Metal density | the kit's density rules | every rule met but TM2.c, since TopMetal2 is left to the chip | runs/020, `make density` | cc30521 |
+| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route still overflows by 110 tracks, open** | runs/023 | 3a30fa1 |
+| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), 62.01%, fixed | runs/006, sign-off goal | 3a30fa1 |
+| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; TopMetal2 free | `make check-floorplan`, runs/023 | 3a30fa1 |
+| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | macros 0.93 to 1.05 ns early, skew 0.17 ns (slow), widest fanout 8, 27 such leaves | `make check-clock`, runs/023 | 3a30fa1 |
+| Size | about 105,000 instances | 107,433 cells in the synthesized netlist (LANES = 2), and 1,060 spare cells (1.0%) placed in 53 clusters | runs/023, sign-off; runs/016 | 3a30fa1 |
 | Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001 | 6448322 |
-| Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | 2385b53 |
-| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/014, sign-off | 2385b53 |
-| Symbol interval in a burst | at most 30 cycles | 30 | runs/014, sign-off | 2385b53 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.68% and 99.70%; 26 of 30 and 17 of 20 | runs/014, sign-off | 2385b53 |
-| Scan | full scan, chains per lane, no chain across clocks | 9 chains of 87 to 1,653 flops, all shift | `make scan-shift` | 2385b53 |
-| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset | `make equiv`, `make netlist-4state` | 2385b53 |
-| Power (workload, typical corner) | none given | 99.51 mW | runs/014, sign-off | 2385b53 |
-| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 94 added (90 of the guard, 4 repair buffers), 2 moved by under 1 um; frozen check passes, 16 new flops on existing leaves | runs/014, sign-off | 2385b53 |
-| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.270 ns, hold +0.052 ns; proved; 9 bench runs pass | runs/014, sign-off | 2385b53 |
-| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, both revisions | one folder a revision, held to its layout by the views check; sign-off reads none | `make check-views` | 2385b53 |
+| Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | 3a30fa1 |
+| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/023, sign-off | 3a30fa1 |
+| Symbol interval in a burst | at most 30 cycles | 30 | runs/023, sign-off | 3a30fa1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.68% and 99.70%; 26 of 30 and 17 of 20 | runs/023, sign-off | 3a30fa1 |
+| Scan | full scan, chains per lane, no chain across clocks | 9 chains of 87 to 1,667 flops, spare flops included, all shift | `make scan-shift`, runs/023 | 3a30fa1 |
+| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset | `make equiv`, `make netlist-4state`, runs/023 | 3a30fa1 |
+| Power (workload, typical corner) | none given | 100.43 mW | runs/023, sign-off | 3a30fa1 |
+| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 94 added (90 of the guard, 4 repair buffers), none moved; frozen check passes, 16 new flops on existing leaves | runs/023, sign-off | 3a30fa1 |
+| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.175 ns (+0.153 ns with fill), hold +0.029 ns; proved; 9 bench runs pass | runs/023, sign-off | 3a30fa1 |
+| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, both revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist within 0.02 ns by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/023 | 3a30fa1 |
 
 ## Release 1.0
 
@@ -65,35 +65,39 @@ not judge.
 
 ## Release 1.1
 
-Release 1.1 is the flow of commit cc30521 on the frozen RTL, with the views of both revisions committed under
-`views/` (commit e929907 and the one after it) and named under `[[rebuilt]]` in both sign-off configurations. Its
-layout and checks so far (runs/020):
+Release 1.1 is the layout of commit 3a30fa1 in both revisions, on the frozen RTL, with the small views of both
+revisions committed under `views/` and named under `[[rebuilt]]` in both sign-off configurations. The
+clean-checkout run of `make signoff` at 4 threads wrote the figures of commit b1575bb, and the release runs
+followed on the same build (runs/023):
 
-| Item | Release 1.0 (runs/014) | Release 1.1 layout | Run |
-|---|---|---|---|
-| Worst setup, sign-off, without fill | +0.296 ns | +0.270 ns (slack check, `--only slack`) | runs/020, sign-off |
-| Worst hold, sign-off, without fill | +0.052 ns | +0.053 ns (slack check, `--only slack`) | runs/020, sign-off |
-| Guard revision, setup and hold | +0.270 / +0.052 ns | +0.175 / +0.029 ns | runs/020, sign-off checks |
-| Worst setup and hold with the fill as grounded metal, base | not measured (estimate 0.20 ns lost) | +0.159 / +0.053 ns | `make fill-timing`, runs/018 |
-| The same, guard revision | not measured | +0.153 / +0.027 ns | `make guard-fill-timing`, runs/018 |
-| Spare cells | none | 1,060 in 53 clusters, 1.0% of the cells | runs/016 |
-| Last global route overflow | 165 tracks | 110 tracks | route stage log, runs/020 |
-| Views' port timing against the netlist, per corner | up to 0.61 ns more optimistic | never more optimistic, within 0.006 ns | `make check-views`, runs/017 |
-| LEF abstract and pin order, base against guard | not compared | equal | `make guard-check-views` |
-| Buffers outside their group's region after a stage | not counted | none at any stage | runs/020 |
-| Static IR drop | 0.27% (VDD) | not finished | runs/020, sign-off |
-| Power (workload, typical corner) | 99.51 mW | not finished | runs/020, sign-off |
-| Guard ECO | 94 added, 2 moved | 94 added, none moved; frozen check passes | runs/020 |
+```
+SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+```
 
-The base revision's whole sign-off run on this layout had passed 26 checks (lock, rebuilt, design, size,
-bench, structure, placement, grid, coverage, antenna, crossings, equiv, parasitics, electrical, slack, corners,
-lvs, drc, exceptions, clocks, constrained, macros, sdc, routing, gatesim and activity) with none failed when this
-commit was made, and had not ended, so it has no verdict here. The guard revision passed all 21 of the checks
-that it was given, the frozen check among them.
+Since release 1.0 the layout carries 1,060 spare cells in 53 clusters for metal-only changes, and the flow
+regroups a buffer that a repair moves out of its placement region. Each corner's views are extracted as
+sign-off extracts, each timing model comes from its own corner's SPEF, and the views check times every port
+through each model against the routed netlist. The filled layout is timed in a run of the project's own, and
+the fill keeps clear of the nets of paths that it would bring within 0.1 ns of zero. Against release 1.0
+(runs/023, "Before and after"):
 
-Release 1.1 is not made yet: `make signoff` from a clean checkout and `signoff run --release` on both
-configurations have not been run on it, and the guard revision has had only the sign-off checks listed in
-runs/020. The rails that would give the VDD strap in the macro keep-out its via stacks were tried and taken out,
+| Item | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Worst setup, base and guard, without fill | +0.296 / +0.270 ns | +0.270 / +0.175 ns |
+| Worst hold, base and guard, without fill | +0.052 / +0.052 ns | +0.053 / +0.029 ns |
+| Worst setup and hold with fill, base | not measured (estimate 0.20 ns lost) | +0.159 / +0.053 ns |
+| The same, guard revision | not measured | +0.153 / +0.027 ns |
+| Static IR drop, VDD / VSS | 0.27% / 0.13% | 0.16% / 0.08% |
+| Power (workload, typical corner), base | 99.51 mW | 100.43 mW |
+| Spare cells | none | 1,060 in 53 clusters, 1.0% of the cells |
+| Last global route overflow | 165 tracks | 110 tracks |
+| Views' port timing against the netlist, per corner | up to 0.61 ns more optimistic | never more optimistic, within 0.006 ns |
+| LEF abstract and pin order, base against guard | not compared | equal |
+| Buffers outside their group's region after a stage | not counted | none from the place stage on |
+| Guard ECO | 94 added, 2 moved | 94 added, none moved |
+
+The rails that would give the VDD strap in the macro keep-out its via stacks were tried and taken out,
 because the stacks close the tracks that the store's nets need beside the macros and cost 0.25 ns of setup
 (runs/019).
 
@@ -115,8 +119,6 @@ Open:
   overflows by 165 tracks on release 1.0, down from 344 (runs/013), and by 110 on the release 1.1 layout. Most of it lies in lane 0's logic below the top of the
   DFE channel's mouth, one or two tracks over a gcell. Detailed routing ends with no fault. It stands in
   `signoff/pending` under `global-route-overflow`, a key of the project's own.
-- Release 1.1. Its layout, views and fill timing are built and checked as above, but the clean-checkout
-  `make signoff`, the release runs and the guard revision's whole sign-off run are still to be run on it.
 - Hand-off views. No chip-level run has read them. From release 1.1 each corner has its own SPEF, extracted as
   sign-off extracts, and each timing model comes from its own corner's SPEF. The views check times every port
   through each model against the routed netlist and fails beyond 0.02 ns, but leaves out `rst_n` and
