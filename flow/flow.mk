@@ -211,6 +211,32 @@ guard-checks: guard guard-synth
 	$(GUARD_MAKE) NETLIST_STAGE=layout CLOCK_STAGE=layout equiv scan-shift netlist-4state check-clock
 endif
 
+# hangover revision
+# A metal-only change on the guard revision: its patch follows the guard's on a copy of the RTL,
+# and the ECO script rewires spare cells of the guard revision's routed database.
+HANGOVER := $(BUILD)/hangover
+HANGOVER_LAYOUT := $(HANGOVER)/layout/$(DESIGN)
+HANGOVER_RTL := $(patsubst rtl/%,$(HANGOVER)/src/rtl/%,$(RTL))
+HANGOVER_MAKE = $(MAKE) --no-print-directory BUILD=$(HANGOVER) RTL="$(HANGOVER_RTL)" REVISION=hangover
+
+.PHONY: hangover-rtl hangover-synth
+
+ifndef REVISION
+
+hangover-rtl: $(HANGOVER_RTL)
+
+$(HANGOVER)/src/inputs.md5: $(RTL) eco/guard.patch eco/hangover.patch FORCE
+	$(stamp)
+
+$(HANGOVER_RTL) &: $(HANGOVER)/src/inputs.md5
+	@rm -rf $(HANGOVER)/src/rtl && cp -r rtl $(HANGOVER)/src/rtl
+	patch -s -p1 -d $(HANGOVER)/src < eco/guard.patch
+	patch -s -p1 -d $(HANGOVER)/src < eco/hangover.patch
+
+hangover-synth: $(HANGOVER_RTL)
+	$(HANGOVER_MAKE) synth
+endif
+
 picture: $(BUILD)/place/$(DESIGN).png
 
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
