@@ -15,7 +15,8 @@ ERRSUM = 0x003
 SYMCNT = 0x004
 GUARD = 0x005
 STEP_RESET = 0x066
-REVISIONS = ("base", "guard")
+REVISIONS = ("base", "guard", "hangover")
+GUARDED = ("guard", "hangover")
 
 # levels per axis and unit of each tag_mod code, reserved codes slice as 64-QAM
 MODULATIONS = {0: (2, 1024), 1: (4, 512), 2: (6, 256), 3: (8, 256)}
@@ -116,9 +117,11 @@ def magnitude_code(error):
 
 
 class Burst:
-    def __init__(self, taps, mod, c, step, guard=0):
+    def __init__(self, taps, mod, c, step, guard=0, hangover=False):
         self.mod = mod
         self.guard = guard
+        self.hangover = hangover
+        self.held = False
         self.mu_ffe = step & 0xF
         self.mu_dfe = (step >> 4) & 0xF
         self.mu_notch = (step >> 8) & 0xF
@@ -172,8 +175,10 @@ class Burst:
 
     def symbol(self, first, completing):
         if self.n >= 1:
-            if not self.guarded():
+            tripped = self.guarded()
+            if not (tripped or self.held):
                 self.adapt()
+            self.held = self.hangover and tripped
             self.d = [self.decision] + self.d[:-1]
 
         self.notch(first)
@@ -236,7 +241,7 @@ class Lane:
             self.notch_written = None
         else:
             c = self.notch_saved
-        settings = (list(taps), mod, c, self.step, self.guard)
+        settings = (list(taps), mod, c, self.step, self.guard, self.revision == "hangover")
         self.burst = Burst(*settings)
         self.bursts.append((edge, settings, self.burst))
         self.sid = sid
@@ -328,7 +333,7 @@ class Lane:
             self.step = data & 0xFFF
         elif offset == NOTCH:
             self.notch_written = unpack(data)
-        elif offset == GUARD and self.revision == "guard":
+        elif offset == GUARD and self.revision in GUARDED:
             self.guard = data & 0xF
 
     def read(self, edge, offset):

@@ -254,7 +254,12 @@ def test_guard_first_symbol():
 
 
 def test_guard_register():
-    block = Block(revision="guard")
+    for revision in ("guard", "hangover"):
+        guard_register(revision)
+
+
+def guard_register(revision):
+    block = Block(revision=revision)
     read = lambda lane: block.access(10, 0, page_address(lane, GUARD))[0]
     assert [read(lane) for lane in range(4)] == [0, 0, 0, 0]
     block.access(10, 1, page_address(1, GUARD), 0xFFFFFFF9)
@@ -272,7 +277,12 @@ def test_guard_register():
 
 
 def test_guard_shadow():
-    block = Block(revision="guard")
+    for revision in ("guard", "hangover"):
+        guard_shadow(revision)
+
+
+def guard_shadow(revision):
+    block = Block(revision=revision)
     write_set(block, 0, 0, 7, identity_taps())
     block.access(0, 1, page_address(0, GUARD), 4)
     block.sample(100, 0, 0, 0, 1, 0, 7, 0)
@@ -323,6 +333,134 @@ def test_guard_zero_is_base():
     guarded = impulse_run("guard", 3)
     assert guarded[0] != base[0] and guarded[1] != base[1]
     assert guarded[1][2] == base[1][2] == 40
+
+
+# m(0), m(1) and so on are forced to the codes in turn, and the list tells which of symbols 1 on adapt
+def forced_updates(codes, guard, hangover=True):
+    burst = Burst(identity_taps(), 0, (100, 0), 0x366, guard, hangover)
+    adapted = []
+    burst.symbol((-400, 700), (-900, 1000))
+    for code in codes:
+        burst.e = (-min(code << 7, 2048), 40)
+        before = (list(burst.w), list(burst.b), burst.c)
+        burst.symbol((-400, 700), (-900, 1000))
+        adapted.append((burst.w, burst.b, burst.c) != before)
+    return adapted
+
+
+def test_hangover_skip():
+    assert forced_updates([0, 5, 0, 0, 0], 3) == [True, False, False, True, True]
+    assert forced_updates([0, 5, 0, 0, 0], 3, hangover=False) == [True, False, True, True, True]
+    assert forced_updates([0, 4, 4, 0, 0], 3) == [True, False, False, False, True]
+    assert forced_updates([0, 4, 0, 4, 0, 0], 3) == [True, False, False, False, False, True]
+    assert forced_updates([0, 4, 0, 0, 4, 0], 3) == [True, False, False, True, False, False]
+    assert forced_updates([9, 0, 0], 3) == [False, False, True]
+    assert forced_updates([0, 3, 0], 3) == [True] * 3
+    assert forced_updates([0, 15, 15, 0], 15) == [True] * 4
+    assert forced_updates([0, 15, 15, 0], 0) == [True] * 4
+    assert forced_updates([0, 0, 0, 2], 1) == [True, True, True, False]
+
+
+def test_hangover_first_symbol():
+    burst = Burst(identity_taps(), 0, (0, 0), 0x066, 1, True)
+    burst.e = (-2048, 0)
+    burst.symbol((0, 0), (300, -700))
+    assert not burst.held
+    assert burst.w[0] == (16384 << 8, 0)
+
+
+class ExplicitRule(Burst):
+    def __init__(self, *settings):
+        super().__init__(*settings)
+        self.trips = [False]
+
+    def guarded(self):
+        self.trips.append(self.guard != 0 and magnitude_code(self.e) > self.guard)
+        return self.trips[-1] or self.trips[-2]
+
+
+def test_hangover_rule():
+    rng = random.Random(5)
+    for guard in (1, 2, 4, 7):
+        taps = [(rng.randint(-300, 300), rng.randint(-300, 300)) for _ in range(32)]
+        taps[10] = (2 * 16384 - 100, 0)
+        model = Burst(taps, 0, (0, 0), 0x133, guard, True)
+        explicit = ExplicitRule(taps, 0, (0, 0), 0x133, guard, False)
+        for _ in range(60):
+            scale = 2000 if rng.random() < 0.2 else 300
+            x = [rng.randint(-scale, scale) for _ in range(4)]
+            assert model.symbol(x[:2], x[2:]) == explicit.symbol(x[:2], x[2:])
+        assert model.taps() == explicit.taps() and model.c == explicit.c
+        assert any(explicit.trips)
+
+
+def two_bursts(revision, second_guard=0):
+    block = Block(revision=revision)
+    write_set(block, 0, 0, 7, identity_taps())
+    block.access(0, 1, page_address(0, STEP), 0x366)
+    block.access(0, 1, page_address(0, GUARD), 1)
+    block.sample(100, 0, 0, 0, 1, 0, 7, 0)
+    block.sample(115, 0, 300, -700, 0, 0, 0, 0)
+    block.sample(130, 0, 0, 0, 0, 0, 0, 0)
+    block.sample(145, 0, 500, 500, 0, 1, 0, 0)
+    ended = block.lanes[0].bursts[-1][2]
+    block.access(160, 1, page_address(0, GUARD), second_guard)
+    block.sample(400, 0, 0, 0, 1, 0, 7, 0)
+    opened = block.lanes[0].burst
+    for n in range(6):
+        block.sample(415 + 30 * n, 0, 200 * n - 500, 900 - 170 * n, 0, int(n == 5), 0, 0)
+        if n < 5:
+            block.sample(430 + 30 * n, 0, 0, 0, 0, 0, 0, 0)
+    reads = [block.access(1000, 0, store_address(0, 7, tap))[0] for tap in range(32)]
+    reads += [block.access(1000, 0, page_address(0, offset))[0] for offset in (NOTCH, ERRSUM, SYMCNT)]
+    return block.finish(1100), reads, ended, opened
+
+
+def test_hangover_burst_end():
+    outputs, reads, ended, opened = two_bursts("hangover")
+    assert ended.held and magnitude_code(ended.e) > 1
+    assert opened.hangover and not opened.held and opened.guard == 0
+    assert (outputs, reads) == two_bursts("guard")[:2]
+    assert (outputs, reads) != two_bursts("base")[:2]
+
+    outputs, reads, _, opened = two_bursts("hangover", 9)
+    assert opened.guard == 9 and not opened.held
+    assert (outputs, reads) == two_bursts("guard", 9)[:2]
+
+
+def test_hangover_resets():
+    block = Block(revision="hangover")
+    write_set(block, 0, 0, 7, identity_taps())
+    block.access(0, 1, page_address(0, GUARD), 1)
+    block.sample(100, 0, 0, 0, 1, 0, 7, 0)
+    block.sample(115, 0, 300, -700, 0, 0, 0, 0)
+    block.sample(130, 0, 0, 0, 0, 0, 0, 0)
+    block.sample(145, 0, 500, 500, 0, 0, 0, 0)
+    burst = block.lanes[0].burst
+    assert burst.held
+    block.reset_pin(150, "reg_rst_n", 0)
+    block.reset_pin(170, "reg_rst_n", 1)
+    assert block.lanes[0].burst is burst and burst.held
+    assert block.access(180, 0, page_address(0, GUARD))[0] == 1
+
+    block.reset_pin(200, "rst_n", 0)
+    block.reset_pin(220, "rst_n", 1)
+    block.advance(224)
+    assert block.lanes[0].burst is None
+    assert block.access(230, 0, page_address(0, GUARD))[0] == 0
+    block.access(230, 1, page_address(0, GUARD), 1)
+    block.sample(400, 0, 0, 0, 1, 0, 7, 0)
+    assert not block.lanes[0].burst.held and block.lanes[0].burst.guard == 1
+
+
+def test_hangover_zero_is_base():
+    base = impulse_run("base", 0)
+    assert impulse_run("hangover", 0) == base
+    assert impulse_run("hangover", 15) == base
+    guarded = impulse_run("guard", 3)
+    held = impulse_run("hangover", 3)
+    assert held[0] != guarded[0] and held[1] != guarded[1]
+    assert held[1][2] == 40
 
 
 def main():
