@@ -8,7 +8,8 @@ sim-4state:
 	for run in $(RUNS); do \
 	  log=$(FOUR_STATE_DIR)/$${run//\//_}.log; \
 	  args=$$(echo $$run | sed -E 's|^(.*)/([^/]*)$$|+cases=tests/cases/\1 +test=\2|; t; s|^|+test=|'); \
-	  if $(SIM) sim --timescale 1ns/1ps $(RTL) -f tb/files.f --top yarraman_eq_tb --seed 1 \
+	  if $(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) $(RTL) -f tb/files.f \
+	       --top yarraman_eq_tb --seed 1 \
 	       $$args +period_ns=6.51 > $$log 2>&1 \
 	     && grep -qx "BENCH PASS" $$log; \
 	  then pass=$$((pass+1)); echo "pass $$run"; \
