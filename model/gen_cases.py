@@ -1346,9 +1346,345 @@ def guard_checks(case, plans, writes):
         case.notes.append(f"lane {lane} T = {guard:2d}: {skipped:3d} symbols skipped, {adapted:3d} adapted")
 
 
+# Each hangover rule is judged on the codes m(n - 1) of updates 1 to n, which
+# it sees as `judged`. The near misses differ from the rule in one way each.
+def hangover_rule(guard, length=1, restart=True, zero_disables=True, carried=False, trip_zero=False,
+                  later=None, change=None):
+    loads = {}
+    hangs = {}
+
+    def threshold(n):
+        return later if later is not None and n >= change else guard
+
+    def trip(n, judged):
+        if trip_zero and threshold(n) == 0:
+            return judged[n] > 0
+        return skips(threshold(n), judged[n])
+
+    def load(n, judged):
+        if not zero_disables:
+            return judged[n] > threshold(n)
+        return trip(n, judged)
+
+    def rule(n, judged):
+        loads[n] = load(n, judged)
+        hang = n == 1 and carried
+        for back in range(1, length + 1):
+            if n - back >= 1 and loads[n - back] and (restart or not hangs[n - back]):
+                hang = True
+        hangs[n] = hang
+        return trip(n, judged) or hang
+
+    return rule
+
+
+def judging(rule):
+    judged = {}
+
+    def guarded(n, code):
+        judged[n] = code
+        return rule(n, judged)
+
+    return guarded
+
+
+def trace(settings, data, rule, symbols=None):
+    burst = RuledBurst(settings[:5] + (False,), judging(rule))
+    outputs = []
+    codes = []
+    for n in range(symbols or len(data) // 2):
+        outputs.append(burst.symbol(data[2 * n], data[2 * n + 1]))
+        codes.append(magnitude_code(burst.e))
+    return (outputs, burst.taps(), burst.c), codes
+
+
+def skipped(rule, codes, symbols):
+    judged = {}
+    result = []
+    for n in range(1, symbols):
+        judged[n] = codes[n - 1]
+        result.append(rule(n, judged))
+    return result
+
+
+def trips(guard, codes):
+    return [False] + [skips(guard, code) for code in codes[:-1]]
+
+
+# A burst leaves a hangover behind when its last symbol was skipped by its own
+# trip or when the last symbol's error trips the guard, which loads the lane's
+# register as the burst ends.
+def pending(guard, codes):
+    return trips(guard, codes)[-1] or skips(guard, codes[-1])
+
+
+def hangover_misses(plan, carried):
+    misses = {
+        "no hangover": dict(length=0),
+        "a hangover of two symbols": dict(length=2),
+        "no restart during a hangover": dict(restart=False),
+        "a hangover with T = 0": dict(zero_disables=False),
+        "T = 0 as a threshold": dict(trip_zero=True),
+    }
+    if carried:
+        misses["a hangover kept at burst start"] = dict(carried=True)
+    if plan.get("later") is not None:
+        misses["a GUARD write taken at once"] = dict(later=plan["later"], change=plan["change"])
+    return misses
+
+
+# Names the near misses that a burst leaves unexposed. A near miss applies
+# where it skips other updates than the rule on the rule's own codes, and its
+# outputs must then differ among the symbols that the run can see.
+def hidden_misses(plan, settings, data, carried, codes, outputs):
+    visible = plan.get("visible", plan["symbols"])
+    truth = skipped(hangover_rule(plan["guard"]), codes, visible)
+    applied = []
+    hidden = []
+    for name, options in hangover_misses(plan, carried).items():
+        if skipped(hangover_rule(plan["guard"], **options), codes, visible) == truth:
+            continue
+        applied.append(name)
+        rule = hangover_rule(plan["guard"], **options)
+        if trace(settings, data, rule, plan["symbols"])[0][0][:visible] == outputs[:visible]:
+            hidden.append(name)
+    return applied, hidden
+
+
+def needs_met(plan, codes, carried):
+    guard = plan["guard"]
+    symbols = plan.get("visible", plan["symbols"])
+    tripped = trips(guard, codes) + [skips(guard, codes[-1])]
+    for need, update in plan["needs"]:
+        if need == "pair":
+            pattern = [False, True, True, False, False]
+            if tripped[update - 1:update + 4] != pattern or update + 3 >= symbols:
+                return False
+        elif need == "single":
+            if tripped[update - 1:update + 3] != [False, True, False, False] or update + 2 >= symbols:
+                return False
+        elif need == "first":
+            if not tripped[update]:
+                return False
+        elif need == "clean":
+            if tripped[1] or not carried:
+                return False
+        elif need == "last":
+            if not tripped[update] or tripped[update + 1]:
+                return False
+        elif need == "pending":
+            if tripped[update] or not tripped[update + 1]:
+                return False
+        elif need == "both":
+            if not (tripped[update] and tripped[update + 1]):
+                return False
+    return True
+
+
+# A spike on the completing sample of symbol n - 6 reaches the main tap at
+# symbol n - 1, so it drives m(n - 1) and trips update n.
+def hangover_data(rng, plan, tone):
+    data = Channel(rng, plan["mod"], tone).samples(plan["symbols"])
+    data = [(i >> 1, q >> 1) for i, q in data]
+    for update in plan["spikes"]:
+        index = 2 * (update - 6) + 1
+        spike = rng.uniform(*HANGOVER_SPIKE) * cmath.exp(2j * math.pi * rng.random())
+        data[index] = quantize(complex(*data[index]) + spike)
+    return data
+
+
+def hangover_burst(rng, plan, settings, tone, carried):
+    for _ in range(HANGOVER_TRIES):
+        data = hangover_data(rng, plan, tone)
+        result, codes = trace(settings, data, hangover_rule(plan["guard"]))
+        if not needs_met(plan, codes, carried):
+            continue
+        if not hidden_misses(plan, settings, data, carried, codes, result[0])[1]:
+            return data, result, codes
+    raise ValueError(f"hangover: no burst in {HANGOVER_TRIES} tries meets {plan['name']}")
+
+
+HANGOVER_SYMBOLS = 40
+HANGOVER_TRIES = 400
+HANGOVER_SPIKE = (700, 2600)
+HANGOVER_CUT = 20
+
+# Bursts of each lane in order. `needs` lists the cases that the burst must
+# show, each with the update it concerns, and `spikes` the updates that a
+# spike is aimed at.
+HANGOVER_PLANS = {
+    0: [
+        dict(name="pair, single trip and a trip on the last symbol", guard=5, later=7, mod=1,
+             needs=[("pair", 12), ("single", 25), ("last", 39)], spikes=[12, 13, 25, 39]),
+        dict(name="threshold written in the burst before, hangover pending at the end", guard=7, later=0, mod=1,
+             needs=[("clean", 1), ("single", 20), ("pending", 39)], spikes=[20, 40]),
+        dict(name="zero threshold", guard=0, mod=1, needs=[("clean", 1)], spikes=[10, 11, 26]),
+    ],
+    1: [
+        dict(name="trips from the first update on, pair and single trip", guard=3, later=6, mod=0,
+             needs=[("first", 1), ("pair", 17), ("single", 30)], spikes=[17, 18, 30]),
+        dict(name="reg_rst_n during a hangover", guard=6, mod=1, needs=[("single", 24)], spikes=[24], port_reset=24),
+        dict(name="rst_n with a hangover pending", guard=6, mod=1, symbols=HANGOVER_CUT, visible=HANGOVER_CUT - 1,
+             cut=True, needs=[("both", HANGOVER_CUT - 1)], spikes=[HANGOVER_CUT - 1, HANGOVER_CUT]),
+        dict(name="first burst after rst_n", guard=6, mod=1, needs=[("clean", 1), ("single", 15)], spikes=[15]),
+    ],
+}
+
+
+def run_hangover():
+    case = Case("hangover", 10, HANGOVER_EDGES, "guard hangover over consecutive trips, burst ends and both resets",
+                "hangover")
+    rng = case.rng
+    sids = {0: 35, 1: 36}
+    tones = {0: None, 1: (0.17, 250.0)}
+    steps = {0: step_code(3, 4), 1: step_code(3, 4, 2)}
+    notches = {0: (0, 0), 1: rotation(tones[1][0] + 0.004)}
+    change = (WINDOW + 1 + SPACING + DEADLINE) // SYMBOL_SPACING + 1
+    plans = {lane: [dict(plan, symbols=plan.get("symbols", HANGOVER_SYMBOLS), change=change) for plan in plans]
+             for lane, plans in HANGOVER_PLANS.items()}
+
+    # first thresholds, lane 1's with the upper bits set
+    for lane in range(LANES):
+        case.write(page_address(lane, STEP), steps[lane], 0, BULK_SPACING)
+        case.read(page_address(lane, GUARD), 0, BULK_SPACING)
+        upper = 0xFFFFFFF0 if lane else 0
+        case.write(page_address(lane, GUARD), upper | plans[lane][0]["guard"], 0, BULK_SPACING)
+    case.write(page_address(1, NOTCH), pack(notches[1]), 0, BULK_SPACING)
+    taps = {}
+    for lane in range(LANES):
+        taps[lane] = guard_taps(rng)
+        case.write_set(lane, sids[lane], taps[lane])
+
+    # Bursts of each lane at the minimum gap, each from the write-back and notch
+    # coefficient of the one before. Lane 1's third burst is cut by rst_n just
+    # after its last symbol has set the hangover, and the page is written again
+    # after the release.
+    events = []
+    for lane in range(LANES):
+        start = case.port + WINDOW + HANGOVER_OFFSET * lane
+        state = (taps[lane], notches[lane])
+        carried = False
+        for index, plan in enumerate(plans[lane]):
+            settings = (state[0], plan["mod"], state[1], steps[lane], plan["guard"], True)
+            data, result, codes = hangover_burst(rng, plan, settings, tones[lane], carried)
+            end = case.burst(lane, start, sids[lane], plan["mod"], plan["symbols"], data=data, end="cut" not in plan)
+            plan.update(start=start, end=end, data=data)
+            carried = pending(plan["guard"], codes)
+            if "cut" in plan:
+                # F + 3 lies after cycle 23 of the last frame, which loads the hangover, and before the
+                # next completing sample
+                fall = end + 26
+                case.main_reset(fall, fall + 20)
+                state = (state[0], notches[lane])
+                start = fall + 24 + 4 * SPACING + WINDOW + 10
+                rewrites = [("W", STEP, steps[lane]), ("W", NOTCH, pack(notches[lane])),
+                            ("W", GUARD, plans[lane][index + 1]["guard"]), ("R", GUARD, 0)]
+                for order, (kind, offset, value) in enumerate(rewrites):
+                    events.append((fall + 24, lane, index, order, kind, page_address(lane, offset), value,
+                                   start - WINDOW - 1))
+                continue
+            state = result[1:]
+            if "port_reset" in plan:
+                completing = start + SYMBOL_SPACING * (plan["port_reset"] - 1) + SYMBOL_SPACING // 2
+                case.port_reset(completing - 5, completing + SYMBOL_SPACING + 45)
+            start = end + BURST_GAP
+
+    # accesses in each burst: GUARD around its write of the next threshold, and the statistics of the burst before
+    for lane in range(LANES):
+        for index, plan in enumerate(plans[lane]):
+            accesses = [("R", ERRSUM, 0), ("R", SYMCNT, 0)]
+            if plan.get("later") is not None:
+                data = plan["later"] | (rng.getrandbits(28) << 4)
+                accesses = [("R", GUARD, 0), ("W", GUARD, data), ("R", GUARD, 0)] + accesses
+            if tones[lane]:
+                accesses.append(("R", NOTCH, 0))
+            for order, (kind, offset, value) in enumerate(accesses):
+                events.append((plan["start"] + WINDOW + 1, lane, index, order, kind, page_address(lane, offset),
+                               value, plan["end"] - WINDOW))
+    writes = {}
+    for edge, lane, index, _, kind, address, data, latest in sorted(events):
+        placed = case.write(address, data, edge) if kind == "W" else case.read(address, edge)
+        if placed > latest:
+            raise ValueError(f"hangover: access at edge {placed} comes after edge {latest} on lane {lane}")
+        if kind == "W" and address & 0x7FF == GUARD and plans[lane][index].get("later") is not None:
+            writes[(lane, index)] = placed
+
+    finish = max(plan["end"] for lane in range(LANES) for plan in plans[lane]) + WINDOW + 1
+    for lane in range(LANES):
+        for offset in (GUARD, STEP, NOTCH, STATUS, ERRSUM, SYMCNT):
+            case.read(page_address(lane, offset), finish, BULK_SPACING)
+        for tap in (0, MAIN_TAP, 23, 24, 31):
+            case.read(store_address(lane, sids[lane], tap), finish, BULK_SPACING)
+
+    hangover_checks(case, plans, writes)
+    return case
+
+
+# The bursts were chosen on a prediction of each lane, so the checks are made
+# again on the model's own run, with the GUARD writes where they landed.
+def hangover_checks(case, plans, writes):
+    _, guard_outputs = case.simulate("guard")
+    block, outputs = case.simulate()
+    for lane in range(LANES):
+        if [line for line in outputs if line[1] == lane] == [line for line in guard_outputs if line[1] == lane]:
+            raise ValueError(f"hangover: lane {lane} gives the guard revision's outputs")
+
+    exposed = set()
+    for lane in range(LANES):
+        loaded = block.lanes[lane].bursts
+        if [entry[0] for entry in loaded] != [plan["start"] for plan in plans[lane]]:
+            raise ValueError(f"hangover: lane {lane} loads other bursts than planned")
+        carried = False
+        for index, ((_, settings, burst), plan) in enumerate(zip(loaded, plans[lane])):
+            guard = settings[4]
+            if guard != plan["guard"] or not settings[5]:
+                raise ValueError(f"hangover: burst {index} of lane {lane} runs T = {guard}")
+            if (lane, index) in writes:
+                plan["change"] = (writes[(lane, index)] + DEADLINE - plan["start"]) // SYMBOL_SPACING + 1
+            result, codes = trace(settings, plan["data"], hangover_rule(guard), plan["symbols"])
+            if result[1:] != (burst.taps(), burst.c):
+                raise ValueError(f"hangover: burst {index} of lane {lane} replays otherwise")
+            if not needs_met(plan, codes, carried):
+                raise ValueError(f"hangover: burst {index} of lane {lane} does not show {plan['name']}")
+            applied, hidden = hidden_misses(plan, settings, plan["data"], carried, codes, result[0])
+            if hidden:
+                raise ValueError(f"hangover: burst {index} of lane {lane} gives the outputs of {', '.join(hidden)}")
+            exposed.update(applied)
+            carried = pending(guard, codes)
+
+            tripped = trips(guard, codes)[1:]
+            skips_all = skipped(hangover_rule(guard), codes, plan["symbols"])
+            held = sum(skip and not trip for skip, trip in zip(skips_all, tripped))
+            case.notes.append(f"lane {lane} burst {index} T = {guard:2d}: {sum(tripped):2d} tripped, {held:2d} held, "
+                              f"{len(tripped) - sum(skips_all):2d} adapted, {plan['name']}")
+
+    missing = [name for name in HANGOVER_MISSES if name not in exposed]
+    if missing:
+        raise ValueError(f"hangover: no burst tells the rule from {', '.join(missing)}")
+
+
+HANGOVER_EDGES = 12000
+HANGOVER_OFFSET = 1300
+HANGOVER_MISSES = ["no hangover", "a hangover of two symbols", "no restart during a hangover",
+                   "a hangover with T = 0", "T = 0 as a threshold", "a hangover kept at burst start",
+                   "a GUARD write taken at once"]
+
+
 RUNS = [run_workload, run_rates, run_modulation, run_notch, run_registers, run_protocol,
         run_reset_main, run_reset_reg]
 GUARD_RUNS = [lambda: run_registers("guard"), run_guard]
+HANGOVER_RUNS = [run_hangover]
+
+
+# The hangover can be read from no register, so the guard revision's register
+# run serves it, as long as that run never trips the guard.
+def same_registers():
+    files = []
+    for revision in ("guard", "hangover"):
+        case = run_registers(revision)
+        files.append(case.lines(case.simulate()[1]))
+    if [files[0][0]] + files[0][2:] != [files[1][0]] + files[1][2:]:
+        raise ValueError("registers: the hangover revision reads otherwise than the guard revision")
 
 
 def rtl_lanes():
@@ -1376,6 +1712,11 @@ def main():
     os.makedirs(guard_folder, exist_ok=True)
     for run in GUARD_RUNS:
         total += run().generate(guard_folder)
+    same_registers()
+    hangover_folder = os.path.join(folder, "hangover")
+    os.makedirs(hangover_folder, exist_ok=True)
+    for run in HANGOVER_RUNS:
+        total += run().generate(hangover_folder)
     print(f"{'total':16s} {total:6d} edges")
     return 0
 
