@@ -9,6 +9,8 @@ RUNS := workload rates modulation notch registers protocol reset_main reset_reg
 # The guard revision replaces the register run by its own and adds the guard run. A run
 # named FOLDER/NAME reads tests/cases/FOLDER/NAME.vec.
 GUARD_RUNS := workload rates modulation notch protocol reset_main reset_reg guard/registers guard/guard
+# The hangover revision reads like the guard revision, so only the guard run is replaced.
+HANGOVER_RUNS := $(patsubst guard/guard,hangover/hangover,$(GUARD_RUNS))
 run_args = $$(echo $(1) | sed -E 's|^(.*)/([^/]*)$$|+cases=tests/cases/\1 +test=\2|; t; s|^|+test=|')
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv
@@ -16,7 +18,8 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 GUARD_SIGNOFF := signoff run signoff/$(DESIGN)_guard.toml
 LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,placement,routing,slack
 
-.PHONY: ci test model cases cases-check bench bench-4state guard-bench guard-bench-4state netlist-4state feed-points signoff-ci \
+.PHONY: ci test model cases cases-check bench bench-4state bench-fails guard-bench guard-bench-4state hangover-bench \
+  hangover-bench-4state hangover-bench-guard netlist-4state feed-points signoff-ci \
   early signoff-layout signoff-guard-layout signoff
 
 # reference model and its vectors
@@ -54,12 +57,36 @@ bench: $(BENCH_DIR)/obj/sim
 bench-4state:
 	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk sim-4state RTL="$(RTL)" RUNS="$(RUNS)" BUILD=$(BUILD)
 
+# Runs that must fail on this RTL. A run counts only when it fails on a compared value, so a
+# missing vector file or a watchdog fails the target.
+bench-fails: $(BENCH_DIR)/obj/sim
+	@failed=0; passed=0; \
+	for run in $(RUNS); do \
+	  log=$(BENCH_DIR)/$${run//\//_}.log; \
+	  $(BENCH_DIR)/obj/sim +verilator+quiet $(call run_args,$$run) +period_ns=6.51 > $$log 2>&1; \
+	  first=$$(grep -m1 '^MISMATCH' $$log); \
+	  if grep -q "BENCH FAIL" $$log && [ -n "$$first" ]; \
+	  then failed=$$((failed+1)); echo "fails as it must $$run: $$first"; \
+	  else passed=$$((passed+1)); echo "NOT FAILED $$run"; tail -3 $$log; fi; \
+	done; \
+	echo "bench-fails: $$failed failed as they must, $$passed did not"; [ $$passed -eq 0 ] && [ $$failed -gt 0 ]
+
 # the guard revision's bench runs on its patched RTL
 guard-bench: guard-rtl
 	$(GUARD_MAKE) RUNS="$(GUARD_RUNS)" bench
 
 guard-bench-4state: guard-rtl
 	$(GUARD_MAKE) RUNS="$(GUARD_RUNS)" bench-4state
+
+# the hangover revision's bench on its RTL, and its own runs on the guard revision's RTL, where each must fail
+hangover-bench: hangover-rtl
+	$(HANGOVER_MAKE) RUNS="$(HANGOVER_RUNS)" bench
+
+hangover-bench-4state: hangover-rtl
+	$(HANGOVER_MAKE) RUNS="$(HANGOVER_RUNS)" bench-4state
+
+hangover-bench-guard: guard-rtl
+	$(GUARD_MAKE) RUNS="$(filter hangover/%,$(HANGOVER_RUNS))" bench-fails
 
 # a short four-state run of the last netlist from an unknown start: no control output may be
 # unknown after reset
