@@ -175,11 +175,51 @@ step codes are copied from the STEP register. The burst's own adaptation never u
 Impulse-noise guard
 ~~~~~~~~~~~~~~~~~~~
 
-The guard exists only in the guard revision. At the start of a burst the lane copies the threshold ``T`` from
+The guard exists in the guard and hangover revisions. At the start of a burst the lane copies the threshold ``T`` from
 its GUARD register. For n >= 1, if ``T`` is not 0 and m(n-1) > ``T``, symbol n skips every update of step 1:
 the FFE taps, the DFE taps and the notch coefficient keep their values, as for n = 0. The decision history
 still takes D(n-1), and steps 2 to 5 run as usual. With ``T`` = 0 the guard revision behaves exactly as the base
 revision. The per-burst error statistic counts every symbol, skipped or not.
+
+Hangover
+~~~~~~~~
+
+The hangover exists only in the hangover revision, which is the guard revision with one rule added. A symbol
+that the guard skips also holds the updates of the next symbol of its burst. Let trip(n) be true for n >= 1
+when ``T`` is not 0 and m(n-1) > ``T``, and let trip(0) be false. Symbol n >= 1 skips every update of step 1
+when trip(n) or trip(n-1) is true, exactly as a skipped symbol of the guard revision does, and adapts
+otherwise. A trip during a hangover therefore starts a new one, and k trips in a row skip k + 1 symbols.
+Both trip(n) and trip(n-1) use the threshold copied at the burst's start tag.
+
+The hangover belongs to the burst in which it arises. It never holds a symbol of a later burst, so symbol 1
+of every burst adapts unless trip(1) of that burst is true. With ``T`` = 0 nothing trips, and the hangover
+revision behaves exactly as the base revision. The hangover cannot be read over the register port, and the
+register page reads as in the guard revision.
+
+The outcome where the hangover meets other events, for a burst of N symbols:
+
+=================================================== =================================================================
+Event                                               Outcome
+=================================================== =================================================================
+trip(n) and trip(n+1)                               Symbols n, n+1 and n+2 skip their updates. Symbol n+3 adapts
+                                                    unless trip(n+2) or trip(n+3) is true.
+GUARD written during a burst                        The burst keeps its copy of ``T`` for every trip, and with it
+                                                    every hangover, up to its end. The new value acts from the lane's
+                                                    next start tag.
+trip(N-1), a trip on the burst's last symbol        The last symbol skips its updates, and the hangover that it
+                                                    starts has no symbol to hold. The write-back, ERRSUM, SYMCNT and
+                                                    the saved notch value are what the skipped updates left.
+m(N-1) > ``T``, with ``T`` not 0                    No update follows the last symbol, so this trip changes none of
+                                                    the burst's results.
+Start tag after either of the two rows above        Symbol 1 of the new burst adapts unless its own trip(1) is true.
+Burst abandoned by a start without an end           The hangover ends with the burst, as at an end tag.
+Sample dropped for its spacing                      It completes no symbol, so a hangover holds the next symbol of
+                                                    the burst that completes.
+``rst_n`` during a burst with a hangover            The hangover is cleared with the rest of the lane state, and the
+                                                    first burst after the release starts without one.
+``reg_rst_n`` during a hangover                     No effect on the hangover, the burst's copy of ``T`` or GUARD.
+``T`` = 0 at the start tag                          Nothing trips and nothing is held.
+=================================================== =================================================================
 
 Per-burst error statistic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,9 +317,9 @@ Offset Name      Access Reset         Fields
                                       finished or it is abandoned), [15:8] protocol error count, modulo 256.
 0x003  ERRSUM    R      0x0000_0000   [19:0] sum of m(n) over the last completed burst, modulo 2^20.
 0x004  SYMCNT    R      0x0000_0000   [15:0] symbols of the last completed burst, modulo 2^16.
-0x005  GUARD     R/W    0x0000_0000   [3:0] impulse-noise guard threshold ``T``, in the guard revision (0
-                                      disables the guard). Other bits read 0. In the base revision GUARD reads
-                                      0 and writes are ignored.
+0x005  GUARD     R/W    0x0000_0000   [3:0] impulse-noise guard threshold ``T``, in the guard and hangover
+                                      revisions (0 disables the guard and the hangover). Other bits read 0. In
+                                      the base revision GUARD reads 0 and writes are ignored.
 others           R      0             Read 0, writes ignored.
 ====== ========= ====== ============= ========================================================================
 

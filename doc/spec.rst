@@ -43,7 +43,8 @@ the RTL in both simulators, and the workload run measures 10.24 Msym/s.
 The layout is built by the flow in ``flow/`` through scan, the clock tree, routing and the GDS, and the run
 records *First route*, *Store pipeline and DFE channel* and *Closure and the first sign-off run* give its
 figures. The guard revision is built by an ECO on that routed database (*Guard revision* run record), and the
-hand-off views of both revisions by ``make views`` and ``make guard-views``. The unit sizes
+hand-off views of both revisions by ``make views`` and ``make guard-views``. The hangover revision's RTL passes
+its bench runs in both simulators (*Hangover revision bench* run record). The unit sizes
 in the next table are trial figures of the earlier netlist of run R7 (*First placements*). The power, guard and
 IR-drop figures of this plan are estimates from the kit's Liberty and LEF data, and the sign-off run gives the
 measured ones.
@@ -132,7 +133,7 @@ Frame cycle  Work
 20           decision k
 21           error e(n) and decision history
 22           magnitude code m(n) and notch signs
-23           update enable, running sums for ERRSUM and SYMCNT
+23           update enable (and ``hangover`` in the hangover revision), running sums for ERRSUM and SYMCNT
 24           notch step into ``c_next``
 24 to 29     write-back after a burst's last symbol, otherwise spare
 31           output register, asserted at E + 32
@@ -691,3 +692,34 @@ beside the cells they connect to while every old cell stays locked, restitches t
 the touched nets. No synthesis tool writes the patch: the equivalence check proves the ECO netlist equal to the
 patched RTL instead. The guard revision is signed off against the same limits, with the base layout frozen
 (ports, pins, pin order, outline and clock tree, the new flops excepted) and the ECO's bounds as goals.
+
+Hangover revision
+-----------------
+
+The hangover revision adds one rule to the guard revision. A symbol whose updates the guard skips also holds
+the updates of the next symbol of its burst. A trip during a hangover starts a new one, a start tag ends any
+hangover, and a threshold of 0 disables the hangover with the guard (*Interface and register specification*, section
+"Hangover"). The revision is built as a metal-only change on the guard revision's layout.
+
+Each lane adds one register to ``eq_lane_ctrl``:
+
+============ ===================================================== ==================================================
+Register     Loaded                                                Cleared
+============ ===================================================== ==================================================
+``hangover`` at frame cycle 23, with the guard's skip decision of  by ``core_rst_n``, and by ``burst_start``, which
+             that frame, in the same cycle as the update enable    takes precedence over the load
+============ ===================================================== ==================================================
+
+At frame cycle 23 of symbol n the guard's skip compares m(n) with the burst's copy of the threshold. The update
+enable is set only if neither the skip nor ``hangover`` is, and ``hangover`` takes the skip. The update
+enable then gates the notch step of cycle 24 and the tap writes in cycles 4 to 11 of the next frame, which are
+the updates of symbol n + 1, and ``hangover`` carries the skip to the update enable of symbol n + 2. A start tag
+is taken no sooner than 30 edges after a burst's end, after cycle 23 of its last frame, and ``burst_start``
+clears both registers, so no hangover reaches the next burst.
+
+The skip must settle within the symbol's update window. It is decoded from m(n), which is registered at the end
+of cycle 22, and from the threshold copy, which is static within a burst, and ``hangover`` and the update enable
+both load it at the end of cycle 23, one clock period later. Both paths are timed as single-cycle paths and no
+exception may cover them. The updates that the two registers gate start in the next frame, where ``c`` takes
+the notch step at cycle 1 and the taps are written from cycle 4, so the hangover adds no cycle to the adaptation
+loop and the frame schedule stays as it is.
