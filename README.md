@@ -169,6 +169,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make views` | the hand-off views of the base revision in `build/views/` |
 | `make guard`, `make guard-gds`, `make guard-views` | the guard revision: the ECO on the routed database, its filled GDS and its views, under `build/guard/` |
 | `make guard-bench`, `make guard-checks` | the guard revision's bench runs on its patched RTL, and the equivalence, scan, four-state and clock checks on its netlist |
+| `make hangover-bench`, `make hangover-bench-4state`, `make hangover-bench-guard` | the hangover revision's bench runs on its patched RTL in both simulators, and its own run on the guard revision's RTL, where it must fail |
 | `make check-views`, `make guard-check-views` | each revision's views against its routed netlist, DEF and filled GDS |
 | `make fill-timing`, `make guard-fill-timing` | each revision's filled layout timed at every corner and mode with the fill as grounded metal, failing on a negative slack |
 | `make commit-views` | copies both revisions' small views into `views/` for committing |
