@@ -219,7 +219,7 @@ HANGOVER_LAYOUT := $(HANGOVER)/layout/$(DESIGN)
 HANGOVER_RTL := $(patsubst rtl/%,$(HANGOVER)/src/rtl/%,$(RTL))
 HANGOVER_MAKE = $(MAKE) --no-print-directory BUILD=$(HANGOVER) RTL="$(HANGOVER_RTL)" REVISION=hangover
 
-.PHONY: hangover-rtl hangover-synth
+.PHONY: hangover-rtl hangover-synth hangover hangover-gds hangover-views hangover-checks hangover-wires
 
 ifndef REVISION
 
@@ -235,6 +235,65 @@ $(HANGOVER_RTL) &: $(HANGOVER)/src/inputs.md5
 
 hangover-synth: $(HANGOVER_RTL)
 	$(HANGOVER_MAKE) synth
+
+# The change is read from the resynthesised netlist as the cone that the guard revision's routed
+# netlist lacks, mapped onto the spare gates, and the ECO stage wires it into spare cells.
+include tools/eco.mk
+
+HANGOVER_CONE := $(HANGOVER)/cone
+SPARE_GATES = $(shell awk '/^set spare_cells/ { inside = 1; next } inside && /^}/ { inside = 0 } \
+  inside && $$1 !~ /sdf/ { print $$1 }' flow/settings.tcl)
+CONE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+$(HANGOVER_CONE)/inputs.md5: flow/eco_cone.py $(ECO_CONE_SCRIPT) flow/settings.tcl $(GUARD_LAYOUT).v \
+  $(HANGOVER)/synth/$(DESIGN).v FORCE
+	$(stamp)
+
+$(HANGOVER_CONE)/cells.txt: $(HANGOVER_CONE)/inputs.md5
+	$(call logged,python3 flow/eco_cone.py --routed $(GUARD_LAYOUT).v --changed $(HANGOVER)/synth/$(DESIGN).v \
+	  $(CONE_LIBERTY:%=--lib %) --constant scan_en=0 --constant test_mode=0 \
+	  --cone $(@D)/cone.sv --table $(@D)/table.txt,$(@D)/cone.log)
+	$(call logged,$(SYNTH) $(ECO_CONE_SCRIPT) $(@D)/mapped.v $(@D)/cone.sv $(SPARE_GATES),$(@D)/synth.log)
+	$(call logged,python3 flow/eco_cone.py $(CONE_LIBERTY:%=--lib %) --mapped $(@D)/mapped.v --out $@,$(@D)/cells.log)
+
+$(HANGOVER)/synth/$(DESIGN).v: $(HANGOVER_RTL) FORCE
+	$(HANGOVER_MAKE) synth
+
+$(HANGOVER)/layout/inputs.md5: flow/hangover.tcl $(FLOW_COMMON) $(GUARD_LAYOUT).odb $(HANGOVER_CONE)/cells.txt FORCE
+	$(stamp)
+
+$(HANGOVER_LAYOUT).odb: $(HANGOVER)/layout/inputs.md5
+	$(call logged,FLOW_ECO_CONE=$(HANGOVER_CONE) $(PNR) flow/hangover.tcl,$(HANGOVER)/layout/hangover.log)
+
+$(HANGOVER_LAYOUT).def $(HANGOVER_LAYOUT).v: $(HANGOVER_LAYOUT).odb ;
+
+hangover: $(HANGOVER_LAYOUT).def $(HANGOVER_LAYOUT).v
+
+$(HANGOVER)/gds/inputs.md5: flow/gds.py $(HANGOVER_LAYOUT).def tools/tools.mk FORCE
+	$(stamp)
+
+$(HANGOVER_LAYOUT).gds: $(HANGOVER)/gds/inputs.md5
+	$(call logged,$(STREAM) flow/gds.py -rd def_file=$(HANGOVER_LAYOUT).def -rd gds_file=$@,$(HANGOVER)/layout/gds.log)
+
+HANGOVER_FILLED := $(HANGOVER)/fill/$(DESIGN).gds
+$(eval $(call fill,$(HANGOVER_LAYOUT).gds,$(HANGOVER)/fill/trial))
+$(eval $(call keepaway,$(HANGOVER_LAYOUT).def,$(HANGOVER)/fill/trial-timing,$(HANGOVER)/fill/keepaway.txt))
+$(eval $(call fill,$(HANGOVER_LAYOUT).gds,$(HANGOVER)/fill,$(HANGOVER)/fill/keepaway.txt))
+
+hangover-gds: $(HANGOVER_FILLED)
+
+$(eval $(call views,HANGOVER_VIEWS,$(HANGOVER_LAYOUT).odb,$(HANGOVER)/views,$(HANGOVER_FILLED),$(HANGOVER_LAYOUT).v,$(HANGOVER_LAYOUT).def))
+
+hangover-views: $(HANGOVER_VIEWS_COPIES) $(HANGOVER_VIEWS_PARASITICS) $(HANGOVER_VIEWS_LAYOUT) $(HANGOVER_VIEWS_MODELS)
+
+# the project's own checks on the hangover revision's routed netlist and tree
+hangover-checks: hangover hangover-synth
+	$(HANGOVER_MAKE) NETLIST_STAGE=layout CLOCK_STAGE=layout equiv scan-shift netlist-4state check-clock
+
+# wire length that the change added on each layer
+hangover-wires: $(HANGOVER_LAYOUT).def scripts/wire_lengths.py
+	python3 scripts/wire_lengths.py $(GUARD_LAYOUT).def $(HANGOVER_LAYOUT).def | tee $(HANGOVER)/layout/wires.txt
 endif
 
 picture: $(BUILD)/place/$(DESIGN).png
