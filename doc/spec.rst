@@ -723,3 +723,50 @@ both load it at the end of cycle 23, one clock period later. Both paths are time
 exception may cover them. The updates that the two registers gate start in the next frame, where ``c`` takes
 the notch step at cycle 1 and the taps are written from cycle 4, so the hangover adds no cycle to the adaptation
 loop and the frame schedule stays as it is.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The hangover revision is made on the guard revision's routed database with its base layers taken as final. No
+cell is added, removed, moved or resized, and every new gate and flop is a spare cell, rewired in Metal1 and
+above. The ECO stage takes the change from synthesis rather than from a hand-drawn netlist:
+
+#. The patched RTL is synthesized as the guard revision's is, with its registers kept under their names.
+#. Both netlists are simulated from the same 4,096 random values on every register output and input port, with
+   ``scan_en`` and ``test_mode`` at 0. A register whose next state differs from that of its namesake in the
+   routed netlist is changed, and a register without a namesake is new. For the hangover these are each lane's
+   update enable and its ``hangover`` register, and nothing else.
+#. The next state of each is sought as a function of at most five nets of the routed netlist, taken from the
+   fan-in of the changed registers' old data inputs to a depth of six gates, and of the new registers' outputs.
+   Where the simulation shows no such function, the register's fan-in cone in the new netlist is cut at nets
+   whose values equal those of a routed net, and the rest of the cone is taken.
+#. The result is synthesized again onto the gates that the spare clusters hold, for area.
+#. Each gate takes the nearest free spare of its own type, measured from the changed registers of its lane,
+   and each new register the nearest free spare flop. A routed net feeds each input, chosen among those with
+   equal values as the nearest whose driver has a load to spare. The stage routes only the nets whose pins
+   changed, tie nets included.
+
+For each lane the change is one spare flop and five gates, all in the lane's control unit's cluster or in the
+lane-band cluster beside it:
+
+============= ==============================================================================================
+Cell          Function
+============= ==============================================================================================
+``inv_1``     the old update enable's next state inverted, which at frame cycle 23 is the guard's skip
+``a21oi_1``   the update enable's next state: the old one, cleared when ``hangover`` and frame cycle 23 are
+              both high
+``mux2_1``    ``hangover``'s next state: the skip at frame cycle 23, else its own value
+``nand2_1``   with the second ``inv_1``, that next state cleared by ``burst_start``
+``sdfrbpq_1`` ``hangover``
+============= ==============================================================================================
+
+A spare flop already stands on an ungated leaf of ``clk`` and in its lane's chain (section "Spare cells"), so the
+new register keeps that leaf and that chain place. Its data input leaves the tie cell for the cone, and its
+reset leaves the tie-high cell for the nearest net of the ``core_rst_n`` tree with a load to spare. The
+register's clock and scan wiring do not change, so the clock tree and the chains are the guard revision's. The
+spare gates lose their dont_touch when they are used.
+
+The new paths are short and single-cycle. The ``hangover`` register, the old update enable's input and frame
+cycle 23's register stand within about 80 um of the cluster, and the longest new path passes three gates from
+a register to a data input. The hangover revision is signed off against the same limits, with the guard
+revision's routed layout frozen in its base layers, ports, pins, pin order, outline and clock tree.
