@@ -16,11 +16,12 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 GUARD_SIGNOFF := signoff run signoff/$(DESIGN)_guard.toml
+HANGOVER_SIGNOFF := signoff run signoff/$(DESIGN)_hangover.toml
 LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,placement,routing,slack
 
 .PHONY: ci test model cases cases-check bench bench-4state bench-fails guard-bench guard-bench-4state hangover-bench \
   hangover-bench-4state hangover-bench-guard netlist-4state feed-points signoff-ci \
-  early signoff-layout signoff-guard-layout signoff
+  early signoff-layout signoff-guard-layout signoff-hangover-layout signoff
 
 # reference model and its vectors
 model:
@@ -114,15 +115,22 @@ signoff-layout: final
 signoff-guard-layout: guard guard-synth
 	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,goals -j 4 --out $(BUILD)/signoff-guard-layout
 
+signoff-hangover-layout: hangover hangover-synth
+	$(HANGOVER_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,goals -j 4 --out $(BUILD)/signoff-hangover-layout
+
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
 # (RECORD=--record writes the runs' figures into runs/signoff.csv, RELEASE=--release adds the
 # release bars)
 signoff: gds fill-timing check-views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
-  guard-gds guard-fill-timing guard-check-views guard-checks guard-bench guard-bench-4state
+  guard-gds guard-fill-timing guard-check-views guard-checks guard-bench guard-bench-4state \
+  hangover-gds hangover-fill-timing hangover-check-views hangover-checks hangover-bench hangover-bench-4state \
+  hangover-bench-guard hangover-wires
 	$(SIGNOFF) $(RECORD) $(RELEASE)
 	$(GUARD_SIGNOFF) $(RECORD) $(RELEASE)
+	$(HANGOVER_SIGNOFF) $(RECORD) $(RELEASE)
 
 ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout \
-  check-views guard-bench guard-checks signoff-guard-layout guard-check-views
+  check-views guard-bench guard-checks signoff-guard-layout guard-check-views hangover-bench hangover-bench-guard \
+  hangover-checks signoff-hangover-layout hangover-check-views
 
 test: ci

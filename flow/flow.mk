@@ -201,10 +201,11 @@ guard-views: $(GUARD_VIEWS_COPIES) $(GUARD_VIEWS_PARASITICS) $(GUARD_VIEWS_LAYOU
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).func.sdc $(DESIGN).shift.sdc $(DESIGN).pins.csv \
   $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(corner)_$(mode).lib))
 
-commit-views: views guard-views
-	@mkdir -p views/base views/guard
+commit-views: views guard-views hangover-views
+	@mkdir -p views/base views/guard views/hangover
 	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix $(GUARD)/views/,$(COMMITTED_VIEWS)) views/guard/
+	cp $(addprefix $(HANGOVER)/views/,$(COMMITTED_VIEWS)) views/hangover/
 
 # the project's own checks on the guard revision's routed netlist and tree
 guard-checks: guard guard-synth

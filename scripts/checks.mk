@@ -79,7 +79,7 @@ equiv: equiv-$(NETLIST_STAGE)
 # order, and the filled GDS's outline, pins and fill
 # rst_n and reg_rst_n are bounded without the clock latency, which a model can't hold, so their paths
 # are reported but not compared.
-.PHONY: check-views guard-check-views check-views-revisions
+.PHONY: check-views guard-check-views check-views-revisions hangover-check-views check-views-hangover
 
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 VIEW_CHECK_OPTIONS := --top $(DESIGN) --layer-map $(LAYER_MAP) --timer "$(PNR)" --jobs 6 --asynchronous rst_n reg_rst_n
@@ -93,11 +93,23 @@ guard-check-views: guard-views scripts/check_views.py scripts/port_timing.tcl
 	  --work $(GUARD)/check-views $(VIEW_CHECK_OPTIONS)
 	@$(MAKE) --no-print-directory check-views-revisions
 
+hangover-check-views: hangover-views scripts/check_views.py scripts/port_timing.tcl
+	python3 scripts/check_views.py $(HANGOVER)/views --netlist $(HANGOVER_LAYOUT).v --def $(HANGOVER_LAYOUT).def \
+	  --work $(HANGOVER)/check-views $(VIEW_CHECK_OPTIONS)
+	@$(MAKE) --no-print-directory check-views-hangover
+
 # The guard revision keeps the base revision's abstract and pin order.
 check-views-revisions: views guard-views
 	@status=0; for view in $(DESIGN).lef $(DESIGN).pins.csv; do \
 	  if cmp -s $(BUILD)/views/$$view $(GUARD)/views/$$view; then echo "pass revisions $$view equal"; \
 	  else echo "FAIL revisions $$view differs between $(BUILD)/views and $(GUARD)/views"; status=1; fi; done; \
+	if [ $$status -eq 0 ]; then echo "VIEWS REVISIONS PASS"; else echo "VIEWS REVISIONS FAIL"; exit 1; fi
+
+# The hangover revision keeps them too.
+check-views-hangover: views hangover-views
+	@status=0; for view in $(DESIGN).lef $(DESIGN).pins.csv; do \
+	  if cmp -s $(BUILD)/views/$$view $(HANGOVER)/views/$$view; then echo "pass revisions $$view equal"; \
+	  else echo "FAIL revisions $$view differs between $(BUILD)/views and $(HANGOVER)/views"; status=1; fi; done; \
 	if [ $$status -eq 0 ]; then echo "VIEWS REVISIONS PASS"; else echo "VIEWS REVISIONS FAIL"; exit 1; fi
 
 # endpoints that each exception of the constraints covers on the last netlist, in each mode
@@ -140,13 +152,16 @@ define density_run
 	python3 scripts/density_report.py $(2)
 endef
 
-.PHONY: density guard-density
+.PHONY: density guard-density hangover-density
 
 density: $(FILLED)
 	$(call density_run,$(FILLED),$(BUILD)/density)
 
 guard-density: $(GUARD_FILLED)
 	$(call density_run,$(GUARD_FILLED),$(GUARD)/density)
+
+hangover-density: $(HANGOVER_FILLED)
+	$(call density_run,$(HANGOVER_FILLED),$(HANGOVER)/density)
 
 # timing of each revision's filled layout: the fill from the filled GDS is put into a copy of
 # the routed DEF, extracted as grounded metal and timed at every corner and mode, each in a
@@ -171,9 +186,11 @@ $(1): $(foreach step,$(FILL_TIMING_STEPS),$(4)/$(step).slack)
 	python3 scripts/fill_timing_table.py $(4) $(5) | tee $(4)/table.txt; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
-.PHONY: fill-timing guard-fill-timing
+.PHONY: fill-timing guard-fill-timing hangover-fill-timing
 
 $(eval $(call fill_timing,fill-trial-timing,$(FINAL).def,$(BUILD)/fill/trial/$(DESIGN).gds,$(BUILD)/fill/trial-timing,base))
 $(eval $(call fill_timing,guard-fill-trial-timing,$(GUARD_LAYOUT).def,$(GUARD)/fill/trial/$(DESIGN).gds,$(GUARD)/fill/trial-timing,guard))
 $(eval $(call fill_timing,fill-timing,$(FINAL).def,$(FILLED),$(BUILD)/fill-timing,base))
 $(eval $(call fill_timing,guard-fill-timing,$(GUARD_LAYOUT).def,$(GUARD_FILLED),$(GUARD)/fill-timing,guard))
+$(eval $(call fill_timing,hangover-fill-trial-timing,$(HANGOVER_LAYOUT).def,$(HANGOVER)/fill/trial/$(DESIGN).gds,$(HANGOVER)/fill/trial-timing,hangover))
+$(eval $(call fill_timing,hangover-fill-timing,$(HANGOVER_LAYOUT).def,$(HANGOVER_FILLED),$(HANGOVER)/fill-timing,hangover))
