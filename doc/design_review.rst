@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 R1 to R10 came from the review of the plan, R11 to R15 from the review of the reset, register-port and guard
-design that followed, and R16 to R19 from the review of the guard revision as changed after the freeze. Each fix is in the *Block specification* or the *Interface and register specification*.
+design that followed, R16 to R19 from the review of the guard revision as changed after the freeze, and R20 to R25 from the review of the hangover revision's plan, its cases, timing and spares. That review came
+after a first run of the hangover ECO stage, and none of its findings changed the stage. Each fix is in the *Block specification* or the *Interface and register specification*.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +154,50 @@ design that followed, and R16 to R19 from the review of the guard revision as ch
      - low
      - The plan says the compare forces the enable's next state to 0. The ECO gates the enable's D input.
      - guard run, equivalence proof
+   * - R20
+     - The gate list clears ``hangover``'s next state on ``burst_start`` with a NAND and an inverter. With the
+       inverter on ``burst_start`` the flop would load the inverted value and toggle in every idle cycle, and
+       with it on the NAND's output the routed netlist must already hold the inverse of ``burst_start``.
+     - low
+     - The plan now names the routed net that the NAND takes, which is low while ``burst_start`` is high (the
+       hold input of the burst copies' load cells), so two inverters serve.
+     - equivalence proof of the hangover netlist, netlist four-state and scan runs
+   * - R21
+     - "The longest new path passes three gates" is wrong. The skip reaches ``hangover`` through the guard's
+       compare and four new gates, with a detour of up to about 80 um each way to the cluster.
+     - low
+     - The plan names the two paths and their gates, and the ECO stage reports the slack of every path into the
+       changed registers.
+     - ECO run (setup at the slow corner)
+   * - R22
+     - The plan had the gated updates start in the next frame, while the same section and the adaptation loop
+       have the update enable gate the notch step at cycle 24 of the same frame.
+     - low
+     - The text now says the first gated update is the cycle-24 notch step. The load edge is the guard
+       revision's, so the schedule is unchanged.
+     - hangover run
+   * - R23
+     - Hold is not addressed. ``hangover`` and frame cycle 23's register reach the update enable through one
+       gate, between different clock leaves, which at the fast corner leaves little margin after the hold
+       uncertainty and the skew.
+     - low
+     - The ECO stage reports hold on those paths at the fast corner, and the ``buf_1`` spares are kept for a
+       hold fix in metal.
+     - ECO run (hold at the fast corner), sign-off slack check
+   * - R24
+     - Registers are paired by name. If the guard's hand-drawn flops did not carry synthesis's names they would
+       read as new registers, and SRAM outputs that are not driven would leave the capture registers' next
+       states unknown.
+     - low
+     - The guard's ECO stage names its flops as synthesis does, and the simulation drives every SRAM output as
+       a random source. The plan now says both.
+     - ECO run, the cone step's list of two changed and two new registers
+   * - R25
+     - The clock plan keeps leaves of fanout 7 near ``eq_regctl`` so that a guard flop can join each, while the
+       guard revision's section says its flops went to other leaves.
+     - low
+     - The plan now states that those leaves stand in reserve.
+     - ``make check-clock``
 
 The loop, the store's work in a one-symbol gap, the SRAM figures, the store layout, the address split, the pin
 counts, the macro orientation and the scan plan at two and three lanes were worked through and needed no change.
@@ -166,4 +211,5 @@ the plan where they differ.
 The testbench runs named above (workload, rates, registers, protocol, reset_main and reset_reg) pass on the
 pipelined RTL at two lanes, in both simulators, and the guard run passes on the guard revision's RTL. The routed
 layout, its clock tree and its static IR run (*Closure and the first sign-off run* record) cover R6 to R9, and
-the guard revision's ECO run (*Guard revision* record) covers R10 and R15 to R19.
+the guard revision's ECO run (*Guard revision* record) covers R10 and R15 to R19. The hangover revision's ECO
+run (*Hangover metal-only change* record) covers R20 to R25.

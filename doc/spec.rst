@@ -537,7 +537,8 @@ reset and scan-enable trees built and ideal clocks. Clock gates sit one level ab
 
 Each macro's A_CLK is taken from its band's sub-tree above the leaf levels, so that it arrives 1.0 ns before the
 mean of the registers that launch into it at the slow corner, and never less than 0.8 ns. At least four leaves
-within 50 um of ``eq_regctl`` are built to a fanout of 7, so that a flop of the guard revision can join each.
+within 50 um of ``eq_regctl`` are built to a fanout of 7. They were kept for the flops of the first guard plan,
+and the guard revision as built uses other leaves (section "Guard revision"), so they stand in reserve.
 
 The ``reg_clk`` tree serves 87 flops in the north strip, and its pin lies next to ``clk``.
 
@@ -655,7 +656,7 @@ The base revision is prepared so that the change stays small:
   all the writes that the symbol's error drives. The guard gates its input.
 * The GUARD offset reads 0 through the register page's default decode, and the guard revision adds its own
   decode.
-* Four clock leaves near ``eq_regctl`` have a spare fanout.
+* Four clock leaves near ``eq_regctl`` have a spare fanout, which the guard as built does not use.
 * The north strip starts near 20% utilization and each lane's region near 55% in the trial floorplan, so the
   new cells find room beside their logic.
 
@@ -720,9 +721,10 @@ clears both registers, so no hangover reaches the next burst.
 The skip must settle within the symbol's update window. It is decoded from m(n), which is registered at the end
 of cycle 22, and from the threshold copy, which is static within a burst, and ``hangover`` and the update enable
 both load it at the end of cycle 23, one clock period later. Both paths are timed as single-cycle paths and no
-exception may cover them. The updates that the two registers gate start in the next frame, where ``c`` takes
-the notch step at cycle 1 and the taps are written from cycle 4, so the hangover adds no cycle to the adaptation
-loop and the frame schedule stays as it is.
+exception may cover them. The first update that the update enable gates is the notch step at cycle 24 of the
+same frame, one cycle after the load, and the tap writes follow in the next frame. Both registers load at the
+edge at which the guard revision's update enable loads, so the hangover adds no cycle to the adaptation loop and
+the frame schedule stays as it is.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -731,9 +733,12 @@ The hangover revision is made on the guard revision's routed database with its b
 cell is added, removed, moved or resized, and every new gate and flop is a spare cell, rewired in Metal1 and
 above. The ECO stage takes the change from synthesis rather than from a hand-drawn netlist:
 
-#. The patched RTL is synthesized as the guard revision's is, with its registers kept under their names.
-#. Both netlists are simulated from the same 4,096 random values on every register output and input port, with
-   ``scan_en`` and ``test_mode`` at 0. A register whose next state differs from that of its namesake in the
+#. The patched RTL is synthesized with the flow's synthesis script, as the guard revision's RTL is for its
+   equivalence check, with its registers kept under their names.
+#. Both netlists are simulated from the same 4,096 random values on every register output, SRAM output and
+   input port, with ``scan_en`` and ``test_mode`` at 0. Registers are paired by name. The guard's ECO stage
+   names its flops as synthesis names the guard registers, and the spare flops have names of their own, so
+   they are the only registers that the routed netlist alone holds. A register whose next state differs from that of its namesake in the
    routed netlist is changed, and a register without a namesake is new. For the hangover these are each lane's
    update enable and its ``hangover`` register, and nothing else.
 #. The next state of each is sought as a function of at most five nets of the routed netlist, taken from the
@@ -756,7 +761,9 @@ Cell          Function
 ``a21oi_1``   the update enable's next state: the old one, cleared when ``hangover`` and frame cycle 23 are
               both high
 ``mux2_1``    ``hangover``'s next state: the skip at frame cycle 23, else its own value
-``nand2_1``   with the second ``inv_1``, that next state cleared by ``burst_start``
+``nand2_1``   with the second ``inv_1``, that next state cleared by ``burst_start``: the NAND takes a routed
+              net that is low while ``burst_start`` is high (the hold input of the burst copies' load
+              cells), so no third inverter is needed
 ``sdfrbpq_1`` ``hangover``
 ============= ==============================================================================================
 
@@ -766,7 +773,12 @@ reset leaves the tie-high cell for the nearest net of the ``core_rst_n`` tree wi
 register's clock and scan wiring do not change, so the clock tree and the chains are the guard revision's. The
 spare gates lose their dont_touch when they are used.
 
-The new paths are short and single-cycle. The ``hangover`` register, the old update enable's input and frame
-cycle 23's register stand within about 80 um of the cluster, and the longest new path passes three gates from
-a register to a data input. The hangover revision is signed off against the same limits, with the guard
+The new paths are single-cycle. The ``hangover`` register, the old update enable's input and frame cycle 23's
+register stand within about 80 um of the cluster. The longest new path runs from the m(n) register through the
+guard's compare and gate and then four new gates (``inv_1``, ``mux2_1``, ``nand2_1``, ``inv_1``) to the
+``hangover`` register, and the update enable's input gains two gates (``inv_1``, ``a21oi_1``). The paths from
+``hangover`` and from frame cycle 23's register to the update enable pass one gate between different clock
+leaves, so they are hold paths to watch at the fast corner. The ECO stage reports the setup and hold slack of
+every path into the four changed registers, and the two ``buf_1`` spares of each cluster are left for a hold
+fix in metal. The hangover revision is signed off against the same limits, with the guard
 revision's routed layout frozen in its base layers, ports, pins, pin order, outline and clock tree.
