@@ -37,4 +37,5 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 018 guard, with grounded fill   fill STA   -0.012  n/a      +0.047  n/a      n/a   107,441  2.29
 020 release 1.1 layout, base    sign-off   +0.270  0        +0.053  110      0     107,441  2.29
 020 release 1.1 layout, guard   sign-off   +0.175  0        +0.029  110      0     107,441  2.29
+022 hangover (stage's own)      metal ECO  +0.563  0        -0.008  n/a      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
