@@ -28,27 +28,43 @@ corner.
 Revisions
 ~~~~~~~~~
 
-Two revisions are delivered. The guard revision adds the impulse-noise guard of the *Interface and register
+Three revisions are delivered. The guard revision adds the impulse-noise guard of the *Interface and register
 specification*, section "Impulse-noise guard", by a functional ECO on the base revision's routed database
-(*Guard revision* run record). Its ports, pins, outline, supply grid and clock tree are those of the base
-revision, so the chip can take either revision without a change to its floorplan or routing. With GUARD at 0,
-its reset value, the guard revision behaves as the base revision.
+(*Guard revision* run record). The hangover revision adds the hangover of that specification's section
+"Hangover" to the guard revision, by a change in metal and vias alone on the guard revision's routed database
+of release 1.1, made with its spare cells (*Hangover metal-only change* run record). The revisions share their
+ports, pins, outline, supply grid and clock tree, so the chip can take any of them without a change to its
+floorplan or routing. With GUARD at 0, its reset value, the guard and hangover revisions behave as the base
+revision.
 
-============================== ============================ ================================================
-Item                           Base revision                Guard revision
-============================== ============================ ================================================
-ports, pins, LEF abstract      as listed below              identical files
-GUARD, offset 0x005 of each    reads 0, writes ignored      read and write, threshold in [3:0], reset 0
-lane's register page
-cells added by the ECO         none                         94 (90 of the guard, 4 repair buffers), and
-                                                            2 existing cells moved by less than 1 um
-scan flops                     13,226                       13,242, eight more in each of chains 0 and 4
-setup and hold slack           +0.296 ns, +0.052 ns         +0.270 ns, +0.052 ns
-workload power, typical        99.51 mW                     99.66 mW
-views                          built from its own layout    its own netlist, SPEF, SDC, timing models and
-                                                            GDS, and a LEF and pin order identical to the
-                                                            base revision's
-============================== ============================ ================================================
+============================== ===================== ================================ ================================
+Item                           Base revision         Guard revision                   Hangover revision
+============================== ===================== ================================ ================================
+ports, pins, LEF abstract      as listed below       identical files                  identical files
+GUARD, offset 0x005 of each    reads 0, writes       read and write, threshold in     as the guard revision
+lane's register page           ignored               [3:0], reset 0
+updates skipped after a trip   none                  the tripping symbol's            the tripping symbol's and the
+                                                                                      next symbol's in the burst
+registers                      as listed in the      eight more a lane (GUARD and     one more a lane,
+                               specification         its burst copy)                  ``hangover``, not readable
+cells against the revision     none                  94 added (90 of the guard, 4     none added, removed, moved or
+before                                               repair buffers), 2 moved by      resized; 12 spare cells
+                                                     less than 1 um                   rewired, 32 nets rerouted
+scan flops, release 1.1        13,332, with the 106  13,348, eight more in each of    13,348, the chains of the guard
+layout                         spare flops           chains 0 and 4                   revision unchanged
+setup and hold slack           +0.296 ns, +0.052 ns  +0.270 ns, +0.052 ns             not yet from a whole sign-off
+                                                                                      run; with fill +0.158 ns and
+                                                                                      +0.027 ns
+workload power, typical        99.51 mW              99.66 mW                         not yet measured
+views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
+                               layout                timing models and GDS, and a
+                                                     LEF and pin order identical to
+                                                     the base revision's
+============================== ===================== ================================ ================================
+
+The hangover revision's register is loaded at frame cycle 23 with the guard's skip and cleared by a start tag
+and by ``rst_n``. Its spare flop stays on its clock leaf and in its lane's scan chain, so a tester sees the same
+chains of the same lengths as on the guard revision.
 
 Outline and layers
 ------------------
