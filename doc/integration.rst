@@ -52,9 +52,10 @@ before                                               repair buffers), 2 moved by
                                                      less than 1 um                   rewired, 32 nets rerouted
 scan flops, release 1.1        13,332, with the 106  13,348, eight more in each of    13,348, the chains of the guard
 layout                         spare flops           chains 0 and 4                   revision unchanged
-setup and hold slack           +0.296 ns, +0.052 ns  +0.270 ns, +0.052 ns             not yet from a whole sign-off
-                                                                                      run; with fill +0.158 ns and
-                                                                                      +0.027 ns
+setup and hold slack           +0.296 ns, +0.052 ns  +0.270 ns, +0.052 ns             +0.175 ns, +0.029 ns on the
+                                                                                      release 1.1 layout, as the guard
+                                                                                      revision's; with fill +0.158 ns
+                                                                                      and +0.027 ns
 workload power, typical        99.51 mW              99.66 mW                         not yet measured
 views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
                                layout                timing models and GDS, and a

@@ -116,6 +116,10 @@ lane 0 ``hangover`` (spare flop)          +2.27 ns        +0.34 ns
 lane 1 ``hangover`` (spare flop)          +1.74 ns        +0.33 ns
 ========================================= =============== ==============
 
+Sign-off's slack check (``make signoff-hangover-layout``, which runs the constraint, structure, routing, slack,
+frozen, bench and goal groups) read the worst setup and hold over every corner and mode as +0.1749 ns and
++0.0285 ns, against +0.1749 ns and +0.0286 ns on the guard revision (*Release 1.1 layout* record).
+
 With the fill as grounded metal (``make hangover-fill-timing``, against ``make guard-fill-timing`` of the same
 build), every corner and mode:
 
@@ -156,6 +160,7 @@ sign-off frozen                   pass: base layers, ports, clock tree, pins, pi
                                   cells added, removed, resized and moved all 0; 32 nets rerouted
 sign-off equiv                    pass against the resynthesised patched RTL (6 of 6 items)
 sign-off structure                pass
+sign-off layout groups            11 of 11 pass (``make signoff-hangover-layout``), goals included
 ``make hangover-checks``          equivalence proof of the routed netlist against the patched RTL in
                                   24 s; 9 chains shift; no unknown control output after reset; clock
                                   check passes (skew 0.601 ns slow, as on the guard revision)
