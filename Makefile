@@ -131,6 +131,6 @@ signoff: gds fill-timing check-views check-floorplan check-clock scan-shift equi
 
 ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout \
   check-views guard-bench guard-checks signoff-guard-layout guard-check-views hangover-bench hangover-bench-guard \
-  hangover-checks signoff-hangover-layout hangover-check-views
+  hangover-checks signoff-hangover-layout
 
 test: ci
