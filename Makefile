@@ -9,15 +9,19 @@ RUNS := workload rates modulation notch registers protocol reset_main reset_reg
 # The guard revision replaces the register run by its own and adds the guard run. A run
 # named FOLDER/NAME reads tests/cases/FOLDER/NAME.vec.
 GUARD_RUNS := workload rates modulation notch protocol reset_main reset_reg guard/registers guard/guard
+# The hangover revision reads like the guard revision, so only the guard run is replaced.
+HANGOVER_RUNS := $(patsubst guard/guard,hangover/hangover,$(GUARD_RUNS))
 run_args = $$(echo $(1) | sed -E 's|^(.*)/([^/]*)$$|+cases=tests/cases/\1 +test=\2|; t; s|^|+test=|')
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 GUARD_SIGNOFF := signoff run signoff/$(DESIGN)_guard.toml
+HANGOVER_SIGNOFF := signoff run signoff/$(DESIGN)_hangover.toml
 LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,placement,routing,slack
 
-.PHONY: ci test model cases cases-check bench bench-4state guard-bench guard-bench-4state netlist-4state feed-points signoff-ci \
-  early signoff-layout signoff-guard-layout signoff
+.PHONY: ci test model cases cases-check bench bench-4state bench-fails guard-bench guard-bench-4state hangover-bench \
+  hangover-bench-4state hangover-bench-guard netlist-4state feed-points signoff-ci \
+  early signoff-layout signoff-guard-layout signoff-hangover-layout signoff
 
 # reference model and its vectors
 model:
@@ -54,12 +58,36 @@ bench: $(BENCH_DIR)/obj/sim
 bench-4state:
 	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk sim-4state RTL="$(RTL)" RUNS="$(RUNS)" BUILD=$(BUILD)
 
+# Runs that must fail on this RTL. A run counts only when it fails on a compared value, so a
+# missing vector file or a watchdog fails the target.
+bench-fails: $(BENCH_DIR)/obj/sim
+	@failed=0; passed=0; \
+	for run in $(RUNS); do \
+	  log=$(BENCH_DIR)/$${run//\//_}.log; \
+	  $(BENCH_DIR)/obj/sim +verilator+quiet $(call run_args,$$run) +period_ns=6.51 > $$log 2>&1; \
+	  first=$$(grep -m1 '^MISMATCH' $$log); \
+	  if grep -q "BENCH FAIL" $$log && [ -n "$$first" ]; \
+	  then failed=$$((failed+1)); echo "fails as it must $$run: $$first"; \
+	  else passed=$$((passed+1)); echo "NOT FAILED $$run"; tail -3 $$log; fi; \
+	done; \
+	echo "bench-fails: $$failed failed as they must, $$passed did not"; [ $$passed -eq 0 ] && [ $$failed -gt 0 ]
+
 # the guard revision's bench runs on its patched RTL
 guard-bench: guard-rtl
 	$(GUARD_MAKE) RUNS="$(GUARD_RUNS)" bench
 
 guard-bench-4state: guard-rtl
 	$(GUARD_MAKE) RUNS="$(GUARD_RUNS)" bench-4state
+
+# the hangover revision's bench on its RTL, and its own runs on the guard revision's RTL, where each must fail
+hangover-bench: hangover-rtl
+	$(HANGOVER_MAKE) RUNS="$(HANGOVER_RUNS)" bench
+
+hangover-bench-4state: hangover-rtl
+	$(HANGOVER_MAKE) RUNS="$(HANGOVER_RUNS)" bench-4state
+
+hangover-bench-guard: guard-rtl
+	$(GUARD_MAKE) RUNS="$(filter hangover/%,$(HANGOVER_RUNS))" bench-fails
 
 # a short four-state run of the last netlist from an unknown start: no control output may be
 # unknown after reset
@@ -87,15 +115,22 @@ signoff-layout: final
 signoff-guard-layout: guard guard-synth
 	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,goals -j 4 --out $(BUILD)/signoff-guard-layout
 
+signoff-hangover-layout: hangover hangover-synth
+	$(HANGOVER_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,goals -j 4 --out $(BUILD)/signoff-hangover-layout
+
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
 # (RECORD=--record writes the runs' figures into runs/signoff.csv, RELEASE=--release adds the
 # release bars)
 signoff: gds fill-timing check-views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
-  guard-gds guard-fill-timing guard-check-views guard-checks guard-bench guard-bench-4state
+  guard-gds guard-fill-timing guard-check-views guard-checks guard-bench guard-bench-4state \
+  hangover-gds hangover-fill-timing hangover-check-views hangover-checks hangover-bench hangover-bench-4state \
+  hangover-bench-guard hangover-wires
 	$(SIGNOFF) $(RECORD) $(RELEASE)
 	$(GUARD_SIGNOFF) $(RECORD) $(RELEASE)
+	$(HANGOVER_SIGNOFF) $(RECORD) $(RELEASE)
 
 ci: model cases-check bench signoff-ci final early check-floorplan check-clock scan-shift netlist-4state equiv signoff-layout \
-  check-views guard-bench guard-checks signoff-guard-layout guard-check-views
+  check-views guard-bench guard-checks signoff-guard-layout guard-check-views hangover-bench hangover-bench-guard \
+  hangover-checks signoff-hangover-layout
 
 test: ci

@@ -43,7 +43,8 @@ the RTL in both simulators, and the workload run measures 10.24 Msym/s.
 The layout is built by the flow in ``flow/`` through scan, the clock tree, routing and the GDS, and the run
 records *First route*, *Store pipeline and DFE channel* and *Closure and the first sign-off run* give its
 figures. The guard revision is built by an ECO on that routed database (*Guard revision* run record), and the
-hand-off views of both revisions by ``make views`` and ``make guard-views``. The unit sizes
+hand-off views of both revisions by ``make views`` and ``make guard-views``. The hangover revision's RTL passes
+its bench runs in both simulators (*Hangover revision bench* run record). The unit sizes
 in the next table are trial figures of the earlier netlist of run R7 (*First placements*). The power, guard and
 IR-drop figures of this plan are estimates from the kit's Liberty and LEF data, and the sign-off run gives the
 measured ones.
@@ -132,7 +133,7 @@ Frame cycle  Work
 20           decision k
 21           error e(n) and decision history
 22           magnitude code m(n) and notch signs
-23           update enable, running sums for ERRSUM and SYMCNT
+23           update enable (and ``hangover`` in the hangover revision), running sums for ERRSUM and SYMCNT
 24           notch step into ``c_next``
 24 to 29     write-back after a burst's last symbol, otherwise spare
 31           output register, asserted at E + 32
@@ -536,7 +537,8 @@ reset and scan-enable trees built and ideal clocks. Clock gates sit one level ab
 
 Each macro's A_CLK is taken from its band's sub-tree above the leaf levels, so that it arrives 1.0 ns before the
 mean of the registers that launch into it at the slow corner, and never less than 0.8 ns. At least four leaves
-within 50 um of ``eq_regctl`` are built to a fanout of 7, so that a flop of the guard revision can join each.
+within 50 um of ``eq_regctl`` are built to a fanout of 7. They were kept for the flops of the first guard plan,
+and the guard revision as built uses other leaves (section "Guard revision"), so they stand in reserve.
 
 The ``reg_clk`` tree serves 87 flops in the north strip, and its pin lies next to ``clk``.
 
@@ -654,7 +656,7 @@ The base revision is prepared so that the change stays small:
   all the writes that the symbol's error drives. The guard gates its input.
 * The GUARD offset reads 0 through the register page's default decode, and the guard revision adds its own
   decode.
-* Four clock leaves near ``eq_regctl`` have a spare fanout.
+* Four clock leaves near ``eq_regctl`` have a spare fanout, which the guard as built does not use.
 * The north strip starts near 20% utilization and each lane's region near 55% in the trial floorplan, so the
   new cells find room beside their logic.
 
@@ -691,3 +693,92 @@ beside the cells they connect to while every old cell stays locked, restitches t
 the touched nets. No synthesis tool writes the patch: the equivalence check proves the ECO netlist equal to the
 patched RTL instead. The guard revision is signed off against the same limits, with the base layout frozen
 (ports, pins, pin order, outline and clock tree, the new flops excepted) and the ECO's bounds as goals.
+
+Hangover revision
+-----------------
+
+The hangover revision adds one rule to the guard revision. A symbol whose updates the guard skips also holds
+the updates of the next symbol of its burst. A trip during a hangover starts a new one, a start tag ends any
+hangover, and a threshold of 0 disables the hangover with the guard (*Interface and register specification*, section
+"Hangover"). The revision is built as a metal-only change on the guard revision's layout.
+
+Each lane adds one register to ``eq_lane_ctrl``:
+
+============ ===================================================== ==================================================
+Register     Loaded                                                Cleared
+============ ===================================================== ==================================================
+``hangover`` at frame cycle 23, with the guard's skip decision of  by ``core_rst_n``, and by ``burst_start``, which
+             that frame, in the same cycle as the update enable    takes precedence over the load
+============ ===================================================== ==================================================
+
+At frame cycle 23 of symbol n the guard's skip compares m(n) with the burst's copy of the threshold. The update
+enable is set only if neither the skip nor ``hangover`` is, and ``hangover`` takes the skip. The update
+enable then gates the notch step of cycle 24 and the tap writes in cycles 4 to 11 of the next frame, which are
+the updates of symbol n + 1, and ``hangover`` carries the skip to the update enable of symbol n + 2. A start tag
+is taken no sooner than 30 edges after a burst's end, after cycle 23 of its last frame, and ``burst_start``
+clears both registers, so no hangover reaches the next burst.
+
+The skip must settle within the symbol's update window. It is decoded from m(n), which is registered at the end
+of cycle 22, and from the threshold copy, which is static within a burst, and ``hangover`` and the update enable
+both load it at the end of cycle 23, one clock period later. Both paths are timed as single-cycle paths and no
+exception may cover them. The first update that the update enable gates is the notch step at cycle 24 of the
+same frame, one cycle after the load, and the tap writes follow in the next frame. Both registers load at the
+edge at which the guard revision's update enable loads, so the hangover adds no cycle to the adaptation loop and
+the frame schedule stays as it is.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The hangover revision is made on the guard revision's routed database with its base layers taken as final. No
+cell is added, removed, moved or resized, and every new gate and flop is a spare cell, rewired in Metal1 and
+above. The ECO stage takes the change from synthesis rather than from a hand-drawn netlist:
+
+#. The patched RTL is synthesized with the flow's synthesis script, as the guard revision's RTL is for its
+   equivalence check, with its registers kept under their names.
+#. Both netlists are simulated from the same 4,096 random values on every register output, SRAM output and
+   input port, with ``scan_en`` and ``test_mode`` at 0. Registers are paired by name. The guard's ECO stage
+   names its flops as synthesis names the guard registers, and the spare flops have names of their own, so
+   they are the only registers that the routed netlist alone holds. A register whose next state differs from that of its namesake in the
+   routed netlist is changed, and a register without a namesake is new. For the hangover these are each lane's
+   update enable and its ``hangover`` register, and nothing else.
+#. The next state of each is sought as a function of at most five nets of the routed netlist, taken from the
+   fan-in of the changed registers' old data inputs to a depth of six gates, and of the new registers' outputs.
+   Where the simulation shows no such function, the register's fan-in cone in the new netlist is cut at nets
+   whose values equal those of a routed net, and the rest of the cone is taken.
+#. The result is synthesized again onto the gates that the spare clusters hold, for area.
+#. Each gate takes the nearest free spare of its own type, measured from the changed registers of its lane,
+   and each new register the nearest free spare flop. A routed net feeds each input, chosen among those with
+   equal values as the nearest whose driver has a load to spare. The stage routes only the nets whose pins
+   changed, tie nets included.
+
+For each lane the change is one spare flop and five gates, all in the lane's control unit's cluster or in the
+lane-band cluster beside it:
+
+============= ==============================================================================================
+Cell          Function
+============= ==============================================================================================
+``inv_1``     the old update enable's next state inverted, which at frame cycle 23 is the guard's skip
+``a21oi_1``   the update enable's next state: the old one, cleared when ``hangover`` and frame cycle 23 are
+              both high
+``mux2_1``    ``hangover``'s next state: the skip at frame cycle 23, else its own value
+``nand2_1``   with the second ``inv_1``, that next state cleared by ``burst_start``: the NAND takes a routed
+              net that is low while ``burst_start`` is high (the hold input of the burst copies' load
+              cells), so no third inverter is needed
+``sdfrbpq_1`` ``hangover``
+============= ==============================================================================================
+
+A spare flop already stands on an ungated leaf of ``clk`` and in its lane's chain (section "Spare cells"), so the
+new register keeps that leaf and that chain place. Its data input leaves the tie cell for the cone, and its
+reset leaves the tie-high cell for the nearest net of the ``core_rst_n`` tree with a load to spare. The
+register's clock and scan wiring do not change, so the clock tree and the chains are the guard revision's. The
+spare gates lose their dont_touch when they are used.
+
+The new paths are single-cycle. The ``hangover`` register, the old update enable's input and frame cycle 23's
+register stand within about 80 um of the cluster. The longest new path runs from the m(n) register through the
+guard's compare and gate and then four new gates (``inv_1``, ``mux2_1``, ``nand2_1``, ``inv_1``) to the
+``hangover`` register, and the update enable's input gains two gates (``inv_1``, ``a21oi_1``). The paths from
+``hangover`` and from frame cycle 23's register to the update enable pass one gate between different clock
+leaves, so they are hold paths to watch at the fast corner. The ECO stage reports the setup and hold slack of
+every path into the four changed registers, and the two ``buf_1`` spares of each cluster are left for a hold
+fix in metal. The hangover revision is signed off against the same limits, with the guard
+revision's routed layout frozen in its base layers, ports, pins, pin order, outline and clock tree.

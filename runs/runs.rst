@@ -39,4 +39,5 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 020 release 1.1 layout, guard   sign-off   +0.175  0        +0.029  110      0     107,441  2.29
 023 release 1.1, base           sign-off   +0.270  0        +0.053  110      0     107,441  2.29
 023 release 1.1, guard          sign-off   +0.175  0        +0.029  110      0     107,441  2.29
+022 hangover (stage's own)      metal ECO  +0.563  0        -0.008  n/a      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
