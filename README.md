@@ -5,8 +5,9 @@ lane equalizes one A-TDMA channel (QPSK to 64-QAM, 0.16 to 5.12 Msym/s) with an 
 T/2 feedforward equalizer and an 8-tap decision feedback equalizer, all adapted by LMS within one 30-cycle symbol,
 and keeps the converged taps of 64 SIDs in four 256x64 SRAMs. A register port on its own clock gives the CMAC the
 stored sets and the lane registers. The block is built with LANES = 2 (eight SRAMs, about 107,000 cells), in
-two revisions: the base revision, and the guard revision, which adds an impulse-noise guard by a functional ECO
-on the base revision's routed database.
+three revisions: the base revision; the guard revision, which adds an impulse-noise guard by a functional ECO
+on the base revision's routed database; and the hangover revision, which extends the guard to the symbol after
+a guarded one by a change in metal alone, made with the guard revision's spare cells.
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
@@ -48,6 +49,8 @@ revision's unless a row names the guard revision. The block is one level, so its
 | Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 94 added (90 of the guard, 4 repair buffers), none moved; frozen check passes, 16 new flops on existing leaves | runs/023, sign-off | 3a30fa1 |
 | Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.175 ns (+0.153 ns with fill), hold +0.029 ns; proved; 9 bench runs pass | runs/023, sign-off | 3a30fa1 |
 | Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, both revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist within 0.02 ns by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/023 | 3a30fa1 |
+| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 12 spare cells rewired, 32 nets rerouted, 546 um of wire; frozen check of the base layers passes | runs/022, sign-off frozen check | 5395b88 |
+| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.175 ns (+0.158 ns with fill), hold +0.029 ns by sign-off's layout groups; proved; 9 bench runs pass, and its own run fails on the guard revision | runs/021, runs/022 | 5395b88 |
 
 ## Release 1.0
 
@@ -101,13 +104,28 @@ The rails that would give the VDD strap in the macro keep-out its via stacks wer
 because the stacks close the tracks that the store's nets need beside the macros and cost 0.25 ns of setup
 (runs/019).
 
+## Hangover revision and release 1.2
+
+The hangover revision is specified in the interface specification, section "Hangover", and planned in the
+plan, sections "Hangover revision" and "Metal-only change". Its RTL is `eco/hangover.patch` on the guard
+revision's patch, and its ECO stage reads the change from the resynthesised netlist, maps it onto the spare
+gates and wires it into one spare flop and five spare gates a lane, all within 81 um of the registers they
+feed (runs/022). Its sign-off configuration freezes the guard revision's routed layout in its base layers,
+ports, pins, pin order, outline and clock tree, and its views are committed under `views/hangover/`.
+
+Release 1.2, which delivers all three revisions, is **not yet made**. The hangover revision has passed its
+bench runs, the project's own equivalence, scan, four-state, clock and views checks, and sign-off's frozen,
+equivalence, structure and layout groups, but the clean-checkout `make signoff` over the three revisions and
+the release runs have not been made.
+
 ## What is closed and what is open
 
 Closed: the interface specification and the plan, the reference model with its vectors, the RTL (frozen at
 commit 5d7550f, runs/006), the testbench, the constraints for `func` and `shift` with every exception tabled
 and proved or asserted (the plan, section "Timing exceptions"), the flow from synthesis through scan, the clock
 tree, routing, the ECO stage and the metal fill, the guard revision (its RTL patch in `eco/`, its model and
-vectors, and the ECO stage on the routed database), and the hand-off views of both revisions. Every sign-off
+vectors, and the ECO stage on the routed database), the hangover revision (its patch, model, vectors, bench
+runs and the metal-only ECO stage), and the hand-off views of the three revisions. Every sign-off
 check that applies passes on both routed layouts. The project's own checks pass on both revisions: the
 floorplan and clock checks, the scan shift through all nine chains, the four-state run of the routed netlist,
 the equivalence proof (about 25 s, runs/011), the views check and the density check. On every landing CI runs the
@@ -119,6 +137,9 @@ Open:
   overflows by 165 tracks on release 1.0, down from 344 (runs/013), and by 110 on the release 1.1 layout. Most of it lies in lane 0's logic below the top of the
   DFE channel's mouth, one or two tracks over a gcell. Detailed routing ends with no fault. It stands in
   `signoff/pending` under `global-route-overflow`, a key of the project's own.
+- Release 1.2. The hangover revision is built and checked (runs/021, runs/022), but the clean-checkout
+  `make signoff` over the three revisions, the hangover revision's whole sign-off run and the release runs of
+  the three configurations have not been made.
 - Hand-off views. No chip-level run has read them. From release 1.1 each corner has its own SPEF, extracted as
   sign-off extracts, and each timing model comes from its own corner's SPEF. The views check times every port
   through each model against the routed netlist and fails beyond 0.02 ns, but leaves out `rst_n` and
@@ -165,16 +186,17 @@ tools named in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench and mutants, the flow through detailed routing, the constraint run on the placed DEF, the floorplan and clock checks, the scan shift and four-state runs and the equivalence proof of the routed netlist, sign-off's constraint, structure, routing, slack, bench and goal groups on the routed DEF, the hand-off views and their check, and for the guard revision its bench, its ECO, its own checks and the same sign-off groups with the frozen check |
-| `make signoff` | both revisions from a clean checkout to the filled GDS and views, the project's own checks, then the whole sign-off run of each (`RECORD=--record` writes `runs/signoff.csv`, `RELEASE=--release` adds the release bars) |
+| `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench and mutants, the flow through detailed routing, the constraint run on the placed DEF, the floorplan and clock checks, the scan shift and four-state runs and the equivalence proof of the routed netlist, sign-off's constraint, structure, routing, slack, bench and goal groups on the routed DEF, the hand-off views and their check, for the guard revision its bench, its ECO, its own checks and the same sign-off groups with the frozen check, and for the hangover revision its bench, the same for its metal-only change, and its run on the guard revision's RTL |
+| `make signoff` | all three revisions from a clean checkout to the filled GDS and views, the project's own checks, then the whole sign-off run of each (`RECORD=--record` writes `runs/signoff.csv`, `RELEASE=--release` adds the release bars) |
 | `make final`, `make gds` | the routed database, DEF and netlist, and the filled GDS with the macros merged |
 | `make views` | the hand-off views of the base revision in `build/views/` |
 | `make guard`, `make guard-gds`, `make guard-views` | the guard revision: the ECO on the routed database, its filled GDS and its views, under `build/guard/` |
 | `make guard-bench`, `make guard-checks` | the guard revision's bench runs on its patched RTL, and the equivalence, scan, four-state and clock checks on its netlist |
+| `make hangover`, `make hangover-gds`, `make hangover-views`, `make hangover-checks`, `make hangover-wires` | the hangover revision: the metal-only change on the guard revision's routed database, its filled GDS and views, its equivalence, scan, four-state and clock checks, and the wire it added by layer, under `build/hangover/` |
 | `make hangover-bench`, `make hangover-bench-4state`, `make hangover-bench-guard` | the hangover revision's bench runs on its patched RTL in both simulators, and its own run on the guard revision's RTL, where it must fail |
-| `make check-views`, `make guard-check-views` | each revision's views against its routed netlist, DEF and filled GDS |
-| `make fill-timing`, `make guard-fill-timing` | each revision's filled layout timed at every corner and mode with the fill as grounded metal, failing on a negative slack |
-| `make commit-views` | copies both revisions' small views into `views/` for committing |
+| `make check-views`, `make guard-check-views`, `make hangover-check-views` | each revision's views against its routed netlist, DEF and filled GDS |
+| `make fill-timing`, `make guard-fill-timing`, `make hangover-fill-timing` | each revision's filled layout timed at every corner and mode with the fill as grounded metal, failing on a negative slack |
+| `make commit-views` | copies the three revisions' small views into `views/` for committing |
 | `make density`, `make guard-density` | each revision's filled GDS against the kit's density rules, all but TopMetal2's |
 | `make check-floorplan`, `make check-clock` | utilization, outline, keep-outs, pins, macros and chains; skew, insertion delay, the macros' early clock and the tree's fanout |
 | `make mouth-demand` | the nets that cross each channel mouth, by class, against its horizontal tracks, on the clock-tree DEF |
