@@ -234,8 +234,8 @@ $(HANGOVER_RTL) &: $(HANGOVER)/src/inputs.md5
 	patch -s -p1 -d $(HANGOVER)/src < eco/guard.patch
 	patch -s -p1 -d $(HANGOVER)/src < eco/hangover.patch
 
-hangover-synth: $(HANGOVER_RTL)
-	$(HANGOVER_MAKE) synth
+# one rule synthesizes the revision, so that the targets that need it never start two runs at once
+hangover-synth: $(HANGOVER)/synth/$(DESIGN).v
 
 # The change is read from the resynthesised netlist as the cone that the guard revision's routed
 # netlist lacks, mapped onto the spare gates, and the ECO stage wires it into spare cells.
@@ -247,6 +247,9 @@ SPARE_GATES = $(shell awk '/^set spare_cells/ { inside = 1; next } inside && /^}
 CONE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
+$(HANGOVER)/synth/$(DESIGN).v: $(HANGOVER_RTL) FORCE
+	$(HANGOVER_MAKE) synth
+
 $(HANGOVER_CONE)/inputs.md5: flow/eco_cone.py $(ECO_CONE_SCRIPT) flow/settings.tcl $(GUARD_LAYOUT).v \
   $(HANGOVER)/synth/$(DESIGN).v FORCE
 	$(stamp)
@@ -257,9 +260,6 @@ $(HANGOVER_CONE)/cells.txt: $(HANGOVER_CONE)/inputs.md5
 	  --cone $(@D)/cone.sv --table $(@D)/table.txt,$(@D)/cone.log)
 	$(call logged,$(SYNTH) $(ECO_CONE_SCRIPT) $(@D)/mapped.v $(@D)/cone.sv $(SPARE_GATES),$(@D)/synth.log)
 	$(call logged,python3 flow/eco_cone.py $(CONE_LIBERTY:%=--lib %) --mapped $(@D)/mapped.v --out $@,$(@D)/cells.log)
-
-$(HANGOVER)/synth/$(DESIGN).v: $(HANGOVER_RTL) FORCE
-	$(HANGOVER_MAKE) synth
 
 $(HANGOVER)/layout/inputs.md5: flow/hangover.tcl $(FLOW_COMMON) $(GUARD_LAYOUT).odb $(HANGOVER_CONE)/cells.txt FORCE
 	$(stamp)
