@@ -86,8 +86,9 @@ hangover-bench: hangover-rtl
 hangover-bench-4state: hangover-rtl
 	$(HANGOVER_MAKE) RUNS="$(HANGOVER_RUNS)" bench-4state
 
+# in a bench folder of its own, so that it never rebuilds the simulator that guard-bench is running
 hangover-bench-guard: guard-rtl
-	$(GUARD_MAKE) RUNS="$(filter hangover/%,$(HANGOVER_RUNS))" bench-fails
+	$(GUARD_MAKE) BENCH_DIR=$(GUARD)/bench-hangover RUNS="$(filter hangover/%,$(HANGOVER_RUNS))" bench-fails
 
 # a short four-state run of the last netlist from an unknown start: no control output may be
 # unknown after reset
