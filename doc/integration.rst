@@ -55,11 +55,12 @@ before                                               repair buffers), 2 moved by
                                                      less than 1 um                   rewired, 32 nets rerouted
 scan flops, release 1.1        13,332, with the 106  13,348, eight more in each of    13,348, the chains of the guard
 layout                         spare flops           chains 0 and 4                   revision unchanged
-setup and hold slack           +0.296 ns, +0.052 ns  +0.270 ns, +0.052 ns             +0.175 ns, +0.029 ns on the
-                                                                                      release 1.1 layout, as the guard
-                                                                                      revision's; with fill +0.158 ns
-                                                                                      and +0.027 ns
-workload power, typical        99.51 mW              99.66 mW                         not yet measured
+setup and hold slack           +0.296 ns, +0.052 ns  +0.270 ns, +0.052 ns             +0.175 ns, +0.029 ns in release
+                                                                                      1.2, as the guard revision's in
+                                                                                      1.1; with fill +0.158 ns and
+                                                                                      +0.027 ns
+workload power, typical        99.51 mW              99.66 mW                         100.59 mW in release 1.2, as
+                                                                                      the guard revision's in 1.1
 views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
                                layout                timing models and GDS, and a
                                                      LEF and pin order identical to
@@ -401,8 +402,9 @@ What has not been run
 * The written SDC chooses the reference register on the slow corner's extracted arrivals
   (``g_lane[0].u_lane.u_store.write_hold[238]`` for ``clk`` in the base revision), and each model on its own
   corner's. The reference's offset from the mean has not been measured on the extracted arrivals.
-* The views committed under ``views/`` were built from the layout of release 1.1 and held to the ones that the
-  clean-checkout sign-off and release runs of both revisions built (``rebuilt``, *Release 1.1* run record).
+* The views committed under ``views/`` were built from the layouts of release 1.1 (base and guard) and 1.2
+  (hangover), and held to the ones that the clean-checkout sign-off and release runs of each release built
+  (``rebuilt``, *Release 1.1* and *Release 1.2* run records).
 * The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
   been analysed. Power was computed at the typical corner on the workload run alone.
 * Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode

@@ -174,6 +174,6 @@ that arrive earlier than the mean. The hangover changed no clock wiring.
 Not run
 -------
 
-The whole sign-off run of the hangover revision, with its DRC, LVS, static IR drop and power, and
-``--release`` on all three configurations have not been made. The bench runs on the routed hangover netlist
-are left to sign-off's gate simulation in that run.
+The whole sign-off run of the hangover revision, with its DRC, LVS, static IR drop, power and the bench runs on
+its routed netlist, and ``--release`` on the three configurations were not part of this record. They followed
+in the *Release 1.2* record.

@@ -40,4 +40,7 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 023 release 1.1, base           sign-off   +0.270  0        +0.053  110      0     107,441  2.29
 023 release 1.1, guard          sign-off   +0.175  0        +0.029  110      0     107,441  2.29
 022 hangover (stage's own)      metal ECO  +0.563  0        -0.008  n/a      0     107,441  2.29
+024 release 1.2, base           sign-off   +0.270  0        +0.053  110      0     107,441  2.29
+024 release 1.2, guard          sign-off   +0.175  0        +0.029  110      0     107,441  2.29
+024 release 1.2, hangover       sign-off   +0.175  0        +0.029  110      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========

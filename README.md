@@ -11,16 +11,17 @@ a guarded one by a change in metal alone, made with the guard revision's spare c
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed base layout of release 1.1, commit 3a30fa1 (runs/023): the SRAM column on
+The picture is the routed base layout of releases 1.1 and 1.2, commit 3a30fa1 (runs/023): the SRAM column on
 the east, each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the
 column, the west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Release 1.1 (commit 3a30fa1) is **signed off** in both revisions: the clean-checkout run of `make signoff` ends
-in SIGNOFF PASS for each, and so do the release runs of both configurations with the committed views under
-`rebuilt` (runs/023). The table gives its figures. Release 1.0 (commit 2385b53) was signed off before it
-(runs/014, runs/015). Figures come from the runs named, on the commit in the last column, and are the base
+Release 1.2 (commit a6a6c69) is **signed off** in all three revisions: the clean-checkout run of `make signoff`
+ends in SIGNOFF PASS for each, and so do the release runs of the three configurations with the committed views
+under `rebuilt` (runs/024). Its base and guard revisions are the layouts of release 1.1 (commit 3a30fa1,
+runs/023), whose figures the table gives, and the hangover revision's rows come from release 1.2. Release 1.0
+(commit 2385b53) was signed off before them (runs/014, runs/015). Figures come from the runs named, on the commit in the last column, and are the base
 revision's unless a row names the guard revision. The block is one level, so its flat timing is sign-off's own.
 
 | Target | Specification | Measured | Run | Commit |
@@ -49,8 +50,8 @@ revision's unless a row names the guard revision. The block is one level, so its
 | Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 94 added (90 of the guard, 4 repair buffers), none moved; frozen check passes, 16 new flops on existing leaves | runs/023, sign-off | 3a30fa1 |
 | Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.175 ns (+0.153 ns with fill), hold +0.029 ns; proved; 9 bench runs pass | runs/023, sign-off | 3a30fa1 |
 | Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, both revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist within 0.02 ns by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/023 | 3a30fa1 |
-| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 12 spare cells rewired, 32 nets rerouted, 546 um of wire; frozen check of the base layers passes | runs/022, sign-off frozen check | 5395b88 |
-| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.175 ns (+0.158 ns with fill), hold +0.029 ns by sign-off's layout groups; proved; 9 bench runs pass, and its own run fails on the guard revision | runs/021, runs/022 | 5395b88 |
+| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 12 spare cells rewired, 32 nets rerouted, 546 um of wire; frozen check of the base layers passes | runs/022, runs/024, sign-off frozen check | a6a6c69 |
+| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.175 ns (+0.158 ns with fill), hold +0.029 ns; power 100.59 mW; proved; 9 bench runs pass, and its own run fails on the guard revision | runs/021, runs/022, runs/024 | a6a6c69 |
 
 ## Release 1.0
 
@@ -113,10 +114,16 @@ gates and wires it into one spare flop and five spare gates a lane, all within 8
 feed (runs/022). Its sign-off configuration freezes the guard revision's routed layout in its base layers,
 ports, pins, pin order, outline and clock tree, and its views are committed under `views/hangover/`.
 
-Release 1.2, which delivers all three revisions, is **not yet made**. The hangover revision has passed its
-bench runs, the project's own equivalence, scan, four-state, clock and views checks, and sign-off's frozen,
-equivalence, structure and layout groups, but the clean-checkout `make signoff` over the three revisions and
-the release runs have not been made.
+Release 1.2 delivers the three revisions. The clean-checkout run of `make signoff` at 4 threads and the release
+runs of the three configurations on the same build pass (runs/024). The guard and hangover revisions' recording
+runs were started by hand on that build with the recipe's own commands, after the machine ran out of memory
+under a second job during the recipe's guard run:
+
+```
+SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
+```
 
 ## What is closed and what is open
 
@@ -126,7 +133,7 @@ and proved or asserted (the plan, section "Timing exceptions"), the flow from sy
 tree, routing, the ECO stage and the metal fill, the guard revision (its RTL patch in `eco/`, its model and
 vectors, and the ECO stage on the routed database), the hangover revision (its patch, model, vectors, bench
 runs and the metal-only ECO stage), and the hand-off views of the three revisions. Every sign-off
-check that applies passes on both routed layouts. The project's own checks pass on both revisions: the
+check that applies passes on the three routed layouts. The project's own checks pass on both revisions: the
 floorplan and clock checks, the scan shift through all nine chains, the four-state run of the routed netlist,
 the equivalence proof (about 25 s, runs/011), the views check and the density check. On every landing CI runs the
 flow through detailed routing, the guard revision's ECO and all of these checks but the density check.
@@ -137,9 +144,10 @@ Open:
   overflows by 165 tracks on release 1.0, down from 344 (runs/013), and by 110 on the release 1.1 layout. Most of it lies in lane 0's logic below the top of the
   DFE channel's mouth, one or two tracks over a gcell. Detailed routing ends with no fault. It stands in
   `signoff/pending` under `global-route-overflow`, a key of the project's own.
-- Release 1.2. The hangover revision is built and checked (runs/021, runs/022), but the clean-checkout
-  `make signoff` over the three revisions, the hangover revision's whole sign-off run and the release runs of
-  the three configurations have not been made.
+- Hangover bench. Its cases (a GUARD write during a burst, trips at a burst's end, consecutive trips, both
+  resets, a zero threshold) share one run, which fails on the guard revision at its first held symbol. The
+  vector generator checks every burst of that run against the guard revision's rule and the other near
+  misses, but the bench does not show each case failing on the guard revision in a run of its own (runs/021).
 - Hand-off views. No chip-level run has read them. From release 1.1 each corner has its own SPEF, extracted as
   sign-off extracts, and each timing model comes from its own corner's SPEF. The views check times every port
   through each model against the routed netlist and fails beyond 0.02 ns, but leaves out `rst_n` and
