@@ -133,7 +133,7 @@ and proved or asserted (the plan, section "Timing exceptions"), the flow from sy
 tree, routing, the ECO stage and the metal fill, the guard revision (its RTL patch in `eco/`, its model and
 vectors, and the ECO stage on the routed database), the hangover revision (its patch, model, vectors, bench
 runs and the metal-only ECO stage), and the hand-off views of the three revisions. Every sign-off
-check that applies passes on the three routed layouts. The project's own checks pass on both revisions: the
+check that applies passes on the three routed layouts. The project's own checks pass on the three revisions: the
 floorplan and clock checks, the scan shift through all nine chains, the four-state run of the routed netlist,
 the equivalence proof (about 25 s, runs/011), the views check and the density check. On every landing CI runs the
 flow through detailed routing, the guard revision's ECO and all of these checks but the density check.
