@@ -9,8 +9,10 @@ RUNS := workload rates modulation notch registers protocol reset_main reset_reg
 # The guard revision replaces the register run by its own and adds the guard run. A run
 # named FOLDER/NAME reads tests/cases/FOLDER/NAME.vec.
 GUARD_RUNS := workload rates modulation notch protocol reset_main reset_reg guard/registers guard/guard
-# The hangover revision reads like the guard revision, so only the guard run is replaced.
-HANGOVER_RUNS := $(patsubst guard/guard,hangover/hangover,$(GUARD_RUNS))
+# The hangover revision reads like the guard revision, so only the guard run is replaced, by the
+# mixed hangover run and one run for each event that a hangover meets.
+HANGOVER_CASES := hangover pairs write last pending abandoned zero reset_reg reset_main
+HANGOVER_RUNS := $(filter-out guard/guard,$(GUARD_RUNS)) $(addprefix hangover/,$(HANGOVER_CASES))
 run_args = $$(echo $(1) | sed -E 's|^(.*)/([^/]*)$$|+cases=tests/cases/\1 +test=\2|; t; s|^|+test=|')
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) $(shell grep -v '^-' tb/files.f | sed 's|$${PDK_ROOT}|$(PDK_ROOT)|') tb/yarraman_eq_tb.sv

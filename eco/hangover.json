@@ -63,7 +63,10 @@
       "+test=protocol",
       "+test=reset_main",
       "+test=reset_reg",
-      "+test=hangover +cases=tests/cases/hangover"
+      "+test=hangover +cases=tests/cases/hangover",
+      "+test=pairs +cases=tests/cases/hangover",
+      "+test=pending +cases=tests/cases/hangover",
+      "+test=abandoned +cases=tests/cases/hangover"
     ]
   },
   "spec": "doc/interface.rst",

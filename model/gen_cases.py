@@ -1,5 +1,6 @@
 import cmath
 import copy
+import functools
 import math
 import os
 import random
@@ -1499,12 +1500,17 @@ def hangover_burst(rng, plan, settings, tone, carried):
         result, codes = trace(settings, data, hangover_rule(plan["guard"]))
         if not needs_met(plan, codes, carried):
             continue
-        if not hidden_misses(plan, settings, data, carried, codes, result[0])[1]:
+        applied, hidden = hidden_misses(plan, settings, data, carried, codes, result[0])
+        if not hidden and set(plan.get("exposes", [])) <= set(applied):
             return data, result, codes
     raise ValueError(f"hangover: no burst in {HANGOVER_TRIES} tries meets {plan['name']}")
 
 
 HANGOVER_SYMBOLS = 40
+HANGOVER_OFFSET = 1300
+HANGOVER_MISSES = ["no hangover", "a hangover of two symbols", "no restart during a hangover",
+                   "a hangover with T = 0", "T = 0 as a threshold", "a hangover kept at burst start",
+                   "a GUARD write taken at once"]
 HANGOVER_TRIES = 400
 HANGOVER_SPIKE = (700, 2600)
 HANGOVER_CUT = 20
@@ -1531,27 +1537,30 @@ HANGOVER_PLANS = {
 }
 
 
-def run_hangover():
-    case = Case("hangover", 10, HANGOVER_EDGES, "guard hangover over consecutive trips, burst ends and both resets",
-                "hangover")
+def run_hangover(name="hangover", seed=10, edges=12000,
+                 title="guard hangover over consecutive trips, burst ends and both resets",
+                 plans=HANGOVER_PLANS, exposes=HANGOVER_MISSES):
+    case = Case(name, seed, edges, title, "hangover")
     rng = case.rng
+    lanes = sorted(plans)
     sids = {0: 35, 1: 36}
     tones = {0: None, 1: (0.17, 250.0)}
     steps = {0: step_code(3, 4), 1: step_code(3, 4, 2)}
     notches = {0: (0, 0), 1: rotation(tones[1][0] + 0.004)}
     change = (WINDOW + 1 + SPACING + DEADLINE) // SYMBOL_SPACING + 1
-    plans = {lane: [dict(plan, symbols=plan.get("symbols", HANGOVER_SYMBOLS), change=change) for plan in plans]
-             for lane, plans in HANGOVER_PLANS.items()}
+    plans = {lane: [dict(plan, symbols=plan.get("symbols", HANGOVER_SYMBOLS), change=change) for plan in bursts]
+             for lane, bursts in plans.items()}
 
     # first thresholds, lane 1's with the upper bits set
-    for lane in range(LANES):
+    for lane in lanes:
         case.write(page_address(lane, STEP), steps[lane], 0, BULK_SPACING)
         case.read(page_address(lane, GUARD), 0, BULK_SPACING)
         upper = 0xFFFFFFF0 if lane else 0
         case.write(page_address(lane, GUARD), upper | plans[lane][0]["guard"], 0, BULK_SPACING)
-    case.write(page_address(1, NOTCH), pack(notches[1]), 0, BULK_SPACING)
+    if 1 in lanes:
+        case.write(page_address(1, NOTCH), pack(notches[1]), 0, BULK_SPACING)
     taps = {}
-    for lane in range(LANES):
+    for lane in lanes:
         taps[lane] = guard_taps(rng)
         case.write_set(lane, sids[lane], taps[lane])
 
@@ -1560,16 +1569,25 @@ def run_hangover():
     # after its last symbol has set the hangover, and the page is written again
     # after the release.
     events = []
-    for lane in range(LANES):
-        start = case.port + WINDOW + HANGOVER_OFFSET * lane
+    for lane in lanes:
+        start = case.port + WINDOW + HANGOVER_OFFSET * lanes.index(lane)
         state = (taps[lane], notches[lane])
         carried = False
         for index, plan in enumerate(plans[lane]):
             settings = (state[0], plan["mod"], state[1], steps[lane], plan["guard"], True)
             data, result, codes = hangover_burst(rng, plan, settings, tones[lane], carried)
-            end = case.burst(lane, start, sids[lane], plan["mod"], plan["symbols"], data=data, end="cut" not in plan)
+            end = case.burst(lane, start, sids[lane], plan["mod"], plan["symbols"], data=data,
+                             end="cut" not in plan and "abandon" not in plan)
             plan.update(start=start, end=end, data=data)
             carried = pending(plan["guard"], codes)
+            if "abandon" in plan:
+                # the start tag that abandons the burst is itself ignored, and the set and notch
+                # coefficient stay as the burst found them
+                abandoning = end + SYMBOL_SPACING
+                case.sample(abandoning, lane, data[0], start=1, sid=sids[lane], mod=plan["mod"])
+                case.bound(lane, abandoning, sids[lane])
+                start = abandoning + BURST_GAP
+                continue
             if "cut" in plan:
                 # F + 3 lies after cycle 23 of the last frame, which loads the hangover, and before the
                 # next completing sample
@@ -1590,7 +1608,7 @@ def run_hangover():
             start = end + BURST_GAP
 
     # accesses in each burst: GUARD around its write of the next threshold, and the statistics of the burst before
-    for lane in range(LANES):
+    for lane in lanes:
         for index, plan in enumerate(plans[lane]):
             accesses = [("R", ERRSUM, 0), ("R", SYMCNT, 0)]
             if plan.get("later") is not None:
@@ -1609,28 +1627,28 @@ def run_hangover():
         if kind == "W" and address & 0x7FF == GUARD and plans[lane][index].get("later") is not None:
             writes[(lane, index)] = placed
 
-    finish = max(plan["end"] for lane in range(LANES) for plan in plans[lane]) + WINDOW + 1
-    for lane in range(LANES):
+    finish = max(plan["end"] for lane in lanes for plan in plans[lane]) + WINDOW + 1
+    for lane in lanes:
         for offset in (GUARD, STEP, NOTCH, STATUS, ERRSUM, SYMCNT):
             case.read(page_address(lane, offset), finish, BULK_SPACING)
         for tap in (0, MAIN_TAP, 23, 24, 31):
             case.read(store_address(lane, sids[lane], tap), finish, BULK_SPACING)
 
-    hangover_checks(case, plans, writes)
+    hangover_checks(case, plans, writes, exposes)
     return case
 
 
 # The bursts were chosen on a prediction of each lane, so the checks are made
 # again on the model's own run, with the GUARD writes where they landed.
-def hangover_checks(case, plans, writes):
+def hangover_checks(case, plans, writes, exposes):
     _, guard_outputs = case.simulate("guard")
     block, outputs = case.simulate()
-    for lane in range(LANES):
+    for lane in plans:
         if [line for line in outputs if line[1] == lane] == [line for line in guard_outputs if line[1] == lane]:
             raise ValueError(f"hangover: lane {lane} gives the guard revision's outputs")
 
     exposed = set()
-    for lane in range(LANES):
+    for lane in plans:
         loaded = block.lanes[lane].bursts
         if [entry[0] for entry in loaded] != [plan["start"] for plan in plans[lane]]:
             raise ValueError(f"hangover: lane {lane} loads other bursts than planned")
@@ -1658,22 +1676,73 @@ def hangover_checks(case, plans, writes):
             case.notes.append(f"lane {lane} burst {index} T = {guard:2d}: {sum(tripped):2d} tripped, {held:2d} held, "
                               f"{len(tripped) - sum(skips_all):2d} adapted, {plan['name']}")
 
-    missing = [name for name in HANGOVER_MISSES if name not in exposed]
+    missing = [name for name in exposes if name not in exposed]
     if missing:
-        raise ValueError(f"hangover: no burst tells the rule from {', '.join(missing)}")
+        raise ValueError(f"{case.name}: no burst tells the rule from {', '.join(missing)}")
 
 
-HANGOVER_EDGES = 12000
-HANGOVER_OFFSET = 1300
-HANGOVER_MISSES = ["no hangover", "a hangover of two symbols", "no restart during a hangover",
-                   "a hangover with T = 0", "T = 0 as a threshold", "a hangover kept at burst start",
-                   "a GUARD write taken at once"]
+# One run for each event that the hangover meets, each with a trip that the guard
+# revision misses, so that each fails on that revision by itself.
+HANGOVER_CASES = [
+    dict(name="pairs", seed=11, edges=7500, title="guard hangover over consecutive trips",
+         exposes=["no hangover", "a hangover of two symbols", "no restart during a hangover"],
+         plans={0: [dict(name="two pairs and a single trip", guard=5, mod=1,
+                         needs=[("pair", 9), ("pair", 20), ("single", 31)], spikes=[9, 10, 20, 21, 31],
+                         exposes=["no restart during a hangover", "a hangover of two symbols"])],
+                1: [dict(name="trips from the first update on, a pair and a single trip", guard=3, mod=0,
+                         needs=[("first", 1), ("pair", 17), ("single", 30)], spikes=[17, 18, 30],
+                         exposes=["no restart during a hangover"])]}),
+    dict(name="write", seed=12, edges=6000, title="guard hangover with GUARD written during each burst",
+         exposes=["no hangover", "a GUARD write taken at once"],
+         plans={0: [dict(name="threshold 5 with 7 written", guard=5, later=7, mod=1,
+                         needs=[("single", 25)], spikes=[25, 30, 34], exposes=["a GUARD write taken at once"]),
+                    dict(name="threshold 7 with 3 written", guard=7, later=3, mod=1,
+                         needs=[("single", 16)], spikes=[16, 26, 32], exposes=["a GUARD write taken at once"])]}),
+    dict(name="last", seed=13, edges=6000, title="guard hangover started by a trip on a burst's last symbol",
+         exposes=["no hangover", "a hangover kept at burst start"],
+         plans={0: [dict(name="a single trip and a trip on the last symbol", guard=5, mod=1,
+                         needs=[("single", 20), ("last", 39)], spikes=[20, 39]),
+                    dict(name="after a trip on the last symbol", guard=5, mod=1,
+                         needs=[("clean", 1), ("single", 15)], spikes=[15],
+                         exposes=["a hangover kept at burst start"])]}),
+    dict(name="pending", seed=14, edges=6000, title="guard hangover pending at a burst's end",
+         exposes=["no hangover", "a hangover kept at burst start"],
+         plans={0: [dict(name="a single trip and m(39) > T", guard=5, mod=1,
+                         needs=[("single", 20), ("pending", 39)], spikes=[20, 40]),
+                    dict(name="after a hangover pending at the end", guard=5, mod=1,
+                         needs=[("clean", 1), ("single", 15)], spikes=[15],
+                         exposes=["a hangover kept at burst start"])]}),
+    dict(name="abandoned", seed=15, edges=6000, title="guard hangover in a burst abandoned by a start tag",
+         exposes=["no hangover", "a hangover kept at burst start"],
+         plans={0: [dict(name="a single trip, a trip on the last symbol and m(39) > T, no end tag", guard=5,
+                         mod=1, needs=[("single", 20), ("both", 39)], spikes=[20, 39, 40], abandon=True),
+                    dict(name="after the abandoned burst", guard=5, mod=1,
+                         needs=[("clean", 1), ("single", 15)], spikes=[15],
+                         exposes=["a hangover kept at burst start"])]}),
+    dict(name="zero", seed=16, edges=6000, title="guard hangover with GUARD written to 0",
+         exposes=["no hangover", "a hangover with T = 0", "T = 0 as a threshold"],
+         plans={0: [dict(name="a single trip, 0 written, hangover pending at the end", guard=7, later=0, mod=1,
+                         needs=[("single", 20), ("pending", 39)], spikes=[20, 40]),
+                    dict(name="zero threshold", guard=0, mod=1, needs=[("clean", 1)], spikes=[10, 11, 26],
+                         exposes=["a hangover with T = 0", "T = 0 as a threshold"])]}),
+    dict(name="reset_reg", seed=17, edges=5000, title="guard hangover across a reg_rst_n pulse",
+         exposes=["no hangover"],
+         plans={1: [dict(name="reg_rst_n during a hangover", guard=6, mod=1, needs=[("single", 24)], spikes=[24],
+                         port_reset=24)]}),
+    dict(name="reset_main", seed=18, edges=6000, title="guard hangover pending when rst_n falls",
+         exposes=["no hangover"],
+         plans={1: [dict(name="rst_n with a hangover pending", guard=6, mod=1, symbols=HANGOVER_CUT,
+                         visible=HANGOVER_CUT - 1, cut=True, needs=[("both", HANGOVER_CUT - 1)],
+                         spikes=[HANGOVER_CUT - 1, HANGOVER_CUT]),
+                    dict(name="first burst after rst_n", guard=6, mod=1, needs=[("clean", 1), ("single", 15)],
+                         spikes=[15])]}),
+]
 
 
 RUNS = [run_workload, run_rates, run_modulation, run_notch, run_registers, run_protocol,
         run_reset_main, run_reset_reg]
 GUARD_RUNS = [lambda: run_registers("guard"), run_guard]
-HANGOVER_RUNS = [run_hangover]
+HANGOVER_RUNS = [run_hangover] + [functools.partial(run_hangover, **case) for case in HANGOVER_CASES]
 
 
 # The hangover can be read from no register, so the guard revision's register

@@ -144,10 +144,11 @@ Open:
   overflows by 165 tracks on release 1.0, down from 344 (runs/013), and by 110 on the release 1.1 layout. Most of it lies in lane 0's logic below the top of the
   DFE channel's mouth, one or two tracks over a gcell. Detailed routing ends with no fault. It stands in
   `signoff/pending` under `global-route-overflow`, a key of the project's own.
-- Hangover bench. Its cases (a GUARD write during a burst, trips at a burst's end, consecutive trips, both
-  resets, a zero threshold) share one run, which fails on the guard revision at its first held symbol. The
-  vector generator checks every burst of that run against the guard revision's rule and the other near
-  misses, but the bench does not show each case failing on the guard revision in a run of its own (runs/021).
+- Hangover case runs in sign-off. Each event that a hangover meets has a run of its own, and each fails on the
+  guard revision by itself (runs/025). Sign-off's bench takes twelve runs at most, so it runs three of the
+  eight case runs with the mixed run, and the other five run in `make hangover-bench`, CI and `make signoff`.
+  The `last` run passes on an RTL copy that keeps the hangover across a start tag, since the register holds
+  nothing after such a burst. The `pending`, `abandoned`, `zero` and mixed runs fail that copy.
 - Hand-off views. No chip-level run has read them. From release 1.1 each corner has its own SPEF, extracted as
   sign-off extracts, and each timing model comes from its own corner's SPEF. The views check times every port
   through each model against the routed netlist and fails beyond 0.02 ns, but leaves out `rst_n` and
@@ -201,7 +202,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make guard`, `make guard-gds`, `make guard-views` | the guard revision: the ECO on the routed database, its filled GDS and its views, under `build/guard/` |
 | `make guard-bench`, `make guard-checks` | the guard revision's bench runs on its patched RTL, and the equivalence, scan, four-state and clock checks on its netlist |
 | `make hangover`, `make hangover-gds`, `make hangover-views`, `make hangover-checks`, `make hangover-wires` | the hangover revision: the metal-only change on the guard revision's routed database, its filled GDS and views, its equivalence, scan, four-state and clock checks, and the wire it added by layer, under `build/hangover/` |
-| `make hangover-bench`, `make hangover-bench-4state`, `make hangover-bench-guard` | the hangover revision's bench runs on its patched RTL in both simulators, and its own run on the guard revision's RTL, where it must fail |
+| `make hangover-bench`, `make hangover-bench-4state`, `make hangover-bench-guard` | the hangover revision's bench runs on its patched RTL in both simulators, and its nine own runs on the guard revision's RTL, where each must fail |
 | `make check-views`, `make guard-check-views`, `make hangover-check-views` | each revision's views against its routed netlist, DEF and filled GDS |
 | `make fill-timing`, `make guard-fill-timing`, `make hangover-fill-timing` | each revision's filled layout timed at every corner and mode with the fill as grounded metal, failing on a negative slack |
 | `make commit-views` | copies the three revisions' small views into `views/` for committing |
