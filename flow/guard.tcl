@@ -90,12 +90,22 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# clock leaves of clk, and the reset and scan-enable tree nets
+# Clock leaves of clk, and the reset and scan-enable tree nets. The tree builder also names
+# the last nets of the tree above the clock gates as leaves, and a flop on one of those
+# would take its clock about 0.4 ns ahead of every other register, so a leaf here drives
+# scan flops alone.
+proc register_leaf {net} {
+  global scan_twins
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni [dict values $scan_twins]} { return 0 }
+  }
+  return 1
+}
 set clock_leaves {}
 set tree_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[regexp {^clknet_leaf_\d+_clk$} $name]} { lappend clock_leaves $net }
+  if {[regexp {^clknet_leaf_\d+_clk$} $name] && [register_leaf $net]} { lappend clock_leaves $net }
   if {[regexp {^(tree_\d+)_net_\d+$} $name -> tree]} { dict lappend tree_nets $tree $net }
 }
 proc tree_of {net} {
