@@ -175,7 +175,7 @@ after a first run of the hangover ECO stage, and none of its findings changed th
      - low
      - The text now says the first gated update is the cycle-24 notch step. The load edge is the guard
        revision's, so the schedule is unchanged.
-     - hangover run
+     - hangover runs (the mixed run and the case runs)
    * - R23
      - Hold is not addressed. ``hangover`` and frame cycle 23's register reach the update enable through one
        gate, between different clock leaves, which at the fast corner leaves little margin after the hold

@@ -11,8 +11,10 @@ Figures in these notes come from the routed layout of commit 2385b53 and from th
 on that commit (*Sign-off of both revisions* run record), unless a section names another run. The views, the
 timing with fill and the spare cells are those of release 1.1, the layout of commit 3a30fa1, whose sign-off and
 release runs pass in both revisions (*Release 1.1* run record). On that layout the worst setup slack is
-+0.270 ns (guard +0.175 ns), the worst hold slack +0.053 ns (guard +0.029 ns), the static drop 0.16% on VDD and
-0.08% on VSS, and the workload power 100.43 mW (guard 100.59 mW).
++0.270 ns, the worst hold slack +0.053 ns, the static drop 0.16% on VDD and 0.08% on VSS, and the workload
+power 100.43 mW. The guard and hangover revisions are those of release 1.3, built on the same base layout, whose
+sign-off and release runs pass in all three revisions (*Release 1.3* run record). Both read a worst setup slack
+of +0.175 ns, a worst hold slack of +0.054 ns and a workload power of 100.59 and 100.60 mW.
 
 Instances
 ---------
@@ -50,17 +52,14 @@ updates skipped after a trip   none                  the tripping symbol's      
                                                                                       next symbol's in the burst
 registers                      as listed in the      eight more a lane (GUARD and     one more a lane,
                                specification         its burst copy)                  ``hangover``, not readable
-cells against the revision     none                  94 added (90 of the guard, 4     none added, removed, moved or
-before                                               repair buffers), 2 moved by      resized; 12 spare cells
-                                                     less than 1 um                   rewired, 32 nets rerouted
+cells against the revision     none                  95 added (90 of the guard, 5     none added, removed, moved or
+before                                               repair buffers), 4 moved by      resized; 12 spare cells
+                                                     one site (0.48 um)               rewired, 32 nets rerouted
 scan flops, release 1.1        13,332, with the 106  13,348, eight more in each of    13,348, the chains of the guard
 layout                         spare flops           chains 0 and 4                   revision unchanged
-setup and hold slack           +0.296 ns, +0.052 ns  +0.270 ns, +0.052 ns             +0.175 ns, +0.029 ns in release
-                                                                                      1.2, as the guard revision's in
-                                                                                      1.1; with fill +0.158 ns and
-                                                                                      +0.027 ns
-workload power, typical        99.51 mW              99.66 mW                         100.59 mW in release 1.2, as
-                                                                                      the guard revision's in 1.1
+setup and hold slack           +0.270 ns, +0.053 ns  +0.175 ns, +0.054 ns; with fill  as the guard revision
+                                                     +0.147 ns and +0.053 ns
+workload power, typical        100.43 mW             100.59 mW                        100.60 mW
 views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
                                layout                timing models and GDS, and a
                                                      LEF and pin order identical to
@@ -103,7 +102,7 @@ minimum density of 25% over the block. Sign-off's extraction leaves fill out, ev
 each revision's filled layout is also timed with the fill as grounded metal (``make fill-timing``, *Timing with
 metal fill* run record). The fill stage keeps the fill 5 um clear of the nets on paths that come within 0.1 ns
 of zero with it. The worst slacks with the fill are +0.159 ns setup and +0.053 ns hold in the base revision, and
-+0.153 ns and +0.027 ns in the guard revision. The delivered SPEF files and timing models are extracted without
++0.147 ns and +0.053 ns in the guard and hangover revisions of release 1.3. The delivered SPEF files and timing models are extracted without
 the fill. The grounded fill adds 7.9% to the total net capacitance (median net 5.1%, 90th percentile 20%), and up
 to 70% on port nets near the die edge, so the chip should take the models as missing that much load.
 
@@ -402,9 +401,9 @@ What has not been run
 * The written SDC chooses the reference register on the slow corner's extracted arrivals
   (``g_lane[0].u_lane.u_store.write_hold[238]`` for ``clk`` in the base revision), and each model on its own
   corner's. The reference's offset from the mean has not been measured on the extracted arrivals.
-* The views committed under ``views/`` were built from the layouts of release 1.1 (base and guard) and 1.2
-  (hangover), and held to the ones that the clean-checkout sign-off and release runs of each release built
-  (``rebuilt``, *Release 1.1* and *Release 1.2* run records).
+* The views committed under ``views/`` were built from the layouts of release 1.1 (base) and 1.3 (guard and
+  hangover), and held to the ones that the clean-checkout sign-off and release runs of each release built
+  (``rebuilt``, *Release 1.1* and *Release 1.3* run records).
 * The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
   been analysed. Power was computed at the typical corner on the workload run alone.
 * Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode
@@ -412,5 +411,6 @@ What has not been run
   have been produced.
 * Sign-off ran the kit's main DRC rules on the block alone, without its extra rules.
 * The sign-off runs on commit 2385b53, and the clean-checkout and release runs of release 1.1 on commit
-  3a30fa1, ended in SIGNOFF PASS for both the base and the guard revision. The
+  3a30fa1, ended in SIGNOFF PASS for both the base and the guard revision, and those of release 1.3 on commit
+  8d31656 for all three revisions. The
   locked throughput goal of two lanes at 5.12 Msym/s each is met, at 10.241 Msym/s.

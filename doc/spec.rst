@@ -44,7 +44,8 @@ The layout is built by the flow in ``flow/`` through scan, the clock tree, routi
 records *First route*, *Store pipeline and DFE channel* and *Closure and the first sign-off run* give its
 figures. The guard revision is built by an ECO on that routed database (*Guard revision* run record), and the
 hand-off views of both revisions by ``make views`` and ``make guard-views``. The hangover revision's RTL passes
-its bench runs in both simulators (*Hangover revision bench* run record). The unit sizes
+its bench runs in both simulators, one of them for each event that the hangover meets (*Hangover revision
+bench* and *Hangover case runs* run records). The unit sizes
 in the next table are trial figures of the earlier netlist of run R7 (*First placements*). The power, guard and
 IR-drop figures of this plan are estimates from the kit's Liberty and LEF data, and the sign-off run gives the
 measured ones.
@@ -682,9 +683,12 @@ That is 41 cells a lane, 82 at two lanes and 123 at three, before the buffers an
 adds, against the limit of 150 added cells. At four lanes it would be 164, so this ECO is defined for LANES up to
 three. The eight new flops of a lane join ungated clock leaves of ``clk`` near the lane's control unit that have
 a load to spare, the reset and scan-enable trees at nets that have one too, and the lane's chain just ahead of
-``mu_ffe[0]``. The leaves near ``eq_regctl`` that the clock plan keeps at a fanout of 7 served the first plan,
-and nothing in the plan reserves loads near the control units. The frozen tree has them: each new flop found an
-ungated leaf with seven loads whose buffer lies within 82 um of ``mu_ffe[0]`` (*Guard revision* run record).
+``mu_ffe[0]``. A leaf here is a net whose loads are all scan flops. The tree builder also names the last nets
+above the clock gates as leaves, and a flop on one of those takes its clock about 0.4 ns ahead of every other
+register (*Guard flops on clock leaves* run record). The leaves near ``eq_regctl`` that the clock plan keeps at
+a fanout of 7 served the first plan, and nothing in the plan reserves loads near the control units. The frozen
+tree has them: each new flop found a leaf with seven loads whose buffer lies within 83 um of ``mu_ffe[0]``
+(*Guard revision* run record).
 
 The frozen design's RTL and scripts stay as they are, so that the build still reproduces its database. The RTL
 change is ``eco/guard.patch``, which make applies to a copy, and the reference model and the vectors carry both

@@ -69,7 +69,8 @@ and 0.091 ns at the fast one, widest fanout 8, 27 leaves of fanout 7 or less nea
 passes through all nine chains of both revisions, the four-state run of the routed netlist passes, and the
 equivalence proofs pass (base 36 s, guard 41 s). The views check passes on both revisions, the models reading
 no port more than 0.006 ns better than the netlist with its corner's SPEF, and the two revisions' LEF abstracts
-and pin orders are equal. The guard ECO added 94 cells (90 of the guard, 4 repair buffers) and moved none.
+and pin orders are equal. The guard ECO added 94 cells (90 of the guard, 4 repair buffers). Its stage moved none, and sign-off counts four
+moved by one site in the legalization after the routed repair (corrected in the *Release 1.3* record).
 
 Not run
 -------

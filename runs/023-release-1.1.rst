@@ -105,11 +105,14 @@ cell area                               1,915,248 um2   1,922,110 um2   1,917,26
 signal wire length                      7.59 m          7.51 m          7.61 m          7.53 m
 spare cells                             none            1,060           none            1,060
 last global route overflow              165 tracks      110 tracks      (base's)        (base's)
-ECO cells added, moved                                                  94, 2           94, 0
+ECO cells added, moved                                                  94, 2           94, 4
 views' timing against the netlist       up to 0.61 ns   within 0.006    not compared    within 0.006
                                         optimistic      ns, never                       ns, never
                                                         optimistic                      optimistic
 ======================================= =============== =============== =============== ===============
+
+The guard's moved cells are sign-off's count. This record first gave the ECO stage's own count, 0, which
+leaves out four cells that the legalization after the routed repair shifted by one site (*Release 1.3* record).
 
 The cell area rose by 6,862 um2 and the workload power by 0.9 mW, with the spare cells and the repairs around
 them; the shares were not separated. The static IR drop fell on both rails

@@ -102,5 +102,6 @@ they let through.
 Not run
 -------
 
-The whole sign-off of the hangover revision was run again only with the release that followed. The copies of the
-RTL are not kept, and their table above comes from one session's runs.
+The partial run above was made on the release 1.2 build. The whole sign-off of the hangover revision with the
+new runs followed in release 1.3 (*Release 1.3* record). The copies of the RTL are not kept, and their table
+above comes from one build of them.

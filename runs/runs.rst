@@ -43,4 +43,8 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 024 release 1.2, base           sign-off   +0.270  0        +0.053  110      0     107,441  2.29
 024 release 1.2, guard          sign-off   +0.175  0        +0.029  110      0     107,441  2.29
 024 release 1.2, hangover       sign-off   +0.175  0        +0.029  110      0     107,441  2.29
+026 guard on leaves (stage's)   guard ECO  +0.56   0        -0.01   n/a      0     107,441  2.29
+027 release 1.3, base           sign-off   +0.270  0        +0.053  110      0     107,441  2.29
+027 release 1.3, guard          sign-off   +0.175  0        +0.054  110      0     107,441  2.29
+027 release 1.3, hangover       sign-off   +0.175  0        +0.054  110      0     107,441  2.29
 =============================== ========== ======= ======== ======= ======== ===== ======== =========

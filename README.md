@@ -11,17 +11,18 @@ a guarded one by a change in metal alone, made with the guard revision's spare c
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed base layout of releases 1.1 and 1.2, commit 3a30fa1 (runs/023): the SRAM column on
+The picture is the routed base layout of releases 1.1, 1.2 and 1.3, commit 3a30fa1 (runs/023): the SRAM column on
 the east, each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the
 column, the west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Release 1.2 (commit a6a6c69) is **signed off** in all three revisions: the clean-checkout run of `make signoff`
+Release 1.3 (commit 8d31656) is **signed off** in all three revisions: the clean-checkout run of `make signoff`
 ends in SIGNOFF PASS for each, and so do the release runs of the three configurations with the committed views
-under `rebuilt` (runs/024). Its base and guard revisions are the layouts of release 1.1 (commit 3a30fa1,
-runs/023), whose figures the table gives, and the hangover revision's rows come from release 1.2. Release 1.0
-(commit 2385b53) was signed off before them (runs/014, runs/015). Figures come from the runs named, on the commit in the last column, and are the base
+under `rebuilt` (runs/027). Its base revision is the layout of releases 1.1 and 1.2 (commit 3a30fa1, runs/023),
+whose figures the table gives, and the guard and hangover revisions' rows come from release 1.3. Releases 1.0
+(commit 2385b53), 1.1 (commit 3a30fa1) and 1.2 (commit a6a6c69) were signed off before it (runs/015, runs/023,
+runs/024). Figures come from the runs named, on the commit in the last column, and are the base
 revision's unless a row names the guard revision. The block is one level, so its flat timing is sign-off's own.
 
 | Target | Specification | Measured | Run | Commit |
@@ -47,11 +48,11 @@ revision's unless a row names the guard revision. The block is one level, so its
 | Scan | full scan, chains per lane, no chain across clocks | 9 chains of 87 to 1,667 flops, spare flops included, all shift | `make scan-shift`, runs/023 | 3a30fa1 |
 | Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset | `make equiv`, `make netlist-4state`, runs/023 | 3a30fa1 |
 | Power (workload, typical corner) | none given | 100.43 mW | runs/023, sign-off | 3a30fa1 |
-| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 94 added (90 of the guard, 4 repair buffers), none moved; frozen check passes, 16 new flops on existing leaves | runs/023, sign-off | 3a30fa1 |
-| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.175 ns (+0.153 ns with fill), hold +0.029 ns; proved; 9 bench runs pass | runs/023, sign-off | 3a30fa1 |
+| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 95 added (90 of the guard, 5 repair buffers), 4 moved by one site; frozen check passes, 16 new flops on existing leaves that drive flops alone | runs/027, sign-off | 8d31656 |
+| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.175 ns (+0.147 ns with fill), hold +0.054 ns (+0.053 ns with fill); clock skew 0.175 ns by the clock check; proved; 9 bench runs pass | runs/027, sign-off | 8d31656 |
 | Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, both revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist within 0.02 ns by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/023 | 3a30fa1 |
-| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 12 spare cells rewired, 32 nets rerouted, 546 um of wire; frozen check of the base layers passes | runs/022, runs/024, sign-off frozen check | a6a6c69 |
-| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.175 ns (+0.158 ns with fill), hold +0.029 ns; power 100.59 mW; proved; 9 bench runs pass, and its own run fails on the guard revision | runs/021, runs/022, runs/024 | a6a6c69 |
+| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 12 spare cells rewired, 32 nets rerouted, 548 um of wire; frozen check of the base layers passes | runs/022, runs/027, sign-off frozen check | 8d31656 |
+| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.175 ns (+0.147 ns with fill), hold +0.054 ns (+0.053 ns with fill); power 100.60 mW; proved; 17 bench runs pass, and each of its nine own runs fails on the guard revision | runs/025, runs/027 | 8d31656 |
 
 ## Release 1.0
 
@@ -99,7 +100,7 @@ the fill keeps clear of the nets of paths that it would bring within 0.1 ns of z
 | Views' port timing against the netlist, per corner | up to 0.61 ns more optimistic | never more optimistic, within 0.006 ns |
 | LEF abstract and pin order, base against guard | not compared | equal |
 | Buffers outside their group's region after a stage | not counted | none from the place stage on |
-| Guard ECO | 94 added, 2 moved | 94 added, none moved |
+| Guard ECO | 94 added, 2 moved | 94 added, 4 moved by one site (sign-off's count, runs/027) |
 
 The rails that would give the VDD strap in the macro keep-out its via stacks were tried and taken out,
 because the stacks close the tracks that the store's nets need beside the macros and cost 0.25 ns of setup
@@ -124,6 +125,32 @@ SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
 SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
 SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
 ```
+
+## Release 1.3
+
+Release 1.3 is the layout of commit 8d31656 in the three revisions. Since release 1.2 the guard revision's ECO
+stage joins its new flops only to clock leaves whose loads are all flops. Two of them had joined a net of the
+tree above the clock gates and took their clock 0.43 ns ahead of every other register, which set the guard
+revision's worst hold path and its clock skew (runs/026). The hangover revision's metal-only change was made
+again on the new guard database by the same script, with the same spares. Each event that the hangover meets
+now has a bench run of its own, which fails on the guard revision by itself (runs/025).
+
+The clean-checkout run of `make signoff` at 4 threads passed, and the release runs of the three configurations
+followed on the same build, one at a time (runs/027):
+
+```
+SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
+```
+
+| Item | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Guard and hangover revisions, worst hold slack, without and with fill | +0.029 / +0.027 ns | +0.054 / +0.053 ns |
+| Guard and hangover revisions, worst setup slack, without and with fill | +0.175 / +0.153 and +0.158 ns | +0.175 / +0.147 ns |
+| Guard and hangover revisions, `clk` skew (sign-off, clock check) | 0.619, 0.601 ns | 0.203, 0.175 ns |
+| Guard ECO, cells added and moved (sign-off) | 94, 4 | 95, 4 |
+| Hangover revision's own bench runs | 1 | 9 |
 
 ## What is closed and what is open
 
