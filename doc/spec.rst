@@ -322,6 +322,94 @@ buffers, so it covers up to 64 flops. Each tap has a gate of its own, which give
 the register units, 90 in all at two lanes. Two gates cover more than 64 flops, the delay line's (768) and the
 decision history's (96), and need buffer levels of their own below them.
 
+Power
+-----
+
+The block's workload power must be at most 85.0 mW: sign-off's power on the bench's workload run (sustained
+bursts at 5.12 Msym/s on both lanes), in ``func`` at the typical corner. The chip places four copies, so the
+block's share of the chip's budget is a quarter. Release 1.3 drew 100.43 mW, so about 15.4 mW must go.
+
+Release 1.3 spent the power as below (*Power of release 1.3* run record). A flop on an ungated leaf costs about
+6.8 uW on the workload, of which about 5.7 uW is its clock pin's, whether it loads or not. A flop behind a closed
+gate costs about 1.5 uW, and its share of the ungated leaf buffers, about 2.0 uW, stops too.
+
+================================== ======= =========
+Class                              Cells   Power
+================================== ======= =========
+flops on ungated leaves            7,438   50.76 mW
+flops on gated leaves              5,894   5.78 mW
+clock leaves, ungated              1,103   14.72 mW
+clock tree above the leaves        269     7.56 mW
+clock tree below the gates         1,079   0.95 mW
+clock gates                        90      0.24 mW
+combinational logic                107,868 20.39 mW
+SRAM macros                        8       0.04 mW
+================================== ======= =========
+
+The multiplier array takes 25.0 mW in its 3,360 flops and 12.0 mW in its logic. Each multiplier reads operands in
+frame cycles 0 to 14 only, but every stage is clocked on every edge, and in cycles 15 to 29 the operand
+registers take cycle 0's operands again, whose products nothing reads. The store's launch, write-hold, read and
+request registers (1,256 flops, 7.3 mW) load only at burst ends and register accesses, and the controller's
+statistics, status and register copies (about 530 flops, 3.2 mW) load once a symbol or once a burst.
+
+Clock gating
+~~~~~~~~~~~~
+
+Gates are added on the register groups below, each an ``eq_clock_gate`` with SCE on ``scan_en``. A gate's enable
+is the group's load condition as the RTL writes it, so that wherever the gate is closed, the ungated group would
+have kept its value. The multiplier's stages are the one exception, and are covered by assertions (see below).
+Every enable is taken from registers or from the same terms that already select the group's data, so none lies
+on the adaptation loop's path from the error to the taps. Each gate drives a sub-tree of its own, so the leaves
+below a closed gate stop as well. The gates and flops per lane are:
+
+=========================== ===================================================== ===== ======= ===========
+Group                       Enable                                                Gates Flops   Open cycles
+=========================== ===================================================== ===== ======= ===========
+store write hold            the macro's write-back read of the tap bank           4     256     4 a burst
+store launch                reset, write, load or access at the macro             4     296     12 a burst
+store read word             a read returning or the cycle after it                1     32      accesses
+store request copy          a store access from the register bus                  1     44      accesses
+multiplier operands         frame cycles 0 to 14, or no frame running             4     284     half
+multiplier first stage      as above, one cycle later                             4     704     half
+multiplier second stage     as above, two cycles later                            4     428     half
+multiplier products         as above, three cycles later                          4     264     half
+controller status copy      write-back done                                       1     68      1 a burst
+controller statistic        burst start or frame cycle 23                         1     36      1 in 30
+controller request copy     a request on the lane register bus                    1     45      accesses
+controller page registers   a page write                                          1     44      writes
+controller read-back        a page access or a store access done                  1     32      accesses
+controller first sample     burst start or the first sample of a symbol           1     24      1 in 30
+controller burst settings   burst start                                           1     14      1 a burst
+FFE filter sums             first term or a filter product of the accumulator     2     152     9 in 30
+DFE feedback sum            first or next feedback term                           1     48      8 in 30
+DFE filter output           the output's load cycle                               1     28      1 in 30
+=========================== ===================================================== ===== ======= ===========
+
+That is 37 gates and 2,799 flops a lane, 74 gates at two lanes, 164 in all with the 90 of release 1.3.
+The expected saving is about 23 mW (flops 19 mW and leaves 4 mW, less 0.2 mW for the gates), which gives
+about 77 mW. Sign-off's power check on the routed netlist measures each step.
+
+The multiplier's operand, product and rounding registers have no load condition of their own: ungated, they
+take the selected operands on every edge. The operand gate is open in frame cycles 0 to 14 and whenever no frame
+is running, and closed in frame cycles 15 to 29, and each later stage's gate is open one cycle after the stage
+before it. A product read at cycle t therefore comes from operands taken at cycle t - 4 with the operand gate
+open, exactly as without the gate. Values in the closed cycles differ from the ungated design's, but nothing
+reads them. Two assertions hold this in every bench run: no frame starts while the operand gate is closed, and
+every read of a product (tap update, filter sum and notch section) comes four cycles after an open operand
+gate. The enables are registered from the frame step, one flop a stage and a lane.
+
+Not taken up
+~~~~~~~~~~~~
+
+Groups that load on most cycles stay ungated: the multiplier selects, the frame step, the DFE's update pipeline
+and the notch's section registers. The input and output registers at the west pins stay ungated, since a gate
+would move their clock against the port budgets. The magnitude code and the update enable stay as they are,
+since the guard revision qualifies them.
+
+The leaf fanout stays at 7, one below Liberty's limit of 8, since later flops must be able to join a leaf.
+A step after routing that downsizes cells on paths with slack, and operand isolation on units whose inputs
+toggle unread, are kept in reserve should the gating fall short.
+
 Spare cells
 -----------
 
