@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it: a
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 R1 to R10 came from the review of the plan, R11 to R15 from the review of the reset, register-port and guard
 design that followed, R16 to R19 from the review of the guard revision as changed after the freeze, and R20 to R25 from the review of the hangover revision's plan, its cases, timing and spares. That review came
-after a first run of the hangover ECO stage, and none of its findings changed the stage. Each fix is in the *Block specification* or the *Interface and register specification*.
+after a first run of the hangover ECO stage, and none of its findings changed the stage. R26 to R30 came from
+the review of the power plan of release 2.0 (section "Power"), before its RTL changed. Each fix is in the *Block specification* or the *Interface and register specification*.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +199,48 @@ after a first run of the hangover ECO stage, and none of its findings changed th
      - low
      - The plan now states that those leaves stand in reserve.
      - ``make check-clock``
+   * - R26
+     - The guard revision adds ``guard_written`` to the page registers and ``guard`` to the burst settings. With
+       those groups gated on a page write at 0x000 or 0x001 and on a burst start, a GUARD write at 0x005 never
+       clocks ``guard_written``, so it reads back 0, while the ECO stage clocks its new flops from ungated leaves.
+     - medium
+     - The page registers and the burst settings stay on ungated leaves, with their hold conditions in the RTL,
+       so the guard revision's RTL patch and its ECO stage are unchanged.
+     - guard run, guard ECO run and its equivalence proof
+   * - R27
+     - The guard's ECO stage takes ``mu_ffe[0]``'s hold cell (an ``a21o`` whose A1 is its own Q) as the load
+       select of the threshold copy, and the hangover change uses the same net. Gating the burst settings would
+       remove that cell and stop the stage.
+     - low
+     - The burst settings stay ungated (R26).
+     - guard and hangover ECO runs
+   * - R28
+     - An operand gate defined as open in frame cycles 0 to 14 and registered from the frame step is closed at
+       cycle 0 of a frame that starts 30 cycles after the last, since only ``frame_step[29]`` is set in the
+       cycle before. Multiplier 0 then delivers the last frame's cycle 14 product as c * v1 at cycle 4, and the
+       notch state and every later output go wrong. An assertion on the notch's section registers would fail
+       every frame, since those load a product on every edge.
+     - medium
+     - The operand gate is closed in frame cycles 15 to 29 only, registered from ``frame_step[28:14]``, with
+       the later stages delayed copies. The assertion is keyed to the frame cycles in which the notch sums
+       (4, 6, 10 and 12), the tap updates and the filter sums read a product.
+     - ``product_read_open`` assertion in every bench run, seen to fail on an enable closed from cycle 13
+   * - R29
+     - The plan split its 23 mW of savings into 19 mW of flops and 4 mW of leaves. With 4.2 uW a flop and 2.0
+       uW of leaves for each of about 3,760 closed flop-cycles the split is about 16 and 7.5 mW. The FFE sums
+       are clocked in 7 cycles of 30, not 9.
+     - low
+     - The plan now uses the measured 1.0 uW of a flop behind a closed gate, 7 cycles for the sums and the
+       corrected split.
+     - sign-off's power check on the routed layout
+   * - R30
+     - The clock plan said that a gate sits one level above the leaves and covers up to 64 flops, but leaves
+       are built to 7 flops, and 27 of the new gates in a lane cover 64 to 176 flops. The case analysis count of
+       ``scan_en`` in the exception table no longer holds.
+     - low
+     - The plan now states 56 flops under one level of leaves and buffer levels below the larger gates, and the
+       exception table is counted again on the new layout.
+     - ``make check-clock``, ``make report-exceptions``
 
 The loop, the store's work in a one-symbol gap, the SRAM figures, the store layout, the address split, the pin
 counts, the macro orientation and the scan plan at two and three lanes were worked through and needed no change.

@@ -317,10 +317,12 @@ In shift, both clocks run at 50 MHz on their own pins, with ``scan_en`` = 1 and 
 enables every clock gate through its SCE input, and ``test_mode`` bypasses the reset synchronizers.
 
 Clock gates sit on each lane's tap bank, delay line, notch state, decision history and macro capture registers,
-and on the register block. A gate takes the place of the level above the leaves and drives at most eight leaf
-buffers, so it covers up to 64 flops. Each tap has a gate of its own, which gives 43 gates a lane and four in
-the register units, 90 in all at two lanes. Two gates cover more than 64 flops, the delay line's (768) and the
-decision history's (96), and need buffer levels of their own below them.
+and on the register block, and on the groups of section "Power": the store's launch, write-hold, read and
+request registers, the multiplier's four stages, the controller's rare registers and the filter and feedback
+sums. Each tap has a gate of its own. That gives 78 gates a lane and four in the register units, 160 in all at
+two lanes. Leaves drive at most 7 flops, so a gate that drives at most eight leaf buffers covers up to 56 flops.
+The larger groups, such as the delay line (768 flops), the multiplier's first stage (176 a multiplier) and the
+store's launch registers (74 a macro), get buffer levels of their own below the gate.
 
 Power
 -----
@@ -356,8 +358,9 @@ Clock gating
 ~~~~~~~~~~~~
 
 Gates are added on the register groups below, each an ``eq_clock_gate`` with SCE on ``scan_en``. A gate's enable
-is the group's load condition as the RTL writes it, so that wherever the gate is closed, the ungated group would
-have kept its value. The multiplier's stages are the one exception, and are covered by assertions (see below).
+is exactly the condition under which release 1.3's RTL loaded the group, and the group keeps its next-state
+expressions for that condition, so that wherever the gate is closed the ungated group would have kept its value.
+The read word and the multiplier's stages are the exceptions, and are covered by assertions (see below).
 Every enable is taken from registers or from the same terms that already select the group's data, so none lies
 on the adaptation loop's path from the error to the taps. Each gate drives a sub-tree of its own, so the leaves
 below a closed gate stop as well. The gates and flops per lane are:
@@ -369,42 +372,47 @@ store write hold            the macro's write-back read of the tap bank         
 store launch                reset, write, load or access at the macro             4     296     12 a burst
 store read word             a read returning or the cycle after it                1     32      accesses
 store request copy          a store access from the register bus                  1     44      accesses
-multiplier operands         frame cycles 0 to 14, or no frame running             4     284     half
+multiplier operands         every cycle but frame cycles 15 to 29                 4     284     half
 multiplier first stage      as above, one cycle later                             4     704     half
 multiplier second stage     as above, two cycles later                            4     428     half
 multiplier products         as above, three cycles later                          4     264     half
 controller status copy      write-back done                                       1     68      1 a burst
 controller statistic        burst start or frame cycle 23                         1     36      1 in 30
 controller request copy     a request on the lane register bus                    1     45      accesses
-controller page registers   a page write                                          1     44      writes
 controller read-back        a page access or a store access done                  1     32      accesses
 controller first sample     burst start or the first sample of a symbol           1     24      1 in 30
-controller burst settings   burst start                                           1     14      1 a burst
-FFE filter sums             first term or a filter product of the accumulator     2     152     9 in 30
+FFE filter sums             first term or a filter product of the accumulator     2     152     7 in 30
 DFE feedback sum            first or next feedback term                           1     48      8 in 30
 DFE filter output           the output's load cycle                               1     28      1 in 30
 =========================== ===================================================== ===== ======= ===========
 
-That is 37 gates and 2,799 flops a lane, 74 gates at two lanes, 164 in all with the 90 of release 1.3.
-The expected saving is about 23 mW (flops 19 mW and leaves 4 mW, less 0.2 mW for the gates), which gives
-about 77 mW. Sign-off's power check on the routed netlist measures each step.
+That is 35 gates and 2,741 flops a lane, 70 gates at two lanes, 160 in all with the 90 of release 1.3.
+A flop behind a closed gate costs about 1.0 uW on the workload, so each closed flop-cycle saves about 4.7 uW
+in the flop and 2.0 uW in the leaves. Over about 3,700 closed flop-cycles at two lanes the expected saving is
+about 24 mW (flops 17 mW and leaves 7 mW, less 0.2 mW for the gates), which gives about 76 mW. Sign-off's power
+check on the routed netlist measures each step.
+
+The read word is cleared in the cycle after a read and then holds zero, so its gate opens for the read and the
+clear alone, and an assertion checks that the word is zero whenever the gate is closed.
 
 The multiplier's operand, product and rounding registers have no load condition of their own: ungated, they
-take the selected operands on every edge. The operand gate is open in frame cycles 0 to 14 and whenever no frame
-is running, and closed in frame cycles 15 to 29, and each later stage's gate is open one cycle after the stage
-before it. A product read at cycle t therefore comes from operands taken at cycle t - 4 with the operand gate
-open, exactly as without the gate. Values in the closed cycles differ from the ungated design's, but nothing
-reads them. Two assertions hold this in every bench run: no frame starts while the operand gate is closed, and
-every read of a product (tap update, filter sum and notch section) comes four cycles after an open operand
-gate. The enables are registered from the frame step, one flop a stage and a lane.
+take the selected operands on every edge. The operand gate is closed in frame cycles 15 to 29 and open in every
+other cycle, so that it is open in cycle 0 of a frame that starts 30 cycles after the one before. Its enable is
+registered from ``frame_step[28:14]``, and each later stage's enable is the one before it delayed by a cycle,
+four flops a lane. A product read at cycle t therefore comes from operands taken at cycle t - 4 with the operand
+gate open, exactly as without the gates. Values in the closed cycles differ from the ungated design's, but
+nothing reads them. Products are read in frame cycles 4 to 18 only, by the tap updates, the filter sums and the
+notch sections (cycles 4, 6, 10 and 12), and frames start at least 30 cycles apart. An assertion in every bench
+run checks that each of those reads comes one cycle after an open product stage.
 
 Not taken up
 ~~~~~~~~~~~~
 
 Groups that load on most cycles stay ungated: the multiplier selects, the frame step, the DFE's update pipeline
 and the notch's section registers. The input and output registers at the west pins stay ungated, since a gate
-would move their clock against the port budgets. The magnitude code and the update enable stay as they are,
-since the guard revision qualifies them.
+would move their clock against the port budgets. The magnitude code, the update enable, the page registers and
+the burst settings stay on ungated leaves, since the guard revision adds its threshold to them and its new flops
+must load on any edge.
 
 The leaf fanout stays at 7, one below Liberty's limit of 8, since later flops must be able to join a leaf.
 A step after routing that downsizes cells on paths with slack, and operand isolation on units whose inputs
@@ -622,7 +630,7 @@ band. At about 12,500 sinks and a fanout of at most 8 the tree has about 1,560 l
 in the levels above them, about 1,800 with the trunk. The scan-enable and reset trees are built alike, so the
 three take about 5,400 buffers. The trial outline is sized from the synthesized cells alone, so these buffers
 and the repair buffers take part of the remaining 38% of the core. Run R7 reached 64% after repair, with the
-reset and scan-enable trees built and ideal clocks. Clock gates sit one level above the leaves.
+reset and scan-enable trees built and ideal clocks. Clock gates sit one level or more above the leaves.
 
 Each macro's A_CLK is taken from its band's sub-tree above the leaf levels, so that it arrives 1.0 ns before the
 mean of the registers that launch into it at the slow corner, and never less than 0.8 ns. At least four leaves

@@ -1,6 +1,8 @@
 module eq_cmul_array (
   input  logic                  clk,
   input  logic                  core_rst_n,
+  input  logic                  scan_en,
+  input  logic [31:1]           frame_step,
   input  logic [3:0][15:0]      a_i,
   input  logic [3:0][15:0]      a_q,
   input  logic [3:0][15:0]      b_i,
@@ -11,6 +13,20 @@ module eq_cmul_array (
   output logic [3:0][32:0]      p_i,
   output logic [3:0][32:0]      p_q
 );
+
+  // Stage gates. Operands are read in frame cycles 0 to 14 only, so the operand stage is clocked in
+  // those cycles and while no frame runs, and each later stage one cycle after the one before it. A
+  // product read at cycle t then comes from operands taken at t - 4 as without the gates, and
+  // eq_lane asserts that no product is read at any other time.
+  logic [3:0]           stage_open;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stage_open <= '1;
+    end else begin
+      stage_open <= {stage_open[2:0], ~|frame_step[28:14]};
+    end
+  end
 
   // p = a * b + r on each part, r being 2^round_bit (2^round_bit - 1 on the imaginary part with
   // round_down); with round_en the sum leaves shifted right by round_bit + 1. Registered operands
@@ -24,9 +40,19 @@ module eq_cmul_array (
     logic               round_next;
     logic [4:0]         point_next;
     logic               down_next;
+    logic [3:0]         stage_clock;
+
+    for (genvar s = 0; s < 4; s++) begin : g_gate
+      eq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_open[s]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clock[s])
+      );
+    end
 
     // operands
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge stage_clock[0] or negedge core_rst_n) begin
       if (!core_rst_n) begin
         ai <= '0;
         aq <= '0;
@@ -82,7 +108,7 @@ module eq_cmul_array (
       assign iq = ai * nibble_q;
       assign qi = aq * nibble_i;
 
-      always_ff @(posedge clk or negedge core_rst_n) begin
+      always_ff @(posedge stage_clock[1] or negedge core_rst_n) begin
         if (!core_rst_n) begin
           re <= '0;
           im <= '0;
@@ -96,7 +122,7 @@ module eq_cmul_array (
       end
     end
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge stage_clock[1] or negedge core_rst_n) begin
       if (!core_rst_n) begin
         rounding <= 1'b0;
         point <= '0;
@@ -113,7 +139,7 @@ module eq_cmul_array (
     logic signed [24:0] im_hi;
     logic [4:0]         shift;
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge stage_clock[2] or negedge core_rst_n) begin
       if (!core_rst_n) begin
         re_lo <= '0;
         re_hi <= '0;
@@ -137,7 +163,7 @@ module eq_cmul_array (
     assign sum_i = (33'(re_hi) <<< 8) + 33'(re_lo);
     assign sum_q = (33'(im_hi) <<< 8) + 33'(im_lo);
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge stage_clock[3] or negedge core_rst_n) begin
       if (!core_rst_n) begin
         p_i[m] <= '0;
         p_q[m] <= '0;

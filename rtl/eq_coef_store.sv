@@ -172,13 +172,22 @@ module eq_coef_store (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  logic request_clock;
+
+  eq_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (access_request),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request_write <= 1'b0;
       request_sid <= '0;
       request_tap <= '0;
       request_wdata <= '0;
-    end else if (access_request) begin
+    end else begin
       request_write <= access_write;
       request_sid <= access_sid;
       request_tap <= access_tap;
@@ -223,38 +232,62 @@ module eq_coef_store (
     assign write_here = writing_here & ~loading_here & free_here;
     assign access_here = pending_here & ~loading_here & ~writing_here & ~held_here & ~reading[m] & (access_macro == 2'(m));
 
-    always_ff @(posedge clk) begin
-      if (write_here) begin
-        write_hold[m] <= taps_dfe ? dfe_taps[64 * m +: 64] : ffe_taps[64 * m +: 64];
-      end
+    logic hold_clock;
+    logic launch_clock;
+
+    eq_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      write_hold[m] <= taps_dfe ? dfe_taps[64 * m +: 64] : ffe_taps[64 * m +: 64];
     end
 
     always_ff @(posedge clk) begin
       if (!store_rst_n) begin
         launch_enable[m] <= 1'b0;
         launch_write[m] <= 1'b0;
+      end else if (held_here) begin
+        launch_enable[m] <= 1'b1;
+        launch_write[m] <= 1'b1;
+      end else if (load_here) begin
+        launch_enable[m] <= 1'b1;
+        launch_write[m] <= 1'b0;
+      end else if (access_here) begin
+        launch_enable[m] <= 1'b1;
+        launch_write[m] <= request_write;
+      end else begin
+        launch_enable[m] <= 1'b0;
+        launch_write[m] <= 1'b0;
+      end
+    end
+
+    // address, mask and data change only in a clear or a launch
+    eq_clock_gate u_launch_gate (
+      .clk         (clk),
+      .enable      (~store_rst_n | held_here | load_here | access_here),
+      .test_enable (scan_en),
+      .gated_clk   (launch_clock)
+    );
+
+    always_ff @(posedge launch_clock) begin
+      if (!store_rst_n) begin
         launch_addr[m] <= '0;
         launch_mask[m] <= '0;
         launch_data[m] <= '0;
       end else if (held_here) begin
-        launch_enable[m] <= 1'b1;
-        launch_write[m] <= 1'b1;
         launch_addr[m] <= {active_sid, pending_step};
         launch_mask[m] <= 2'b11;
         launch_data[m] <= write_hold[m];
       end else if (load_here) begin
-        launch_enable[m] <= 1'b1;
-        launch_write[m] <= 1'b0;
         launch_addr[m] <= {active_sid, load_step};
-      end else if (access_here) begin
-        launch_enable[m] <= 1'b1;
-        launch_write[m] <= request_write;
+      end else begin
         launch_addr[m] <= {request_sid, request_tap[4:3]};
         launch_mask[m] <= request_tap[0] ? 2'b10 : 2'b01;
         launch_data[m] <= {request_wdata, request_wdata};
-      end else begin
-        launch_enable[m] <= 1'b0;
-        launch_write[m] <= 1'b0;
       end
     end
 
@@ -349,15 +382,36 @@ module eq_coef_store (
   logic                     read_done;
   logic [31:0]              read_word;
 
+  logic                     word_clock;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_done <= 1'b0;
-      read_word <= '0;
     end else begin
       read_done <= read_access;
+    end
+  end
+
+  // The word is cleared in the cycle after its read and then holds zero, so it needs the clock only
+  // in those two cycles.
+  eq_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_access | read_done),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_word <= '0;
+    end else begin
       read_word <= read_access ? captured[read_macro][32 * read_half +: 32] : 32'd0;
     end
   end
+
+  word_holds_zero : assert property (
+    @(posedge clk) disable iff (core_rst_n !== 1'b1) !read_access && !read_done |-> read_word == '0
+  );
 
   assign access_done = read_done | write_access;
   assign access_rdata = read_word;

@@ -264,14 +264,23 @@ module eq_dfe_slicer (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  logic feedback_clock;
+
+  eq_clock_gate u_feedback_gate (
+    .clk         (clk),
+    .enable      (first_term | next_term),
+    .test_enable (scan_en),
+    .gated_clk   (feedback_clock)
+  );
+
+  always_ff @(posedge feedback_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       feedback_i <= '0;
       feedback_q <= '0;
     end else if (first_term) begin
       feedback_i <= 24'(term_i);
       feedback_q <= 24'(term_q);
-    end else if (next_term) begin
+    end else begin
       feedback_i <= feedback_i + 24'(term_i);
       feedback_q <= feedback_q + 24'(term_q);
     end
@@ -310,11 +319,20 @@ module eq_dfe_slicer (
     return value[13:0];
   endfunction
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  logic output_clock;
+
+  eq_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (y_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       y_i <= '0;
       y_q <= '0;
-    end else if (y_load) begin
+    end else begin
       y_i <= saturate_14(total_i[37:14]);
       y_q <= saturate_14(total_q[37:14]);
     end

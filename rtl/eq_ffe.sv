@@ -379,15 +379,40 @@ module eq_ffe (
     assign term_q[m] = filter_ready[m] ? p_q[m] : 33'd0;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // each accumulator is clocked only when it restarts or takes a product, the cycles in which its sum
+  // can change
+  logic acc_a_clock;
+  logic acc_b_clock;
+
+  eq_clock_gate u_acc_a_gate (
+    .clk         (clk),
+    .enable      (first_a | filter_ready[0] | filter_ready[1]),
+    .test_enable (scan_en),
+    .gated_clk   (acc_a_clock)
+  );
+
+  eq_clock_gate u_acc_b_gate (
+    .clk         (clk),
+    .enable      (first_b | filter_ready[2] | filter_ready[3]),
+    .test_enable (scan_en),
+    .gated_clk   (acc_b_clock)
+  );
+
+  always_ff @(posedge acc_a_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       acc_a_i <= '0;
       acc_a_q <= '0;
-      acc_b_i <= '0;
-      acc_b_q <= '0;
     end else begin
       acc_a_i <= (first_a ? 38'sd8192 : acc_a_i) + 38'($signed(term_i[0])) + 38'($signed(term_i[1]));
       acc_a_q <= (first_a ? 38'sd8192 : acc_a_q) + 38'($signed(term_q[0])) + 38'($signed(term_q[1]));
+    end
+  end
+
+  always_ff @(posedge acc_b_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      acc_b_i <= '0;
+      acc_b_q <= '0;
+    end else begin
       acc_b_i <= (first_b ? 38'sd0 : acc_b_i) + 38'($signed(term_i[2])) + 38'($signed(term_i[3]));
       acc_b_q <= (first_b ? 38'sd0 : acc_b_q) + 38'($signed(term_q[2])) + 38'($signed(term_q[3]));
     end

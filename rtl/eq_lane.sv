@@ -97,6 +97,7 @@ module eq_lane (
   eq_lane_ctrl u_ctrl (
     .clk               (clk),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .smp_valid         (smp_valid),
     .smp_i             (smp_i),
     .smp_q             (smp_q),
@@ -223,6 +224,8 @@ module eq_lane (
   eq_cmul_array u_cmul (
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
+    .frame_step (frame_step),
     .a_i        (a_i),
     .a_q        (a_q),
     .b_i        (b_i),
@@ -282,6 +285,14 @@ module eq_lane (
     .access_wdata      (access_wdata),
     .access_done       (access_done),
     .access_rdata      (access_rdata)
+  );
+
+  // The multiplier stages are clocked only in part of the frame. Every product that a tap update,
+  // the filter sums or a notch section reads must come four cycles after an open operand stage.
+  product_read_open : assert property (
+    @(posedge clk) disable iff (core_rst_n !== 1'b1)
+    (|u_ffe.write_tap || |u_ffe.filter_ready || frame_step[4] || frame_step[6] || frame_step[10]
+     || frame_step[12]) |-> $past(u_cmul.stage_open[3])
   );
 
 endmodule

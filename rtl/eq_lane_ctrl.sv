@@ -1,6 +1,7 @@
 module eq_lane_ctrl (
   input  logic                  clk,
   input  logic                  core_rst_n,
+  input  logic                  scan_en,
 
   input  logic                  smp_valid,
   input  logic [11:0]           smp_i,
@@ -129,22 +130,34 @@ module eq_lane_ctrl (
 
   assign abandon = start_active;
 
+  logic first_clock;
+
+  eq_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (burst_start | sample_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  always_ff @(posedge first_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      first_i <= '0;
+      first_q <= '0;
+    end else begin
+      first_i <= sample_i;
+      first_q <= sample_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_burst <= 1'b0;
       second <= 1'b0;
-      first_i <= '0;
-      first_q <= '0;
       since_end <= GAP;
       since_sample <= SPACING;
       since_symbol <= GAP;
       error_count <= '0;
     end else begin
-      if (burst_start || sample_first) begin
-        first_i <= sample_i;
-        first_q <= sample_q;
-      end
-
       if (burst_start) begin
         in_burst <= ~in_end;
         second <= ~in_end;
@@ -307,11 +320,6 @@ module eq_lane_ctrl (
       ending <= 1'b0;
       end_count <= '0;
       status_active <= 1'b0;
-      error_sum <= '0;
-      symbol_count <= '0;
-      errsum <= '0;
-      symcnt <= '0;
-      notch_saved <= '0;
     end else begin
       if (burst_end) begin
         ending <= 1'b1;
@@ -327,20 +335,49 @@ module eq_lane_ctrl (
       end else if (start_active || writeback_done) begin
         status_active <= 1'b0;
       end
+    end
+  end
 
-      if (burst_start) begin
-        error_sum <= '0;
-        symbol_count <= '0;
-      end else if (frame_step[23]) begin
-        error_sum <= error_sum + 20'(magnitude);
-        symbol_count <= symbol_count + 16'd1;
-      end
+  // error statistic, once a symbol, and its copy at the burst's end
+  logic statistic_clock;
+  logic status_clock;
 
-      if (writeback_done) begin
-        errsum <= error_sum;
-        symcnt <= symbol_count;
-        notch_saved <= {coef_i, coef_q};
-      end
+  eq_clock_gate u_statistic_gate (
+    .clk         (clk),
+    .enable      (burst_start | frame_step[23]),
+    .test_enable (scan_en),
+    .gated_clk   (statistic_clock)
+  );
+
+  always_ff @(posedge statistic_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      error_sum <= '0;
+      symbol_count <= '0;
+    end else if (burst_start) begin
+      error_sum <= '0;
+      symbol_count <= '0;
+    end else begin
+      error_sum <= error_sum + 20'(magnitude);
+      symbol_count <= symbol_count + 16'd1;
+    end
+  end
+
+  eq_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (writeback_done),
+    .test_enable (scan_en),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      errsum <= '0;
+      symcnt <= '0;
+      notch_saved <= '0;
+    end else begin
+      errsum <= error_sum;
+      symcnt <= symbol_count;
+      notch_saved <= {coef_i, coef_q};
     end
   end
 
@@ -376,19 +413,32 @@ module eq_lane_ctrl (
   logic                     page_access;
   logic [31:0]              page_value;
 
+  logic request_clock;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request <= 1'b0;
+    end else begin
+      request <= bus_valid;
+    end
+  end
+
+  eq_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (bus_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       request_write <= 1'b0;
       request_addr <= '0;
       request_data <= '0;
     end else begin
-      request <= bus_valid;
-      if (bus_valid) begin
-        request_write <= bus_we;
-        request_addr <= bus_addr;
-        request_data <= bus_wdata;
-      end
+      request_write <= bus_we;
+      request_addr <= bus_addr;
+      request_data <= bus_wdata;
     end
   end
 
@@ -429,15 +479,30 @@ module eq_lane_ctrl (
     end
   end
 
+  logic rdata_clock;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bus_done <= 1'b0;
-      bus_rdata <= '0;
     end else begin
       bus_done <= page_access | access_done;
+    end
+  end
+
+  eq_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (page_access | access_done),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bus_rdata <= '0;
+    end else begin
       if (page_access) begin
         bus_rdata <= request_write ? 32'd0 : page_value;
-      end else if (access_done) begin
+      end else begin
         bus_rdata <= access_rdata;
       end
     end
