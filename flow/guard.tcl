@@ -90,14 +90,28 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Clock leaves of clk, and the reset and scan-enable tree nets. The tree builder also names
-# the last nets of the tree above the clock gates as leaves, and a flop on one of those
-# would take its clock about 0.4 ns ahead of every other register, so a leaf here drives
-# scan flops alone.
+# Clock leaves of clk, and the reset and scan-enable tree nets. The new flops load on any
+# edge, so a leaf here drives scan flops alone, and buffers alone lie between it and the
+# clock port. A leaf of the tree above the gates would clock a flop about 0.4 ns ahead of
+# every other register, and one below a gate would miss the edges of its closed cycles.
 proc register_leaf {net} {
   global scan_twins
+  set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni [dict values $scan_twins]} { return 0 }
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] ni [dict values $scan_twins]} { return 0 }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+proc ungated_clock {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
   }
   return 1
 }
@@ -105,9 +119,10 @@ set clock_leaves {}
 set tree_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[regexp {^clknet_leaf_\d+_clk$} $name] && [register_leaf $net]} { lappend clock_leaves $net }
+  if {[regexp {^clknet_} $name] && [register_leaf $net] && [ungated_clock $net]} { lappend clock_leaves $net }
   if {[regexp {^(tree_\d+)_net_\d+$} $name -> tree]} { dict lappend tree_nets $tree $net }
 }
+if {[llength $clock_leaves] == 0} { error "guard: no ungated clock leaf of scan flops" }
 proc tree_of {net} {
   global tree_nets
   if {![regexp {^(tree_\d+)_net_\d+$} [$net getName] -> tree]} { error "guard: [$net getName] is no tree net" }
