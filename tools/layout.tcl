@@ -30,8 +30,9 @@ proc build_clock_tree {args} {
   clock_tree_synthesis {*}$args -latency_as_skew
 }
 
+# A round that fails on one cell's legalization is tried again rather than ending the repair.
 proc repair_routed {rules setup_margin hold_margin slew_margin cap_margin} {
-  repair_routed_timing -extract_args "-ext_model_file $rules" -setup_margin $setup_margin \
+  repair_routed_timing -extract_args "-ext_model_file $rules" -setup_margin $setup_margin -more_rounds \
     -hold_args "-hold_margin $hold_margin" -design_args "-case_ports -slew_margin $slew_margin -cap_margin $cap_margin"
 }
 
