@@ -58,6 +58,51 @@ detailed_route -output_drc $build/eco/drc.rpt -verbose 0
 set eco_setup_margin 0.6
 repair_routed $extraction_rules $eco_setup_margin $hold_margin $slew_margin $cap_margin
 
+# slew and load misses left by the repair
+# Where the router took a weak driver's net the long way round, the repair's buffer along the
+# route can land on a macro, and the whole round is undone. A strong buffer beside the driver
+# then takes the wire. The macros' outputs have no load limit of their own and are left out.
+extract_for_timing $extraction_rules
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+set weak {}
+foreach line [split $limits \n] {
+  if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { error "eco: no pin $name" }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    if {![string match RM_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      dict set weak [get_full_name $net] [get_cells -of_objects $driver]
+    }
+  }
+}
+set slew_buffer sg13g2_buf_8
+if {[dict size $weak]} {
+  global_route -start_incremental
+  set rerouted {}
+  dict for {name driver} $weak {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL"} { error "eco: no net $name" }
+    set inst [sta::sta_to_db_inst $driver]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set buffer [insert_buffer -net [get_nets $name] -buffer_cell $slew_buffer -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew]
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set rerouted [[$iterm getNet] getName] [$iterm getNet] }
+    }
+  }
+  detailed_placement
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [dict size $weak] weak drivers buffered"
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco/drc.rpt -verbose 0
+  repair_routed $extraction_rules $eco_setup_margin $hold_margin $slew_margin $cap_margin
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement

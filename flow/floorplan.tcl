@@ -131,6 +131,7 @@ foreach channel $channels {
 
 # The bank whose pins a store register drives or captures, or -1.
 proc bank_of {name} {
+  if {[string match {*.u_hold_gate.*} $name]} { return -1 }
   if {[regexp {\.u_store\.g_(?:bank|launch)\[(\d+)\]\.} $name -> bank]} { return $bank }
   if {[regexp {\.u_store\.launch_(data|addr|mask|enable|write)\[(\d+)\]} $name -> field index]} {
     return [expr {$index / [dict get {data 64 addr 8 mask 2 enable 1 write 1} $field]}]
@@ -199,6 +200,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     } elseif {[regexp {\.u_store\.write_hold\[(\d+)\]} $name -> bit]} {
       # write-back data for the DFE channel's macros wait in that channel, the rest in the band
       if {$bit / 64 in $channel_banks} { $channel_group addInst $inst } else { $lane_group addInst $inst }
+    } elseif {[regexp {\.u_store\.g_launch\[(\d+)\]\.u_hold_gate\.} $name -> bank]} {
+      # each write-hold gate stands with its registers
+      if {$bank in $channel_banks} { $channel_group addInst $inst } else { $lane_group addInst $inst }
     } elseif {$unit in $channel_units} {
       $channel_group addInst $inst
     } else {
