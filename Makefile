@@ -21,7 +21,7 @@ GUARD_SIGNOFF := signoff run signoff/$(DESIGN)_guard.toml
 HANGOVER_SIGNOFF := signoff run signoff/$(DESIGN)_hangover.toml
 LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,placement,routing,slack
 
-.PHONY: ci test model cases cases-check bench bench-4state bench-fails guard-bench guard-bench-4state hangover-bench \
+.PHONY: ci test model cases cases-check gating-proof bench bench-4state bench-fails guard-bench guard-bench-4state hangover-bench \
   hangover-bench-4state hangover-bench-guard netlist-4state feed-points signoff-ci \
   early signoff-layout signoff-guard-layout signoff-hangover-layout signoff
 
@@ -36,6 +36,11 @@ cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
 	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
+
+# The clock gates of release 2.0 replaced load conditions of release 1.3 (commit 8d31656). The
+# proof holds every register and output of the changed units equal to that release's RTL.
+gating-proof:
+	scripts/gating_proof.sh 8d31656 $(BUILD)/gating-proof
 
 # testbench in the two-state simulator, as sign-off runs it
 $(BENCH_DIR)/inputs.md5: $(RTL) tb/yarraman_eq_tb.sv tb/files.f tb/models/sg13g2_slgcp_1.v FORCE
@@ -124,7 +129,7 @@ signoff-hangover-layout: hangover hangover-synth
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
 # (RECORD=--record writes the runs' figures into runs/signoff.csv, RELEASE=--release adds the
 # release bars)
-signoff: gds fill-timing check-views check-floorplan check-clock scan-shift equiv bench-4state netlist-4state \
+signoff: gds fill-timing check-views check-floorplan check-clock scan-shift equiv gating-proof bench-4state netlist-4state \
   guard-gds guard-fill-timing guard-check-views guard-checks guard-bench guard-bench-4state \
   hangover-gds hangover-fill-timing hangover-check-views hangover-checks hangover-bench hangover-bench-4state \
   hangover-bench-guard hangover-wires

@@ -1,0 +1,16 @@
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_held;
+
+  always_latch begin
+    if (!CLK) enable_held = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_held;
+
+endmodule
