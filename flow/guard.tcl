@@ -155,13 +155,25 @@ set lanes [llength [lsort -unique [lmap key [dict keys $registers] { regsub {\].
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set anchor [register $lane {mu_ffe[0]}]
 
-  # The step codes' burst copy holds while burst_start is low: the hold input of the cell
-  # that loads mu_ffe[0] is the inverted burst_start.
+  # The step codes' burst copy holds while burst_start is low: the cell that loads mu_ffe[0],
+  # or the one behind its inverter, ANDs the register's own Q with the inverted burst_start.
   set load_cell [[[pin_net $anchor D] getFirstOutput] getInst]
-  if {[[$load_cell getMaster] getName] ne "sg13g2_a21o_1" || [pin_net $load_cell A1] ne [output_of $lane {mu_ffe[0]}]} {
-    error "guard: the load of mu_ffe\[0\] in lane $lane is not the expected a21o"
+  set pairs {sg13g2_a21o_1 {{A1 A2}} sg13g2_a22o_1 {{A1 A2} {B1 B2}}}
+  if {[[$load_cell getMaster] getName] eq "sg13g2_inv_1"} {
+    set load_cell [[[pin_net $load_cell A] getFirstOutput] getInst]
+    set pairs {sg13g2_a22oi_1 {{A1 A2} {B1 B2}}}
   }
-  set hold [pin_net $load_cell A2]
+  set hold ""
+  set own [output_of $lane {mu_ffe[0]}]
+  set master [[$load_cell getMaster] getName]
+  foreach pair [expr {[dict exists $pairs $master] ? [dict get $pairs $master] : {}}] {
+    lassign $pair first second
+    if {[pin_net $load_cell $first] eq $own} { set hold [pin_net $load_cell $second] }
+    if {[pin_net $load_cell $second] eq $own} { set hold [pin_net $load_cell $first] }
+  }
+  if {$hold eq ""} {
+    error "guard: the load of mu_ffe\[0\] in lane $lane holds its Q by no known cell"
+  }
 
   # GUARD decode, register page offset 0x005
   set addr {}
