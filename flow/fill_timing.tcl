@@ -69,8 +69,9 @@ set hold [worst_slack -min]
 set nets {}
 foreach path [find_timing_paths -path_delay max -slack_max $::env(FLOW_FILL_KEEPAWAY_SLACK) -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
+    # a port's point has no net object
     set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    if {$net ne "" && $net ne "NULL"} { dict set nets [get_full_name $net] 1 }
   }
 }
 set result [open $folder/$step.nets w]
