@@ -27,18 +27,16 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-# the die, core plus margins, is aspect times as tall as wide
-set linear [expr {2.0 * ($aspect * $margin_x - $margin_y)}]
-set core_width [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set sites [expr {round($core_width / $site_width)}]
-set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
+lassign $die_size die_width die_height
+set sites [expr {round(($die_width - 2 * $margin_x) / $site_width)}]
+set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+if {abs($core_width + 2 * $margin_x - $die_width) > 0.001 || abs($core_height + 2 * $margin_y - $die_height) > 0.001} {
+  error "outline: the die of $die_size um holds no whole number of sites and rows"
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -15,6 +15,9 @@ set dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # floorplan
 set utilization 0.62
 set aspect 1.3
+# The outline was fixed at RTL freeze from the frozen netlist's cells at the utilization above
+# (runs/006), and later RTL changes keep it.
+set die_size {1767.84 2298.24}
 set core_margin 7.56
 set site CoreSite
 set row_height 3.78
