@@ -690,17 +690,18 @@ Timing exceptions
 The constraints hold ten exceptions, which the table groups by the paths that they name. A path exception covers
 the endpoints of the timed paths that it selects, and a case analysis those whose timed paths its constant cuts
 or whose pins it holds. The counts come from ``make report-exceptions`` with these constraints on the routed
-layout of commit 6951eee, which was built from the same flow and RTL as commit 293a191, and the report breaks
-each one down by register group. Where a row holds two exceptions, each of them covers the endpoints given.
+base layout built from commit e7ae058, the layout of release 2.0, and the report breaks each one down by
+register group. Where a row holds two exceptions, each of them covers the endpoints given.
 
 ======================== =================== ====== ====== ================================== ========================
 Paths                    Exceptions          func   shift  Endpoints of each                  Proof
 ======================== =================== ====== ====== ================================== ========================
-``scan_en``              case analysis       13,316 13,316 SCE of the 13,226 scan flops and   static in each mode
-                                                           the 90 clock gates, with no timed
+``scan_en``              case analysis       13,500 13,500 SCE of the 13,340 scan flops and   static in each mode
+                                                           the 160 clock gates, with no timed
                                                            path cut
-``test_mode``            case analysis       12,091 12,091 the reset pins of 11,462 flops and static in each mode
-                                                           D of 629 registers that
+``test_mode``            case analysis       12,107 12,107 the reset pins of 11,470 flops, D  static in each mode
+                                                           of 629 registers and the enables
+                                                           of the eight launch gates that
                                                            ``store_rst_n`` reaches, which
                                                            ``func`` cuts from the reset pins
                                                            and ``shift`` from the
@@ -711,11 +712,11 @@ Paths                    Exceptions          func   shift  Endpoints of each    
                          ns, hold false path               ``bus_we`` and ``lane`` of
                                                            ``eq_regctl``, and the first stage
                                                            of the request synchronizer
-``rst_n``, ``reg_rst_n`` maximum delay 6.5   6      12,094 in ``func`` the first stages of    asynchronous inputs
+``rst_n``, ``reg_rst_n`` maximum delay 6.5   6      12,110 in ``func`` the first stages of    asynchronous inputs
                          ns, hold false path               ``u_rst_store`` and ``u_rst_reg``
                                                            and the inputs of the three
                                                            test-mode muxes, and in ``shift``
-                                                           the first stages and the 12,091
+                                                           the first stages and the 12,107
                                                            pins that ``test_mode`` cuts in
                                                            ``func``
 macro read               multicycle path,    512    none   D of the 512 capture registers     assertion
