@@ -255,4 +255,5 @@ The testbench runs named above (workload, rates, registers, protocol, reset_main
 pipelined RTL at two lanes, in both simulators, and the guard run passes on the guard revision's RTL. The routed
 layout, its clock tree and its static IR run (*Closure and the first sign-off run* record) cover R6 to R9, and
 the guard revision's ECO run (*Guard revision* record) covers R10 and R15 to R19. The hangover revision's ECO
-run (*Hangover metal-only change* record) covers R20 to R25.
+run (*Hangover metal-only change* record) covers R20 to R25. The clock gating runs of release 2.0 (*Clock gating of release 2.0* record) cover R26
+to R30.

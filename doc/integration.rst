@@ -7,14 +7,14 @@ resets and test pins on the north edge, and its supply pins are TopMetal1 straps
 on ``clk`` at 153.6 MHz and ``reg_clk`` at 50 MHz from one supply of 1.20 V. The outline was fixed at RTL freeze
 (*RTL freeze and outline* run record).
 
-Figures in these notes come from the routed layout of commit 2385b53 and from the sign-off runs of both revisions
-on that commit (*Sign-off of both revisions* run record), unless a section names another run. The views, the
-timing with fill and the spare cells are those of release 1.1, the layout of commit 3a30fa1, whose sign-off and
-release runs pass in both revisions (*Release 1.1* run record). On that layout the worst setup slack is
-+0.270 ns, the worst hold slack +0.053 ns, the static drop 0.16% on VDD and 0.08% on VSS, and the workload
-power 100.43 mW. The guard and hangover revisions are those of release 1.3, built on the same base layout, whose
-sign-off and release runs pass in all three revisions (*Release 1.3* run record). Both read a worst setup slack
-of +0.175 ns, a worst hold slack of +0.054 ns and a workload power of 100.59 and 100.60 mW.
+Figures in these notes come from the routed layouts of release 2.0, commit bd016f0, and from the sign-off
+runs of its three revisions (*Release 2.0* run record), unless a section names another run. Release 2.0 gates
+the clocks of the registers that hold on most cycles, which takes the workload power from 100.43 to 78.67 mW
+(*Clock gating of release 2.0* run record). Its outline, pins, pin order, supply grid and feed points are those
+of release 1.3. On the base layout the worst setup slack is +0.280 ns, the worst hold slack +0.023 ns and the
+static drop 0.165% on VDD. The guard and hangover revisions read a worst setup slack of +0.252 and not yet recorded ns, a worst
+hold slack of +0.023 and not yet recorded ns and a workload power of 78.82 and not yet recorded mW. Sections that name release 1.1 or 1.3
+give figures of those layouts, which release 2.0 has not measured again.
 
 Instances
 ---------
@@ -27,8 +27,8 @@ feed points below hold for R0.
 The instances share ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its
 own register port and its own scan ports, so the chip decodes the instance ahead of ``reg_addr``. Within an
 instance, addresses with ``reg_addr[13]`` = 1 belong to lanes 2 and 3, which are absent, read 0 and ignore
-writes. Together the four instances take 16.25 mm2 and draw about 400 mW on the workload run at the typical
-corner.
+writes. Together the four instances take 16.25 mm2 and draw about 315 mW on the workload run at the typical
+corner (four times the base revision's 78.67 mW), against the chip's budget of 340 mW for them.
 
 Revisions
 ~~~~~~~~~
@@ -52,14 +52,14 @@ updates skipped after a trip   none                  the tripping symbol's      
                                                                                       next symbol's in the burst
 registers                      as listed in the      eight more a lane (GUARD and     one more a lane,
                                specification         its burst copy)                  ``hangover``, not readable
-cells against the revision     none                  95 added (90 of the guard, 5     none added, removed, moved or
-before                                               repair buffers), 4 moved by      resized; 12 spare cells
-                                                     one site (0.48 um)               rewired, 32 nets rerouted
-scan flops, release 1.1        13,332, with the 106  13,348, eight more in each of    13,348, the chains of the guard
+cells against the revision     none                  92 added (90 of the guard,   none added, removed, moved or
+before                                               the rest repair buffers),        resized; spare cells rewired
+                                                     1 (and 1 resized) moved                   alone
+scan flops, release 2.0        13,340, with the 106  13,356, eight more in each of    13,356, the chains of the guard
 layout                         spare flops           chains 0 and 4                   revision unchanged
-setup and hold slack           +0.270 ns, +0.053 ns  +0.175 ns, +0.054 ns; with fill  as the guard revision
-                                                     +0.147 ns and +0.053 ns
-workload power, typical        100.43 mW             100.59 mW                        100.60 mW
+setup and hold slack           +0.280 ns, +0.023 ns  +0.252 ns, +0.023 ns; with fill      not yet recorded ns, not yet recorded ns; with fill
+                                                     +0.160 ns and +0.029 ns          as the guard revision
+workload power, typical        78.67 mW              78.82 mW                         not yet recorded mW
 views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
                                layout                timing models and GDS, and a
                                                      LEF and pin order identical to
@@ -101,8 +101,8 @@ rules (*Metal fill* run record). TopMetal2 is left empty there, and the chip's o
 minimum density of 25% over the block. Sign-off's extraction leaves fill out, even where the database holds it, so
 each revision's filled layout is also timed with the fill as grounded metal (``make fill-timing``, *Timing with
 metal fill* run record). The fill stage keeps the fill 5 um clear of the nets on paths that come within 0.1 ns
-of zero with it. The worst slacks with the fill are +0.159 ns setup and +0.053 ns hold in the base revision, and
-+0.147 ns and +0.053 ns in the guard and hangover revisions of release 1.3. The delivered SPEF files and timing models are extracted without
+of zero with it. The worst slacks with the fill are +0.177 ns setup and +0.029 ns hold in the base revision of
+release 2.0, and +0.160 ns and +0.029 ns in its guard and hangover revisions. The delivered SPEF files and timing models are extracted without
 the fill. The grounded fill adds 7.9% to the total net capacitance (median net 5.1%, 90th percentile 20%), and up
 to 70% on port nets near the die edge, so the chip should take the models as missing that much load.
 
@@ -182,20 +182,23 @@ The power below is sign-off's, on the bench's workload run (179.2 us of sustaine
 lanes) in the ``func`` mode at the typical corner. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-================================ ================ ================
-Figure                           Base revision    Guard revision
-================================ ================ ================
-total                            99.51 mW         99.66 mW
-internal                         70.69 mW         70.80 mW
-switching                        28.79 mW         28.84 mW
-leakage                          0.03 mW          0.03 mW
-clock network                    23.21 mW         23.26 mW
-registers                        55.90 mW         56.01 mW
-combinational logic              20.36 mW         20.36 mW
-SRAM macros                      0.04 mW          0.04 mW
-================================ ================ ================
+================================ ================ ================ ================
+Figure                           Base, release 1.3 Base, release 2.0 Guard, release 2.0
+================================ ================ ================ ================
+total                            100.43 mW        78.67 mW         78.82 mW
+internal                         71.47 mW         53.70 mW         53.80 mW
+switching                        28.94 mW         24.94 mW         24.99 mW
+leakage                          0.03 mW          0.03 mW          0.03 mW
+clock network                    23.47 mW         20.49 mW         20.54 mW
+registers                        56.54 mW         38.24 mW         38.34 mW
+combinational logic              20.39 mW         19.90 mW         19.91 mW
+SRAM macros                      0.04 mW          0.04 mW          0.04 mW
+================================ ================ ================ ================
 
-The mean supply current is 83 mA in either revision, about 0.16 mA a feed point. The workload reaches the store
+The registers include the clock gates. Release 2.0 clocks 11,376 of the 13,340 flops through the 160 gates, and
+its 2,766 clock buffers include 2,259 below the gates, which stop when their gate is closed.
+
+The mean supply current is 66 mA in the base revision of release 2.0, about 0.12 mA a feed point. The workload reaches the store
 only at burst boundaries, so the SRAM figure is small. Back-to-back one-symbol bursts would draw up to about
 12 mW in the macros (*Block specification*, section "Power grid").
 

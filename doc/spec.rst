@@ -392,6 +392,25 @@ in the flop and 2.0 uW in the leaves. Over about 3,700 closed flop-cycles at two
 about 24 mW (flops 17 mW and leaves 7 mW, less 0.2 mW for the gates), which gives about 76 mW. Sign-off's power
 check on the routed netlist measures each step.
 
+Sign-off's power check on the base layout of release 2.0 reads 78.67 mW, 21.8 mW below release 1.3 (*Clock
+gating of release 2.0* and *Release 2.0* run records):
+
+================================== ================ ================
+Class                              Release 1.3      Release 2.0
+================================== ================ ================
+flops on ungated leaves            7,438, 50.76 mW  1,964, 13.63 mW
+flops on gated leaves              5,894, 5.78 mW   11,376, 24.61 mW
+clock leaves, ungated              1,103, 14.72 mW  392, 7.11 mW
+clock tree above the leaves        269, 7.56 mW     115, 4.08 mW
+clock tree below the gates         1,079, 0.95 mW   2,259, 8.76 mW
+clock gates                        90, 0.24 mW      160, 0.55 mW
+combinational logic                20.39 mW         19.90 mW
+SRAM macros                        0.04 mW          0.04 mW
+================================== ================ ================
+
+The tree below the gates now carries most of the leaves, and it runs in the cycles that its gates are open, so
+the measured saving lies about 2.5 mW short of the estimate.
+
 The read word is cleared in the cycle after a read and then holds zero, so its gate opens for the read and the
 clear alone, and an assertion checks that the word is zero whenever the gate is closed.
 

@@ -47,4 +47,12 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 027 release 1.3, base           sign-off   +0.270  0        +0.053  110      0     107,441  2.29
 027 release 1.3, guard          sign-off   +0.175  0        +0.054  110      0     107,441  2.29
 027 release 1.3, hangover       sign-off   +0.175  0        +0.054  110      0     107,441  2.29
+028 power of release 1.3        analysis   +0.270  0        +0.053  110      0     107,441  2.29
+029 A gated RTL (eco stage's)   eco        +0.63   0        +0.05   194      0     106,102  2.28
+029 B write-hold gates placed   eco        -0.24   n/a      +0.06   66       0     106,102  2.28
+029 C weak nets buffered        eco        +0.46   0        +0.06   66       0     106,102  2.28
+029 D frozen outline            eco        +0.65   0        +0.04   84       0     106,102  2.28
+029 D base revision             sign-off   +0.280  0        +0.023  84       0     106,102  2.28
+030 release 2.0, base           sign-off   +0.280  0        +0.023  84       0     106,102  2.28
+030 release 2.0, guard          sign-off   +0.252  0        +0.023  84       0     106,102  2.28
 =============================== ========== ======= ======== ======= ======== ===== ======== =========

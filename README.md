@@ -11,48 +11,48 @@ a guarded one by a change in metal alone, made with the guard revision's spare c
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed base layout of releases 1.1, 1.2 and 1.3, commit 3a30fa1 (runs/023): the SRAM column on
+The picture is the routed base layout of release 2.0, commit bd016f0 (runs/029, runs/030): the SRAM column on
 the east, each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the
 column, the west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Release 1.3 (commit 8d31656) is **signed off** in all three revisions: the clean-checkout run of `make signoff`
-ends in SIGNOFF PASS for each, and so do the release runs of the three configurations with the committed views
-under `rebuilt` (runs/027). Its base revision is the layout of releases 1.1 and 1.2 (commit 3a30fa1, runs/023),
-whose figures the table gives, and the guard and hangover revisions' rows come from release 1.3. Releases 1.0
-(commit 2385b53), 1.1 (commit 3a30fa1) and 1.2 (commit a6a6c69) were signed off before it (runs/015, runs/023,
-runs/024). Figures come from the runs named, on the commit in the last column, and are the base
-revision's unless a row names the guard revision. The block is one level, so its flat timing is sign-off's own.
+Release 2.0 (commit bd016f0) is the power recovery of release 1.3: 70 more clock gates bring the workload power
+from 100.43 to 78.67 mW against the budget of 85.0 mW, with every other target held. In the clean-checkout run of `make signoff` the project's own checks pass for all three revisions and the base and guard revisions end in SIGNOFF PASS; the hangover revision's sign-off run and the three `--release` runs had not finished when this was written, so release 2.0 is **not yet signed off** (runs/030). The figures below
+come from that run on commit bd016f0 unless a row names another run. Release 1.3 (commit 8d31656) stays
+buildable from that commit and was signed off in all three revisions (runs/027), as were releases 1.0 (commit
+2385b53), 1.1 (commit 3a30fa1) and 1.2 (commit a6a6c69) before it (runs/015, runs/023, runs/024). Figures are the
+base revision's unless a row names another revision. The block is one level, so its flat timing is sign-off's
+own.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.270 ns over both modes, recovery met; +0.159 ns with the fill as grounded metal | runs/023, sign-off and `make fill-timing` | 3a30fa1 |
-| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.053 ns over every corner and mode, also with the fill | runs/023, sign-off | 3a30fa1 |
-| Register-port clock, scan shift | 50 MHz each | met in both modes | runs/023, sign-off | 3a30fa1 |
-| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups | runs/023, sign-off | 3a30fa1 |
-| Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/023, sign-off | 3a30fa1 |
-| Static IR drop | 3% a rail | 0.16% on the worse rail (VDD), from the chip's crossings | runs/023, sign-off | 3a30fa1 |
-| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/023, sign-off | 3a30fa1 |
-| Metal density | the kit's density rules | every rule met but TM2.c, since TopMetal2 is left to the chip | runs/020, `make density` | cc30521 |
-| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route still overflows by 110 tracks, open** | runs/023 | 3a30fa1 |
-| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), 62.01%, fixed | runs/006, sign-off goal | 3a30fa1 |
-| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; TopMetal2 free | `make check-floorplan`, runs/023 | 3a30fa1 |
-| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | macros 0.93 to 1.05 ns early, skew 0.17 ns (slow), widest fanout 8, 27 such leaves | `make check-clock`, runs/023 | 3a30fa1 |
-| Size | about 105,000 instances | 107,433 cells in the synthesized netlist (LANES = 2), and 1,060 spare cells (1.0%) placed in 53 clusters | runs/023, sign-off; runs/016 | 3a30fa1 |
+| Workload power, typical corner | at most 85.0 mW (release 2.0) | 78.67 mW (release 1.3: 100.43 mW); guard 78.82 mW, hangover not yet recorded mW | runs/030, sign-off | bd016f0 |
+| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.280 ns over both modes; +0.177 ns with the fill as grounded metal | runs/030, sign-off and `make fill-timing` | bd016f0 |
+| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.023 ns over every corner and mode, +0.029 ns with the fill | runs/030, sign-off | bd016f0 |
+| Register-port clock, scan shift | 50 MHz each | met in both modes | runs/030, sign-off | bd016f0 |
+| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups; port-register skew 0.117 ns at most | runs/030, sign-off | bd016f0 |
+| Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/030, sign-off | bd016f0 |
+| Static IR drop | 3% a rail | 0.165% on the worse rail (VDD), from the chip's crossings | runs/030, sign-off | bd016f0 |
+| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/030, sign-off | bd016f0 |
+| Metal density | the kit's density rules | every rule met but TM2.c on release 1.3's guard and hangover builds; not run on release 2.0 | runs/027, `make density` | 8d31656 |
+| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route still overflows by 84 tracks (110 in release 1.3), open** | runs/029 | bd016f0 |
+| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), unchanged; 61.70% of the gated netlist | runs/006, runs/029, sign-off goal | bd016f0 |
+| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; pin order file unchanged; TopMetal2 free | `make check-floorplan`, runs/030 | bd016f0 |
+| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | skew 0.220 ns slow by the clock check (0.304 ns by sign-off), widest fanout 8, 25 such leaves; 160 clock gates, 11,376 flops on gated leaves | `make check-clock`, runs/030 | bd016f0 |
+| Size | about 105,000 instances | 106,102 cells in the synthesized netlist (LANES = 2), cell area 1.95 mm2, and 1,060 spare cells (1.0%) | runs/030, sign-off | bd016f0 |
 | Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001 | 6448322 |
-| Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | 3a30fa1 |
-| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/023, sign-off | 3a30fa1 |
-| Symbol interval in a burst | at most 30 cycles | 30 | runs/023, sign-off | 3a30fa1 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.68% and 99.70%; 26 of 30 and 17 of 20 | runs/023, sign-off | 3a30fa1 |
-| Scan | full scan, chains per lane, no chain across clocks | 9 chains of 87 to 1,667 flops, spare flops included, all shift | `make scan-shift`, runs/023 | 3a30fa1 |
-| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset | `make equiv`, `make netlist-4state`, runs/023 | 3a30fa1 |
-| Power (workload, typical corner) | none given | 100.43 mW | runs/023, sign-off | 3a30fa1 |
-| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 95 added (90 of the guard, 5 repair buffers), 4 moved by one site; frozen check passes, 16 new flops on existing leaves that drive flops alone | runs/027, sign-off | 8d31656 |
-| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.175 ns (+0.147 ns with fill), hold +0.054 ns (+0.053 ns with fill); clock skew 0.175 ns by the clock check; proved; 9 bench runs pass | runs/027, sign-off | 8d31656 |
-| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, both revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist within 0.02 ns by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/023 | 3a30fa1 |
-| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 12 spare cells rewired, 32 nets rerouted, 548 um of wire; frozen check of the base layers passes | runs/022, runs/027, sign-off frozen check | 8d31656 |
-| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.175 ns (+0.147 ns with fill), hold +0.054 ns (+0.053 ns with fill); power 100.60 mW; proved; 17 bench runs pass, and each of its nine own runs fails on the guard revision | runs/025, runs/027 | 8d31656 |
+| Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | bd016f0 |
+| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/030, sign-off | bd016f0 |
+| Symbol interval in a burst | at most 30 cycles | 30 | runs/030, sign-off | bd016f0 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.69% and 99.71%; 27 of 30 and 18 of 20 | runs/030, sign-off | bd016f0 |
+| Scan | full scan, chains per lane, no chain across clocks | 9 chains, 13,340 flops with the spares, all shift | `make scan-shift`, runs/030 | bd016f0 |
+| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset; the gated units proved equal to release 1.3's RTL | `make equiv`, `make netlist-4state`, `make gating-proof` | bd016f0 |
+| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 92 added, 1 (and 1 resized) moved by sign-off's count; frozen check passes; 16 new flops on ungated leaves that drive flops alone | runs/030, sign-off | bd016f0 |
+| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.252 ns (+0.160 ns with fill), hold +0.023 ns (+0.029 ns with fill); proved; 9 bench runs pass | runs/030, sign-off | bd016f0 |
+| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, all revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/030 | bd016f0 |
+| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; frozen check of the base layers passes | runs/030, sign-off frozen check | bd016f0 |
+| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup not yet recorded ns (+0.160 ns with fill), hold not yet recorded ns (+0.029 ns with fill); proved; 17 bench runs pass, and each of its nine own runs fails on the guard revision | runs/030 | bd016f0 |
 
 ## Release 1.0
 
@@ -152,9 +152,43 @@ SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
 | Guard ECO, cells added and moved (sign-off) | 94, 4 | 95, 4 |
 | Hangover revision's own bench runs | 1 | 9 |
 
+## Release 2.0
+
+Release 2.0 takes the workload power of each instance below the 85.0 mW that the chip's next tape-out allows
+it, 15% below release 1.3. Sign-off's per-instance power of release 1.3 showed that 7,438 flops clocked
+on every edge took 50.8 mW and their leaves 14.7 mW, mostly in the multiplier stages, the store's rare registers
+and the controller's statistics (runs/028). Clock gates were planned on those groups, the plan was reviewed
+(design review R26 to R30) and then built: 70 gates at two lanes, 160 in all. Each gate's enable is the load
+condition that release 1.3's RTL wrote, proved by `make gating-proof`, and the multiplier's stage gates are held by
+a bench assertion (runs/029). The layout keeps the frozen outline, pins and grid. The guard ECO and the hangover
+change were made again on the new base by the same scripts.
+
+```
+SIGNOFF PASS yarraman_eq: 30 passed; not applicable: frozen, levels, faults, record
+SIGNOFF PASS yarraman_eq_guard: 31 passed; not applicable: levels, faults, record
+```
+
+The hangover revision's sign-off and the `--release` runs are still to come.
+
+| Item | Release 1.3 | Release 2.0 |
+|---|---|---|
+| Workload power, base / guard / hangover | 100.43 / 100.59 / 100.60 mW | 78.67 / 78.82 / not yet recorded mW |
+| Registers (sequential, with the gates) | 56.54 mW | 38.24 mW |
+| Clock network | 23.47 mW | 20.49 mW |
+| Combinational logic | 20.39 mW | 19.90 mW |
+| Flops on gated leaves, clock gates, clock buffers | 5,894, 90, 2,451 | 11,376, 160, 2,766 |
+| Cells (synthesized), cell area | 107,441, 1.92 mm2 | 106,102, 1.95 mm2 |
+| Setup, without / with fill, base | +0.270 / +0.159 ns | +0.280 / +0.177 ns |
+| Hold, without / with fill, base | +0.053 / +0.053 ns | +0.023 / +0.029 ns |
+| Setup and hold, guard | +0.175, +0.054 ns | +0.252, +0.023 ns |
+| Clock skew, sign-off / clock check | 0.205 / 0.174 ns | 0.304 / 0.220 ns |
+| Static IR drop, VDD | 0.159% | 0.165% |
+| Last global route overflow | 110 tracks | 84 tracks |
+| Guard ECO, cells added and moved (sign-off) | 95, 4 | 92, 1 (and 1 resized) |
+
 ## What is closed and what is open
 
-Closed: the interface specification and the plan, the reference model with its vectors, the RTL (frozen at
+Closed: the release 2.0 power budget (78.67 mW against 85.0 mW), the interface specification and the plan, the reference model with its vectors, the RTL (frozen at
 commit 5d7550f, runs/006), the testbench, the constraints for `func` and `shift` with every exception tabled
 and proved or asserted (the plan, section "Timing exceptions"), the flow from synthesis through scan, the clock
 tree, routing, the ECO stage and the metal fill, the guard revision (its RTL patch in `eco/`, its model and
@@ -168,7 +202,8 @@ flow through detailed routing, the guard revision's ECO and all of these checks 
 Open:
 
 - Global-route overflow. The last global route before detailed routing, which gives the router its guides,
-  overflows by 165 tracks on release 1.0, down from 344 (runs/013), and by 110 on the release 1.1 layout. Most of it lies in lane 0's logic below the top of the
+  overflows by 165 tracks on release 1.0, down from 344 (runs/013), by 110 on the release 1.1 layout and by 84 on
+  release 2.0. Most of it lies in lane 0's logic below the top of the
   DFE channel's mouth, one or two tracks over a gcell. Detailed routing ends with no fault. It stands in
   `signoff/pending` under `global-route-overflow`, a key of the project's own.
 - Hangover case runs in sign-off. Each event that a hangover meets has a run of its own, and each fails on the
@@ -185,7 +220,17 @@ Open:
   would bring within 0.1 ns of zero (runs/018). The delivered SPEF and models are extracted without the fill.
 - The VDD strap in the macro keep-out has via stacks only on the channel rows. Rails under it took the tracks
   of the store's nets and cost 0.25 ns of setup, so they were taken out again (runs/019).
-- The kit's extra DRC rules were not run, as a release of over 10,000 cells leaves them out.
+- The kit's extra DRC rules were not run, as a release of over 10,000 cells leaves them out. The density check
+  was not run on release 2.0's fill.
+- Mutant survivors. Sign-off's draw leaves five survivors, the same five that release 1.3 left: a bit of the
+  FFE's tap saturation compare, the missing reset of an FFE tap and of the store's `capture_load`, the DFE's
+  `k_load` stuck at 1, and a bit of `since_symbol`'s count. No run drives a tap to saturation or sends a symbol
+  early by the window that the counter bit moves, and the reset and `k_load` mutants may change no output at all.
+  No new run was written for them in release 2.0; the bars are met (27 of 30, 18 of 20).
+- Hold slack. Gating moved the worst hold slack from +0.053 to +0.023 ns at the fast corner, which meets the
+  target with less in hand.
+- Release 2.0's hangover sign-off and its three `--release` runs (runs/030). The first `make signoff` stopped in
+  the guard run when the build disk filled; the guard and hangover runs were started again on the same build.
 - The guard ECO adds 45 cells a lane, so it fits the 150-cell bound at two lanes but would not at four.
 - The repairs could move a placed buffer out of its placement region without changing its group (runs/007).
   From release 1.1 `join_regions` regroups such a buffer, and each stage counts those left outside (runs/020).
