@@ -279,6 +279,38 @@ foreach cell $cells {
   dict set used $spare [list $name [group_place $group]]
 }
 
+# A routed net that the change loads past Liberty's fanout limit hands its new loads, and the old
+# loads nearest to them, to a spare buffer beside them. Clock gate enables stay on the net.
+set fanout_limit 8
+dict for {port net} $cone_nets {
+  if {[input_count $net] <= $fanout_limit} continue
+  set spares [dict keys $used]
+  set new_loads {}
+  set old_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[$iterm getInst] in $spares} { lappend new_loads $iterm } else { lappend old_loads $iterm }
+  }
+  set place [inst_center [[lindex $new_loads 0] getInst]]
+  set buffer [take_spare sg13g2_buf_1 $place]
+  $buffer setDoNotTouch 0
+  set split [odb::dbNet_create $block "eco_hangover_split_$port"]
+  rewire [$buffer findITerm X] $split
+  foreach iterm $new_loads { rewire $iterm $split }
+  set movable [lsort -integer -index 0 [lmap iterm $old_loads {
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} continue
+    list [distance [inst_center [$iterm getInst]] $place] $iterm
+  }]]
+  while {[input_count $net] + 1 > $fanout_limit} {
+    if {![llength $movable]} { error "hangover: [$net getName] has no load to move behind a buffer" }
+    rewire [lindex $movable 0 1] $split
+    set movable [lrange $movable 1 end]
+  }
+  rewire [$buffer findITerm A] $net
+  dict set used $buffer [list "fanout of [$net getName]" $place]
+  puts "hangover: [$net getName] split by [$buffer getName], [input_count $net] loads left and [input_count $split] behind it"
+}
+
 # cone outputs to the registers' data inputs
 dict for {port register} $outputs {
   set source [expr {[dict exists $aliases $port] ? [dict get $aliases $port] : $port}]
