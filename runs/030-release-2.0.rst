@@ -31,8 +31,20 @@ Sign-off:
 
 The guard revision's first sign-off run stopped with ``OSError: [Errno 28] No space left on device``, since the
 build disk held the folders of earlier releases. Those were deleted, and the guard and hangover runs were started
-again with ``--record`` on the same build, one at a time. The hangover revision's run and the three ``--release``
-runs had not finished when this record was written, so release 2.0 is not yet signed off.
+again with ``--record`` on the same build, one at a time. The hangover revision's run then failed one group:
+
+.. code-block:: text
+
+   SIGNOFF FAIL yarraman_eq_hangover (not signed off): 30 passed; failed: electrical; not applicable: levels, faults, record
+   fail fanout/func/slow_1p08V_125C: 2 pins over; worst g_lane[0].u_lane.u_ctrl.frame_step[23]$_DFF_PN0_/Q 9 (at most 8)
+
+The gated base gives ``frame_step[23]`` a load more (the statistic gate's enable), the guard ECO one more, and the
+hangover change's own load made nine. The metal-only stage now hands a new load that would pass the limit, with
+the old load nearest to it, to a spare ``buf_1`` beside them (commit 18bbc54). Each lane used one spare buffer,
+``frame_step[23]`` keeps eight loads, and the stage's own timing reads +0.636 ns setup and +0.038 ns hold. The
+hangover revision was built again in the same clean checkout from that commit, its views committed (commit
+61e5eed), and its checks and sign-off run again there. The base and guard revisions are unchanged by it. Their
+results and the three ``--release`` runs are still to be recorded here, so release 2.0 is not yet signed off.
 
 Timing with the fill
 --------------------

@@ -18,7 +18,7 @@ column, the west-edge demodulator pins and the north-edge register port and cloc
 ## Targets and results
 
 Release 2.0 (commit bd016f0) is the power recovery of release 1.3: 70 more clock gates bring the workload power
-from 100.43 to 78.67 mW against the budget of 85.0 mW, with every other target held. In the clean-checkout run of `make signoff` the project's own checks pass for all three revisions and the base and guard revisions end in SIGNOFF PASS; the hangover revision's sign-off run and the three `--release` runs had not finished when this was written, so release 2.0 is **not yet signed off** (runs/030). The figures below
+from 100.43 to 78.67 mW against the budget of 85.0 mW, with every other target held. In the clean-checkout run of `make signoff` the project's own checks pass for all three revisions and the base and guard revisions end in SIGNOFF PASS; the hangover revision's first sign-off run failed on one net's fanout, which the metal-only stage now splits with a spare buffer (commit 18bbc54), and its second run and the three `--release` runs had not finished when this was written, so release 2.0 is **not yet signed off** (runs/030). The figures below
 come from that run on commit bd016f0 unless a row names another run. Release 1.3 (commit 8d31656) stays
 buildable from that commit and was signed off in all three revisions (runs/027), as were releases 1.0 (commit
 2385b53), 1.1 (commit 3a30fa1) and 1.2 (commit a6a6c69) before it (runs/015, runs/023, runs/024). Figures are the
