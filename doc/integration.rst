@@ -12,8 +12,8 @@ runs of its three revisions (*Release 2.0* run record), unless a section names a
 the clocks of the registers that hold on most cycles, which takes the workload power from 100.43 to 78.67 mW
 (*Clock gating of release 2.0* run record). Its outline, pins, pin order, supply grid and feed points are those
 of release 1.3. On the base layout the worst setup slack is +0.280 ns, the worst hold slack +0.023 ns and the
-static drop 0.165% on VDD. The guard and hangover revisions read a worst setup slack of +0.252 and not yet recorded ns, a worst
-hold slack of +0.023 and not yet recorded ns and a workload power of 78.82 and not yet recorded mW. Sections that name release 1.1 or 1.3
+static drop 0.165% on VDD. The guard and hangover revisions read a worst setup slack of +0.252 and +0.251 ns, a worst
+hold slack of +0.023 ns and a workload power of 78.82 mW. Sections that name release 1.1 or 1.3
 give figures of those layouts, which release 2.0 has not measured again.
 
 Instances
@@ -52,14 +52,15 @@ updates skipped after a trip   none                  the tripping symbol's      
                                                                                       next symbol's in the burst
 registers                      as listed in the      eight more a lane (GUARD and     one more a lane,
                                specification         its burst copy)                  ``hangover``, not readable
-cells against the revision     none                  92 added (90 of the guard,   none added, removed, moved or
-before                                               the rest repair buffers),        resized; spare cells rewired
-                                                     1 (and 1 resized) moved                   alone
+cells against the revision     none                  92 added (90 of the guard, the   none added, removed, moved or
+before                                               rest repair buffers), one moved  resized; spare cells rewired,
+                                                     and one resized                  one spare buffer a lane splits
+                                                                                      a fanout
 scan flops, release 2.0        13,340, with the 106  13,356, eight more in each of    13,356, the chains of the guard
 layout                         spare flops           chains 0 and 4                   revision unchanged
-setup and hold slack           +0.280 ns, +0.023 ns  +0.252 ns, +0.023 ns; with fill      not yet recorded ns, not yet recorded ns; with fill
-                                                     +0.160 ns and +0.029 ns          as the guard revision
-workload power, typical        78.67 mW              78.82 mW                         not yet recorded mW
+setup and hold slack           +0.280 ns, +0.023 ns  +0.252 ns, +0.023 ns; with       +0.251 ns, +0.023 ns; with
+                                                     fill +0.160 ns and +0.029 ns     fill as the guard revision
+workload power, typical        78.67 mW              78.82 mW                         78.82 mW
 views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
                                layout                timing models and GDS, and a
                                                      LEF and pin order identical to
@@ -182,18 +183,18 @@ The power below is sign-off's, on the bench's workload run (179.2 us of sustaine
 lanes) in the ``func`` mode at the typical corner. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-================================ ================ ================ ================
-Figure                           Base, release 1.3 Base, release 2.0 Guard, release 2.0
-================================ ================ ================ ================
-total                            100.43 mW        78.67 mW         78.82 mW
-internal                         71.47 mW         53.70 mW         53.80 mW
-switching                        28.94 mW         24.94 mW         24.99 mW
-leakage                          0.03 mW          0.03 mW          0.03 mW
-clock network                    23.47 mW         20.49 mW         20.54 mW
-registers                        56.54 mW         38.24 mW         38.34 mW
-combinational logic              20.39 mW         19.90 mW         19.91 mW
-SRAM macros                      0.04 mW          0.04 mW          0.04 mW
-================================ ================ ================ ================
+================================ ================== ================== ==================
+Figure                           Base, release 1.3  Base, release 2.0  Guard, release 2.0
+================================ ================== ================== ==================
+total                            100.43 mW          78.67 mW           78.82 mW
+internal                         71.47 mW           53.70 mW           53.80 mW
+switching                        28.94 mW           24.94 mW           24.99 mW
+leakage                          0.03 mW            0.03 mW            0.03 mW
+clock network                    23.47 mW           20.49 mW           20.54 mW
+registers                        56.54 mW           38.24 mW           38.34 mW
+combinational logic              20.39 mW           19.90 mW           19.91 mW
+SRAM macros                      0.04 mW            0.04 mW            0.04 mW
+================================ ================== ================== ==================
 
 The registers include the clock gates. Release 2.0 clocks 11,376 of the 13,340 flops through the 160 gates, and
 its 2,766 clock buffers include 2,259 below the gates, which stop when their gate is closed.

@@ -57,14 +57,14 @@ Layouts
 Each run is the flow from the floorplan, at 8 threads. Overflow is the route stage's last global route, setup and
 hold the ECO stage's own extraction, power sign-off's power check on the ECO stage's netlist.
 
-=== ================================================= ======== ============ ========== ==========
-Run Change                                            Overflow Setup / hold Power      Outline
-=== ================================================= ======== ============ ========== ==========
-A   gated RTL, flow of release 1.3                    194      +0.63 / +0.05 75.42 mW  shrunk
-B   A, each write-hold gate with its registers        66       -0.24 / +0.06 not run   shrunk
-C   B, weak long nets buffered at their drivers       66       +0.46 / +0.06 not run   shrunk
-D   C, outline taken from the settings                84       +0.65 / +0.04 see below frozen
-=== ================================================= ======== ============ ========== ==========
+=== ================================================= ======== ============== ========== ==========
+Run Change                                            Overflow Setup / hold   Power      Outline
+=== ================================================= ======== ============== ========== ==========
+A   gated RTL, flow of release 1.3                    194      +0.63 / +0.05  75.42 mW   shrunk
+B   A, each write-hold gate with its registers        66       -0.24 / +0.06  not run    shrunk
+C   B, weak long nets buffered at their drivers       66       +0.46 / +0.06  not run    shrunk
+D   C, outline taken from the settings                84       +0.65 / +0.04  78.67 mW   frozen
+=== ================================================= ======== ============== ========== ==========
 
 Run A met the power budget by 9.6 mW at the first try, close to the plan's estimate of about 76 mW. Its last
 global route overflowed by 194 tracks against release 1.3's 110. The four write-hold gates of a lane had joined
@@ -81,7 +81,8 @@ beside the driver and repairs again. Run C buffered 22 such nets and closed at +
 Run C's LEF showed an outline of 1,763.52 x 2,294.46 um. The floorplan had always computed the die from the
 netlist's cell area at 62%, and the gated netlist is smaller. The outline fixed at RTL freeze is now a setting,
 and the floorplan check's frozen-outline item passes on run D (1,767.84 x 2,298.24 um, 61.70% starting
-utilization). Run D needed no buffer from the new step. Run D is the layout of release 2.0. The guard ECO on it
+utilization). Run D needed no buffer from the new step, and sign-off reads its power as 78.67 mW. Run D is the layout of release
+2.0. The guard ECO on it
 added 90 cells (92 with its repair) and moved none, and the hangover change rewired spares alone.
 
 What was not checked

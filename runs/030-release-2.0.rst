@@ -28,6 +28,7 @@ Sign-off:
 
    SIGNOFF PASS yarraman_eq: 30 passed; not applicable: frozen, levels, faults, record
    SIGNOFF PASS yarraman_eq_guard: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS yarraman_eq_hangover: 31 passed; not applicable: levels, faults, record   (commit 61e5eed)
 
 The guard revision's first sign-off run stopped with ``OSError: [Errno 28] No space left on device``, since the
 build disk held the folders of earlier releases. Those were deleted, and the guard and hangover runs were started
@@ -43,8 +44,9 @@ hangover change's own load made nine. The metal-only stage now hands a new load 
 the old load nearest to it, to a spare ``buf_1`` beside them (commit 18bbc54). Each lane used one spare buffer,
 ``frame_step[23]`` keeps eight loads, and the stage's own timing reads +0.636 ns setup and +0.038 ns hold. The
 hangover revision was built again in the same clean checkout from that commit, its views committed (commit
-61e5eed), and its checks and sign-off run again there. The base and guard revisions are unchanged by it. Their
-results and the three ``--release`` runs are still to be recorded here, so release 2.0 is not yet signed off.
+61e5eed), and its checks and sign-off run again there. The base and guard revisions are unchanged by it. The
+second hangover run passed with setup +0.251 ns, hold +0.023 ns and 78.82 mW. Sign-off's frozen check counts no
+cell added, removed, moved or resized, and 62 nets rerouted.
 
 Timing with the fill
 --------------------
@@ -88,6 +90,7 @@ clock skew, sign-off / clock check        0.205 / 0.174 ns       0.304 / 0.220 n
 static IR drop, VDD                       0.159%                 0.165%
 last global route overflow                110 tracks             84 tracks
 guard ECO: added, moved, resized          95, 4, 0               92, 1, 1
+hangover setup / hold                     +0.175 / +0.054 ns     +0.251 / +0.023 ns
 ========================================= ====================== ======================
 
 The worst hold slack fell by 0.030 ns. It is still above zero at every corner, and the fast corner's hold

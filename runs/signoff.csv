@@ -42,8 +42,8 @@ yarraman_eq_hangover,hold_slack_ns,0.022955
 yarraman_eq_hangover,max_delays_ns,6.5
 yarraman_eq_hangover,multicycles,3
 yarraman_eq_hangover,period_ns,6.51
-yarraman_eq_hangover,power_mw,78.8234
-yarraman_eq_hangover,setup_slack_ns,0.25219
+yarraman_eq_hangover,power_mw,78.8242
+yarraman_eq_hangover,setup_slack_ns,0.251082
 yarraman_eq_hangover,synth_cells,106052
 yarraman_eq_hangover,timed_endpoints,78921
-yarraman_eq_hangover,wire_length_um,7.28243e+06
+yarraman_eq_hangover,wire_length_um,7.28247e+06

@@ -27,7 +27,7 @@ own.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Workload power, typical corner | at most 85.0 mW (release 2.0) | 78.67 mW (release 1.3: 100.43 mW); guard 78.82 mW, hangover not yet recorded mW | runs/030, sign-off | bd016f0 |
+| Workload power, typical corner | at most 85.0 mW (release 2.0) | 78.67 mW (release 1.3: 100.43 mW); guard 78.82 mW, hangover 78.82 mW | runs/030, sign-off | bd016f0 |
 | Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.280 ns over both modes; +0.177 ns with the fill as grounded metal | runs/030, sign-off and `make fill-timing` | bd016f0 |
 | Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.023 ns over every corner and mode, +0.029 ns with the fill | runs/030, sign-off | bd016f0 |
 | Register-port clock, scan shift | 50 MHz each | met in both modes | runs/030, sign-off | bd016f0 |
@@ -51,8 +51,8 @@ own.
 | Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 92 added, 1 (and 1 resized) moved by sign-off's count; frozen check passes; 16 new flops on ungated leaves that drive flops alone | runs/030, sign-off | bd016f0 |
 | Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.252 ns (+0.160 ns with fill), hold +0.023 ns (+0.029 ns with fill); proved; 9 bench runs pass | runs/030, sign-off | bd016f0 |
 | Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, all revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/030 | bd016f0 |
-| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; frozen check of the base layers passes | runs/030, sign-off frozen check | bd016f0 |
-| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup not yet recorded ns (+0.160 ns with fill), hold not yet recorded ns (+0.029 ns with fill); proved; 17 bench runs pass, and each of its nine own runs fails on the guard revision | runs/030 | bd016f0 |
+| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; one spare buffer a lane splits `frame_step[23]`'s fanout; 62 nets rerouted; frozen check of the base layers passes | runs/030, sign-off frozen check | 18bbc54 |
+| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.251 ns (+0.160 ns with fill), hold +0.023 ns (+0.029 ns with fill); proved; 17 bench runs pass, and each of its nine own runs fails on the guard revision | runs/030 | bd016f0 |
 
 ## Release 1.0
 
@@ -172,7 +172,7 @@ The hangover revision's sign-off and the `--release` runs are still to come.
 
 | Item | Release 1.3 | Release 2.0 |
 |---|---|---|
-| Workload power, base / guard / hangover | 100.43 / 100.59 / 100.60 mW | 78.67 / 78.82 / not yet recorded mW |
+| Workload power, base / guard / hangover | 100.43 / 100.59 / 100.60 mW | 78.67 / 78.82 / 78.82 mW |
 | Registers (sequential, with the gates) | 56.54 mW | 38.24 mW |
 | Clock network | 23.47 mW | 20.49 mW |
 | Combinational logic | 20.39 mW | 19.90 mW |
