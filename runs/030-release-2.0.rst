@@ -48,6 +48,17 @@ hangover revision was built again in the same clean checkout from that commit, i
 second hangover run passed with setup +0.251 ns, hold +0.023 ns and 78.82 mW. Sign-off's frozen check counts no
 cell added, removed, moved or resized, and 62 nets rerouted.
 
+The release runs followed on the same build, one at a time, with the committed views of commit 61e5eed under
+``rebuilt`` and the figures that the recording runs had written into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
+
+Release 2.0 is signed off in its three revisions.
+
 Timing with the fill
 --------------------
 
@@ -101,5 +112,5 @@ within 0.117 ns of it.
 What was not checked
 --------------------
 
-The density check was not run on release 2.0's fill. The kit's extra DRC rules were not run. The hangover
-revision's sign-off figures and the ``--release`` verdicts are still to be recorded here.
+The density check was not run on release 2.0's fill. The kit's extra DRC rules were not run. The project's
+``make signoff`` did not run in one piece, as told above.

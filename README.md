@@ -18,8 +18,14 @@ column, the west-edge demodulator pins and the north-edge register port and cloc
 ## Targets and results
 
 Release 2.0 (commit bd016f0) is the power recovery of release 1.3: 70 more clock gates bring the workload power
-from 100.43 to 78.67 mW against the budget of 85.0 mW, with every other target held. In the clean-checkout run of `make signoff` the project's own checks pass for all three revisions and the base and guard revisions end in SIGNOFF PASS; the hangover revision's first sign-off run failed on one net's fanout, which the metal-only stage now splits with a spare buffer (commit 18bbc54), and its second run and the three `--release` runs had not finished when this was written, so release 2.0 is **not yet signed off** (runs/030). The figures below
-come from that run on commit bd016f0 unless a row names another run. Release 1.3 (commit 8d31656) stays
+from 100.43 to 78.67 mW against the budget of 85.0 mW, with every other target held. Release 2.0 is **signed off** in all three revisions
+(runs/030). The clean-checkout run of `make signoff` on commit bd016f0 passed the project's own checks for all
+three and ended in SIGNOFF PASS for the base and guard revisions. The hangover revision's run failed on one net's
+fanout, which its metal-only stage now splits with a spare buffer, and the hangover revision rebuilt in the same
+checkout from commit 61e5eed passed its checks and sign-off. The release runs of the three configurations then
+passed on that build with the committed views under `rebuilt` and the recorded figures. The figures below come
+from those runs, on commit bd016f0 for the base and guard revisions and 61e5eed for the hangover revision, unless a
+row names another run. Release 1.3 (commit 8d31656) stays
 buildable from that commit and was signed off in all three revisions (runs/027), as were releases 1.0 (commit
 2385b53), 1.1 (commit 3a30fa1) and 1.2 (commit a6a6c69) before it (runs/015, runs/023, runs/024). Figures are the
 base revision's unless a row names another revision. The block is one level, so its flat timing is sign-off's
@@ -164,11 +170,12 @@ a bench assertion (runs/029). The layout keeps the frozen outline, pins and grid
 change were made again on the new base by the same scripts.
 
 ```
-SIGNOFF PASS yarraman_eq: 30 passed; not applicable: frozen, levels, faults, record
-SIGNOFF PASS yarraman_eq_guard: 31 passed; not applicable: levels, faults, record
+SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
 ```
 
-The hangover revision's sign-off and the `--release` runs are still to come.
+These are the `--release` runs on the build of the clean checkout (runs/030).
 
 | Item | Release 1.3 | Release 2.0 |
 |---|---|---|
@@ -229,8 +236,9 @@ Open:
   No new run was written for them in release 2.0; the bars are met (27 of 30, 18 of 20).
 - Hold slack. Gating moved the worst hold slack from +0.053 to +0.023 ns at the fast corner, which meets the
   target with less in hand.
-- Release 2.0's hangover sign-off and its three `--release` runs (runs/030). The first `make signoff` stopped in
-  the guard run when the build disk filled; the guard and hangover runs were started again on the same build.
+- Release 2.0's `make signoff` did not pass in one piece. Its guard run stopped when the build disk filled and
+  was started again on the same build, and the hangover revision was rebuilt from a later commit after its run
+  failed on a fanout (runs/030).
 - The guard ECO adds 45 cells a lane, so it fits the 150-cell bound at two lanes but would not at four.
 - The repairs could move a placed buffer out of its placement region without changing its group (runs/007).
   From release 1.1 `join_regions` regroups such a buffer, and each stage counts those left outside (runs/020).
