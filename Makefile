@@ -108,8 +108,8 @@ feed-points: $(BUILD)/final/$(DESIGN).def
 	python3 scripts/feed_points.py $< --out signoff/$(DESIGN).power.toml
 
 # sign-off command: the groups that CI runs, the placed layout's constraints, and the routed
-# layout's timing and structure. The goals need the bench's figures and the layout's area, so
-# they are judged with the layout groups.
+# layout's timing and structure. The goals need the bench's figures, the layout's area and the
+# workload power, so they are judged with the layout groups and the power group.
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff-ci
 
@@ -117,14 +117,14 @@ early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff-early
 
 signoff-layout: final
-	$(SIGNOFF) --only $(LAYOUT_CHECKS),bench,goals -j 4 --out $(BUILD)/signoff-layout
+	$(SIGNOFF) --only $(LAYOUT_CHECKS),bench,power,goals -j 4 --out $(BUILD)/signoff-layout
 
 # the same groups on the guard revision, and what the ECO left of the frozen layout
 signoff-guard-layout: guard guard-synth
-	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,goals -j 4 --out $(BUILD)/signoff-guard-layout
+	$(GUARD_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,power,goals -j 4 --out $(BUILD)/signoff-guard-layout
 
 signoff-hangover-layout: hangover hangover-synth
-	$(HANGOVER_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,goals -j 4 --out $(BUILD)/signoff-hangover-layout
+	$(HANGOVER_SIGNOFF) --only $(LAYOUT_CHECKS),frozen,bench,power,goals -j 4 --out $(BUILD)/signoff-hangover-layout
 
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
 # (RECORD=--record writes the runs' figures into runs/signoff.csv, RELEASE=--release adds the
