@@ -132,7 +132,7 @@ signoff-hangover-layout: hangover hangover-synth
 signoff: gds fill-timing check-views check-floorplan check-clock scan-shift equiv gating-proof bench-4state netlist-4state \
   guard-gds guard-fill-timing guard-check-views guard-checks guard-bench guard-bench-4state \
   hangover-gds hangover-fill-timing hangover-check-views hangover-checks hangover-bench hangover-bench-4state \
-  hangover-bench-guard hangover-wires
+  hangover-bench-guard hangover-wires density guard-density hangover-density
 	$(SIGNOFF) $(RECORD) $(RELEASE)
 	$(GUARD_SIGNOFF) $(RECORD) $(RELEASE)
 	$(HANGOVER_SIGNOFF) $(RECORD) $(RELEASE)
