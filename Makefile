@@ -128,7 +128,8 @@ signoff-hangover-layout: hangover hangover-synth
 
 # the whole block from a clean checkout, the project's own checks, then every sign-off check
 # (RECORD=--record writes the runs' figures into runs/signoff.csv, RELEASE=--release adds the
-# release bars)
+# release bars; sign-off refuses the two in one run, so a release records first and then
+# runs the release bars on the same build)
 signoff: gds fill-timing check-views check-floorplan check-clock scan-shift equiv gating-proof bench-4state netlist-4state \
   guard-gds guard-fill-timing guard-check-views guard-checks guard-bench guard-bench-4state \
   hangover-gds hangover-fill-timing hangover-check-views hangover-checks hangover-bench hangover-bench-4state \

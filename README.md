@@ -276,7 +276,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite: model checks, vector regeneration, bench, the sign-off groups lock, design, bench and mutants, the flow through detailed routing, the constraint run on the placed DEF, the floorplan and clock checks, the scan shift and four-state runs and the equivalence proof of the routed netlist, sign-off's constraint, structure, routing, slack, bench, workload power and goal groups on the routed DEF, the hand-off views and their check, for the guard revision its bench, its ECO, its own checks and the same sign-off groups with the frozen check, and for the hangover revision its bench, the same for its metal-only change, and its run on the guard revision's RTL |
-| `make signoff` | all three revisions from a clean checkout to the filled GDS and views, the project's own checks with the density check, then the whole sign-off run of each (`RECORD=--record` writes `runs/signoff.csv`, `RELEASE=--release` adds the release bars) |
+| `make signoff` | all three revisions from a clean checkout to the filled GDS and views, the project's own checks with the density check, then the whole sign-off run of each (`RECORD=--record` writes `runs/signoff.csv`, and a second call with `RELEASE=--release` on the same build adds the release bars, since sign-off takes the two only in separate runs) |
 | `make final`, `make gds` | the routed database, DEF and netlist, and the filled GDS with the macros merged |
 | `make views` | the hand-off views of the base revision in `build/views/` |
 | `make guard`, `make guard-gds`, `make guard-views` | the guard revision: the ECO on the routed database, its filled GDS and its views, under `build/guard/` |
