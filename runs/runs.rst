@@ -56,4 +56,7 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 030 release 2.0, base           sign-off   +0.280  0        +0.023  84       0     106,102  2.28
 030 release 2.0, guard          sign-off   +0.252  0        +0.023  84       0     106,102  2.28
 030 release 2.0, hangover       sign-off   +0.251  0        +0.023  84       0     106,102  2.28
+031 rebuilt, base               sign-off   +0.280  0        +0.023  84       0     106,102  2.28
+031 rebuilt, guard              sign-off   +0.252  0        +0.023  84       0     106,102  2.28
+031 rebuilt, hangover           sign-off   +0.251  0        +0.023  84       0     106,102  2.28
 =============================== ========== ======= ======== ======= ======== ===== ======== =========

@@ -25,7 +25,10 @@ fanout, which its metal-only stage now splits with a spare buffer, and the hango
 checkout from commit 61e5eed passed its checks and sign-off. The release runs of the three configurations then
 passed on that build with the committed views under `rebuilt` and the recorded figures. The figures below come
 from those runs, on commit bd016f0 for the base and guard revisions and 61e5eed for the hangover revision, unless a
-row names another run. Release 1.3 (commit 8d31656) stays
+row names another run. A clean checkout of commit 61bd3f5, which adds the power group to CI's layout groups and
+the density check to `make signoff`, was then rebuilt into an empty build folder by `make signoff` in one build, recording
+first and then with the release bars. It wrote the recorded figures again byte for byte, and its release runs
+passed on all three configurations (runs/031). Release 1.3 (commit 8d31656) stays
 buildable from that commit and was signed off in all three revisions (runs/027), as were releases 1.0 (commit
 2385b53), 1.1 (commit 3a30fa1) and 1.2 (commit a6a6c69) before it (runs/015, runs/023, runs/024). Figures are the
 base revision's unless a row names another revision. The block is one level, so its flat timing is sign-off's
@@ -41,7 +44,7 @@ own.
 | Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/030, sign-off | bd016f0 |
 | Static IR drop | 3% a rail | 0.165% on the worse rail (VDD), from the chip's crossings | runs/030, sign-off | bd016f0 |
 | DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/030, sign-off | bd016f0 |
-| Metal density | the kit's density rules | every rule met but TM2.c on release 1.3's guard and hangover builds; not run on release 2.0 | runs/027, `make density` | 8d31656 |
+| Metal density | the kit's density rules | every rule met but TM2.c (TopMetal2 is left to the chip) on all three revisions; Metal1 47.15%, Metal5 46.68%, TopMetal1 35.84% | runs/031, `make density` | 61bd3f5 |
 | Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route still overflows by 84 tracks (110 in release 1.3), open** | runs/029 | bd016f0 |
 | Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), unchanged; 61.70% of the gated netlist | runs/006, runs/029, sign-off goal | bd016f0 |
 | West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; pin order file unchanged; TopMetal2 free | `make check-floorplan`, runs/030 | bd016f0 |
@@ -175,7 +178,18 @@ SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
 SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
 ```
 
-These are the `--release` runs on the build of the clean checkout (runs/030).
+These are the `--release` runs on the build of the clean checkout (runs/030). That run did not pass in one
+piece: its guard run stopped when the build disk filled and was started again on the same build, and the
+hangover revision was rebuilt from a later commit after its run failed on a fanout. The clean checkout of commit
+61bd3f5 was then built in one piece by `make signoff`, once with `RECORD=--record` and once with
+`RELEASE=--release` on the same build (runs/031). Every project check passed, the density check included, the
+recording runs wrote `runs/signoff.csv` again byte for byte, and the release runs passed:
+
+```
+SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
+```
 
 | Item | Release 1.3 | Release 2.0 |
 |---|---|---|
@@ -227,18 +241,19 @@ Open:
   would bring within 0.1 ns of zero (runs/018). The delivered SPEF and models are extracted without the fill.
 - The VDD strap in the macro keep-out has via stacks only on the channel rows. Rails under it took the tracks
   of the store's nets and cost 0.25 ns of setup, so they were taken out again (runs/019).
-- The kit's extra DRC rules were not run, as a release of over 10,000 cells leaves them out. The density check
-  was not run on release 2.0's fill.
-- Mutant survivors. Sign-off's draw leaves five survivors, the same five that release 1.3 left: a bit of the
-  FFE's tap saturation compare, the missing reset of an FFE tap and of the store's `capture_load`, the DFE's
-  `k_load` stuck at 1, and a bit of `since_symbol`'s count. No run drives a tap to saturation or sends a symbol
-  early by the window that the counter bit moves, and the reset and `k_load` mutants may change no output at all.
-  No new run was written for them in release 2.0; the bars are met (27 of 30, 18 of 20).
+- The kit's extra DRC rules were not run, as a release of over 10,000 cells leaves them out.
+- Mutant survivors. Sign-off's draw leaves five survivors, the same five that release 1.3 left, which its
+  proofs leave undecided within their time. Read against the RTL, none of them can change an output or a read:
+  the FFE's tap saturation compare against 2^23 - 1 depends on bits 25 to 23 of the sum alone, so inverting bit 8
+  changes nothing; FFE tap 15's `held_i` and the store's `capture_load` are reloaded before anything reads them
+  after a reset; `k_i` reloaded on every edge takes the same value in the frame cycles that read it; and the
+  `since_symbol` count is read only at a completing sample, at least 30 edges after the last frame start, when
+  the count has reached its end with or without the stuck bit. Exploratory runs on sign-off's mutant bench
+  (bursts at the shortest gap with the modulation changed on each, early samples at every offset, `rst_n` at
+  every edge of a tap load, and taps loaded at full scale) caught none of the five, so no run was added. This
+  is an argument from the RTL, not a proof. The bars are met (27 of 30, 18 of 20).
 - Hold slack. Gating moved the worst hold slack from +0.053 to +0.023 ns at the fast corner, which meets the
   target with less in hand.
-- Release 2.0's `make signoff` did not pass in one piece. Its guard run stopped when the build disk filled and
-  was started again on the same build, and the hangover revision was rebuilt from a later commit after its run
-  failed on a fanout (runs/030).
 - The guard ECO adds 45 cells a lane, so it fits the 150-cell bound at two lanes but would not at four.
 - The repairs could move a placed buffer out of its placement region without changing its group (runs/007).
   From release 1.1 `join_regions` regroups such a buffer, and each stage counts those left outside (runs/020).
