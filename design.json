@@ -38,7 +38,10 @@
       "+test=registers",
       "+test=protocol",
       "+test=reset_main",
-      "+test=reset_reg"
+      "+test=reset_reg",
+      "+test=notch_track",
+      "+test=notch_track_far",
+      "+test=store_race"
     ]
   },
   "spec": "doc/interface.rst",

@@ -123,6 +123,8 @@ State          Format                 Meaning
 ``c``          complex, 16-bit parts  notch center-frequency coefficient, 2^14 = 1.0
 ``v1``, ``v2`` complex, 16-bit parts  notch section states
 ``z[0..23]``   complex, 16-bit parts  FFE delay line of notch outputs, ``z[0]`` the newest
+``h[0..23]``   complex, parts 0 or ±1 signs of ``v1`` from before the sample of ``z[k]``, 0 until it is filled
+``r``          complex, 22-bit parts  notch regressor of the last filter output
 ``w[0..23]``   complex, 24-bit parts  active FFE taps, 2^22 = 1.0
 ``b[0..7]``    complex, 24-bit parts  active DFE taps, 2^22 = 1.0
 ``d[0..7]``    complex, 12-bit parts  past decision values, ``d[0]`` the newest
@@ -139,9 +141,11 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
 
    * FFE taps, for k = 0 to 23: ``w[k] = sat(w[k] + rnd(e * conj(z[k]), 4 + mu_ffe), 24)``.
    * DFE taps, for j = 0 to 7: ``b[j] = sat(b[j] + rnd(e * conj(d[j]), 4 + mu_dfe), 24)``.
-   * Notch coefficient, if ``mu_notch`` is not 0:
-     ``g.i = sgn(e.i) sgn(v1.i) + sgn(e.q) sgn(v1.q)``, ``g.q = sgn(e.q) sgn(v1.i) - sgn(e.i) sgn(v1.q)``,
+   * Notch coefficient, if ``mu_notch`` is not 0, with the regressor ``r`` that came with y(n-1):
+     ``g.i = -sgn(e.i) sgn(r.i) - sgn(e.q) sgn(r.q)``, ``g.q = sgn(e.i) sgn(r.q) - sgn(e.q) sgn(r.i)``,
      ``c = sat(c + g * 2^(mu_notch - 1), 16)``, where ``g * 2^(mu_notch - 1)`` scales both parts by the power of two.
+     This is a sign-sign step down the gradient of the error, g = -sgn(e) conj(sgn(r)), since the error reaches
+     ``c`` through the FFE, so that the notch settles on an in-band interferer.
 
    For n = 0 nothing is adapted.
 
@@ -150,6 +154,8 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
 
 2. Notch, for each sample ``x`` in the order ``x_a``, ``x_b``:
 
+   * ``h`` shifts by one, ``h[k] = h[k-1]`` for k = 23 down to 1, and ``h[0] = (sgn(v1.i), sgn(v1.q))``, with
+     ``v1`` from before this sample.
    * ``p1 = rnd(c * v1, 14)``, ``p2 = rnd(c * v2, 14)``, with the states from before this sample.
    * ``v1 = sat(x + p1 - (p1 >> 4), 16)``, ``y1 = sat(v1 - p1, 16)``.
    * ``v2 = sat(y1 + p2 - (p2 >> 4), 16)``, ``u = sat(v2 - p2, 16)``.
@@ -158,7 +164,7 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
    The pole radius is 15/16. With ``c`` = 0 the notch passes its input unchanged.
 
 3. Filter. ``s = sum over k of (w[k] >> 8) * z[k] + sum over j of (b[j] >> 8) * d[j]``, exact, and
-   ``y = sat(rnd(s, 14), 14)``.
+   ``y = sat(rnd(s, 14), 14)``. The notch regressor is ``r = sum over k of (w[k] >> 8) * h[k]``, exact.
 
 4. Slicer, for each axis with the burst's N and A: ``k = (y >> log2(2A)) + N/2``, clamped to 0 to N-1, and the
    decision level ``D = (2k - N + 1) A``. For 32-QAM, if both axes land on an outer level (k = 0 or 5 on both),
@@ -168,7 +174,7 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
    ``e(n) = sat(D - y, 12)``, and D(n) = D is kept for the next symbol's decision history. The magnitude code is
    ``m(n) = min(max(|e.i|, |e.q|), 2047) >> 7`` (0 to 15).
 
-At the start of a burst ``v1``, ``v2``, ``z``, ``d`` and ``e`` are cleared, ``w`` and ``b`` are loaded from the
+At the start of a burst ``v1``, ``v2``, ``z``, ``h``, ``d`` and ``e`` are cleared, ``w`` and ``b`` are loaded from the
 store (each stored 16-bit part ``t`` loads as ``t * 2^8``), ``c`` is loaded as stated under Notch register, and the
 step codes are copied from the STEP register. The burst's own adaptation never uses e(n) of its last symbol.
 
@@ -265,7 +271,8 @@ sample                                           The dropped sample's tags are i
 Register write into the stored set of the        The write goes into the store at once and is acknowledged. The
 lane's active SID, after the load                burst's write-back is then skipped, so the set keeps its stored
                                                  values with the register writes applied. A write that lands after
-                                                 the write-back has started simply follows it.
+                                                 the write-back has started simply follows it. Either way the
+                                                 written tap reads back as written.
 Register read of the active SID's set            Returns the stored value, never the adapting taps.
 Register access against a load or write-back     The burst's access goes first. A register access waits for at most
                                                  one write-back and one load.

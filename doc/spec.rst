@@ -64,7 +64,7 @@ Module              Contents                                                    
 ``eq_notch``        two-pole IIR on the T/2 samples, coefficient ``c`` with one     180   2,500    391   2,460
                     gradient step a symbol, NOTCH shadow and saved value
 ``eq_ffe``          24-entry T/2 delay line, 24 complex taps, LMS update,         1,950   4,500  2,221  11,748
-                    operand selects, filter accumulators
+                    operand selects, filter accumulators, notch regressor
 ``eq_cmul_array``   four complex 16 x 16 multipliers with registered operands       600  13,000  1,680  27,284
                     and three product stages, shared by notch, update and FFE
 ``eq_dfe_slicer``   8 complex taps on past decisions, slicer for QPSK to 64-QAM,    620   2,700    844   7,058
@@ -127,7 +127,8 @@ Frame cycle  Work
 4 to 5       notch section 1 on ``x_a``
 6 to 7       notch section 2 on ``x_a``, the delay line taking u at the end of 7
 4 to 12      DFE terms and feedback sum
-6 to 14      FFE filter reads (tap 0 last, at 14), products in 10 to 18 into two accumulators
+6 to 14      FFE filter reads (tap 0 last, at 14), products in 10 to 18 into two accumulators, and the
+             notch regressor ``r`` summed from the same reads, complete at 15
 10 to 11     notch section 1 on ``x_b``
 12 to 13     notch section 2 on ``x_b``, the delay line taking u at the end of 13
 19           filter output y
@@ -148,6 +149,16 @@ decode stays off the operand paths. A tap's filter read comes five cycles or mor
 the update has been written. The delay line shifts only at the ends of cycles 7 and 13, and the read tables of
 ``eq_ffe`` count those shifts. The second notch sample waits for the first, since its section 1 reads ``v1``
 as the first sample left it.
+
+The notch's error reaches ``c`` through the FFE, so its gradient step correlates the error with the notch
+state that fed each tap, weighted by that tap. Only the signs of that state are kept. Beside the delay line a
+line of 24 sign pairs ``h`` shifts with it, each taking the signs of ``v1`` from before the sample that enters
+``z``. A filter read of tap k has w[k] on the multiplier's first operand and reads ``h[k]`` at the same place
+of the line, so the product w[k] h[k] needs only a sign change and an add of the two parts of the tap. The four
+terms of a cycle are summed into ``r``, 22 bits a part, which restarts in cycle 1 and is complete at 15. The
+notch step reads the signs of e(n) and ``r`` at cycle 23. A step that correlates the error with the newest
+``v1`` instead climbs the error for many interferer frequencies and main-tap positions, because the phase between
+``v1`` and the error's gradient turns with the interferer's frequency and the delay to the main tap.
 
 The dependent chain runs from the update reads at cycle 0 to the notch step at cycle 24, whose ``c_next`` the
 next frame's notch products read in its cycle 0. At the highest rate that is cycle 30 of this frame, so cycles 25

@@ -63,6 +63,9 @@
       "+test=protocol",
       "+test=reset_main",
       "+test=reset_reg",
+      "+test=notch_track",
+      "+test=notch_track_far",
+      "+test=store_race",
       "+test=guard +cases=tests/cases/guard"
     ]
   },

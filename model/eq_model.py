@@ -129,6 +129,8 @@ class Burst:
         self.v1 = (0, 0)
         self.v2 = (0, 0)
         self.z = [(0, 0)] * FFE_TAPS
+        self.h = [(0, 0)] * FFE_TAPS
+        self.r = (0, 0)
         self.w = [(tap[0] << 8, tap[1] << 8) for tap in taps[:FFE_TAPS]]
         self.b = [(tap[0] << 8, tap[1] << 8) for tap in taps[FFE_TAPS:]]
         self.d = [(0, 0)] * DFE_TAPS
@@ -147,9 +149,9 @@ class Burst:
             update = crnd(cmul(e, conj(self.d[j])), 4 + self.mu_dfe)
             self.b[j] = csat(cadd(self.b[j], update), 24)
         if self.mu_notch:
-            v1 = self.v1
-            gi = sgn(e[0]) * sgn(v1[0]) + sgn(e[1]) * sgn(v1[1])
-            gq = sgn(e[1]) * sgn(v1[0]) - sgn(e[0]) * sgn(v1[1])
+            r = self.r
+            gi = -sgn(e[0]) * sgn(r[0]) - sgn(e[1]) * sgn(r[1])
+            gq = sgn(e[0]) * sgn(r[1]) - sgn(e[1]) * sgn(r[0])
             scale = 1 << (self.mu_notch - 1)
             self.c = csat((self.c[0] + gi * scale, self.c[1] + gq * scale), 16)
 
@@ -157,6 +159,7 @@ class Burst:
         return self.guard != 0 and magnitude_code(self.e) > self.guard
 
     def notch(self, x):
+        self.h = [(sgn(self.v1[0]), sgn(self.v1[1]))] + self.h[:-1]
         p1 = crnd(cmul(self.c, self.v1), 14)
         p2 = crnd(cmul(self.c, self.v2), 14)
         self.v1 = csat(csub(cadd(x, p1), cshift(p1, 4)), 16)
@@ -167,8 +170,11 @@ class Burst:
 
     def filter(self):
         total = (0, 0)
+        regressor = (0, 0)
         for k in range(FFE_TAPS):
             total = cadd(total, cmul(cshift(self.w[k], 8), self.z[k]))
+            regressor = cadd(regressor, cmul(cshift(self.w[k], 8), self.h[k]))
+        self.r = regressor
         for j in range(DFE_TAPS):
             total = cadd(total, cmul(cshift(self.b[j], 8), self.d[j]))
         return csat(crnd(total, 14), 14)

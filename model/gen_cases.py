@@ -144,6 +144,7 @@ class Case:
         self.aimed = {}
         self.predicted = []
         self.notes = []
+        self.finals = []
 
     # demodulator side
 
@@ -374,6 +375,8 @@ class Case:
             seen = [entry for entry in block.lanes[lane].trace if entry[0] in self.aimed[lane]]
             if seen != shadow.trace:
                 raise ValueError(f"{self.name}: lane {lane} left its aimed values")
+        for check in self.finals:
+            check(block)
         for item, value in self.predicted:
             if item.reply[0] != value:
                 raise ValueError(f"{self.name}: read at edge {item.edge} returns {item.reply[0]:#010x}, "
@@ -781,6 +784,138 @@ def run_notch():
     case.read(page_address(1, ERRSUM), hot_end + WINDOW + 1)
     case.read(store_address(1, sid, 0), hot_end + WINDOW + 1)
     case.read(store_address(1, sid, 9), hot_end + WINDOW + 1)
+    return case
+
+
+# The notch tracks a CW interferer. Each lane's set has one FFE tap of 1.0 at the main tap and no other, c
+# starts 0.15 rad from the interferer, and five bursts of QPSK symbols on the completing samples carry the
+# interferer on, phase continuous. The model must end within TRACK_ERROR rad of it with abs(c) below 1, and
+# the mean error code of the last burst must be below that of the same run with the notch frozen.
+TRACK_BURSTS = 5
+TRACK_SYMBOLS = 250
+TRACK_OFFSET = 0.15
+TRACK_ERROR = 0.1
+TRACK_TONE = 300.0
+TRACK_STEP = 0x3F6
+TRACK_PLANS = {
+    "notch_track": [(0, 0.3), (2, -0.5)],
+    "notch_track_far": [(8, 0.8), (0, 1.2)],
+}
+
+
+def track_data(rng, frequency, bursts):
+    data = []
+    position = 0
+    for _ in range(bursts):
+        samples = []
+        for _ in range(TRACK_SYMBOLS):
+            sent = complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024)))
+            for value in (0j, sent):
+                noise = complex(rng.gauss(0, 10.0), rng.gauss(0, 10.0))
+                samples.append(quantize(value + noise + TRACK_TONE * cmath.exp(1j * frequency * position)))
+                position += 1
+        data.append(samples)
+    return data
+
+
+def track_outcome(taps, c, step, data):
+    for samples in data:
+        burst = Burst(taps, 0, c, step)
+        for n in range(TRACK_SYMBOLS):
+            burst.symbol(samples[2 * n], samples[2 * n + 1])
+        taps = burst.taps()
+        c = burst.c
+    return c, burst.errsum / burst.n
+
+
+def run_notch_track(name="notch_track", seed=12):
+    plans = TRACK_PLANS[name]
+    length = TRACK_BURSTS * (TRACK_SYMBOLS * SYMBOL_SPACING + 200) + 4000
+    titles = ", ".join(f"main tap z[{main}] at {frequency} rad" for main, frequency in plans)
+    case = Case(name, seed, length, f"notch tracking a CW interferer, {titles}")
+    rng = case.rng
+    sid = 40
+    starts = {}
+    for lane, (main, frequency) in enumerate(plans):
+        taps = [(0, 0)] * 32
+        taps[main] = (UNITY, 0)
+        c = rotation((frequency + TRACK_OFFSET) / (2 * math.pi))
+        case.write(page_address(lane, STEP), TRACK_STEP, 0, BULK_SPACING)
+        case.write(page_address(lane, NOTCH), pack(c), 0, BULK_SPACING)
+        case.write_set(lane, sid, taps)
+        data = track_data(rng, frequency, TRACK_BURSTS)
+        adapted, mean = track_outcome(taps, c, TRACK_STEP, data)
+        frozen = track_outcome(taps, c, TRACK_STEP & 0x0FF, data)[1]
+        angle = cmath.phase(complex(*adapted))
+        size = abs(complex(*adapted)) / UNITY
+        if abs(angle - frequency) >= TRACK_ERROR or size >= 1 or mean >= frozen:
+            raise ValueError(f"{name}: lane {lane} ends at {angle:.3f} rad, abs(c) {size:.3f}, mean error code "
+                             f"{mean:.2f} against {frozen:.2f} frozen")
+        case.notes.append(f"lane {lane}: z[{main}], interferer {frequency} rad, c ends at {angle:.3f} rad, "
+                          f"abs(c) {size:.3f}, mean error code {mean:.2f} (frozen {frozen:.2f})")
+        starts[lane] = data
+
+    start = case.port + WINDOW
+    ends = {}
+    for lane, data in starts.items():
+        edge = start + 7 * lane
+        for samples in data:
+            edge = case.burst(lane, edge, sid, 0, TRACK_SYMBOLS, data=samples) + 200
+        ends[lane] = edge - 200
+    for lane in starts:
+        edge = ends[lane] + WINDOW + 1
+        for offset in (NOTCH, ERRSUM, SYMCNT):
+            edge = case.read(page_address(lane, offset), edge)
+    return case
+
+
+# A register write to the set of a burst that has just ended, raised edge by edge through the edges at which
+# its store access meets the write-back, after short bursts and after one-sample bursts, whose load and
+# write-back come back to back. The steps are set so that no burst changes a stored tap, so the set is the same
+# whichever way the write and the write-back are ordered, and the written tap must read back as written.
+RACE_OFFSETS = range(9, 22)
+RACE_PHASES = 3
+RACE_STEP = 0x0FF
+RACE_SYMBOLS = 3
+
+
+def run_store_race():
+    case = Case("store_race", 13, 34000, "register writes racing the write-back after short and one-sample bursts")
+    rng = case.rng
+    sids = {0: 9, 1: 50}
+    stored = {}
+    for lane, sid in sids.items():
+        case.write(page_address(lane, STEP), RACE_STEP, 0, BULK_SPACING)
+        stored[lane] = plausible_taps(rng)
+        case.write_set(lane, sid, stored[lane])
+
+    edge = case.port + WINDOW
+    races = [(offset, single, phase) for offset in RACE_OFFSETS for single in (False, True)
+             for phase in range(RACE_PHASES)]
+    for offset, single, phase in races:
+        lane = (offset + single + phase) % 2
+        edge += phase
+        sid = sids[lane]
+        if single:
+            case.sample(edge, lane, (rng.randint(-1500, 1500), rng.randint(-1500, 1500)), 1, 1, sid, 0)
+            case.bound(lane, edge, sid)
+            end = edge
+        else:
+            end = case.burst(lane, edge, sid, rng.randint(0, 1), RACE_SYMBOLS)
+        tap = rng.randrange(32)
+        value = stored[lane][tap]
+        while value == stored[lane][tap]:
+            value = (rng.randint(-30000, 30000), rng.randint(-30000, 30000))
+        stored[lane][tap] = value
+        case.write(store_address(lane, sid, tap), pack(value), end + offset, SPACING, free=True)
+        case.read(store_address(lane, sid, tap), end + offset + 200, SPACING, free=True)
+        edge = end + offset + 200 + SPACING + 40
+
+    def unchanged(block):
+        for lane, sid in sids.items():
+            if block.lanes[lane].store[sid] != stored[lane]:
+                raise ValueError(f"store_race: a burst on lane {lane} changed a stored tap of SID {sid}")
+    case.finals.append(unchanged)
     return case
 
 
@@ -1740,7 +1875,8 @@ HANGOVER_CASES = [
 
 
 RUNS = [run_workload, run_rates, run_modulation, run_notch, run_registers, run_protocol,
-        run_reset_main, run_reset_reg]
+        run_reset_main, run_reset_reg, run_notch_track, functools.partial(run_notch_track, "notch_track_far"),
+        run_store_race]
 GUARD_RUNS = [lambda: run_registers("guard"), run_guard]
 HANGOVER_RUNS = [run_hangover] + [functools.partial(run_hangover, **case) for case in HANGOVER_CASES]
 

@@ -98,14 +98,29 @@ def test_adaptation():
     burst.e = (100, -50)
     burst.z[0] = (1000, 200)
     burst.d[0] = (1024, -1024)
-    burst.v1 = (-10, 0)
+    burst.r = (-10, 0)
     burst.w[1] = ((1 << 23) - 10, -(1 << 23) + 10)
     burst.z[1] = (2047, 0)
     burst.adapt()
     assert burst.w[0] == ((16384 << 8) + 88, -68)
     assert burst.b[0] == (150, 50)
-    assert burst.c == (-8, 0)
+    assert burst.c == (8, 0)
     assert burst.w[1] == ((1 << 23) - 1, -(1 << 23))
+
+
+def test_notch_regressor():
+    burst = Burst(identity_taps(), 0, (16384, 0), 0x366)
+    assert burst.h == [(0, 0)] * 24
+    burst.v1 = (-10, 0)
+    burst.notch((500, -700))
+    assert burst.h[0] == (-1, 1)
+    burst.notch((0, 0))
+    assert burst.h[:3] == [(1, -1), (-1, 1), (0, 0)]
+    burst.w[0] = (3 << 8, -5 << 8)
+    burst.w[1] = (-(2 << 8) - 1, 7 << 8)
+    burst.w[2] = (1 << 22, 1 << 22)
+    burst.filter()
+    assert burst.r == (3 * 1 + 5 * -1 + -3 * -1 - 7 * 1, 3 * -1 - 5 * 1 + -3 * 1 + 7 * -1)
 
 
 def test_writeback_rounding():
