@@ -40,6 +40,8 @@ module eq_coef_store (
   logic [1:0]               write_step_next;
   logic                     armed;
   logic                     skip;
+  logic                     skip_next;
+  logic                     marking_write;
   logic                     access_pending;
   logic                     access_pending_next;
 
@@ -89,6 +91,11 @@ module eq_coef_store (
   assign start_write = writing & ~loading & all_free;
   assign start_access = access_pending & ~loading & ~writing & access_free & ~write_pending;
 
+  // a write into the armed set that starts at the edge of the write-back request lands first, so the
+  // write-back decision and its done flag count it together with the skip already marked
+  assign marking_write = start_access & request_write & armed & (request_sid == active_sid);
+  assign skip_next = ~load_request & (skip | marking_write);
+
   always_comb begin
     loading_next = loading;
     if (load_request) begin
@@ -99,7 +106,7 @@ module eq_coef_store (
 
     writing_next = writing;
     write_step_next = write_step;
-    if (writeback_request && !skip) begin
+    if (writeback_request && !skip_next) begin
       writing_next = 1'b1;
       write_step_next = '0;
     end else if (start_write) begin
@@ -143,11 +150,12 @@ module eq_coef_store (
       write_pending <= start_write;
       pending_step <= write_step;
 
+      skip <= skip_next;
+
       if (load_request) begin
         active_sid <= load_sid;
         load_step <= '0;
         armed <= 1'b1;
-        skip <= 1'b0;
       end else if (start_load) begin
         load_step <= load_step + 2'd1;
       end
@@ -159,15 +167,11 @@ module eq_coef_store (
       // a skipped write-back leaves the set as the register port wrote it
       if (writeback_request) begin
         armed <= 1'b0;
-        writeback_done <= skip;
+        writeback_done <= skip_next;
       end
 
       if (abandon) begin
         armed <= 1'b0;
-      end
-
-      if (start_access && request_write && armed && request_sid == active_sid) begin
-        skip <= 1'b1;
       end
     end
   end

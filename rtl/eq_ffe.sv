@@ -19,6 +19,8 @@ module eq_ffe (
   input  logic [15:0]           v2_q,
   input  logic [15:0]           u_i,
   input  logic [15:0]           u_q,
+  input  logic                  prior_i_negative,
+  input  logic                  prior_q_negative,
 
   output logic [3:0][15:0]      a_i,
   output logic [3:0][15:0]      a_q,
@@ -39,7 +41,9 @@ module eq_ffe (
   output logic signed [37:0]    acc_a_i,
   output logic signed [37:0]    acc_a_q,
   output logic signed [37:0]    acc_b_i,
-  output logic signed [37:0]    acc_b_q
+  output logic signed [37:0]    acc_b_q,
+  output logic                  regressor_i_negative,
+  output logic                  regressor_q_negative
 );
 
   // multiplier m serves taps 6m to 6m+5. The tables give the operation whose operands are read in
@@ -110,6 +114,8 @@ module eq_ffe (
   logic [23:0][15:0]        z_i;
   logic [23:0][15:0]        z_q;
   logic [23:0]              z_valid;
+  logic [23:0]              h_i;
+  logic [23:0]              h_q;
   logic [23:0]              z_valid_next;
   logic                     clear_line;
   logic                     line_shift;
@@ -140,7 +146,7 @@ module eq_ffe (
     end
   end
 
-  // delay line
+  // delay line, with the signs of v1 from before each of its samples beside it
   logic line_clock;
 
   eq_clock_gate u_line_gate (
@@ -154,9 +160,13 @@ module eq_ffe (
     if (!core_rst_n) begin
       z_i <= '0;
       z_q <= '0;
+      h_i <= '0;
+      h_q <= '0;
     end else begin
       z_i <= {z_i[22:0], u_i};
       z_q <= {z_q[22:0], u_q};
+      h_i <= {h_i[22:0], prior_i_negative};
+      h_q <= {h_q[22:0], prior_q_negative};
     end
   end
 
@@ -164,6 +174,9 @@ module eq_ffe (
   logic [3:0][5:0]          write_tap;
   logic [3:0][47:0]         write_value;
   logic [3:0]               filter_ready;
+  logic [3:0][17:0]         sign_term_i;
+  logic [3:0][17:0]         sign_term_q;
+  logic [3:0]               filter_read;
 
   for (genvar m = 0; m < 4; m++) begin : g_port
 
@@ -186,6 +199,11 @@ module eq_ffe (
     logic signed [23:0]     tap_q;
     logic signed [25:0]     sum_w_i;
     logic signed [25:0]     sum_w_q;
+    logic                   line_read;
+    logic                   place_i_negative;
+    logic                   place_q_negative;
+    logic signed [17:0]     tap_read_i;
+    logic signed [17:0]     tap_read_q;
 
     // selects of the next cycle, registered so that the frame step decode stays off the operands
     always_comb begin
@@ -265,6 +283,26 @@ module eq_ffe (
         end
       end
     end
+
+    // regressor term of a filter read, the tap times the signs of v1 at its place of the line
+    always_comb begin
+      line_read = 1'b0;
+      place_i_negative = 1'b0;
+      place_q_negative = 1'b0;
+      for (int j = -2; j < 6; j++) begin
+        if (6 * m + j >= 0) begin
+          line_read = line_read | sel_b[B_LINE + j];
+          place_i_negative = place_i_negative | (sel_b[B_LINE + j] & h_i[6 * m + j]);
+          place_q_negative = place_q_negative | (sel_b[B_LINE + j] & h_q[6 * m + j]);
+        end
+      end
+    end
+
+    assign filter_read[m] = line_read & |sel_a[A_TAP +: 6];
+    assign tap_read_i = 18'($signed(a_i[m]));
+    assign tap_read_q = 18'($signed(a_q[m]));
+    assign sign_term_i[m] = (place_i_negative ? -tap_read_i : tap_read_i) + (place_q_negative ? tap_read_q : -tap_read_q);
+    assign sign_term_q[m] = (place_q_negative ? -tap_read_i : tap_read_i) + (place_i_negative ? -tap_read_q : tap_read_q);
 
     assign round_en[m] = sel_update | sel_notch;
     assign round_bit[m] = sel_notch ? 5'd13 : 5'd3 + 5'(mu);
@@ -417,6 +455,48 @@ module eq_ffe (
       acc_b_q <= (first_b ? 38'sd0 : acc_b_q) + 38'($signed(term_q[2])) + 38'($signed(term_q[3]));
     end
   end
+
+  // notch regressor r = sum of (w[k] >> 8) * sgn(v1) at place k, over the filter reads; it restarts in
+  // frame cycle 1, which has no filter read, and holds from cycle 15 into the next frame
+  logic                     regressor_first;
+  logic                     regressor_clock;
+  logic signed [21:0]       regressor_i;
+  logic signed [21:0]       regressor_q;
+  logic signed [21:0]       regressor_sum_i;
+  logic signed [21:0]       regressor_sum_q;
+
+  assign regressor_first = frame_step[1];
+
+  always_comb begin
+    regressor_sum_i = regressor_first ? 22'sd0 : regressor_i;
+    regressor_sum_q = regressor_first ? 22'sd0 : regressor_q;
+    for (int m = 0; m < 4; m++) begin
+      if (filter_read[m]) begin
+        regressor_sum_i = regressor_sum_i + 22'($signed(sign_term_i[m]));
+        regressor_sum_q = regressor_sum_q + 22'($signed(sign_term_q[m]));
+      end
+    end
+  end
+
+  eq_clock_gate u_regressor_gate (
+    .clk         (clk),
+    .enable      (regressor_first | |filter_read),
+    .test_enable (scan_en),
+    .gated_clk   (regressor_clock)
+  );
+
+  always_ff @(posedge regressor_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      regressor_i <= '0;
+      regressor_q <= '0;
+    end else begin
+      regressor_i <= regressor_sum_i;
+      regressor_q <= regressor_sum_q;
+    end
+  end
+
+  assign regressor_i_negative = regressor_i[21];
+  assign regressor_q_negative = regressor_q[21];
 
   // write-back values of one group, sat(rnd(w, 8), 16); the group select is a copy of the
   // store's, kept here so that its fan-out stays in the tap bank

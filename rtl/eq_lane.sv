@@ -54,6 +54,10 @@ module eq_lane (
   logic [15:0]          coef_next_q;
   logic [15:0]          v1_i;
   logic [15:0]          v1_q;
+  logic                 prior_i_negative;
+  logic                 prior_q_negative;
+  logic                 regressor_i_negative;
+  logic                 regressor_q_negative;
   logic [15:0]          v2_i;
   logic [15:0]          v2_q;
   logic [15:0]          u_i;
@@ -164,6 +168,8 @@ module eq_lane (
     .mu_notch      (mu_notch),
     .e_i_negative  (e_i[11]),
     .e_q_negative  (e_q[11]),
+    .regressor_i_negative (regressor_i_negative),
+    .regressor_q_negative (regressor_q_negative),
     .first_i       (first_i),
     .first_q       (first_q),
     .sample_i      (sample_i),
@@ -176,6 +182,8 @@ module eq_lane (
     .coef_q        (coef_q),
     .v1_i          (v1_i),
     .v1_q          (v1_q),
+    .prior_i_negative (prior_i_negative),
+    .prior_q_negative (prior_q_negative),
     .v2_i          (v2_i),
     .v2_q          (v2_q),
     .u_i           (u_i),
@@ -201,6 +209,8 @@ module eq_lane (
     .v2_q          (v2_q),
     .u_i           (u_i),
     .u_q           (u_q),
+    .prior_i_negative (prior_i_negative),
+    .prior_q_negative (prior_q_negative),
     .a_i           (a_i),
     .a_q           (a_q),
     .b_i           (b_i),
@@ -218,7 +228,9 @@ module eq_lane (
     .acc_a_i       (acc_a_i),
     .acc_a_q       (acc_a_q),
     .acc_b_i       (acc_b_i),
-    .acc_b_q       (acc_b_q)
+    .acc_b_q       (acc_b_q),
+    .regressor_i_negative (regressor_i_negative),
+    .regressor_q_negative (regressor_q_negative)
   );
 
   eq_cmul_array u_cmul (

@@ -12,6 +12,8 @@ module eq_notch (
   input  logic [3:0]            mu_notch,
   input  logic                  e_i_negative,
   input  logic                  e_q_negative,
+  input  logic                  regressor_i_negative,
+  input  logic                  regressor_q_negative,
   input  logic [11:0]           first_i,
   input  logic [11:0]           first_q,
   input  logic [11:0]           sample_i,
@@ -25,6 +27,8 @@ module eq_notch (
   output logic [15:0]           coef_q,
   output logic [15:0]           v1_i,
   output logic [15:0]           v1_q,
+  output logic                  prior_i_negative,
+  output logic                  prior_q_negative,
   output logic [15:0]           v2_i,
   output logic [15:0]           v2_q,
   output logic [15:0]           u_i,
@@ -170,7 +174,7 @@ module eq_notch (
   assign u_i = saturate_16(20'($signed(v2_next_i)) - 20'(held2_i));
   assign u_q = saturate_16(20'($signed(v2_next_q)) - 20'(held2_q));
 
-  // section states, cleared at the burst's start
+  // section states, cleared at the burst's start, and the signs of v1 from before the last sample
   logic                     v1_clock;
   logic                     v2_clock;
 
@@ -194,12 +198,18 @@ module eq_notch (
       v1_q <= '0;
       y1_i <= '0;
       y1_q <= '0;
+      prior_i_negative <= 1'b0;
+      prior_q_negative <= 1'b0;
     end else if (burst_start) begin
       v1_i <= '0;
       v1_q <= '0;
       y1_i <= '0;
       y1_q <= '0;
+      prior_i_negative <= 1'b0;
+      prior_q_negative <= 1'b0;
     end else begin
+      prior_i_negative <= v1_i[15];
+      prior_q_negative <= v1_q[15];
       v1_i <= v1_next_i;
       v1_q <= v1_next_q;
       y1_i <= saturate_16(20'($signed(v1_next_i)) - 20'(held1_i));
@@ -220,8 +230,8 @@ module eq_notch (
     end
   end
 
-  // gradient step: c + g * 2^(mu_notch - 1), where g / 2 is -1, 0 or 1 on each part; the signs and
-  // the step size are registered ahead of the adaptation cycle
+  // gradient step: c + g * 2^(mu_notch - 1), where g / 2 is -1, 0 or 1 on each part and descends along
+  // -sgn(e) conj(sgn(r)); the signs and the step size are registered ahead of the adaptation cycle
   logic                     raise_i;
   logic                     lower_i;
   logic                     raise_q;
@@ -238,10 +248,10 @@ module eq_notch (
       lower_q <= 1'b0;
       step <= '0;
     end else begin
-      raise_i <= ~(e_i_negative ^ v1_i[15]) & ~(e_q_negative ^ v1_q[15]);
-      lower_i <= (e_i_negative ^ v1_i[15]) & (e_q_negative ^ v1_q[15]);
-      raise_q <= ~(e_q_negative ^ v1_i[15]) & (e_i_negative ^ v1_q[15]);
-      lower_q <= (e_q_negative ^ v1_i[15]) & ~(e_i_negative ^ v1_q[15]);
+      raise_i <= (e_i_negative ^ regressor_i_negative) & (e_q_negative ^ regressor_q_negative);
+      lower_i <= ~(e_i_negative ^ regressor_i_negative) & ~(e_q_negative ^ regressor_q_negative);
+      raise_q <= ~(e_i_negative ^ regressor_q_negative) & (e_q_negative ^ regressor_i_negative);
+      lower_q <= (e_i_negative ^ regressor_q_negative) & ~(e_q_negative ^ regressor_i_negative);
       step <= 18'sd1 <<< mu_notch;
     end
   end
