@@ -38,9 +38,15 @@ cases-check:
 	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
 
 # The clock gates of release 2.0 replaced load conditions of release 1.3 (commit 8d31656). The
-# proof holds every register and output of the changed units equal to that release's RTL.
+# proof holds every register and output of the changed units of release 2.0 (commit c619ae5) equal
+# to that release's RTL. It runs on release 2.0's RTL, since the notch and store repairs after it
+# change the function of eq_ffe and eq_coef_store.
+GATED_RTL := $(BUILD)/gating-proof/release-2.0
+
 gating-proof:
-	scripts/gating_proof.sh 8d31656 $(BUILD)/gating-proof
+	rm -rf $(GATED_RTL) && mkdir -p $(GATED_RTL)
+	git archive c619ae5 rtl | tar -x -C $(GATED_RTL)
+	scripts/gating_proof.sh 8d31656 $(BUILD)/gating-proof $(GATED_RTL)/rtl
 
 # testbench in the two-state simulator, as sign-off runs it
 $(BENCH_DIR)/inputs.md5: $(RTL) tb/yarraman_eq_tb.sv tb/files.f tb/models/sg13g2_slgcp_1.v FORCE
