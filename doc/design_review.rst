@@ -6,7 +6,8 @@ floorplan, timing budgets across boundaries and corners, the clock and power pla
 R1 to R10 came from the review of the plan, R11 to R15 from the review of the reset, register-port and guard
 design that followed, R16 to R19 from the review of the guard revision as changed after the freeze, and R20 to R25 from the review of the hangover revision's plan, its cases, timing and spares. That review came
 after a first run of the hangover ECO stage, and none of its findings changed the stage. R26 to R30 came from
-the review of the power plan of release 2.0 (section "Power"), before its RTL changed. Each fix is in the *Block specification* or the *Interface and register specification*.
+the review of the power plan of release 2.0 (section "Power"), before its RTL changed. R31 to R34 came from the
+review of the notch regressor (section "Adaptation loop"), after its RTL was written and before its layout. Each fix is in the *Block specification* or the *Interface and register specification*.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +242,37 @@ the review of the power plan of release 2.0 (section "Power"), before its RTL ch
      - The plan now states 56 flops under one level of leaves and buffer levels below the larger gates, and the
        exception table is counted again on the new layout.
      - ``make check-clock``, ``make report-exceptions``
+   * - R31
+     - The arithmetic clears ``h`` to 0 at the start tag, but two sign bits an entry cannot hold 0, so a
+       place not yet filled would add its tap as if its signs were positive. With taps 0 and 1 at (-100, 0),
+       tap 12 at 1.0 and four samples of (1000, 1000), the model reads NOTCH 0xFFFE_0000 after a two-symbol
+       burst at ``mu_notch`` 1, and such a line 0x0002_0000.
+     - high
+     - A filter read of a place past the line's fill selects no place, as for ``z``, so its term is 0. The
+       plan now says so.
+     - workload, notch, reset_main, reset_reg, notch_track and notch_track_far, which all fail on an RTL
+       copy that counts every place as filled
+   * - R32
+     - The plan named no register for the signs of ``v1`` from before a sample. At the line's shift ``v1``
+       already holds the sample's own result, and taking its signs there gives r = (100, 100) for the
+       model's (-100, -100) with x_a = (-1000, -1000), x_b = (1000, 1000) and tap 1 at (-100, 0).
+     - low
+     - A 2-bit holder takes the signs at each write of ``v1`` and is cleared with it at the start tag. The
+       plan names it.
+     - notch_track, notch_track_far and notch
+   * - R33
+     - The plan's unit table claimed the regressor for ``eq_ffe`` with the figures of the older trial netlist,
+       which cannot include it.
+     - low
+     - The plan gives its flops and the estimate of its cells, and the run record gives the synthesized count.
+     - the run record of the notch and store repair
+   * - R34
+     - The plan did not say how a change of the base arithmetic enters a frozen, signed-off design. About
+       3,000 added cells cannot go in as a 150-cell ECO or a change in metal.
+     - medium
+     - The RTL is frozen again with the outline kept, the guard patch is applied to the new RTL, both ECOs are
+       made again on the new base layout, and the three revisions are signed off again.
+     - the run record of the notch and store repair
 
 The loop, the store's work in a one-symbol gap, the SRAM figures, the store layout, the address split, the pin
 counts, the macro orientation and the scan plan at two and three lanes were worked through and needed no change.
@@ -256,4 +288,4 @@ pipelined RTL at two lanes, in both simulators, and the guard run passes on the 
 layout, its clock tree and its static IR run (*Closure and the first sign-off run* record) cover R6 to R9, and
 the guard revision's ECO run (*Guard revision* record) covers R10 and R15 to R19. The hangover revision's ECO
 run (*Hangover metal-only change* record) covers R20 to R25. The clock gating runs of release 2.0 (*Clock gating of release 2.0* record) cover R26
-to R30.
+to R30, and the notch and store repair (*Notch gradient and write race* record) covers R31 to R34.

@@ -124,7 +124,7 @@ State          Format                 Meaning
 ``v1``, ``v2`` complex, 16-bit parts  notch section states
 ``z[0..23]``   complex, 16-bit parts  FFE delay line of notch outputs, ``z[0]`` the newest
 ``h[0..23]``   complex, parts 0 or ±1 signs of ``v1`` from before the sample of ``z[k]``, 0 until it is filled
-``r``          complex, 22-bit parts  notch regressor of the last filter output
+``r``          complex, 14-bit parts  notch regressor of the last filter output
 ``w[0..23]``   complex, 24-bit parts  active FFE taps, 2^22 = 1.0
 ``b[0..7]``    complex, 24-bit parts  active DFE taps, 2^22 = 1.0
 ``d[0..7]``    complex, 12-bit parts  past decision values, ``d[0]`` the newest
@@ -164,7 +164,7 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
    The pole radius is 15/16. With ``c`` = 0 the notch passes its input unchanged.
 
 3. Filter. ``s = sum over k of (w[k] >> 8) * z[k] + sum over j of (b[j] >> 8) * d[j]``, exact, and
-   ``y = sat(rnd(s, 14), 14)``. The notch regressor is ``r = sum over k of (w[k] >> 8) * h[k]``, exact.
+   ``y = sat(rnd(s, 14), 14)``. The notch regressor is ``r = sum over k of (w[k] >> 16) * h[k]``, exact.
 
 4. Slicer, for each axis with the burst's N and A: ``k = (y >> log2(2A)) + N/2``, clamped to 0 to N-1, and the
    decision level ``D = (2k - N + 1) A``. For 32-QAM, if both axes land on an outer level (k = 0 or 5 on both),

@@ -128,7 +128,7 @@ Frame cycle  Work
 6 to 7       notch section 2 on ``x_a``, the delay line taking u at the end of 7
 4 to 12      DFE terms and feedback sum
 6 to 14      FFE filter reads (tap 0 last, at 14), products in 10 to 18 into two accumulators, and the
-             notch regressor ``r`` summed from the same reads, complete at 15
+             notch regressor ``r`` summed from the same reads a cycle later, complete at 16
 10 to 11     notch section 1 on ``x_b``
 12 to 13     notch section 2 on ``x_b``, the delay line taking u at the end of 13
 19           filter output y
@@ -152,11 +152,18 @@ as the first sample left it.
 
 The notch's error reaches ``c`` through the FFE, so its gradient step correlates the error with the notch
 state that fed each tap, weighted by that tap. Only the signs of that state are kept. Beside the delay line a
-line of 24 sign pairs ``h`` shifts with it, each taking the signs of ``v1`` from before the sample that enters
-``z``. A filter read of tap k has w[k] on the multiplier's first operand and reads ``h[k]`` at the same place
-of the line, so the product w[k] h[k] needs only a sign change and an add of the two parts of the tap. The four
-terms of a cycle are summed into ``r``, 22 bits a part, which restarts in cycle 1 and is complete at 15. The
-notch step reads the signs of e(n) and ``r`` at cycle 23. A step that correlates the error with the newest
+line of 24 sign pairs ``h`` shifts with it. A 2-bit holder in ``eq_notch`` takes the signs of ``v1`` at each
+write of ``v1`` (the ends of cycles 5 and 11), so when the line shifts at the ends of cycles 7 and 13 it holds
+the signs from before the sample that enters ``z``. The holder is cleared with ``v1`` at the start tag. A
+filter read of tap k has w[k] on the multiplier's first operand and reads ``h[k]`` at the same place of the
+line. The signs are registered beside the multiplier's operand register, and in the next cycle the top byte of
+each registered tap part (w[k] >> 16) takes a sign change and an add of the two parts. A place past the fill of
+the line adds nothing, because its read selects no place, as for ``z``. The four terms of a cycle are summed
+into ``r``, 14 bits a part, which restarts in cycle 1 and is complete at 16. The notch step reads the signs of
+e(n) and ``r`` at cycle 23. Only the sign of ``r`` is used. With the top byte of each tap the model's notch
+settles in every tracking case that settles with the full tap (main taps z[0] to z[20], interferers from -1.5
+to 1.5 rad), at half the adders. The regressor adds 90 flops a lane (48 for ``h``, 28 for ``r``, 2 for the
+holder and 12 beside the operand registers), and synthesis gives a lane 1,830 cells more. A step that correlates the error with the newest
 ``v1`` instead climbs the error for many interferer frequencies and main-tap positions, because the phase between
 ``v1`` and the error's gradient turns with the interferer's frequency and the delay to the main tap.
 

@@ -116,8 +116,8 @@ def test_notch_regressor():
     assert burst.h[0] == (-1, 1)
     burst.notch((0, 0))
     assert burst.h[:3] == [(1, -1), (-1, 1), (0, 0)]
-    burst.w[0] = (3 << 8, -5 << 8)
-    burst.w[1] = (-(2 << 8) - 1, 7 << 8)
+    burst.w[0] = (3 << 16, -5 << 16)
+    burst.w[1] = (-(2 << 16) - 1, (7 << 16) + 65535)
     burst.w[2] = (1 << 22, 1 << 22)
     burst.filter()
     assert burst.r == (3 * 1 + 5 * -1 + -3 * -1 - 7 * 1, 3 * -1 - 5 * 1 + -3 * 1 + 7 * -1)

@@ -11,7 +11,9 @@ module eq_cmul_array (
   input  logic [3:0][4:0]       round_bit,
   input  logic [3:0]            round_down,
   output logic [3:0][32:0]      p_i,
-  output logic [3:0][32:0]      p_q
+  output logic [3:0][32:0]      p_q,
+  output logic [3:0][15:0]      operand_a_i,
+  output logic [3:0][15:0]      operand_a_q
 );
 
   // Stage gates. Operands are read in frame cycles 0 to 14 only, so the operand stage is clocked in
@@ -71,6 +73,9 @@ module eq_cmul_array (
         down_next <= round_down[m];
       end
     end
+
+    assign operand_a_i[m] = ai;
+    assign operand_a_q[m] = aq;
 
     // rounding constant, below 2^19 for every step size
     logic [18:0]        bias_i;

@@ -31,6 +31,8 @@ module eq_ffe (
   output logic [3:0]            round_down,
   input  logic [3:0][32:0]      p_i,
   input  logic [3:0][32:0]      p_q,
+  input  logic [3:0][15:0]      operand_a_i,
+  input  logic [3:0][15:0]      operand_a_q,
 
   input  logic                  load_next,
   input  logic [1:0]            load_group_next,
@@ -174,8 +176,8 @@ module eq_ffe (
   logic [3:0][5:0]          write_tap;
   logic [3:0][47:0]         write_value;
   logic [3:0]               filter_ready;
-  logic [3:0][17:0]         sign_term_i;
-  logic [3:0][17:0]         sign_term_q;
+  logic [3:0][9:0]          sign_term_i;
+  logic [3:0][9:0]          sign_term_q;
   logic [3:0]               filter_read;
 
   for (genvar m = 0; m < 4; m++) begin : g_port
@@ -202,8 +204,11 @@ module eq_ffe (
     logic                   line_read;
     logic                   place_i_negative;
     logic                   place_q_negative;
-    logic signed [17:0]     tap_read_i;
-    logic signed [17:0]     tap_read_q;
+    logic                   read_held;
+    logic                   read_i_negative;
+    logic                   read_q_negative;
+    logic signed [9:0]      tap_read_i;
+    logic signed [9:0]      tap_read_q;
 
     // selects of the next cycle, registered so that the frame step decode stays off the operands
     always_comb begin
@@ -284,7 +289,7 @@ module eq_ffe (
       end
     end
 
-    // regressor term of a filter read, the tap times the signs of v1 at its place of the line
+    // signs at the place of a filter read, registered beside the multiplier's operands
     always_comb begin
       line_read = 1'b0;
       place_i_negative = 1'b0;
@@ -298,11 +303,24 @@ module eq_ffe (
       end
     end
 
-    assign filter_read[m] = line_read & |sel_a[A_TAP +: 6];
-    assign tap_read_i = 18'($signed(a_i[m]));
-    assign tap_read_q = 18'($signed(a_q[m]));
-    assign sign_term_i[m] = (place_i_negative ? -tap_read_i : tap_read_i) + (place_q_negative ? tap_read_q : -tap_read_q);
-    assign sign_term_q[m] = (place_q_negative ? -tap_read_i : tap_read_i) + (place_i_negative ? -tap_read_q : tap_read_q);
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        read_held <= 1'b0;
+        read_i_negative <= 1'b0;
+        read_q_negative <= 1'b0;
+      end else begin
+        read_held <= line_read & |sel_a[A_TAP +: 6];
+        read_i_negative <= place_i_negative;
+        read_q_negative <= place_q_negative;
+      end
+    end
+
+    // w >> 16 times the signs, from the registered operand, which holds w >> 8
+    assign filter_read[m] = read_held;
+    assign tap_read_i = 10'($signed(operand_a_i[m][15:8]));
+    assign tap_read_q = 10'($signed(operand_a_q[m][15:8]));
+    assign sign_term_i[m] = (read_i_negative ? -tap_read_i : tap_read_i) + (read_q_negative ? tap_read_q : -tap_read_q);
+    assign sign_term_q[m] = (read_q_negative ? -tap_read_i : tap_read_i) + (read_i_negative ? -tap_read_q : tap_read_q);
 
     assign round_en[m] = sel_update | sel_notch;
     assign round_bit[m] = sel_notch ? 5'd13 : 5'd3 + 5'(mu);
@@ -456,24 +474,25 @@ module eq_ffe (
     end
   end
 
-  // notch regressor r = sum of (w[k] >> 8) * sgn(v1) at place k, over the filter reads; it restarts in
-  // frame cycle 1, which has no filter read, and holds from cycle 15 into the next frame
+  // notch regressor r = sum of (w[k] >> 16) * sgn(v1) at place k, over the filter reads a cycle after
+  // each; it restarts in frame cycle 1, which follows no filter read, and holds from cycle 16 into the
+  // next frame
   logic                     regressor_first;
   logic                     regressor_clock;
-  logic signed [21:0]       regressor_i;
-  logic signed [21:0]       regressor_q;
-  logic signed [21:0]       regressor_sum_i;
-  logic signed [21:0]       regressor_sum_q;
+  logic signed [13:0]       regressor_i;
+  logic signed [13:0]       regressor_q;
+  logic signed [13:0]       regressor_sum_i;
+  logic signed [13:0]       regressor_sum_q;
 
   assign regressor_first = frame_step[1];
 
   always_comb begin
-    regressor_sum_i = regressor_first ? 22'sd0 : regressor_i;
-    regressor_sum_q = regressor_first ? 22'sd0 : regressor_q;
+    regressor_sum_i = regressor_first ? 14'sd0 : regressor_i;
+    regressor_sum_q = regressor_first ? 14'sd0 : regressor_q;
     for (int m = 0; m < 4; m++) begin
       if (filter_read[m]) begin
-        regressor_sum_i = regressor_sum_i + 22'($signed(sign_term_i[m]));
-        regressor_sum_q = regressor_sum_q + 22'($signed(sign_term_q[m]));
+        regressor_sum_i = regressor_sum_i + 14'($signed(sign_term_i[m]));
+        regressor_sum_q = regressor_sum_q + 14'($signed(sign_term_q[m]));
       end
     end
   end
@@ -495,8 +514,8 @@ module eq_ffe (
     end
   end
 
-  assign regressor_i_negative = regressor_i[21];
-  assign regressor_q_negative = regressor_q[21];
+  assign regressor_i_negative = regressor_i[13];
+  assign regressor_q_negative = regressor_q[13];
 
   // write-back values of one group, sat(rnd(w, 8), 16); the group select is a copy of the
   // store's, kept here so that its fan-out stays in the tap bank

@@ -77,6 +77,8 @@ module eq_lane (
   logic [3:0]           round_down;
   logic [3:0][32:0]     p_i;
   logic [3:0][32:0]     p_q;
+  logic [3:0][15:0]     operand_a_i;
+  logic [3:0][15:0]     operand_a_q;
 
   // store
   logic                 load_request;
@@ -220,6 +222,8 @@ module eq_lane (
     .round_down    (round_down),
     .p_i           (p_i),
     .p_q           (p_q),
+    .operand_a_i   (operand_a_i),
+    .operand_a_q   (operand_a_q),
     .load_next       (load_next),
     .load_group_next (load_group_next),
     .load_data     (load_data),
@@ -246,7 +250,9 @@ module eq_lane (
     .round_bit  (round_bit),
     .round_down (round_down),
     .p_i        (p_i),
-    .p_q        (p_q)
+    .p_q        (p_q),
+    .operand_a_i (operand_a_i),
+    .operand_a_q (operand_a_q)
   );
 
   eq_dfe_slicer u_dfe (
