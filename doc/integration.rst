@@ -271,9 +271,8 @@ Ports                           Budget outside the block                   Minim
 =============================== ========================================== ==============================
 
 With a minimum of 0 on every port, hold at the boundary assumes that the chip's registers at the other end see
-their clock at the block's mean arrival. The register port follows the four-phase handshake of the *Interface
-and register specification*, section "Register port". An access takes about 6 ``reg_clk`` cycles, and up to
-about 20 ``clk`` cycles more behind burst traffic in the store.
+their clock at the block's mean arrival. The register port's four-phase handshake and the time an access takes
+are given in the *Interface and register specification*, section "Handshake".
 
 Resets
 ------

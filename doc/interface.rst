@@ -255,8 +255,8 @@ Burst ends with ``tag_end``                      Write-back, then ERRSUM, SYMCNT
 Next burst uses the same SID                     The write-back always finishes before the next load, so the new
                                                  burst starts from the taps just written.
 ``tag_start`` less than 30 edges after the       Protocol error: the start tag is ignored, with every sample up to
-previous ``tag_end``, or after a start tag that  the next start tag. The previous burst's write-back is unaffected.
-abandoned a burst
+previous burst's ``tag_end``, or after a start   the next start tag. The previous burst's write-back is unaffected.
+tag that abandoned a burst
 ``tag_start`` while a burst is active            Protocol error: the active burst is abandoned with no write-back,
 (a start without an end)                         and its statistics and the notch's saved value are not updated.
                                                  A symbol whose completing sample came earlier is still output.
@@ -267,7 +267,8 @@ Sample while no burst is active                  Ignored.
 Sample less than 15 edges after the previous     Protocol error: the sample is dropped and gives no output, and the
 sample of the burst, or completing sample less   next sample is again a first sample. Spacing counts from the last
 than 30 edges after the previous completing      sample that was not dropped, the start tag's sample included.
-sample                                           The dropped sample's tags are ignored.
+sample                                           The dropped sample's tags are ignored. A sample with
+                                                 ``tag_start`` is never dropped for its spacing.
 Register write into the stored set of the        The write goes into the store at once and is acknowledged. The
 lane's active SID, after the load                burst's write-back is then skipped, so the set keeps its stored
                                                  values with the register writes applied. A write that lands after
@@ -283,8 +284,9 @@ Each protocol error adds one to the lane's error count in STATUS.
 Whether a register write to a set lands before or after the load or the write-back of that set is free when the
 write's request is raised within 100 edges of the burst's ``tag_start`` or ``tag_end``. In the same windows a read
 of that set, or of the lane's register page, may return the value from before or after the boundary, and a
-write to STEP, NOTCH or GUARD may take effect at that start tag or at the lane's next one. Outside those windows
-the outcome is as stated.
+write to STEP, NOTCH or GUARD may take effect at that start tag or at the lane's next one. A read of STATUS within
+100 edges of a protocol error may return the error count from before or after it. Outside those windows the
+outcome is as stated.
 
 Register port
 -------------
@@ -299,8 +301,9 @@ access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The CMAC the
 the order the CMAC issues them, one at a time. ``reg_rdata`` holds the data of the last read, and is 0 after a
 write and from ``reg_rst_n`` until the next read.
 
-An access takes about 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` and, behind burst traffic in the
-store, up to about 20 ``clk`` cycles more.
+An access takes at most 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and at most 10 behind burst traffic
+in the store. A request raised less than 3 cycles after the previous ``reg_ack`` rose can take up to 2 cycles
+longer, since the port first waits for the main domain to finish the previous access.
 
 Address map
 ~~~~~~~~~~~
@@ -330,11 +333,12 @@ Offset Name      Access Reset         Fields
 others           R      0             Read 0, writes ignored.
 ====== ========= ====== ============= ========================================================================
 
-Lane state that the register port can see changes only at burst boundaries, so that every run can be predicted.
-STEP and GUARD writes take effect at the lane's next start tag, and reads return the value last written. A NOTCH write is
-held until the lane's next start tag, which loads ``c`` from it. A start tag with no NOTCH write since the last
-one loads ``c`` from the saved value, so that the notch goes on from where the last burst left it. The saved
-value and the NOTCH read change only at the end of a burst that ends with ``tag_end``.
+Apart from the error count, lane state that the register port can see changes only at burst boundaries, so that
+every run can be predicted. STEP and GUARD writes take effect at the lane's next start tag, and reads return the
+value last written. A NOTCH write is held until the lane's next start tag, which loads ``c`` from it. A start tag
+with no NOTCH write since the last one loads ``c`` from the saved value, so that the notch goes on from where the
+last burst left it. The saved value and the NOTCH read change only at the end of a burst that ends with
+``tag_end``.
 
 Resets
 ------
@@ -356,7 +360,8 @@ A sample with ``tag_start`` sampled at R + 3 or earlier is ignored, with its bur
 A main-domain reset clears the lane state, the registers of the register page (to their reset values) and any
 burst in progress, which gets no ``sym_end``. The stored sets keep their contents, apart from a cut write-back as
 stated above. A register access that the main domain completed before the reset may still be acknowledged. One
-that it had not completed is performed after the release, since the request is still held.
+that it had not completed is performed after the release, since the request is still held. For the 100-edge
+windows under Burst outcomes it counts as raised at R.
 
 ``reg_rst_n``
 ~~~~~~~~~~~~~
@@ -365,7 +370,8 @@ that it had not completed is performed after the release, since the request is s
 high. While it is low ``reg_ack`` is low and requests are ignored. An access that the main domain had begun
 completes without an acknowledge (a write is performed). After the release the port accepts a request only once
 the main domain has finished that access, so a request raised in the first cycle after the release waits and is
-then performed and acknowledged normally. The main domain and the stored sets are not affected.
+then performed and acknowledged normally. A request still high at the release is taken as a new one, so a write
+that the reset cut may be performed twice. The main domain and the stored sets are not affected.
 
 Test
 ----
