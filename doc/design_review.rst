@@ -7,7 +7,8 @@ R1 to R10 came from the review of the plan, R11 to R15 from the review of the re
 design that followed, R16 to R19 from the review of the guard revision as changed after the freeze, and R20 to R25 from the review of the hangover revision's plan, its cases, timing and spares. That review came
 after a first run of the hangover ECO stage, and none of its findings changed the stage. R26 to R30 came from
 the review of the power plan of release 2.0 (section "Power"), before its RTL changed. R31 to R34 came from the
-review of the notch regressor (section "Adaptation loop"), after its RTL was written and before its layout. Each fix is in the *Block specification* or the *Interface and register specification*.
+review of the notch regressor (section "Adaptation loop"), after its RTL was written and before its layout, and
+R35 to R37 from a second review after the regressor moved to the registered operands and the top byte of each tap. Each fix is in the *Block specification* or the *Interface and register specification*.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +274,30 @@ review of the notch regressor (section "Adaptation loop"), after its RTL was wri
      - The RTL is frozen again with the outline kept, the guard patch is applied to the new RTL, both ECOs are
        made again on the new base layout, and the three revisions are signed off again.
      - the run record of the notch and store repair
+   * - R35
+     - Truncating each tap to its top byte (w >> 16) lost the notch for main taps turned in phase. With a main
+       tap of 1.0 turned by 42 degrees at z[0] and an interferer at 1.0 rad, ``c`` settled within 3,000
+       symbols with w >> 8 and never with w >> 16, ending at abs(c) 0.54 and -2.81 rad after 30,000. Such a
+       tap puts only a few units into one part of ``r``, and the small taps, which truncate to -1 or 0, then
+       decide that part's sign.
+     - medium
+     - The byte is rounded, rnd(w[k], 16), in the specification, the model and the RTL.
+     - the model's test of a main tap turned by 42 degrees, which fails with the truncated byte
+   * - R36
+     - ``c`` is not held inside the notch's stable region. With a main tap of 1.0 turned by 30 degrees at z[10]
+       and an interferer at 0 rad, the model's ``c`` ends at abs(c) 1.36, ``v1.q`` saturates and the mean
+       magnitude code is 8.8 against 3.7 with the notch frozen. The earlier form of the regressor does the same.
+     - high for the bursts that meet it
+     - None in this release. The repair's cases have a real main tap. A bound on abs(c) and a regressor that
+       keeps the phase of w[k] h[k] need a study in the model first, and the limit is stated in the plan.
+     - open
+   * - R37
+     - Near a main-tap phase of 45 degrees one part of w[k] h[k] is near zero, so its sign is noise, and the
+       notch settled in 1 of 169 cases (main taps z[0] to z[20], interferers -1.5 to 1.5 rad), against 0 with
+       the earlier form.
+     - high for the bursts that meet it
+     - None in this release, as for R36.
+     - open
 
 The loop, the store's work in a one-symbol gap, the SRAM figures, the store layout, the address split, the pin
 counts, the macro orientation and the scan plan at two and three lanes were worked through and needed no change.
@@ -288,4 +313,5 @@ pipelined RTL at two lanes, in both simulators, and the guard run passes on the 
 layout, its clock tree and its static IR run (*Closure and the first sign-off run* record) cover R6 to R9, and
 the guard revision's ECO run (*Guard revision* record) covers R10 and R15 to R19. The hangover revision's ECO
 run (*Hangover metal-only change* record) covers R20 to R25. The clock gating runs of release 2.0 (*Clock gating of release 2.0* record) cover R26
-to R30, and the notch and store repair (*Notch gradient and write race* record) covers R31 to R34.
+to R30, and the notch and store repair (*Notch gradient and write race* record) covers R31 to R35. R36 and R37 are
+open.

@@ -164,7 +164,7 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
    The pole radius is 15/16. With ``c`` = 0 the notch passes its input unchanged.
 
 3. Filter. ``s = sum over k of (w[k] >> 8) * z[k] + sum over j of (b[j] >> 8) * d[j]``, exact, and
-   ``y = sat(rnd(s, 14), 14)``. The notch regressor is ``r = sum over k of (w[k] >> 16) * h[k]``, exact.
+   ``y = sat(rnd(s, 14), 14)``. The notch regressor is ``r = sum over k of rnd(w[k], 16) * h[k]``, exact.
 
 4. Slicer, for each axis with the burst's N and A: ``k = (y >> log2(2A)) + N/2``, clamped to 0 to N-1, and the
    decision level ``D = (2k - N + 1) A``. For 32-QAM, if both axes land on an outer level (k = 0 or 5 on both),

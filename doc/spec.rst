@@ -156,13 +156,18 @@ line of 24 sign pairs ``h`` shifts with it. A 2-bit holder in ``eq_notch`` takes
 write of ``v1`` (the ends of cycles 5 and 11), so when the line shifts at the ends of cycles 7 and 13 it holds
 the signs from before the sample that enters ``z``. The holder is cleared with ``v1`` at the start tag. A
 filter read of tap k has w[k] on the multiplier's first operand and reads ``h[k]`` at the same place of the
-line. The signs are registered beside the multiplier's operand register, and in the next cycle the top byte of
-each registered tap part (w[k] >> 16) takes a sign change and an add of the two parts. A place past the fill of
+line. The signs are registered beside the multiplier's operand register, and in the next cycle each registered
+tap part, rounded to its top byte (rnd(w[k], 16), the top byte plus the bit below it), takes a sign change and
+an add of the two parts. A place past the fill of
 the line adds nothing, because its read selects no place, as for ``z``. The four terms of a cycle are summed
 into ``r``, 14 bits a part, which restarts in cycle 1 and is complete at 16. The notch step reads the signs of
-e(n) and ``r`` at cycle 23. Only the sign of ``r`` is used. With the top byte of each tap the model's notch
-settles in every tracking case that settles with the full tap (main taps z[0] to z[20], interferers from -1.5
-to 1.5 rad), at half the adders. The regressor adds 90 flops a lane (48 for ``h``, 28 for ``r``, 2 for the
+e(n) and ``r`` at cycle 23. Only the sign of ``r`` is used, and the rounded top byte takes half the adders of
+the full tap. The byte is rounded, not truncated, because a main tap turned in phase puts little into one part of
+``r``, and truncated small taps (-1 or 0) would then decide that part's sign. The model's test with a main tap
+turned by 42 degrees settles with the rounded byte and never with the truncated one. Two limits of the sign-sign
+step remain, with the full tap as well. With a main tap turned by about 45 degrees one part of w[k] h[k] is near
+zero and the notch may not settle, and with a turned main tap and an interferer near 0 rad ``c`` can grow past
+16/15, where the poles leave the unit circle (design review R36 and R37). The regressor adds 90 flops a lane (48 for ``h``, 28 for ``r``, 2 for the
 holder and 12 beside the operand registers), and synthesis gives a lane 1,830 cells more. A step that correlates the error with the newest
 ``v1`` instead climbs the error for many interferer frequencies and main-tap positions, because the phase between
 ``v1`` and the error's gradient turns with the interferer's frequency and the delay to the main tap.

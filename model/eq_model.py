@@ -173,7 +173,7 @@ class Burst:
         regressor = (0, 0)
         for k in range(FFE_TAPS):
             total = cadd(total, cmul(cshift(self.w[k], 8), self.z[k]))
-            regressor = cadd(regressor, cmul(cshift(self.w[k], 16), self.h[k]))
+            regressor = cadd(regressor, cmul(crnd(self.w[k], 16), self.h[k]))
         self.r = regressor
         for j in range(DFE_TAPS):
             total = cadd(total, cmul(cshift(self.b[j], 8), self.d[j]))

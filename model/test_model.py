@@ -117,10 +117,14 @@ def test_notch_regressor():
     burst.notch((0, 0))
     assert burst.h[:3] == [(1, -1), (-1, 1), (0, 0)]
     burst.w[0] = (3 << 16, -5 << 16)
-    burst.w[1] = (-(2 << 16) - 1, (7 << 16) + 65535)
+    burst.w[1] = (-(3 << 16) + (1 << 15) - 1, (7 << 16) + (1 << 15) - 1)
     burst.w[2] = (1 << 22, 1 << 22)
     burst.filter()
     assert burst.r == (3 * 1 + 5 * -1 + -3 * -1 - 7 * 1, 3 * -1 - 5 * 1 + -3 * 1 + 7 * -1)
+    burst.w[0] = ((1 << 23) - 1, -(1 << 23))
+    burst.w[1] = (-(1 << 23), (1 << 23) - 1)
+    burst.filter()
+    assert burst.r == (0, -512)
 
 
 def test_writeback_rounding():
@@ -135,6 +139,31 @@ def test_writeback_rounding():
     assert taps[2] == (2, -32768)
     assert taps[29] == (28672, 32767)
 
+
+
+# A main tap turned by 42 degrees puts little of itself into one part of r, so that part's sign must come from
+# the top byte rounded, not truncated: with w >> 16 this case never settles
+def test_notch_settles_turned_main_tap():
+    import cmath
+    import math
+    rng = random.Random(1)
+    turn = cmath.exp(1j * math.radians(42))
+    taps = [(0, 0)] * 32
+    taps[0] = (round(16384 * turn.real), round(16384 * turn.imag))
+    burst = Burst(taps, 0, (0, 0), 0x4CC)
+    position = 0
+    settled = 0
+    for n in range(6000):
+        sent = complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) / turn
+        samples = []
+        for _ in range(2):
+            value = sent + 1200 * cmath.exp(1j * position) + complex(rng.gauss(0, 30), rng.gauss(0, 30))
+            samples.append((min(max(round(value.real), -2048), 2047), min(max(round(value.imag), -2048), 2047)))
+            position += 1
+        burst.symbol(*samples)
+        c = complex(*burst.c) / 16384
+        settled += n >= 4000 and abs(cmath.phase(c) - 1.0) < 0.08 and 0.9 <= abs(c) < 16 / 15
+    assert settled >= 1900
 
 def write_set(block, edge, lane, sid, taps):
     for tap, value in enumerate(taps):

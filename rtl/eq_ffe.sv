@@ -207,8 +207,6 @@ module eq_ffe (
     logic                   read_held;
     logic                   read_i_negative;
     logic                   read_q_negative;
-    logic signed [9:0]      tap_read_i;
-    logic signed [9:0]      tap_read_q;
 
     // selects of the next cycle, registered so that the frame step decode stays off the operands
     always_comb begin
@@ -315,12 +313,16 @@ module eq_ffe (
       end
     end
 
-    // w >> 16 times the signs, from the registered operand, which holds w >> 8
+    // rnd(w, 16) times the signs, from the registered operand, which holds w >> 8. With t the top byte
+    // and b the bit below it, -(t + b) = ~t + (1 - b), so each signed part is the byte, inverted where
+    // negated, and one bit
     assign filter_read[m] = read_held;
-    assign tap_read_i = 10'($signed(operand_a_i[m][15:8]));
-    assign tap_read_q = 10'($signed(operand_a_q[m][15:8]));
-    assign sign_term_i[m] = (read_i_negative ? -tap_read_i : tap_read_i) + (read_q_negative ? tap_read_q : -tap_read_q);
-    assign sign_term_q[m] = (read_q_negative ? -tap_read_i : tap_read_i) + (read_i_negative ? -tap_read_q : tap_read_q);
+    assign sign_term_i[m] = 10'($signed(operand_a_i[m][15:8] ^ {8{read_i_negative}}))
+                          + 10'($signed(operand_a_q[m][15:8] ^ {8{~read_q_negative}}))
+                          + 10'(operand_a_i[m][7] != read_i_negative) + 10'(operand_a_q[m][7] == read_q_negative);
+    assign sign_term_q[m] = 10'($signed(operand_a_i[m][15:8] ^ {8{read_q_negative}}))
+                          + 10'($signed(operand_a_q[m][15:8] ^ {8{read_i_negative}}))
+                          + 10'(operand_a_i[m][7] != read_q_negative) + 10'(operand_a_q[m][7] != read_i_negative);
 
     assign round_en[m] = sel_update | sel_notch;
     assign round_bit[m] = sel_notch ? 5'd13 : 5'd3 + 5'(mu);
@@ -474,7 +476,7 @@ module eq_ffe (
     end
   end
 
-  // notch regressor r = sum of (w[k] >> 16) * sgn(v1) at place k, over the filter reads a cycle after
+  // notch regressor r = sum of rnd(w[k], 16) * sgn(v1) at place k, over the filter reads a cycle after
   // each; it restarts in frame cycle 1, which follows no filter read, and holds from cycle 16 into the
   // next frame
   logic                     regressor_first;
