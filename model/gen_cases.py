@@ -802,6 +802,12 @@ TRACK_PLANS = {
     "notch_track_far": [(8, 0.8), (0, 1.2)],
 }
 
+# After the tracking bursts the far run adapts the notch on a set with large taps under every multiplier, so
+# that each multiplier's share of r decides the steps: the main tap of 1.0 at z[10] and 0.4 turned taps at
+# these places and turns (in cycles)
+SPREAD_TAPS = {3: 0.1, 8: 0.35, 15: 0.6, 20: 0.85}
+SPREAD_SYMBOLS = 80
+
 
 def track_data(rng, frequency, bursts):
     data = []
@@ -831,6 +837,8 @@ def track_outcome(taps, c, step, data):
 def run_notch_track(name="notch_track", seed=12):
     plans = TRACK_PLANS[name]
     length = TRACK_BURSTS * (TRACK_SYMBOLS * SYMBOL_SPACING + 200) + 4000
+    if name == "notch_track_far":
+        length += 6000
     titles = ", ".join(f"main tap z[{main}] at {frequency} rad" for main, frequency in plans)
     case = Case(name, seed, length, f"notch tracking a CW interferer, {titles}")
     rng = case.rng
@@ -866,6 +874,21 @@ def run_notch_track(name="notch_track", seed=12):
         edge = ends[lane] + WINDOW + 1
         for offset in (NOTCH, ERRSUM, SYMCNT):
             edge = case.read(page_address(lane, offset), edge)
+    if name != "notch_track_far":
+        return case
+
+    spread = [(0, 0)] * 32
+    spread[10] = (UNITY, 0)
+    for place, turn in SPREAD_TAPS.items():
+        spread[place] = rotation(turn, 0.4 * UNITY)
+    edge = case.port
+    for lane in starts:
+        edge = case.write_set(lane, sid + 1, spread, edge)
+    edge = case.port + WINDOW
+    for lane, (_, frequency) in enumerate(plans):
+        samples = track_data(rng, frequency, 1)[0][:2 * SPREAD_SYMBOLS]
+        end = case.burst(lane, edge + 7 * lane, sid + 1, 0, SPREAD_SYMBOLS, data=samples)
+        case.read(page_address(lane, NOTCH), end + WINDOW + 1)
     return case
 
 
