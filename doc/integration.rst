@@ -12,7 +12,8 @@ runs of its three revisions (*Release 2.0* run record), unless a section names a
 the clocks of the registers that hold on most cycles, which takes the workload power from 100.43 to 78.67 mW
 (*Clock gating of release 2.0* run record). Its outline, pins, pin order, supply grid and feed points are those
 of release 1.3. On the base layout the worst setup slack is +0.280 ns, the worst hold slack +0.023 ns and the
-static drop 0.165% on VDD. The guard and hangover revisions read a worst setup slack of +0.252 and +0.251 ns, a worst
+static drop 0.165% on VDD. Release 2.1 (*Notch gradient and write race* run record) reads +0.229 ns setup,
++0.043 ns hold, 81.95 mW (82.09 mW guard and hangover) and the static drops in section "Supply". The guard and hangover revisions read a worst setup slack of +0.252 and +0.251 ns, a worst
 hold slack of +0.023 ns and a workload power of 78.82 mW. Sections that name release 1.1 or 1.3
 give figures of those layouts, which release 2.0 has not measured again.
 
@@ -169,8 +170,8 @@ VDD straps, center               x = 66.28 + 75.6k um, k = 0 to 22
 VSS straps, center               x = 28.48 + 75.6k um, k = 0 to 22
 feed points assumed              y = 57.34 + 100k um on the VDD straps and the ten eastern VSS straps, and
                                  y = 56.93 + 100k um on the 13 western VSS straps, k = 0 to 22, 529 a net
-static drop, VDD                 3.26 mV (0.272%), worst at (965.52, 1,115.61) um
-static drop, VSS                 1.61 mV (0.134%), worst at (965.52, 1,118.49) um
+static drop, VDD                 1.45 mV (0.121%), worst at (936.00, 1,130.22) um
+static drop, VSS                 1.29 mV (0.107%), worst at (495.24, 1,451.90) um
 ================================ ==============================================================================
 
 The guard revision's drops and worst points are the same. The sign-off run takes each feed point as an ideal

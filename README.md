@@ -4,64 +4,68 @@ yarraman-eq is the upstream burst equalizer of a DOCSIS 2.0 headend receiver in 
 lane equalizes one A-TDMA channel (QPSK to 64-QAM, 0.16 to 5.12 Msym/s) with an adaptive ingress notch, a 24-tap
 T/2 feedforward equalizer and an 8-tap decision feedback equalizer, all adapted by LMS within one 30-cycle symbol,
 and keeps the converged taps of 64 SIDs in four 256x64 SRAMs. A register port on its own clock gives the CMAC the
-stored sets and the lane registers. The block is built with LANES = 2 (eight SRAMs, about 107,000 cells), in
+stored sets and the lane registers. The block is built with LANES = 2 (eight SRAMs, about 110,000 cells), in
 three revisions: the base revision; the guard revision, which adds an impulse-noise guard by a functional ECO
 on the base revision's routed database; and the hangover revision, which extends the guard to the symbol after
 a guarded one by a change in metal alone, made with the guard revision's spare cells.
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed base layout of release 2.0, commit bd016f0 (runs/029, runs/030): the SRAM column on
+The picture is the routed base layout of release 2.1, commit 45aec7e (runs/032): the SRAM column on
 the east, each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the
 column, the west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Release 2.0 (commit bd016f0) is the power recovery of release 1.3: 70 more clock gates bring the workload power
-from 100.43 to 78.67 mW against the budget of 85.0 mW, with every other target held. Release 2.0 is **signed off** in all three revisions
-(runs/030). The clean-checkout run of `make signoff` on commit bd016f0 passed the project's own checks for all
-three and ended in SIGNOFF PASS for the base and guard revisions. The hangover revision's run failed on one net's
-fanout, which its metal-only stage now splits with a spare buffer, and the hangover revision rebuilt in the same
-checkout from commit 61e5eed passed its checks and sign-off. The release runs of the three configurations then
-passed on that build with the committed views under `rebuilt` and the recorded figures. The figures below come
-from those runs, on commit bd016f0 for the base and guard revisions and 61e5eed for the hangover revision, unless a
-row names another run. A clean checkout of commit 61bd3f5, which adds the power group to CI's layout groups and
-the density check to `make signoff`, was then rebuilt into an empty build folder by `make signoff` in one build, recording
-first and then with the release bars. It wrote the recorded figures again byte for byte, and its release runs
-passed on all three configurations (runs/031). Release 1.3 (commit 8d31656) stays
-buildable from that commit and was signed off in all three revisions (runs/027), as were releases 1.0 (commit
-2385b53), 1.1 (commit 3a30fa1) and 1.2 (commit a6a6c69) before it (runs/015, runs/023, runs/024). Figures are the
-base revision's unless a row names another revision. The block is one level, so its flat timing is sign-off's
-own.
+Release 2.1 (commit 45aec7e) repairs two defects of function that the three revisions share: the notch's
+gradient step, which climbed the error for many interferers and main-tap positions, and a register write that
+the store lost when its access started at the edge of the write-back request. Both were mended in the
+interface specification and the model first and then in the RTL, and the three revisions were laid out again
+on the frozen outline, pins and grid (runs/032). Release 2.1 is **signed off** in all three revisions:
+
+```
+SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
+```
+
+These are the `--release` runs. A clean
+checkout was built into an empty build folder by `make signoff`, recording first and then with the release bars
+on the same build. Every project check passed, and the figures below come from those runs unless a row names
+another run. Figures are the base revision's unless a row names another revision. The block is one level, so its
+flat timing is sign-off's own. Release 2.0 (commit c619ae5, runs/030, runs/031) and the releases before it stay
+buildable from their commits and were signed off there.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Workload power, typical corner | at most 85.0 mW (release 2.0) | 78.67 mW (release 1.3: 100.43 mW); guard 78.82 mW, hangover 78.82 mW | runs/030, sign-off | bd016f0 |
-| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.280 ns over both modes; +0.177 ns with the fill as grounded metal | runs/030, sign-off and `make fill-timing` | bd016f0 |
-| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.023 ns over every corner and mode, +0.029 ns with the fill | runs/030, sign-off | bd016f0 |
-| Register-port clock, scan shift | 50 MHz each | met in both modes | runs/030, sign-off | bd016f0 |
-| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups; port-register skew 0.117 ns at most | runs/030, sign-off | bd016f0 |
-| Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/030, sign-off | bd016f0 |
-| Static IR drop | 3% a rail | 0.165% on the worse rail (VDD), from the chip's crossings | runs/030, sign-off | bd016f0 |
-| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/030, sign-off | bd016f0 |
-| Metal density | the kit's density rules | every rule met but TM2.c (TopMetal2 is left to the chip) on all three revisions; Metal1 47.15%, Metal5 46.68%, TopMetal1 35.84% | runs/031, `make density` | 61bd3f5 |
-| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route still overflows by 84 tracks (110 in release 1.3), open** | runs/029 | bd016f0 |
-| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), unchanged; 61.70% of the gated netlist | runs/006, runs/029, sign-off goal | bd016f0 |
-| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; pin order file unchanged; TopMetal2 free | `make check-floorplan`, runs/030 | bd016f0 |
-| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | skew 0.220 ns slow by the clock check (0.304 ns by sign-off), widest fanout 8, 25 such leaves; 160 clock gates, 11,376 flops on gated leaves | `make check-clock`, runs/030 | bd016f0 |
-| Size | about 105,000 instances | 106,102 cells in the synthesized netlist (LANES = 2), cell area 1.95 mm2, and 1,060 spare cells (1.0%) | runs/030, sign-off | bd016f0 |
+| Notch tracking a CW interferer | ends within about 0.1 rad, abs(c) below 1, mean error code below the frozen notch's, main taps z[0], z[2], z[8] | model: within 0.02 rad, abs(c) 0.91 to 0.93, mean code 0.52 to 0.77 against 1.15 to 1.35 frozen; `notch_track` and `notch_track_far` pass in the bench | runs/032 | 45aec7e |
+| Register write against the write-back | the written tap reads back as written | 78 writes swept through the write-back request after 3-symbol and one-sample bursts read back as written (8 were lost on release 2.0) | runs/032, `store_race` | 45aec7e |
+| Workload power, typical corner | at most 85.0 mW (release 2.0) | 81.95 mW (release 2.0: 78.67 mW); guard 82.08 mW, hangover 82.09 mW | runs/032, sign-off | 45aec7e |
+| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.229 ns over both modes; +0.143 ns with the fill as grounded metal | runs/032, sign-off and `make fill-timing` | 45aec7e |
+| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.043 ns over every corner and mode, +0.050 ns with the fill | runs/032, sign-off | 45aec7e |
+| Register-port clock, scan shift | 50 MHz each | met in both modes | runs/032, sign-off | 45aec7e |
+| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups; port-register skew 0.084 ns at most | runs/032, sign-off | 45aec7e |
+| Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/032, sign-off | 45aec7e |
+| Static IR drop | 3% a rail | 0.121% on the worse rail (VDD), from the chip's crossings | runs/032, sign-off | 45aec7e |
+| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/032, sign-off | 45aec7e |
+| Metal density | the kit's density rules | every rule met but TM2.c (TopMetal2 is left to the chip) on all three revisions; Metal1 46.80%, Metal5 45.79%, TopMetal1 35.71% | runs/032, `make density` | 45aec7e |
+| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route overflows by 432 tracks (84 in release 2.0), open** | runs/032 | 45aec7e |
+| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), unchanged; 62.77% of the repaired netlist | runs/006, runs/032, sign-off goal | 45aec7e |
+| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; pin order file unchanged; TopMetal2 free | `make check-floorplan`, runs/032 | 45aec7e |
+| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | skew 0.182 ns slow by the clock check (0.222 ns by sign-off), widest fanout 8, 36 such leaves; 162 clock gates | `make check-clock`, runs/032 | 45aec7e |
+| Size | about 105,000 instances | 109,618 cells in the synthesized netlist (LANES = 2), cell area 2.00 mm2, with 1,060 spare cells | runs/032, sign-off | 45aec7e |
 | Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001 | 6448322 |
-| Adaptation loop | 30 cycles | next error at frame cycle 21, output at E + 32 | bench, all runs | bd016f0 |
-| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/030, sign-off | bd016f0 |
-| Symbol interval in a burst | at most 30 cycles | 30 | runs/030, sign-off | bd016f0 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.69% and 99.71%; 27 of 30 and 18 of 20 | runs/030, sign-off | bd016f0 |
-| Scan | full scan, chains per lane, no chain across clocks | 9 chains, 13,340 flops with the spares, all shift | `make scan-shift`, runs/030 | bd016f0 |
-| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset; the gated units proved equal to release 1.3's RTL | `make equiv`, `make netlist-4state`, `make gating-proof` | bd016f0 |
-| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 92 added, 1 (and 1 resized) moved by sign-off's count; frozen check passes; 16 new flops on ungated leaves that drive flops alone | runs/030, sign-off | bd016f0 |
-| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.252 ns (+0.160 ns with fill), hold +0.023 ns (+0.029 ns with fill); proved; 9 bench runs pass | runs/030, sign-off | bd016f0 |
-| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, all revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/030 | bd016f0 |
-| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; one spare buffer a lane splits `frame_step[23]`'s fanout; 62 nets rerouted; frozen check of the base layers passes | runs/030, sign-off frozen check | 18bbc54 |
-| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.251 ns (+0.160 ns with fill), hold +0.023 ns (+0.029 ns with fill); proved; 17 bench runs pass, and each of its nine own runs fails on the guard revision | runs/030 | bd016f0 |
+| Adaptation loop | 30 cycles | next error at frame cycle 21, notch regressor complete at 16, output at E + 32 | bench, all runs | 45aec7e |
+| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/032, sign-off | 45aec7e |
+| Symbol interval in a burst | at most 30 cycles | 30 | runs/032, sign-off | 45aec7e |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.70% and 99.71%; 27 of 30 and 18 of 20 | runs/032, sign-off | 45aec7e |
+| Scan | full scan, chains per lane, no chain across clocks | 9 chains, 13,536 flops with the spares, all shift | `make scan-shift`, runs/032 | 45aec7e |
+| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset; release 2.0's gated units proved equal to release 1.3's RTL | `make equiv`, `make netlist-4state`, `make gating-proof` | 45aec7e |
+| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 93 added, 0 moved by sign-off's count; frozen check passes | runs/032, sign-off | 45aec7e |
+| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.229 ns (+0.143 ns with fill), hold +0.043 ns (+0.050 ns with fill); proved; 12 bench runs pass | runs/032, sign-off | 45aec7e |
+| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, all revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/032 | 45aec7e |
+| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 43 nets rerouted; frozen check of the base layers passes | runs/032, sign-off frozen check | 45aec7e |
+| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.229 ns (+0.144 ns with fill), hold +0.043 ns (+0.050 ns with fill); proved; 20 bench runs pass, and each of its nine own runs fails on the guard revision | runs/032 | 45aec7e |
 
 ## Release 1.0
 
@@ -224,8 +228,8 @@ Open:
 
 - Global-route overflow. The last global route before detailed routing, which gives the router its guides,
   overflows by 165 tracks on release 1.0, down from 344 (runs/013), by 110 on the release 1.1 layout and by 84 on
-  release 2.0. Most of it lies in lane 0's logic below the top of the
-  DFE channel's mouth, one or two tracks over a gcell. Detailed routing ends with no fault. It stands in
+  release 2.0, and by 432 on release 2.1, where the route stage's repair on global routes resized 8,146 cells
+  for 141 ends just short of its margin (runs/032). Most of it lies at the tops of the DFE channel mouths. Detailed routing ends with no fault. It stands in
   `signoff/pending` under `global-route-overflow`, a key of the project's own.
 - Hangover case runs in sign-off. Each event that a hangover meets has a run of its own, and each fails on the
   guard revision by itself (runs/025). Sign-off's bench takes twelve runs at most, so it runs three of the
@@ -252,6 +256,12 @@ Open:
   (bursts at the shortest gap with the modulation changed on each, early samples at every offset, `rst_n` at
   every edge of a tap load, and taps loaded at full scale) caught none of the five, so no run was added. This
   is an argument from the RTL, not a proof. The bars are met (27 of 30, 18 of 20).
+- Notch limits. With a main tap turned in phase by about 45 degrees the notch may not settle, and with a turned
+  main tap and an interferer near 0 rad `c` can grow past 16/15 (design review R36, R37). The repair's cases have a
+  real main tap, and no fix was made in this release.
+- Hangover sign-off bench. Sign-off takes twelve runs at most, so the hangover configuration leaves out
+  `notch_track`, `notch_track_far` and `store_race`, which `make hangover-bench` runs. Its mutant draw therefore
+  keeps one survivor in the regressor's sign select that `notch_track_far` catches in the base configuration.
 - Hold slack. Gating moved the worst hold slack from +0.053 to +0.023 ns at the fast corner, which meets the
   target with less in hand.
 - The guard ECO adds 45 cells a lane, so it fits the 150-cell bound at two lanes but would not at four.
@@ -307,7 +317,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make report-clocks`, `make guard-report-clocks` | each clock's arrival at the registers and at the SRAMs at the slow, typical and fast corners, as the table of the integration notes |
 | `make scan-shift`, `make netlist-4state`, `make equiv` | shift through every chain, the four-state run of the routed netlist, and its proof against the RTL |
 | `make report-exceptions` | the endpoints that each exception of the constraints covers in `func` and `shift`, by register group, on the routed netlist |
-| `make bench`, `make bench-4state` | the eight bench runs in Verilator and in the four-state simulator |
+| `make bench`, `make bench-4state` | the eleven bench runs in Verilator and in the four-state simulator |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 Documents: [doc/spec.rst](doc/spec.rst) (the plan), [doc/interface.rst](doc/interface.rst) (ports, registers,
