@@ -59,7 +59,7 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 031 rebuilt, base               sign-off   +0.280  0        +0.023  84       0     106,102  2.28
 031 rebuilt, guard              sign-off   +0.252  0        +0.023  84       0     106,102  2.28
 031 rebuilt, hangover           sign-off   +0.251  0        +0.023  84       0     106,102  2.28
-032 release 2.1, base           sign-off   +0.229  0        +0.043  432      0     109,618  2.74
-032 release 2.1, guard          sign-off   +0.229  0        +0.043  432      0     109,618  2.74
-032 release 2.1, hangover       sign-off   +0.229  0        +0.043  432      0     109,618  2.74
+032 release 2.1, base           sign-off   +0.229  0        +0.043  432      0     109,618  2.32
+032 release 2.1, guard          sign-off   +0.229  0        +0.043  432      0     109,618  2.32
+032 release 2.1, hangover       sign-off   +0.229  0        +0.043  432      0     109,618  2.32
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
