@@ -8,7 +8,9 @@ design that followed, R16 to R19 from the review of the guard revision as change
 after a first run of the hangover ECO stage, and none of its findings changed the stage. R26 to R30 came from
 the review of the power plan of release 2.0 (section "Power"), before its RTL changed. R31 to R34 came from the
 review of the notch regressor (section "Adaptation loop"), after its RTL was written and before its layout, and
-R35 to R37 from a second review after the regressor moved to the registered operands and the top byte of each tap. Each fix is in the *Block specification* or the *Interface and register specification*.
+R35 to R37 from a second review after the regressor moved to the registered operands and the top byte of each tap.
+R38 to R42 came from the review of the notch step's phase forms and bounds of release 2.2, while its RTL was
+written. Each fix is in the *Block specification* or the *Interface and register specification*.
 
 .. list-table::
    :header-rows: 1
@@ -288,16 +290,54 @@ R35 to R37 from a second review after the regressor moved to the registered oper
        and an interferer at 0 rad, the model's ``c`` ends at abs(c) 1.36, ``v1.q`` saturates and the mean
        magnitude code is 8.8 against 3.7 with the notch frozen. The earlier form of the regressor does the same.
      - high for the bursts that meet it
-     - None in this release. The repair's cases have a real main tap. A bound on abs(c) and a regressor that
-       keeps the phase of w[k] h[k] need a study in the model first, and the limit is stated in the plan.
-     - open
+     - A step is taken only when the candidate lies inside bounds that enclose the unit circle and stay within
+       abs(c) <= 1.062, checked a cycle after the step.
+     - notch_standing, which fails on the RTL of release 2.1, and the model's tests of the bounds
    * - R37
      - Near a main-tap phase of 45 degrees one part of w[k] h[k] is near zero, so its sign is noise, and the
        notch settled in 1 of 169 cases (main taps z[0] to z[20], interferers -1.5 to 1.5 rad), against 0 with
        the earlier form.
      - high for the bursts that meet it
-     - None in this release, as for R36.
+     - ``h`` takes the nearest diagonal and the nearest axis of ``v1`` on alternate symbols, and a part of
+       ``r`` that is exactly 0 adds nothing to the step.
+     - notch_standing, and the model's test of a standing interferer with main taps turned by 45 degrees
+   * - R38
+     - The plan did not say what ``c_next`` holds at a start tag or after a symbol without a step. With
+       ``c_next`` left at (3016, 184) from the last burst and NOTCH written with (15000, 6000), the next burst's
+       first notch products would use the old value.
+     - medium
+     - None in the RTL, which loads ``c_next`` with ``c`` at the start tag and leaves it equal to ``c`` when no
+       step is taken. The plan now says so, and that the saved value is ``c``.
+     - notch and notch_standing, whose NOTCH writes precede adapting bursts
+   * - R39
+     - A tone of pi/8 rad a sample turns a place's value by 45 degrees a symbol, so both forms of ``h`` keep
+       the same phase error, up to 45 degrees, as the signs alone did.
+     - medium
+     - None. Such tones settled in the model as other interferers did (60 of 60 runs at -pi/8, pi/8 and 3 pi/8
+       with main taps turned at random, within 0.034 rad). These were exploratory runs of the model, not
+       committed. A form that changes in a pattern that no tone can follow needs 12 flops of history a lane,
+       which the frozen core has no room for.
      - open
+   * - R40
+     - A NOTCH write of (32767, 32767) puts the poles at radius 2.65, and the plan claimed they stay inside the
+       unit circle.
+     - medium
+     - The specification now limits the claim to the value after a step, and says that a written value is
+       loaded as written and changes only by a step that ends inside the bounds.
+     - notch, which writes (32767, 0) and adapts at ``mu_notch`` 15
+   * - R41
+     - The plan's step text left out a part whose two terms cancel, gave 2^14 as the largest step where it is
+       2^15, and needed 17 bits for a candidate of -32768.
+     - low
+     - The step now moves each part by 2^mu_notch along sgn0 of that part of ``g``. The candidate is formed in
+       18 bits and saturated before the check.
+     - the model's step and bound tests
+   * - R42
+     - Text left from the earlier form (four directions, a reference to a Notch register section, cycles 24 to
+       29 spare).
+     - low
+     - Corrected in both documents.
+     - none needed
 
 The loop, the store's work in a one-symbol gap, the SRAM figures, the store layout, the address split, the pin
 counts, the macro orientation and the scan plan at two and three lanes were worked through and needed no change.
@@ -313,5 +353,5 @@ pipelined RTL at two lanes, in both simulators, and the guard run passes on the 
 layout, its clock tree and its static IR run (*Closure and the first sign-off run* record) cover R6 to R9, and
 the guard revision's ECO run (*Guard revision* record) covers R10 and R15 to R19. The hangover revision's ECO
 run (*Hangover metal-only change* record) covers R20 to R25. The clock gating runs of release 2.0 (*Clock gating of release 2.0* record) cover R26
-to R30, and the notch and store repair (*Notch gradient and write race* record) covers R31 to R35. R36 and R37 are
-open.
+to R30, and the notch and store repair (*Notch gradient and write race* record) covers R31 to R35. The notch
+step of release 2.2 (*Notch phase forms and bounds* record) covers R36 to R38 and R40 to R42. R39 is open.

@@ -17,6 +17,7 @@ All arithmetic is on two's-complement integers. For an integer ``a`` and a shift
 * ``rnd(a, s) = (a + 2^(s-1)) >> s`` (rounds half up).
 * ``sat(a, w)`` clamps ``a`` to the range of a ``w``-bit signed integer, [-2^(w-1), 2^(w-1) - 1].
 * ``sgn(a)`` is -1 for ``a`` < 0 and +1 otherwise.
+* ``sgn0(a)`` is -1 for ``a`` < 0, 0 for ``a`` = 0 and +1 for ``a`` > 0.
 
 A complex value ``a`` has parts ``a.i`` and ``a.q``. The complex product ``a * b`` is
 (a.i b.i - a.q b.q) + j (a.i b.q + a.q b.i), and ``conj(a)`` is a.i - j a.q. Functions of a complex value
@@ -123,7 +124,7 @@ State          Format                 Meaning
 ``c``          complex, 16-bit parts  notch center-frequency coefficient, 2^14 = 1.0
 ``v1``, ``v2`` complex, 16-bit parts  notch section states
 ``z[0..23]``   complex, 16-bit parts  FFE delay line of notch outputs, ``z[0]`` the newest
-``h[0..23]``   complex, parts 0 or ±1 signs of ``v1`` from before the sample of ``z[k]``, 0 until it is filled
+``h[0..23]``   complex, parts 0 or ±1 phase of ``v1`` from before the sample of ``z[k]``, 0 until it is filled
 ``r``          complex, 14-bit parts  notch regressor of the last filter output
 ``w[0..23]``   complex, 24-bit parts  active FFE taps, 2^22 = 1.0
 ``b[0..7]``    complex, 24-bit parts  active DFE taps, 2^22 = 1.0
@@ -142,10 +143,16 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
    * FFE taps, for k = 0 to 23: ``w[k] = sat(w[k] + rnd(e * conj(z[k]), 4 + mu_ffe), 24)``.
    * DFE taps, for j = 0 to 7: ``b[j] = sat(b[j] + rnd(e * conj(d[j]), 4 + mu_dfe), 24)``.
    * Notch coefficient, if ``mu_notch`` is not 0, with the regressor ``r`` that came with y(n-1):
-     ``g.i = -sgn(e.i) sgn(r.i) - sgn(e.q) sgn(r.q)``, ``g.q = sgn(e.i) sgn(r.q) - sgn(e.q) sgn(r.i)``,
-     ``c = sat(c + g * 2^(mu_notch - 1), 16)``, where ``g * 2^(mu_notch - 1)`` scales both parts by the power of two.
-     This is a sign-sign step down the gradient of the error, g = -sgn(e) conj(sgn(r)), since the error reaches
-     ``c`` through the FFE, so that the notch settles on an in-band interferer.
+     ``g.i = -sgn(e.i) sgn0(r.i) - sgn(e.q) sgn0(r.q)``, ``g.q = sgn(e.i) sgn0(r.q) - sgn(e.q) sgn0(r.i)``,
+     and the candidate ``c' = sat(c + sgn0(g) * 2^mu_notch, 16)``, where ``sgn0(g) * 2^mu_notch`` moves each
+     part by the power of two in the direction of that part of ``g``, or not at all where it is 0. With
+     ``a = |c'.i| >> 4`` and ``b = |c'.q| >> 4``, ``c`` takes ``c'`` only if ``a <= 1024``, ``b <= 1024``,
+     ``a + (b >> 1) <= 1152`` and ``b + (a >> 1) <= 1152``. Otherwise ``c`` keeps its value.
+     This is a sign-sign step down the gradient of the error, g = -sgn(e) conj(sgn0(r)), since the error reaches
+     ``c`` through the FFE, so that the notch settles on an in-band interferer. A part of ``r`` that is 0 adds
+     nothing to ``g``. The bounds enclose the unit circle and stay within abs(c) <= 1.062, so after every step
+     the poles at 15/16 ``c`` are inside the unit circle. A value of ``c`` outside the bounds, written through
+     NOTCH, is loaded as written and changes only by a step that ends inside them.
 
    For n = 0 nothing is adapted.
 
@@ -154,8 +161,11 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
 
 2. Notch, for each sample ``x`` in the order ``x_a``, ``x_b``:
 
-   * ``h`` shifts by one, ``h[k] = h[k-1]`` for k = 23 down to 1, and ``h[0] = (sgn(v1.i), sgn(v1.q))``, with
-     ``v1`` from before this sample.
+   * ``h`` shifts by one, ``h[k] = h[k-1]`` for k = 23 down to 1, and ``h[0]`` takes the phase of ``v1`` from
+     before this sample. For even n it is the nearest diagonal, ``h[0] = (sgn(v1.i), sgn(v1.q))``. For odd n it
+     is the nearest axis, ``h[0] = ((s - t) / 2, (s + t) / 2)`` with ``s = sgn((v1.i >> 8) + (v1.q >> 8))`` and
+     ``t = sgn((v1.q >> 8) - (v1.i >> 8))``. For a standing interferer the phase of a place is then known to
+     within 22.5 degrees over two symbols.
    * ``p1 = rnd(c * v1, 14)``, ``p2 = rnd(c * v2, 14)``, with the states from before this sample.
    * ``v1 = sat(x + p1 - (p1 >> 4), 16)``, ``y1 = sat(v1 - p1, 16)``.
    * ``v2 = sat(y1 + p2 - (p2 >> 4), 16)``, ``u = sat(v2 - p2, 16)``.
@@ -175,7 +185,7 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
    ``m(n) = min(max(|e.i|, |e.q|), 2047) >> 7`` (0 to 15).
 
 At the start of a burst ``v1``, ``v2``, ``z``, ``h``, ``d`` and ``e`` are cleared, ``w`` and ``b`` are loaded from the
-store (each stored 16-bit part ``t`` loads as ``t * 2^8``), ``c`` is loaded as stated under Notch register, and the
+store (each stored 16-bit part ``t`` loads as ``t * 2^8``), ``c`` is loaded as stated under Address map, and the
 step codes are copied from the STEP register. The burst's own adaptation never uses e(n) of its last symbol.
 
 Impulse-noise guard

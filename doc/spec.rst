@@ -137,7 +137,9 @@ Frame cycle  Work
 22           magnitude code m(n) and notch signs
 23           update enable (and ``hangover`` in the hangover revision), running sums for ERRSUM and SYMCNT
 24           notch step into ``c_next``
-24 to 29     write-back after a burst's last symbol, otherwise spare
+25           notch bound check, ``c_next`` back to ``c`` when outside the bounds
+24 to 29     write-back after a burst's last symbol
+26 to 29     spare
 31           output register, asserted at E + 32
 ============ ================================================================================================
 
@@ -151,30 +153,53 @@ the update has been written. The delay line shifts only at the ends of cycles 7 
 as the first sample left it.
 
 The notch's error reaches ``c`` through the FFE, so its gradient step correlates the error with the notch
-state that fed each tap, weighted by that tap. Only the signs of that state are kept. Beside the delay line a
-line of 24 sign pairs ``h`` shifts with it. A 2-bit holder in ``eq_notch`` takes the signs of ``v1`` at each
-write of ``v1`` (the ends of cycles 5 and 11), so when the line shifts at the ends of cycles 7 and 13 it holds
-the signs from before the sample that enters ``z``. The holder is cleared with ``v1`` at the start tag. A
-filter read of tap k has w[k] on the multiplier's first operand and reads ``h[k]`` at the same place of the
-line. The signs are registered beside the multiplier's operand register, and in the next cycle each registered
-tap part, rounded to its top byte (rnd(w[k], 16), the top byte plus the bit below it), takes a sign change and
-an add of the two parts. A place past the fill of
-the line adds nothing, because its read selects no place, as for ``z``. The four terms of a cycle are summed
-into ``r``, 14 bits a part, which restarts in cycle 1 and is complete at 16. The notch step reads the signs of
-e(n) and ``r`` at cycle 23. Only the sign of ``r`` is used, and the rounded top byte takes half the adders of
-the full tap. The byte is rounded, not truncated, because a main tap turned in phase puts little into one part of
-``r``, and truncated small taps (-1 or 0) would then decide that part's sign. The model's test with a main tap
-turned by 42 degrees settles with the rounded byte and never with the truncated one. Two limits of the sign-sign
-step remain, with the full tap as well. With a main tap turned by about 45 degrees one part of w[k] h[k] is near
-zero and the notch may not settle, and with a turned main tap and an interferer near 0 rad ``c`` can grow past
-16/15, where the poles leave the unit circle (design review R36 and R37). The regressor adds 90 flops a lane (48 for ``h``, 28 for ``r``, 2 for the
-holder and 12 beside the operand registers), and synthesis gives a lane 1,830 cells more. A step that correlates the error with the newest
-``v1`` instead climbs the error for many interferer frequencies and main-tap positions, because the phase between
-``v1`` and the error's gradient turns with the interferer's frequency and the delay to the main tap.
+state that fed each tap, weighted by that tap. Only the phase of that state is kept, as one of four directions
+in one of two forms. Beside the delay line a line of 24 pairs ``h`` shifts with it. A 2-bit holder in
+``eq_notch`` takes the phase of ``v1`` at each write of ``v1`` (the ends of cycles 5 and 11), so when the line
+shifts at the ends of cycles 7 and 13 it holds the phase from before the sample that enters ``z``. On even
+symbols of a burst the holder takes the signs of ``v1``, the nearest diagonal, and on odd symbols the signs of
+``v1.i + v1.q`` and ``v1.q - v1.i``, the nearest axis, from the parts shifted right by 8. A parity flop in
+``eq_notch``, cleared at the start tag with the holder and ``v1``, selects the form and changes at cycle 20. The
+signs alone are up to 45 degrees off the phase of ``v1``. A standing interferer holds that error constant, and
+with a main tap turned by about 45 degrees the step then moved ``c`` the same wrong way on every symbol. With
+the two forms on alternate symbols, a place's phase is known to within 22.5 degrees over two symbols.
 
-The dependent chain runs from the update reads at cycle 0 to the notch step at cycle 24, whose ``c_next`` the
-next frame's notch products read in its cycle 0. At the highest rate that is cycle 30 of this frame, so cycles 25
-to 29 are spare. Stages added during closure use that margin and never move the output register, so the outputs
+A filter read of tap k has w[k] on the multiplier's first operand and reads ``h[k]`` at the same place of the
+line. The pair is registered beside the multiplier's operand register, with the form of its place, which is
+the parity of n - k/2 (rounded down). The read tables fix k for each multiplier and cycle, so the form is the
+symbol parity inverted by a constant of the cycle. In the next cycle each registered tap part, rounded to its
+top byte (rnd(w[k], 16), the top byte plus the bit below it), takes a sign change, is dropped where the axis
+form has a zero part, and the two parts are added. A place past the fill of the line adds nothing, because its
+read selects no place, as for ``z``. The four terms of a cycle are summed into ``r``, 14 bits a part, which
+restarts in cycle 1 and is complete at 16. Only the sign of ``r`` is used, and the rounded top byte takes half
+the adders of the full tap. The byte is rounded, not truncated, because a main tap turned in phase puts little
+into one part of ``r``, and truncated small taps (-1 or 0) would then decide that part's sign.
+
+The notch step registers, at cycle 23, each part's direction from the signs of e(n) and the signs and zero
+flags of ``r``. A part of ``r`` that is exactly 0, as a tap turned by 45 degrees gives, adds nothing, where the
+old convention sgn(0) = +1 gave that part a bias. At cycle 24 each part of ``c_next`` takes ``c`` plus or minus
+2^mu_notch, or ``c`` where its direction is 0, in one adder with the carry in. In cycle 25 the bound check
+reads ``c_next``. The magnitudes of its parts, shifted right by 4, must be at most 1024 each, and each plus half
+the other at most 1152. A candidate outside is replaced by ``c``, which keeps the old value until cycle 1 of
+the next frame. The directions are cleared after cycle 24, so the replacement goes through the same adder. The
+start tag loads ``c_next`` with ``c``, and a symbol that takes no step leaves ``c_next`` equal to ``c``. The saved
+value at a burst's end is ``c``. The bounds enclose the unit circle and lie within abs(c) <= 1.062, so the poles
+at 15/16 ``c`` stay inside the unit circle after every step. The check must read the candidate, not the step,
+because at ``mu_notch`` = 15 one step moves a part by 2^15. A value written through NOTCH is loaded as written.
+A step that correlates the error with the newest ``v1`` instead climbs the error for many interferer
+frequencies and main-tap positions, because the phase between ``v1`` and the error's gradient turns with the
+interferer's frequency and the delay to the main tap.
+
+The form alternates every symbol, so a tone that turns a place's value by 45 degrees a symbol (pi/8 rad a
+sample, and its odd multiples) keeps the same phase error in both forms, as the signs alone did. In the model
+such tones settled as other interferers did (design review R39). The change adds 6 flops a lane (the parity,
+four form flops beside the operand registers and the check cycle), and synthesis gives the two lanes 1,042
+cells more than release 2.1 (110,668 against 109,626), for a starting utilization of 62.99% of the frozen
+core.
+
+The dependent chain runs from the update reads at cycle 0 to the notch bound check at cycle 25, whose ``c_next``
+the next frame's notch products read in its cycle 0. At the highest rate that is cycle 30 of this frame, so
+cycles 26 to 29 are spare. Stages added during closure use that margin and never move the output register, so the outputs
 stay on the model's cycles. Any restructuring must give the same integers as the model. Reordered sums and
 split products are exact, but a change of rounding changes the model first.
 
@@ -717,7 +742,7 @@ crossings, asynchronous inputs  6.5 ns maximum delay, hold not checked
 macro inputs                    macro clock 1.0 ns early (at least 0.8 ns), 4.86 ns for the launch register's
                                 clock-to-output and wire, hold slack about 0.3 ns at slow and 0.26 ns at fast
 macro read                      two cycles, about 7.7 ns of slack at slow
-adaptation loop                 30 cycles, 25 used (frame cycles 0 to 24) and 5 spare, output register at
+adaptation loop                 30 cycles, 26 used (frame cycles 0 to 25) and 4 spare, output register at
                                 E + 32
 throughput                      10.24 Msym/s in the sustained run (two lanes at 5.12 Msym/s each), and at most
                                 30 cycles between a lane's symbols within a burst

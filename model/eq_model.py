@@ -45,6 +45,16 @@ def sgn(value):
     return -1 if value < 0 else 1
 
 
+def sgn0(value):
+    return (value > 0) - (value < 0)
+
+
+# notch coefficients that keep the poles inside the unit circle
+def notch_bounded(c):
+    a, b = abs(c[0]) >> 4, abs(c[1]) >> 4
+    return a <= 1024 and b <= 1024 and a + (b >> 1) <= 1152 and b + (a >> 1) <= 1152
+
+
 def cmul(a, b):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
 
@@ -150,16 +160,24 @@ class Burst:
             self.b[j] = csat(cadd(self.b[j], update), 24)
         if self.mu_notch:
             r = self.r
-            gi = -sgn(e[0]) * sgn(r[0]) - sgn(e[1]) * sgn(r[1])
-            gq = sgn(e[0]) * sgn(r[1]) - sgn(e[1]) * sgn(r[0])
-            scale = 1 << (self.mu_notch - 1)
-            self.c = csat((self.c[0] + gi * scale, self.c[1] + gq * scale), 16)
+            gi = -sgn(e[0]) * sgn0(r[0]) - sgn(e[1]) * sgn0(r[1])
+            gq = sgn(e[0]) * sgn0(r[1]) - sgn(e[1]) * sgn0(r[0])
+            scale = 1 << self.mu_notch
+            c = csat((self.c[0] + sgn0(gi) * scale, self.c[1] + sgn0(gq) * scale), 16)
+            if notch_bounded(c):
+                self.c = c
 
     def guarded(self):
         return self.guard != 0 and magnitude_code(self.e) > self.guard
 
     def notch(self, x):
-        self.h = [(sgn(self.v1[0]), sgn(self.v1[1]))] + self.h[:-1]
+        v1 = self.v1
+        if self.n % 2 == 0:
+            phase = (sgn(v1[0]), sgn(v1[1]))
+        else:
+            s, t = sgn((v1[0] >> 8) + (v1[1] >> 8)), sgn((v1[1] >> 8) - (v1[0] >> 8))
+            phase = ((s - t) // 2, (s + t) // 2)
+        self.h = [phase] + self.h[:-1]
         p1 = crnd(cmul(self.c, self.v1), 14)
         p2 = crnd(cmul(self.c, self.v2), 14)
         self.v1 = csat(csub(cadd(x, p1), cshift(p1, 4)), 16)

@@ -1,8 +1,9 @@
+import math
 import random
 import sys
 
 from eq_model import (Block, Burst, ModelError, NOTCH, STATUS, STEP, ERRSUM, SYMCNT, GUARD, LANES,
-                      magnitude_code, page_address, rnd, sat, slicer, store_address)
+                      magnitude_code, notch_bounded, page_address, rnd, sat, slicer, store_address)
 
 
 def identity_taps():
@@ -104,7 +105,7 @@ def test_adaptation():
     burst.adapt()
     assert burst.w[0] == ((16384 << 8) + 88, -68)
     assert burst.b[0] == (150, 50)
-    assert burst.c == (8, 0)
+    assert burst.c == (8, -8)
     assert burst.w[1] == ((1 << 23) - 1, -(1 << 23))
 
 
@@ -125,6 +126,55 @@ def test_notch_regressor():
     burst.w[1] = (-(1 << 23), (1 << 23) - 1)
     burst.filter()
     assert burst.r == (0, -512)
+
+
+def test_notch_step():
+    burst = Burst(identity_taps(), 0, (1000, -1000), 0x466)
+    burst.e = (5, -5)
+    for r, c in (((3, -2), (984, -1000)), ((0, -2), (984, -1016)), ((0, 0), (1000, -1000)), ((-1, 0), (1016, -1016))):
+        burst.c = (1000, -1000)
+        burst.r = r
+        burst.adapt()
+        assert burst.c == c, (r, burst.c)
+
+
+def test_notch_bounds():
+    assert notch_bounded((16399, 4127)) and not notch_bounded((16399, 4128))
+    assert notch_bounded((-12303, 12303)) and not notch_bounded((-12304, 12304))
+    assert not notch_bounded((16400, 0)) and not notch_bounded((0, -16400))
+    for part in range(16400):
+        low, high = 0, 32768
+        while low < high:
+            middle = (low + high + 1) // 2
+            low, high = (middle, high) if notch_bounded((part, middle)) else (low, middle - 1)
+        assert part * part + low * low < (16 / 15) ** 2 * (1 << 28)
+    for step in range(3600):
+        angle = 2 * math.pi * step / 3600
+        assert notch_bounded((round(16384 * math.cos(angle)), round(16384 * math.sin(angle))))
+
+    # a step is taken only if it ends inside the bounds
+    burst = Burst(identity_taps(), 0, (16390, 0), 0x466)
+    burst.e = (-5, -5)
+    burst.r = (1, 1)
+    burst.adapt()
+    assert burst.c == (16390, 0)
+    burst.c = (20000, 0)
+    burst.adapt()
+    assert burst.c == (20000, 0)
+    burst.c = (16410, 0)
+    burst.e = (5, 5)
+    burst.adapt()
+    assert burst.c == (16394, 0)
+
+
+def test_notch_phase():
+    burst = Burst(identity_taps(), 0, (0, 0), 0x466)
+    for n, v1, h in ((0, (500, -100), (1, -1)), (1, (500, -100), (1, 0)), (1, (-100, 500), (0, 1)),
+                     (1, (-500, -499), (-1, 0)), (1, (512, -512), (1, 0)), (1, (300, -300), (0, -1)), (1, (0, 0), (0, 1)), (2, (0, 0), (1, 1))):
+        burst.n = n
+        burst.v1 = v1
+        burst.notch((0, 0))
+        assert burst.h[0] == h, (n, v1, burst.h[0])
 
 
 def test_writeback_rounding():
@@ -164,6 +214,43 @@ def test_notch_settles_turned_main_tap():
         c = complex(*burst.c) / 16384
         settled += n >= 4000 and abs(cmath.phase(c) - 1.0) < 0.08 and 0.9 <= abs(c) < 16 / 15
     assert settled >= 1900
+
+# Main taps turned by 45 degrees and a standing interferer of 700 at phase theta, STEP 0x4FC, twelve bursts of 250
+# QPSK symbols on one set, with c from 0. The notch must end within 0.1 rad of 0 rad, abs(c) must stay below
+# 16/15 after every step, and the last burst's mean error code must be below that with c held at 0.
+STANDING_CASES = [(0, -45, 0.2), (10, 45, 1.2), (4, -45, 0.0), (20, -45, 0.5)]
+
+
+def standing_run(main, turn, theta, seed, step):
+    import cmath
+    rng = random.Random(seed)
+    rotation = cmath.exp(1j * math.radians(turn))
+    taps = [(0, 0)] * 32
+    taps[main] = (round(16384 * rotation.real), round(16384 * rotation.imag))
+    interferer = 700 * cmath.exp(1j * theta)
+    c = (0, 0)
+    largest = 0.0
+    for _ in range(12):
+        burst = Burst(taps, 0, c, step)
+        for _ in range(250):
+            samples = []
+            for sent in (0, complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) / rotation):
+                value = sent + interferer + complex(rng.gauss(0, 20), rng.gauss(0, 20))
+                samples.append((sat(math.floor(value.real + 0.5), 12), sat(math.floor(value.imag + 0.5), 12)))
+            burst.symbol(*samples)
+            largest = max(largest, abs(complex(*burst.c)) / 16384)
+        taps = burst.taps()
+        c = burst.c
+    return complex(*c), largest, burst.errsum / burst.n
+
+
+def test_notch_settles_standing_interferer():
+    import cmath
+    for seed, (main, turn, theta) in enumerate(STANDING_CASES):
+        c, largest, mean = standing_run(main, turn, theta, seed, 0x4FC)
+        held = standing_run(main, turn, theta, seed, 0x0FC)[2]
+        assert abs(cmath.phase(c)) < 0.1 and largest < 16 / 15 and mean < held, (main, turn, theta, c, mean, held)
+
 
 def write_set(block, edge, lane, sid, taps):
     for tap, value in enumerate(taps):
@@ -267,6 +354,7 @@ def guarded_symbol(code, guard):
         burst.z[0] = (1000, 200)
         burst.d[0] = (1024, -1024)
         burst.v1 = (-10, 3)
+        burst.r = (-10, 7)
         bursts.append(burst)
     outputs = [burst.symbol((-400, 700), (-900, 1000)) for burst in bursts]
     return bursts, outputs
