@@ -5,10 +5,10 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-RUNS := workload rates modulation notch registers protocol reset_main reset_reg notch_track notch_track_far store_race
+RUNS := workload rates modulation notch registers protocol reset_main reset_reg notch_track notch_track_far notch_standing store_race
 # The guard revision replaces the register run by its own and adds the guard run. A run
 # named FOLDER/NAME reads tests/cases/FOLDER/NAME.vec.
-GUARD_RUNS := workload rates modulation notch protocol reset_main reset_reg notch_track notch_track_far store_race guard/registers guard/guard
+GUARD_RUNS := workload rates modulation notch protocol reset_main reset_reg notch_track notch_track_far notch_standing store_race guard/registers guard/guard
 # The hangover revision reads like the guard revision, so only the guard run is replaced, by the
 # mixed hangover run and one run for each event that a hangover meets.
 HANGOVER_CASES := hangover pairs write last pending abandoned zero reset_reg reset_main

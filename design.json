@@ -41,6 +41,7 @@
       "+test=reset_reg",
       "+test=notch_track",
       "+test=notch_track_far",
+      "+test=notch_standing",
       "+test=store_race"
     ]
   },

@@ -892,6 +892,142 @@ def run_notch_track(name="notch_track", seed=12):
     return case
 
 
+# The notch settles on a standing interferer behind a main tap turned by 45 degrees (design review R36, R37).
+# Each case's set holds one FFE tap of 1.0 turned by the angle and no other, NOTCH is written with 0 before the
+# case, and two bursts of QPSK symbols, turned back by that angle, carry a constant interferer of 700 at phase
+# theta and noise of 20 rms. The model must end within 0.1 rad of 0 rad with abs(c) below 16/15 after every
+# step, and the last burst's mean error code must be below that with c held at 0. Two cases a lane run back to
+# back, each on its own set, within STANDING_LIMIT edges, so that the gate-level run fits sign-off's 40 s.
+STANDING_CASES = [(0, -45, 0.2), (10, 45, 1.2), (4, -45, 0.0), (20, -45, 0.5)]
+STANDING_SIDS = [44, 45, 46, 47]
+STANDING_BURSTS = 2
+STANDING_SYMBOLS = 250
+STANDING_GAP = 150
+STANDING_TONE = 700.0
+STANDING_NOISE = 20.0
+STANDING_ERROR = 0.1
+STANDING_BOUND = 16 / 15
+STANDING_STEP = 0x7FC
+STANDING_LIMIT = 36000
+
+
+def standing_data(rng, turn, theta):
+    back = cmath.exp(1j * math.radians(turn))
+    interferer = STANDING_TONE * cmath.exp(1j * theta)
+    data = []
+    for _ in range(STANDING_BURSTS):
+        samples = []
+        for _ in range(STANDING_SYMBOLS):
+            sent = complex(rng.choice((-1024, 1024)), rng.choice((-1024, 1024))) / back
+            for value in (0j, sent):
+                noise = complex(rng.gauss(0, STANDING_NOISE), rng.gauss(0, STANDING_NOISE))
+                samples.append(quantize(value + interferer + noise))
+        data.append(samples)
+    return data
+
+
+# c, errsum and symbol count after each burst, and the largest abs(c) after any symbol
+def standing_outcome(taps, step, data):
+    c = (0, 0)
+    largest = 0.0
+    results = []
+    for samples in data:
+        burst = Burst(taps, 0, c, step)
+        for n in range(STANDING_SYMBOLS):
+            burst.symbol(samples[2 * n], samples[2 * n + 1])
+            largest = max(largest, abs(complex(*burst.c)) / UNITY)
+        taps = burst.taps()
+        c = burst.c
+        results.append((c, burst.errsum, burst.n))
+    return results, largest
+
+
+def run_notch_standing():
+    lanes = {lane: [index for index in range(len(STANDING_CASES)) if index % LANES == lane] for lane in range(LANES)}
+    burst_edges = (STANDING_SYMBOLS - 1) * SYMBOL_SPACING + SYMBOL_SPACING // 2
+    setup = LANES * (2 + FFE_TAPS + DFE_TAPS) * BULK_SPACING + WINDOW
+    bursts = max(len(cases) for cases in lanes.values()) * STANDING_BURSTS
+    tail = WINDOW + 1 + 3 * LANES * SPACING + DEADLINE
+    length = setup + bursts * burst_edges + (bursts - 1) * STANDING_GAP + tail
+    if length >= STANDING_LIMIT:
+        raise ValueError(f"notch_standing: {length} edges, not below {STANDING_LIMIT}")
+    case = Case("notch_standing", 19, length,
+                "notch on a standing interferer behind main taps turned by 45 degrees, c from 0")
+    rng = case.rng
+
+    taps = {}
+    outcomes = {}
+    for index, (main, turn, theta) in enumerate(STANDING_CASES):
+        lane = index % LANES
+        taps[index] = [(0, 0)] * 32
+        taps[index][main] = rotation(turn / 360)
+        data = standing_data(rng, turn, theta)
+        results, largest = standing_outcome(taps[index], STANDING_STEP, data)
+        held = standing_outcome(taps[index], STANDING_STEP & 0x0FF, data)[0]
+        c, errsum, count = results[-1]
+        angle = cmath.phase(complex(*c))
+        size = abs(complex(*c)) / UNITY
+        mean = errsum / count
+        held_mean = held[-1][1] / held[-1][2]
+        if abs(angle) >= STANDING_ERROR or largest >= STANDING_BOUND or mean >= held_mean:
+            raise ValueError(f"notch_standing: z[{main}] turned {turn} degrees, interferer at {theta} rad, c ends at "
+                             f"{angle:.3f} rad, largest abs(c) {largest:.3f}, mean error code {mean:.2f} against "
+                             f"{held_mean:.2f} held")
+        case.notes.append(f"lane {lane}: z[{main}] turned {turn:+d} deg, interferer at {theta} rad, c ends at "
+                          f"{angle:.3f} rad, abs(c) {size:.3f}, largest {largest:.3f}, mean error code {mean:.2f} "
+                          f"(held {held_mean:.2f})")
+        outcomes[index] = (data, results)
+
+    # STEP, NOTCH and the first set of each lane, then the cases of each lane back to back
+    for lane in range(LANES):
+        case.write(page_address(lane, STEP), STANDING_STEP, 0, BULK_SPACING)
+        case.write(page_address(lane, NOTCH), pack((0, 0)), 0, BULK_SPACING)
+    for lane, cases in lanes.items():
+        case.write_set(lane, STANDING_SIDS[cases[0]], taps[cases[0]])
+    plans = {}
+    for lane, cases in lanes.items():
+        edge = case.port + WINDOW + 7 * lane
+        for index in cases:
+            data = outcomes[index][0]
+            spans = []
+            for samples in data:
+                end = case.burst(lane, edge, STANDING_SIDS[index], 0, STANDING_SYMBOLS, data=samples)
+                spans.append((edge, end))
+                edge = end + STANDING_GAP
+            plans[index] = spans
+
+    # The set of each later case is written during the first burst of the case before and NOTCH is cleared
+    # during its last, so that the case's start tag takes c = 0. NOTCH is read after every burst, and ERRSUM and
+    # SYMCNT after the last burst of each case, before the lane's next burst ends and against the predicted values.
+    events = []
+    for lane, cases in lanes.items():
+        for index, following in zip(cases, cases[1:]):
+            latest = plans[following][0][0] - WINDOW - 1
+            events.append((plans[index][0][0] + 1, 0, lane, "set", following, latest))
+            events.append((plans[index][-1][0] + WINDOW + 1, 1, lane, "notch", following, latest))
+        spans = [(index, number, end) for index in cases for number, (_, end) in enumerate(plans[index])]
+        for place, (index, number, end) in enumerate(spans):
+            c, errsum, count = outcomes[index][1][number]
+            reads = [(NOTCH, pack(c))]
+            if number == STANDING_BURSTS - 1:
+                reads += [(ERRSUM, errsum & 0xFFFFF), (SYMCNT, count & 0xFFFF)]
+            latest = spans[place + 1][2] if place + 1 < len(spans) else math.inf
+            events.append((end + WINDOW + 1, 2, lane, "read", reads, latest))
+    for edge, _, lane, kind, what, latest in sorted(events, key=lambda event: event[:3]):
+        if kind == "set":
+            placed = case.write_set(lane, STANDING_SIDS[what], taps[what], edge)
+        elif kind == "notch":
+            placed = case.write(page_address(lane, NOTCH), pack((0, 0)), edge)
+        else:
+            placed = edge
+            for offset, value in what:
+                placed = case.read(page_address(lane, offset), placed)
+                case.predicted.append((case.port_items[-1], value))
+        if placed > latest:
+            raise ValueError(f"notch_standing: {kind} access on lane {lane} at edge {placed}, after edge {latest}")
+    return case
+
+
 # A register write to the set of a burst that has just ended, raised edge by edge through the edges at which
 # its store access meets the write-back, after short bursts and after one-sample bursts, whose load and
 # write-back come back to back. The steps are set so that no burst changes a stored tap, so the set is the same
@@ -1899,7 +2035,7 @@ HANGOVER_CASES = [
 
 RUNS = [run_workload, run_rates, run_modulation, run_notch, run_registers, run_protocol,
         run_reset_main, run_reset_reg, run_notch_track, functools.partial(run_notch_track, "notch_track_far"),
-        run_store_race]
+        run_notch_standing, run_store_race]
 GUARD_RUNS = [lambda: run_registers("guard"), run_guard]
 HANGOVER_RUNS = [run_hangover] + [functools.partial(run_hangover, **case) for case in HANGOVER_CASES]
 
