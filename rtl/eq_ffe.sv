@@ -21,6 +21,7 @@ module eq_ffe (
   input  logic [15:0]           u_q,
   input  logic                  prior_i_negative,
   input  logic                  prior_q_negative,
+  input  logic                  symbol_odd,
 
   output logic [3:0][15:0]      a_i,
   output logic [3:0][15:0]      a_q,
@@ -45,7 +46,9 @@ module eq_ffe (
   output logic signed [37:0]    acc_b_i,
   output logic signed [37:0]    acc_b_q,
   output logic                  regressor_i_negative,
-  output logic                  regressor_q_negative
+  output logic                  regressor_q_negative,
+  output logic                  regressor_i_zero,
+  output logic                  regressor_q_zero
 );
 
   // multiplier m serves taps 6m to 6m+5. The tables give the operation whose operands are read in
@@ -108,6 +111,17 @@ module eq_ffe (
   function automatic int b_source(int m, int k);
     if (KIND[m][k] == NOTCH) return B_V;
     return B_LINE + place(m, k);
+  endfunction
+
+  // filter reads whose place holds the other phase form than the symbol's: tap k was written
+  // k / 2 symbols ago (rounded down)
+  function automatic logic [CYCLES-1:0] other_form(int m);
+    logic [CYCLES-1:0] mask;
+    mask = '0;
+    for (int k = 0; k < CYCLES; k++) begin
+      mask[k] = KIND[m][k] == FILTER && (m + TAP[m][k] / 2) % 2 == 1;
+    end
+    return mask;
   endfunction
 
   // state
@@ -207,6 +221,11 @@ module eq_ffe (
     logic                   read_held;
     logic                   read_i_negative;
     logic                   read_q_negative;
+    logic                   read_axis;
+    logic                   axis_i;
+    logic                   axis_q;
+    logic                   part_i_negative;
+    logic                   part_q_negative;
 
     // selects of the next cycle, registered so that the frame step decode stays off the operands
     always_comb begin
@@ -306,23 +325,37 @@ module eq_ffe (
         read_held <= 1'b0;
         read_i_negative <= 1'b0;
         read_q_negative <= 1'b0;
+        read_axis <= 1'b0;
       end else begin
         read_held <= line_read & |sel_a[A_TAP +: 6];
         read_i_negative <= place_i_negative;
         read_q_negative <= place_q_negative;
+        read_axis <= symbol_odd ^ |(frame_step[CYCLES-1:1] & other_form(m)[CYCLES-1:1]);
       end
     end
 
-    // rnd(w, 16) times the signs, from the registered operand, which holds w >> 8. With t the top byte
+    // form of the place read a cycle ago
+
+    // phase of the place: signs (s, t) of the nearest diagonal, or for the axis form the signs of
+    // v1.i + v1.q and v1.q - v1.i, which give (1, 0) when they differ and (0, 1) when they agree, both
+    // times s
+    assign axis_i = ~read_axis | (read_i_negative ^ read_q_negative);
+    assign axis_q = ~read_axis | ~(read_i_negative ^ read_q_negative);
+    assign part_i_negative = read_i_negative;
+    assign part_q_negative = read_axis ? read_i_negative : read_q_negative;
+
+    // rnd(w, 16) times the phase, from the registered operand, which holds w >> 8. With t the top byte
     // and b the bit below it, -(t + b) = ~t + (1 - b), so each signed part is the byte, inverted where
-    // negated, and one bit
+    // negated, and one bit, and a part of the phase that is 0 drops its bytes
     assign filter_read[m] = read_held;
-    assign sign_term_i[m] = 10'($signed(operand_a_i[m][15:8] ^ {8{read_i_negative}}))
-                          + 10'($signed(operand_a_q[m][15:8] ^ {8{~read_q_negative}}))
-                          + 10'(operand_a_i[m][7] != read_i_negative) + 10'(operand_a_q[m][7] == read_q_negative);
-    assign sign_term_q[m] = 10'($signed(operand_a_i[m][15:8] ^ {8{read_q_negative}}))
-                          + 10'($signed(operand_a_q[m][15:8] ^ {8{read_i_negative}}))
-                          + 10'(operand_a_i[m][7] != read_q_negative) + 10'(operand_a_q[m][7] != read_i_negative);
+    assign sign_term_i[m] = 10'($signed((operand_a_i[m][15:8] ^ {8{part_i_negative}}) & {8{axis_i}}))
+                          + 10'($signed((operand_a_q[m][15:8] ^ {8{~part_q_negative}}) & {8{axis_q}}))
+                          + 10'(axis_i & (operand_a_i[m][7] != part_i_negative))
+                          + 10'(axis_q & (operand_a_q[m][7] == part_q_negative));
+    assign sign_term_q[m] = 10'($signed((operand_a_i[m][15:8] ^ {8{part_q_negative}}) & {8{axis_q}}))
+                          + 10'($signed((operand_a_q[m][15:8] ^ {8{part_i_negative}}) & {8{axis_i}}))
+                          + 10'(axis_q & (operand_a_i[m][7] != part_q_negative))
+                          + 10'(axis_i & (operand_a_q[m][7] != part_i_negative));
 
     assign round_en[m] = sel_update | sel_notch;
     assign round_bit[m] = sel_notch ? 5'd13 : 5'd3 + 5'(mu);
@@ -518,6 +551,8 @@ module eq_ffe (
 
   assign regressor_i_negative = regressor_i[13];
   assign regressor_q_negative = regressor_q[13];
+  assign regressor_i_zero = regressor_i == 14'sd0;
+  assign regressor_q_zero = regressor_q == 14'sd0;
 
   // write-back values of one group, sat(rnd(w, 8), 16); the group select is a copy of the
   // store's, kept here so that its fan-out stays in the tap bank

@@ -58,6 +58,9 @@ module eq_lane (
   logic                 prior_q_negative;
   logic                 regressor_i_negative;
   logic                 regressor_q_negative;
+  logic                 regressor_i_zero;
+  logic                 regressor_q_zero;
+  logic                 symbol_odd;
   logic [15:0]          v2_i;
   logic [15:0]          v2_q;
   logic [15:0]          u_i;
@@ -172,6 +175,8 @@ module eq_lane (
     .e_q_negative  (e_q[11]),
     .regressor_i_negative (regressor_i_negative),
     .regressor_q_negative (regressor_q_negative),
+    .regressor_i_zero (regressor_i_zero),
+    .regressor_q_zero (regressor_q_zero),
     .first_i       (first_i),
     .first_q       (first_q),
     .sample_i      (sample_i),
@@ -186,6 +191,7 @@ module eq_lane (
     .v1_q          (v1_q),
     .prior_i_negative (prior_i_negative),
     .prior_q_negative (prior_q_negative),
+    .symbol_odd    (symbol_odd),
     .v2_i          (v2_i),
     .v2_q          (v2_q),
     .u_i           (u_i),
@@ -213,6 +219,7 @@ module eq_lane (
     .u_q           (u_q),
     .prior_i_negative (prior_i_negative),
     .prior_q_negative (prior_q_negative),
+    .symbol_odd    (symbol_odd),
     .a_i           (a_i),
     .a_q           (a_q),
     .b_i           (b_i),
@@ -234,7 +241,9 @@ module eq_lane (
     .acc_b_i       (acc_b_i),
     .acc_b_q       (acc_b_q),
     .regressor_i_negative (regressor_i_negative),
-    .regressor_q_negative (regressor_q_negative)
+    .regressor_q_negative (regressor_q_negative),
+    .regressor_i_zero (regressor_i_zero),
+    .regressor_q_zero (regressor_q_zero)
   );
 
   eq_cmul_array u_cmul (

@@ -14,6 +14,8 @@ module eq_notch (
   input  logic                  e_q_negative,
   input  logic                  regressor_i_negative,
   input  logic                  regressor_q_negative,
+  input  logic                  regressor_i_zero,
+  input  logic                  regressor_q_zero,
   input  logic [11:0]           first_i,
   input  logic [11:0]           first_q,
   input  logic [11:0]           sample_i,
@@ -29,6 +31,7 @@ module eq_notch (
   output logic [15:0]           v1_q,
   output logic                  prior_i_negative,
   output logic                  prior_q_negative,
+  output logic                  symbol_odd,
   output logic [15:0]           v2_i,
   output logic [15:0]           v2_q,
   output logic [15:0]           u_i,
@@ -43,6 +46,7 @@ module eq_notch (
   localparam int SUM2_A = 6;
   localparam int SUM2_B = 12;
   localparam int ADAPT = 24;
+  localparam int PARITY = 20;
 
   logic                     sum1_b;
   logic                     sum2_b;
@@ -174,7 +178,27 @@ module eq_notch (
   assign u_i = saturate_16(20'($signed(v2_next_i)) - 20'(held2_i));
   assign u_q = saturate_16(20'($signed(v2_next_q)) - 20'(held2_q));
 
-  // section states, cleared at the burst's start, and the signs of v1 from before the last sample
+  // symbol parity of the burst, which selects the phase form of v1 that the regressor keeps; it
+  // changes after the frame's last regressor read
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      symbol_odd <= 1'b0;
+    end else if (burst_start) begin
+      symbol_odd <= 1'b0;
+    end else if (frame_step[PARITY]) begin
+      symbol_odd <= ~symbol_odd;
+    end
+  end
+
+  // phase of v1: the signs of v1 (nearest diagonal) on even symbols, the signs of v1.i + v1.q and
+  // v1.q - v1.i (nearest axis) on odd ones, from the parts shifted right by 6
+  logic signed [8:0]       v1_sum;
+  logic signed [8:0]       v1_difference;
+
+  assign v1_sum = 9'($signed(v1_i[15:8])) + 9'($signed(v1_q[15:8]));
+  assign v1_difference = 9'($signed(v1_q[15:8])) - 9'($signed(v1_i[15:8]));
+
+  // section states, cleared at the burst's start, and the phase of v1 from before the last sample
   logic                     v1_clock;
   logic                     v2_clock;
 
@@ -208,8 +232,8 @@ module eq_notch (
       prior_i_negative <= 1'b0;
       prior_q_negative <= 1'b0;
     end else begin
-      prior_i_negative <= v1_i[15];
-      prior_q_negative <= v1_q[15];
+      prior_i_negative <= symbol_odd ? v1_sum[8] : v1_i[15];
+      prior_q_negative <= symbol_odd ? v1_difference[8] : v1_q[15];
       v1_i <= v1_next_i;
       v1_q <= v1_next_q;
       y1_i <= saturate_16(20'($signed(v1_next_i)) - 20'(held1_i));
@@ -230,46 +254,73 @@ module eq_notch (
     end
   end
 
-  // gradient step: c + g * 2^(mu_notch - 1), where g / 2 is -1, 0 or 1 on each part and descends along
-  // -sgn(e) conj(sgn(r)); the signs and the step size are registered ahead of the adaptation cycle
-  logic                     raise_i;
+  // gradient step: each part of c moves by 2^mu_notch along sgn0(g), g = -sgn(e) conj(sgn0(r)), each
+  // part of g being the sum of two terms of -1, 0 or 1. The moves and the step size are registered
+  // ahead of the adaptation cycle and cleared after it, so that the bound check's cycle adds nothing
+  logic signed [1:0]        term_i_a;
+  logic signed [1:0]        term_i_b;
+  logic signed [1:0]        term_q_a;
+  logic signed [1:0]        term_q_b;
+  logic                     move_i;
   logic                     lower_i;
-  logic                     raise_q;
+  logic                     move_q;
   logic                     lower_q;
-  logic signed [17:0]       step;
+  logic [17:0]              step;
+  logic [17:0]              addend_i;
+  logic [17:0]              addend_q;
   logic signed [17:0]       moved_i;
   logic signed [17:0]       moved_q;
 
+  assign term_i_a = regressor_i_zero ? 2'sd0 : (e_i_negative ^ regressor_i_negative) ? 2'sd1 : -2'sd1;
+  assign term_i_b = regressor_q_zero ? 2'sd0 : (e_q_negative ^ regressor_q_negative) ? 2'sd1 : -2'sd1;
+  assign term_q_a = regressor_q_zero ? 2'sd0 : (e_i_negative ^ regressor_q_negative) ? -2'sd1 : 2'sd1;
+  assign term_q_b = regressor_i_zero ? 2'sd0 : (e_q_negative ^ regressor_i_negative) ? 2'sd1 : -2'sd1;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      raise_i <= 1'b0;
+      move_i <= 1'b0;
       lower_i <= 1'b0;
-      raise_q <= 1'b0;
+      move_q <= 1'b0;
       lower_q <= 1'b0;
       step <= '0;
     end else begin
-      raise_i <= (e_i_negative ^ regressor_i_negative) & (e_q_negative ^ regressor_q_negative);
-      lower_i <= ~(e_i_negative ^ regressor_i_negative) & ~(e_q_negative ^ regressor_q_negative);
-      raise_q <= ~(e_i_negative ^ regressor_q_negative) & (e_q_negative ^ regressor_i_negative);
-      lower_q <= (e_i_negative ^ regressor_q_negative) & ~(e_q_negative ^ regressor_i_negative);
-      step <= 18'sd1 <<< mu_notch;
+      move_i <= ~adapt_cycle & (term_i_a != -term_i_b);
+      lower_i <= (term_i_a == -2'sd1) | (term_i_b == -2'sd1);
+      move_q <= ~adapt_cycle & (term_q_a != -term_q_b);
+      lower_q <= (term_q_a == -2'sd1) | (term_q_b == -2'sd1);
+      step <= 18'd1 << mu_notch;
     end
   end
 
-  always_comb begin
-    moved_i = 18'($signed(coef_i));
-    moved_q = 18'($signed(coef_q));
-    if (raise_i) begin
-      moved_i = moved_i + step;
-    end else if (lower_i) begin
-      moved_i = moved_i - step;
-    end
-    if (raise_q) begin
-      moved_q = moved_q + step;
-    end else if (lower_q) begin
-      moved_q = moved_q - step;
-    end
-  end
+  // c plus or minus the step as one add with the carry in
+  assign addend_i = step & {18{move_i}};
+  assign addend_q = step & {18{move_q}};
+  assign moved_i = 18'($signed(coef_i)) + 18'(addend_i ^ {18{lower_i}}) + 18'(lower_i);
+  assign moved_q = 18'($signed(coef_q)) + 18'(addend_q ^ {18{lower_q}}) + 18'(lower_q);
+
+  // bounds that keep the poles inside the unit circle, on the magnitudes shifted right by 4: each at
+  // most 1024, and each plus half the other at most 1152. A candidate is checked a cycle after it lands
+  // in c_next, and one outside is replaced by c through the cleared step. A negative part's magnitude
+  // is its inverse plus one, which carries into bit 4 only when its low four bits are 0
+  logic [15:0]              inverse_i;
+  logic [15:0]              inverse_q;
+  logic                     carry_i;
+  logic                     carry_q;
+  logic [12:0]              reach_i;
+  logic [12:0]              reach_q;
+  logic                     outside;
+  logic                     checking;
+  logic                     restore;
+
+  assign inverse_i = coef_next_i ^ {16{coef_next_i[15]}};
+  assign inverse_q = coef_next_q ^ {16{coef_next_q[15]}};
+  assign carry_i = coef_next_i[15] & (coef_next_i[3:0] == 4'd0);
+  assign carry_q = coef_next_q[15] & (coef_next_q[3:0] == 4'd0);
+  assign reach_i = 13'(inverse_i[15:4]) + 13'(inverse_q[15:5]) + 13'(carry_i) + 13'(carry_q & inverse_q[4]);
+  assign reach_q = 13'(inverse_q[15:4]) + 13'(inverse_i[15:5]) + 13'(carry_q) + 13'(carry_i & inverse_i[4]);
+  assign outside = $signed(coef_next_i) > 16'sd16399 || $signed(coef_next_i) < -16'sd16399
+                || $signed(coef_next_q) > 16'sd16399 || $signed(coef_next_q) < -16'sd16399
+                || reach_i > 13'd1152 || reach_q > 13'd1152;
 
   // c_next carries the symbol's step ahead of the next frame, whose products need it in cycle 0;
   // c takes it when that frame starts, so a burst that ends on a first sample keeps the old value
@@ -278,6 +329,15 @@ module eq_notch (
   logic                     next_clock;
 
   assign adapt = adapt_cycle & update_enable & (mu_notch != 4'd0);
+  assign restore = checking & outside;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= adapt & ~burst_start;
+    end
+  end
 
   eq_clock_gate u_coef_gate (
     .clk         (clk),
@@ -288,7 +348,7 @@ module eq_notch (
 
   eq_clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (adapt | burst_start),
+    .enable      (adapt | restore | burst_start),
     .test_enable (scan_en),
     .gated_clk   (next_clock)
   );
