@@ -10,7 +10,7 @@ the review of the power plan of release 2.0 (section "Power"), before its RTL ch
 review of the notch regressor (section "Adaptation loop"), after its RTL was written and before its layout, and
 R35 to R37 from a second review after the regressor moved to the registered operands and the top byte of each tap.
 R38 to R42 came from the review of the notch step's phase forms and bounds of release 2.2, while its RTL was
-written. Each fix is in the *Block specification* or the *Interface and register specification*.
+written, and R43 to R46 from a second review after the step, the axis form and the bounds were narrowed. Each fix is in the *Block specification* or the *Interface and register specification*.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +338,31 @@ written. Each fix is in the *Block specification* or the *Interface and register
      - low
      - Corrected in both documents.
      - none needed
+   * - R43
+     - The plan did not give the candidate's width. At ``mu_notch`` 15, c = (16384, 0) stepped by +2^15 wraps
+       to (-16384, 0) in 16 bits and passes the bounds, where the model saturates it to 32767 and refuses it.
+     - medium
+     - None in the RTL, which forms the candidate in 18 bits and saturates it before the check. The plan now
+       says so.
+     - the model's bound test at ``mu_notch`` 15, notch
+   * - R44
+     - "The start tag loads ``c_next`` with ``c``" could mean the old ``c``, so that a NOTCH write would miss
+       the first symbol's notch products.
+     - medium
+     - None in the RTL, which loads both from the same value. The plan now names the value.
+     - registers, notch and notch_standing, whose NOTCH writes precede bursts
+   * - R45
+     - The axis form from the parts shifted right by 8 decides coarsely for small ``v1``. At abs(v1) = 512 it
+       picks another axis than full sums for 16.6% of phases, and (511, 256) gives +j, 63 degrees off.
+     - low
+     - None. No net rotation was found, and the standing cases of the model settle. Both documents limit the
+       22.5-degree claim to ``v1`` large against 256.
+     - open
+   * - R46
+     - The plan's step text did not say that the directions are 0 while ``mu_notch`` is 0.
+     - low
+     - None in the RTL, whose step is enabled only with ``mu_notch`` not 0. The plan now says so.
+     - notch, whose third burst has ``mu_notch`` 0
 
 The loop, the store's work in a one-symbol gap, the SRAM figures, the store layout, the address split, the pin
 counts, the macro orientation and the scan plan at two and three lanes were worked through and needed no change.
@@ -354,4 +379,5 @@ layout, its clock tree and its static IR run (*Closure and the first sign-off ru
 the guard revision's ECO run (*Guard revision* record) covers R10 and R15 to R19. The hangover revision's ECO
 run (*Hangover metal-only change* record) covers R20 to R25. The clock gating runs of release 2.0 (*Clock gating of release 2.0* record) cover R26
 to R30, and the notch and store repair (*Notch gradient and write race* record) covers R31 to R35. The notch
-step of release 2.2 (*Notch phase forms and bounds* record) covers R36 to R38 and R40 to R42. R39 is open.
+step of release 2.2 (*Notch phase forms and bounds* record) covers R36 to R38, R40 to R44 and R46. R39 and R45
+are open.

@@ -133,7 +133,7 @@ State          Format                 Meaning
 ============== ====================== =============================================================
 
 The step codes ``mu_ffe``, ``mu_dfe`` and ``mu_notch`` come from the lane's STEP register as described under
-Register map.
+Address map.
 
 Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_a`` (first) and ``x_b``
 (completing), each complex with 12-bit parts.
@@ -165,7 +165,7 @@ Symbol n of a burst runs the steps below in order. Symbol n has the samples ``x_
      before this sample. For even n it is the nearest diagonal, ``h[0] = (sgn(v1.i), sgn(v1.q))``. For odd n it
      is the nearest axis, ``h[0] = ((s - t) / 2, (s + t) / 2)`` with ``s = sgn((v1.i >> 8) + (v1.q >> 8))`` and
      ``t = sgn((v1.q >> 8) - (v1.i >> 8))``. For a standing interferer the phase of a place is then known to
-     within 22.5 degrees over two symbols.
+     within 22.5 degrees over two symbols, where ``v1`` is large against 2^8.
    * ``p1 = rnd(c * v1, 14)``, ``p2 = rnd(c * v2, 14)``, with the states from before this sample.
    * ``v1 = sat(x + p1 - (p1 >> 4), 16)``, ``y1 = sat(v1 - p1, 16)``.
    * ``v2 = sat(y1 + p2 - (p2 >> 4), 16)``, ``u = sat(v2 - p2, 16)``.

@@ -162,7 +162,8 @@ symbols of a burst the holder takes the signs of ``v1``, the nearest diagonal, a
 ``eq_notch``, cleared at the start tag with the holder and ``v1``, selects the form and changes at cycle 20. The
 signs alone are up to 45 degrees off the phase of ``v1``. A standing interferer holds that error constant, and
 with a main tap turned by about 45 degrees the step then moved ``c`` the same wrong way on every symbol. With
-the two forms on alternate symbols, a place's phase is known to within 22.5 degrees over two symbols.
+the two forms on alternate symbols, a place's phase is known to within 22.5 degrees over two symbols where
+``v1`` is large against 256. For smaller ``v1`` the shifted parts decide the axis coarsely (design review R45).
 
 A filter read of tap k has w[k] on the multiplier's first operand and reads ``h[k]`` at the same place of the
 line. The pair is registered beside the multiplier's operand register, with the form of its place, which is
@@ -177,12 +178,14 @@ into one part of ``r``, and truncated small taps (-1 or 0) would then decide tha
 
 The notch step registers, at cycle 23, each part's direction from the signs of e(n) and the signs and zero
 flags of ``r``. A part of ``r`` that is exactly 0, as a tap turned by 45 degrees gives, adds nothing, where the
-old convention sgn(0) = +1 gave that part a bias. At cycle 24 each part of ``c_next`` takes ``c`` plus or minus
-2^mu_notch, or ``c`` where its direction is 0, in one adder with the carry in. In cycle 25 the bound check
+old convention sgn(0) = +1 gave that part a bias. The directions are 0 while ``mu_notch`` is 0 or the update is
+disabled. At cycle 24 each part of ``c_next`` takes ``c`` plus or minus 2^mu_notch, or ``c`` where its direction
+is 0, in one 18-bit adder with the carry in, saturated to 16 bits. In cycle 25 the bound check
 reads ``c_next``. The magnitudes of its parts, shifted right by 4, must be at most 1024 each, and each plus half
 the other at most 1152. A candidate outside is replaced by ``c``, which keeps the old value until cycle 1 of
 the next frame. The directions are cleared after cycle 24, so the replacement goes through the same adder. The
-start tag loads ``c_next`` with ``c``, and a symbol that takes no step leaves ``c_next`` equal to ``c``. The saved
+start tag loads ``c`` and ``c_next`` with the same value, the NOTCH write if there was one since the last start
+tag and the saved value otherwise, and a symbol that takes no step leaves ``c_next`` equal to ``c``. The saved
 value at a burst's end is ``c``. The bounds enclose the unit circle and lie within abs(c) <= 1.062, so the poles
 at 15/16 ``c`` stay inside the unit circle after every step. The check must read the candidate, not the step,
 because at ``mu_notch`` = 15 one step moves a part by 2^15. A value written through NOTCH is loaded as written.

@@ -166,6 +166,17 @@ def test_notch_bounds():
     burst.adapt()
     assert burst.c == (16394, 0)
 
+    # at mu_notch 15 the candidate saturates before the check, and is refused
+    burst = Burst(identity_taps(), 0, (16384, 0), 0xF66)
+    burst.e = (-5, -5)
+    burst.r = (1, 1)
+    burst.adapt()
+    assert burst.c == (16384, 0)
+    burst.c = (0, 0)
+    burst.e = (5, 5)
+    burst.adapt()
+    assert burst.c == (0, 0)
+
 
 def test_notch_phase():
     burst = Burst(identity_taps(), 0, (0, 0), 0x466)
