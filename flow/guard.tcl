@@ -171,7 +171,15 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     if {[pin_net $load_cell $first] eq $own} { set hold [pin_net $load_cell $second] }
     if {[pin_net $load_cell $second] eq $own} { set hold [pin_net $load_cell $first] }
   }
-  if {$hold eq ""} {
+  # Or the a21o loads the new value, and a nor2b on its B1 keeps the Q while the load net is low.
+  set load ""
+  if {$hold eq "" && $master eq "sg13g2_a21o_1"} {
+    set keeper [[[pin_net $load_cell B1] getFirstOutput] getInst]
+    if {[[$keeper getMaster] getName] eq "sg13g2_nor2b_1" && [pin_net $keeper B_N] eq $own} {
+      set load [pin_net $keeper A]
+    }
+  }
+  if {$hold eq "" && $load eq ""} {
     error "guard: the load of mu_ffe\[0\] in lane $lane holds its Q by no known cell"
   }
 
@@ -203,7 +211,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set flop [guard_flop $lane "guard\[$bit\]" $next $anchor]
     lappend flops $flop
     set q [pin_net $flop Q]
-    gate $lane sg13g2_mux2_1 threshold_mux_$bit [list A0 [lindex $written $bit] A1 $q S $hold X $next]
+    if {$hold ne ""} {
+      gate $lane sg13g2_mux2_1 threshold_mux_$bit [list A0 [lindex $written $bit] A1 $q S $hold X $next]
+    } else {
+      gate $lane sg13g2_mux2_1 threshold_mux_$bit [list A0 $q A1 [lindex $written $bit] S $load X $next]
+    }
     lappend threshold $q
 
     set data_flop [register $lane "bus_rdata\[$bit\]"]
