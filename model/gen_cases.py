@@ -9,7 +9,7 @@ import sys
 
 from eq_model import (BURST_GAP, DFE_TAPS, ERRSUM, FFE_TAPS, GUARD, LANES, LATENCY, NOTCH, SAMPLE_SPACING,
                       STATUS, STEP, SYMBOL_SPACING, SYMCNT, Block, Burst, Lane, magnitude_code, modulation, pack,
-                      page_address, store_address)
+                      notch_bounded, page_address, sat, sgn, sgn0, store_address)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -732,8 +732,36 @@ def run_modulation():
     return case
 
 
+# Steps of 2^12 from 12304 on one axis reach 16400, whose magnitude >> 4 is 1025, just past the bound of
+# 1024, while the sums of the other bounds stay inside when the other part is 0.
+BOUND_START = 12304
+BOUND_STEP = 0xC66
+BOUND_SID = 22
+BOUND_SYMBOLS = 40
+# an interferer in the direction of the start, which draws c out toward the bound
+BOUND_TONE = 350.0
+# bursts drawn until one meets the bound
+BOUND_DRAWS = 20
+
+
+# steps of a burst that only the bound on one part's magnitude refuses, and the taps that the burst writes back
+def refused_steps(taps, c, step, data):
+    burst = Burst(taps, 1, c, step)
+    refused = 0
+    for n in range(len(data) // 2):
+        if n >= 1:
+            e, r = burst.e, burst.r
+            gi = -sgn(e[0]) * sgn0(r[0]) - sgn(e[1]) * sgn0(r[1])
+            gq = sgn(e[0]) * sgn0(r[1]) - sgn(e[1]) * sgn0(r[0])
+            scale = 1 << ((step >> 8) & 0xF)
+            moved = (sat(burst.c[0] + sgn0(gi) * scale, 16), sat(burst.c[1] + sgn0(gq) * scale, 16))
+            refused += sorted(abs(part) for part in moved) == [0, 16400]
+        burst.symbol(data[2 * n], data[2 * n + 1])
+    return refused, burst.taps()
+
+
 def run_notch():
-    case = Case("notch", 4, 11000, "ingress tones with the notch adapting, NOTCH writes and reads")
+    case = Case("notch", 4, 21000, "ingress tones with the notch adapting, NOTCH writes and reads, steps at the bounds")
     rng = case.rng
     sid = 21
     tones = {0: (0.13, 350.0), 1: (-0.21, 300.0)}
@@ -784,6 +812,35 @@ def run_notch():
     case.read(page_address(1, ERRSUM), hot_end + WINDOW + 1)
     case.read(store_address(1, sid, 0), hot_end + WINDOW + 1)
     case.read(store_address(1, sid, 9), hot_end + WINDOW + 1)
+
+    # Steps at the bounds. Each burst starts one step inside the bound of one part, so that the steps that would
+    # cross it are refused, and the generator fails unless some are.
+    stored = {lane: plausible_taps(rng) for lane in range(LANES)}
+    edge = case.port
+    for lane in range(LANES):
+        edge = case.write(page_address(lane, STEP), BOUND_STEP, edge, BULK_SPACING)
+        edge = case.write_set(lane, BOUND_SID, stored[lane], edge)
+    starts = [(0, -BOUND_START), (0, BOUND_START), (-BOUND_START, 0), (BOUND_START, 0)]
+    for number in range(len(starts)):
+        lanes = [(lane, starts[(number + 2 * lane) % len(starts)]) for lane in range(LANES)]
+        for lane, c in lanes:
+            edge = case.write(page_address(lane, NOTCH), pack(c), edge)
+        edge += WINDOW + 10
+        ends = []
+        for lane, c in lanes:
+            tone = (math.atan2(c[1], c[0]) / (2 * math.pi), BOUND_TONE)
+            for _ in range(BOUND_DRAWS):
+                data = Channel(rng, 1, tone).samples(BOUND_SYMBOLS)
+                refused, written = refused_steps(stored[lane], c, BOUND_STEP, data)
+                if refused > 0:
+                    break
+            else:
+                raise ValueError(f"notch: no step to a part of 16400 refused from {c} on lane {lane}")
+            stored[lane] = written
+            ends.append(case.burst(lane, edge + 7 * lane, BOUND_SID, 1, BOUND_SYMBOLS, data=data))
+        for lane, end in enumerate(ends):
+            case.read(page_address(lane, NOTCH), end + WINDOW + 1)
+        edge = max(ends) + WINDOW + 200
     return case
 
 
