@@ -9,10 +9,14 @@ dict for {layer share} $route_adjustments { set_global_routing_layer_adjustment 
 global_route -verbose
 
 # repair on global routes
+# The global routes read the paths about 0.57 ns slower than the clock tree stage and the
+# extracted route did, so the repair here aims at zero, not at the margin for extraction.
+# Aimed at the margin, it resized 9,822 cells, and their reroute left 239 tracks of overflow.
+set global_route_setup_margin 0.0
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_with_ports -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
