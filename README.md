@@ -11,61 +11,61 @@ a guarded one by a change in metal alone, made with the guard revision's spare c
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed base layout of release 2.1, commit 45aec7e (runs/032): the SRAM column on
-the east, each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the
-column, the west-edge demodulator pins and the north-edge register port and clocks.
+The picture is the routed base layout of release 2.2, commit 4728672 (runs/033): the SRAM column on the east,
+each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the column, the
+west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Release 2.1 (commit 45aec7e) repairs two defects of function that the three revisions share: the notch's
-gradient step, which climbed the error for many interferers and main-tap positions, and a register write that
-the store lost when its access started at the edge of the write-back request. Both were mended in the
-interface specification and the model first and then in the RTL, and the three revisions were laid out again
-on the frozen outline, pins and grid (runs/032). Release 2.1 is **signed off** in all three revisions:
+Release 2.2 mends the notch's gradient step, which left the stable region and climbed the error for a main tap
+turned in phase behind a standing interferer. The regressor's places hold the nearest diagonal and the nearest
+axis of the notch state on alternate symbols, a part of the regressor that is 0 adds no bias, and a step is
+taken only inside bounds that keep abs(c) at most 1.062 (runs/033). The three revisions were laid out again on
+the frozen outline, pins and grid. Release 2.2 is **not signed off**: a clean checkout of commit 4728672 was
+built into an empty build folder by `make signoff`, whose fill timing stopped it before sign-off, and the base
+sign-off run made on that build ends
 
 ```
-SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
-SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
-SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
+SIGNOFF FAIL yarraman_eq (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, levels, faults, record
 ```
 
-These are the `--release` runs. A clean
-checkout was built into an empty build folder by `make signoff`, recording first and then with the release bars
-on the same build. Every project check passed, and the figures below come from those runs unless a row names
-another run. Figures are the base revision's unless a row names another revision. The block is one level, so its
-flat timing is sign-off's own. Release 2.0 (commit c619ae5, runs/030, runs/031) and the releases before it stay
-buildable from their commits and were signed off there.
+on 48 hold ends up to 0.032 ns short at the fast corner and two pins 0.056 ns over the slew limit in lane 1's
+store. The guard and hangover runs fail on the same two checks, and the project's fill timing reads hold
+0.041 ns short with the fill. The three misses stand in `signoff/pending`, and every run is in runs/033. The figures below come from those runs
+unless a row names another run, and are the base revision's unless a row names another revision. Release 2.1
+(commit 45aec7e, runs/032) is the last signed-off release and stays buildable from its commit.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Notch tracking a CW interferer | ends within about 0.1 rad, abs(c) below 1, mean error code below the frozen notch's, main taps z[0], z[2], z[8] | model: within 0.02 rad, abs(c) 0.91 to 0.93, mean code 0.52 to 0.77 against 1.15 to 1.35 frozen; `notch_track` and `notch_track_far` pass in the bench | runs/032 | 45aec7e |
-| Register write against the write-back | the written tap reads back as written | 78 writes swept through the write-back request after 3-symbol and one-sample bursts read back as written (8 were lost on release 2.0) | runs/032, `store_race` | 45aec7e |
-| Workload power, typical corner | at most 85.0 mW (release 2.0) | 81.95 mW (release 2.0: 78.67 mW); guard 82.08 mW, hangover 82.09 mW | runs/032, sign-off | 45aec7e |
-| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.229 ns over both modes; +0.143 ns with the fill as grounded metal | runs/032, sign-off and `make fill-timing` | 45aec7e |
-| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.043 ns over every corner and mode, +0.050 ns with the fill | runs/032, sign-off | 45aec7e |
-| Register-port clock, scan shift | 50 MHz each | met in both modes | runs/032, sign-off | 45aec7e |
-| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups; port-register skew 0.084 ns at most | runs/032, sign-off | 45aec7e |
-| Slew, capacitance, fanout | Liberty limits | no pin over a limit | runs/032, sign-off | 45aec7e |
-| Static IR drop | 3% a rail | 0.121% on the worse rail (VDD), from the chip's crossings | runs/032, sign-off | 45aec7e |
-| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/032, sign-off | 45aec7e |
-| Metal density | the kit's density rules | every rule met but TM2.c (TopMetal2 is left to the chip) on all three revisions; Metal1 46.80%, Metal5 45.79%, TopMetal1 35.71% | runs/032, `make density` | 45aec7e |
-| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route overflows by 432 tracks (84 in release 2.0), open** | runs/032 | 45aec7e |
-| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), unchanged; 62.77% of the repaired netlist | runs/006, runs/032, sign-off goal | 45aec7e |
-| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; pin order file unchanged; TopMetal2 free | `make check-floorplan`, runs/032 | 45aec7e |
-| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | skew 0.182 ns slow by the clock check (0.222 ns by sign-off), widest fanout 8, 36 such leaves; 162 clock gates | `make check-clock`, runs/032 | 45aec7e |
-| Size | about 105,000 instances | 109,618 cells in the synthesized netlist (LANES = 2), cell area 2.00 mm2, with 1,060 spare cells | runs/032, sign-off | 45aec7e |
+| Notch on a standing interferer | ends within about 0.1 rad, abs(c) below 16/15 after every step, mean error code below that with c held at 0, main taps turned by 45 degrees | model at STEP 0x4FC, twelve bursts: within 0.014 rad, abs(c) at most 1.000, mean code 1.09 to 1.36 against 2.83 to 4.13 held; `notch_standing` passes in the bench and fails on release 2.1's RTL | runs/033 | 4728672 |
+| Notch tracking a CW interferer | ends within about 0.1 rad, abs(c) below 1, mean error code below the frozen notch's, main taps z[0], z[2], z[8] | `notch_track` and `notch_track_far` pass in the bench, and the model's generator holds their bounds | runs/032, runs/033 | 4728672 |
+| Register write against the write-back | the written tap reads back as written | `store_race` passes | runs/032, runs/033 | 4728672 |
+| Workload power, typical corner | at most 85.0 mW (release 2.0) | 82.98 mW | runs/033, sign-off | 4728672 |
+| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.170 ns over both modes; +0.135 ns with the fill as grounded metal | runs/033, sign-off and `make fill-timing` | 4728672 |
+| Hold, hold uncertainty 50 ps, fast corner too | met | **missed: -0.032 ns at the fast corner, 48 ends; -0.041 ns with the fill, open** | runs/033, sign-off | 4728672 |
+| Register-port clock, scan shift | 50 MHz each | met at the slow corner in both modes; scan shift shares the fast-corner hold miss | runs/033, sign-off | 4728672 |
+| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups; port-register skew 0.170 ns at most | runs/033, sign-off | 4728672 |
+| Slew, capacitance, fanout | Liberty limits | **two pins of lane 1's store 0.056 ns over the slew limit at the slow corner (0.085 ns in the hangover revision), open** | runs/033, sign-off | 4728672 |
+| Static IR drop | 3% a rail | 0.185% on the worse rail, from the chip's crossings | runs/033, sign-off | 4728672 |
+| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/033, sign-off | 4728672 |
+| Metal density | the kit's density rules | every rule met but TM2.c (TopMetal2 is left to the chip) on all three revisions; Metal1 46.75%, Metal5 45.48%, TopMetal1 35.68% | runs/033, `make density` | 4728672 |
+| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route overflows by 188 tracks (84 in release 2.0), open** | runs/033 | 4728672 |
+| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), unchanged; 62.99% of the mended netlist | runs/006, runs/033, sign-off goal | 4728672 |
+| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; pin order file unchanged; TopMetal2 free | `make check-floorplan`, runs/033 | 4728672 |
+| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | skew 0.234 ns slow by the clock check (0.351 ns by sign-off), widest fanout 8, 30 such leaves | `make check-clock`, runs/033 | 4728672 |
+| Size | about 105,000 instances | 110,660 cells in the synthesized netlist (LANES = 2), cell area 2.01 mm2 | runs/033, sign-off | 4728672 |
 | Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001 | 6448322 |
-| Adaptation loop | 30 cycles | next error at frame cycle 21, notch regressor complete at 16, output at E + 32 | bench, all runs | 45aec7e |
-| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/032, sign-off | 45aec7e |
-| Symbol interval in a burst | at most 30 cycles | 30 | runs/032, sign-off | 45aec7e |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.70% and 99.71%; 27 of 30 and 18 of 20 | runs/032, sign-off | 45aec7e |
-| Scan | full scan, chains per lane, no chain across clocks | 9 chains, 13,536 flops with the spares, all shift | `make scan-shift`, runs/032 | 45aec7e |
-| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset; release 2.0's gated units proved equal to release 1.3's RTL | `make equiv`, `make netlist-4state`, `make gating-proof` | 45aec7e |
-| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 93 added, 0 moved by sign-off's count; frozen check passes | runs/032, sign-off | 45aec7e |
-| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.229 ns (+0.143 ns with fill), hold +0.043 ns (+0.050 ns with fill); proved; 12 bench runs pass | runs/032, sign-off | 45aec7e |
-| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, all revisions | one folder a revision, one SPEF and timing model a corner, held to the routed netlist by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/032 | 45aec7e |
-| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 43 nets rerouted; frozen check of the base layers passes | runs/032, sign-off frozen check | 45aec7e |
-| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.229 ns (+0.144 ns with fill), hold +0.043 ns (+0.050 ns with fill); proved; 20 bench runs pass, and each of its nine own runs fails on the guard revision | runs/032 | 45aec7e |
+| Adaptation loop | 30 cycles | next error at frame cycle 21, notch bound check at 25, output at E + 32 | bench, all runs | 4728672 |
+| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/033, sign-off | 4728672 |
+| Symbol interval in a burst | at most 30 cycles | 30 | runs/033, sign-off | 4728672 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage check passes; 90% of mutants and 90% of control mutants, the five older survivors | runs/033, sign-off | 4728672 |
+| Scan | full scan, chains per lane, no chain across clocks | 9 chains, 13,532 flops with the spares, all shift | `make scan-shift`, runs/033 | 4728672 |
+| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved (31 to 43 s); no unknown output after reset | `make equiv`, `make netlist-4state` | 4728672 |
+| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 93 added by the ECO stage (90 of the guard, 3 of its repair), 0 moved | runs/033 | 4728672 |
+| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup met; **hold -0.033 ns at the fast corner, 50 ends, open**; proved; 13 bench runs pass | runs/033, sign-off | 4728672 |
+| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, all revisions | one folder a revision, held to the routed netlist by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/033 | 4728672 |
+| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 35 nets rerouted | runs/033 | 4728672 |
+| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup met; **hold -0.033 ns at the fast corner, 49 ends, open**; proved; 21 bench runs pass, and each of its nine own runs fails on the guard revision | runs/033, sign-off | 4728672 |
 
 ## Release 1.0
 
@@ -213,23 +213,33 @@ SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
 
 ## What is closed and what is open
 
-Closed: the release 2.0 power budget (78.67 mW against 85.0 mW), the interface specification and the plan, the reference model with its vectors, the RTL (frozen at
-commit 5d7550f, runs/006), the testbench, the constraints for `func` and `shift` with every exception tabled
-and proved or asserted (the plan, section "Timing exceptions"), the flow from synthesis through scan, the clock
+Closed: the power budget (82.98 mW against 85.0 mW), the interface specification and the plan, the reference
+model with its vectors, the RTL (frozen at commit 5d7550f, runs/006, and changed since by the repairs of
+releases 2.0 to 2.2), the testbench, the constraints for `func` and `shift` with every exception tabled and
+proved or asserted (the plan, section "Timing exceptions"), the flow from synthesis through scan, the clock
 tree, routing, the ECO stage and the metal fill, the guard revision (its RTL patch in `eco/`, its model and
 vectors, and the ECO stage on the routed database), the hangover revision (its patch, model, vectors, bench
-runs and the metal-only ECO stage), and the hand-off views of the three revisions. Every sign-off
-check that applies passes on the three routed layouts. The project's own checks pass on the three revisions: the
-floorplan and clock checks, the scan shift through all nine chains, the four-state run of the routed netlist,
-the equivalence proof (about 25 s, runs/011), the views check and the density check. On every landing CI runs the
-flow through detailed routing, the guard revision's ECO and all of these checks but the density check.
+runs and the metal-only ECO stage), and the hand-off views of the three revisions. On release 2.2 every
+sign-off check passes but fast-corner hold and the slow-corner slew of two pins. The project's own checks pass
+on the three revisions but the fill timing's hold: the floorplan and clock checks, the scan shift through all
+nine chains, the four-state run of the routed netlist, the equivalence proof (31 to 43 s), the views check and
+the density check. On every landing CI runs the flow through detailed routing, the guard revision's ECO and all
+of these checks but the density and fill checks.
 
 Open:
 
+- Hold at the fast corner. Release 2.2 misses hold by up to 0.032 ns in the base revision (48 ends) and 0.033 ns
+  in the guard and hangover revisions (50 and 49 ends), most of them scan hops in lane 0's control, notch and FFE, and by 0.041 ns
+  with the fill. The closing ECO's repair met them within its 0.06 ns margin by the router's extraction
+  (+0.018 ns) but found no room in the rows for more buffers, and sign-off's extraction reads them later. A
+  trial that put a delay cell before each end left under the margin failed detailed placement (runs/033). The
+  misses stand in `signoff/pending`.
+- Slew. Two pins of lane 1's store are 0.056 to 0.085 ns over the slew limit at the slow corner in the three
+  revisions, within it by the router's extraction (`signoff/pending`).
 - Global-route overflow. The last global route before detailed routing, which gives the router its guides,
   overflows by 165 tracks on release 1.0, down from 344 (runs/013), by 110 on the release 1.1 layout and by 84 on
-  release 2.0, and by 432 on release 2.1, where the route stage's repair on global routes resized 8,146 cells
-  for 141 ends just short of its margin (runs/032). Most of it lies at the tops of the DFE channel mouths. Detailed routing ends with no fault. It stands in
+  release 2.0, by 432 on release 2.1, and by 188 on release 2.2, whose repair on global routes now aims at zero slack
+  and resized 110 cells, where aimed at the extraction margin it resized 9,822 and left 239 (runs/033). Most of it lies at the tops of the DFE channel mouths. Detailed routing ends with no fault. It stands in
   `signoff/pending` under `global-route-overflow`, a key of the project's own.
 - Hangover case runs in sign-off. Each event that a hangover meets has a run of its own, and each fails on the
   guard revision by itself (runs/025). Sign-off's bench takes twelve runs at most, so it runs three of the
@@ -256,14 +266,13 @@ Open:
   (bursts at the shortest gap with the modulation changed on each, early samples at every offset, `rst_n` at
   every edge of a tap load, and taps loaded at full scale) caught none of the five, so no run was added. This
   is an argument from the RTL, not a proof. The bars are met (27 of 30, 18 of 20).
-- Notch limits. With a main tap turned in phase by about 45 degrees the notch may not settle, and with a turned
-  main tap and an interferer near 0 rad `c` can grow past 16/15 (design review R36, R37). The repair's cases have a
-  real main tap, and no fix was made in this release.
-- Hangover sign-off bench. Sign-off takes twelve runs at most, so the hangover configuration leaves out
-  `notch_track`, `notch_track_far` and `store_race`, which `make hangover-bench` runs. Its mutant draw therefore
-  keeps one survivor in the regressor's sign select that `notch_track_far` catches in the base configuration.
-- Hold slack. Gating moved the worst hold slack from +0.053 to +0.023 ns at the fast corner, which meets the
-  target with less in hand.
+- Notch step. A tone of pi/8 rad a sample keeps the same phase error in both forms of the regressor (design
+  review R39), and the axis form decides coarsely where the notch state is small (R45). Such tones settled in the
+  model as other interferers did.
+- Guard and hangover sign-off benches. Sign-off takes twelve runs at most, so the guard configuration leaves
+  out `notch_standing` and the hangover configuration `notch_track`, `notch_track_far`, `notch_standing` and
+  `store_race`, which `make guard-bench` and `make hangover-bench` run. The hangover configuration's mutant draw
+  on release 2.2 kept only the older survivors.
 - The guard ECO adds 45 cells a lane, so it fits the 150-cell bound at two lanes but would not at four.
 - The repairs could move a placed buffer out of its placement region without changing its group (runs/007).
   From release 1.1 `join_regions` regroups such a buffer, and each stage counts those left outside (runs/020).
@@ -317,7 +326,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make report-clocks`, `make guard-report-clocks` | each clock's arrival at the registers and at the SRAMs at the slow, typical and fast corners, as the table of the integration notes |
 | `make scan-shift`, `make netlist-4state`, `make equiv` | shift through every chain, the four-state run of the routed netlist, and its proof against the RTL |
 | `make report-exceptions` | the endpoints that each exception of the constraints covers in `func` and `shift`, by register group, on the routed netlist |
-| `make bench`, `make bench-4state` | the eleven bench runs in Verilator and in the four-state simulator |
+| `make bench`, `make bench-4state` | the twelve bench runs in Verilator and in the four-state simulator |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 Documents: [doc/spec.rst](doc/spec.rst) (the plan), [doc/interface.rst](doc/interface.rst) (ports, registers,
