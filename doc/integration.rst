@@ -7,15 +7,13 @@ resets and test pins on the north edge, and its supply pins are TopMetal1 straps
 on ``clk`` at 153.6 MHz and ``reg_clk`` at 50 MHz from one supply of 1.20 V. The outline was fixed at RTL freeze
 (*RTL freeze and outline* run record).
 
-Figures in these notes come from the routed layouts of release 2.0, commit bd016f0, and from the sign-off
-runs of its three revisions (*Release 2.0* run record), unless a section names another run. Release 2.0 gates
-the clocks of the registers that hold on most cycles, which takes the workload power from 100.43 to 78.67 mW
-(*Clock gating of release 2.0* run record). Its outline, pins, pin order, supply grid and feed points are those
-of release 1.3. On the base layout the worst setup slack is +0.280 ns, the worst hold slack +0.023 ns and the
-static drop 0.165% on VDD. Release 2.1 (*Notch gradient and write race* run record) reads +0.229 ns setup,
-+0.043 ns hold, 81.95 mW (82.09 mW guard and hangover) and the static drops in section "Supply". The guard and hangover revisions read a worst setup slack of +0.252 and +0.251 ns, a worst
-hold slack of +0.023 ns and a workload power of 78.82 mW. Sections that name release 1.1 or 1.3
-give figures of those layouts, which release 2.0 has not measured again.
+Figures in these notes come from the routed layouts of release 2.2, commit 4728672, and from the sign-off runs of
+its three revisions (*Notch phase forms and bounds* run record), unless a section names another run. Release 2.2
+is not signed off. On the base layout the worst setup slack is +0.170 ns and the static drop 0.185%, but hold
+misses by up to 0.032 ns at the fast corner on 48 ends, most of them scan hops, and two pins of lane 1's store
+are 0.058 ns over the slew limit at the slow corner. Release 2.1, commit 45aec7e, is the last signed-off
+release. Its outline, pins, pin order, supply grid and feed points are those of release 2.2. Sections that name
+release 1.1, 1.3 or 2.0 give figures of those layouts, which release 2.2 has not measured again.
 
 Instances
 ---------
@@ -28,8 +26,8 @@ feed points below hold for R0.
 The instances share ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its
 own register port and its own scan ports, so the chip decodes the instance ahead of ``reg_addr``. Within an
 instance, addresses with ``reg_addr[13]`` = 1 belong to lanes 2 and 3, which are absent, read 0 and ignore
-writes. Together the four instances take 16.25 mm2 and draw about 315 mW on the workload run at the typical
-corner (four times the base revision's 78.67 mW), against the chip's budget of 340 mW for them.
+writes. Together the four instances take 16.25 mm2 and draw about 332 mW on the workload run at the typical
+corner (four times the base revision's 82.98 mW), against the chip's budget of 340 mW for them.
 
 Revisions
 ~~~~~~~~~
@@ -53,15 +51,16 @@ updates skipped after a trip   none                  the tripping symbol's      
                                                                                       next symbol's in the burst
 registers                      as listed in the      eight more a lane (GUARD and     one more a lane,
                                specification         its burst copy)                  ``hangover``, not readable
-cells against the revision     none                  92 added (90 of the guard, the   none added, removed, moved or
-before                                               rest repair buffers), one moved  resized; spare cells rewired,
-                                                     and one resized                  one spare buffer a lane splits
+cells against the revision     none                  93 added (90 of the guard, the   none added, removed, moved or
+before                                               rest repair buffers), none moved resized; spare cells rewired,
+                                                                                      one spare buffer a lane splits
                                                                                       a fanout
-scan flops, release 2.0        13,340, with the 106  13,356, eight more in each of    13,356, the chains of the guard
+scan flops, release 2.2        13,532, with the      13,548, eight more in each of    13,548, the chains of the guard
 layout                         spare flops           chains 0 and 4                   revision unchanged
-setup and hold slack           +0.280 ns, +0.023 ns  +0.252 ns, +0.023 ns; with       +0.251 ns, +0.023 ns; with
-                                                     fill +0.160 ns and +0.029 ns     fill as the guard revision
-workload power, typical        78.67 mW              78.82 mW                         78.82 mW
+setup and hold slack           +0.170 ns, -0.032 ns; +0.170 ns, -0.033 ns; with       +0.170 ns, -0.033 ns; with
+                               with fill +0.135 ns   fill +0.124 ns and -0.041 ns     fill +0.123 ns and -0.041 ns
+                               and -0.041 ns
+workload power, typical        82.98 mW              83.12 mW                         not read
 views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
                                layout                timing models and GDS, and a
                                                      LEF and pin order identical to
@@ -170,8 +169,8 @@ VDD straps, center               x = 66.28 + 75.6k um, k = 0 to 22
 VSS straps, center               x = 28.48 + 75.6k um, k = 0 to 22
 feed points assumed              y = 57.34 + 100k um on the VDD straps and the ten eastern VSS straps, and
                                  y = 56.93 + 100k um on the 13 western VSS straps, k = 0 to 22, 529 a net
-static drop, VDD                 1.45 mV (0.121%), worst at (936.00, 1,130.22) um
-static drop, VSS                 1.29 mV (0.107%), worst at (495.24, 1,451.90) um
+static drop, VDD                 2.22 mV (0.185%), worst at (965.52, 1,803.57) um
+static drop, VSS                 1.17 mV (0.097%), worst at (960.96, 1,194.48) um
 ================================ ==============================================================================
 
 The guard revision's drops and worst points are the same. The sign-off run takes each feed point as an ideal
@@ -184,18 +183,18 @@ The power below is sign-off's, on the bench's workload run (179.2 us of sustaine
 lanes) in the ``func`` mode at the typical corner. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-================================ ================== ================== ==================
-Figure                           Base, release 1.3  Base, release 2.0  Guard, release 2.0
-================================ ================== ================== ==================
-total                            100.43 mW          78.67 mW           78.82 mW
-internal                         71.47 mW           53.70 mW           53.80 mW
-switching                        28.94 mW           24.94 mW           24.99 mW
-leakage                          0.03 mW            0.03 mW            0.03 mW
-clock network                    23.47 mW           20.49 mW           20.54 mW
-registers                        56.54 mW           38.24 mW           38.34 mW
-combinational logic              20.39 mW           19.90 mW           19.91 mW
-SRAM macros                      0.04 mW            0.04 mW            0.04 mW
-================================ ================== ================== ==================
+================================ ================== ================== ================== ==================
+Figure                           Base, release 1.3  Base, release 2.0  Base, release 2.2  Guard, release 2.2
+================================ ================== ================== ================== ==================
+total                            100.43 mW          78.67 mW           82.98 mW           83.12 mW
+internal                         71.47 mW           53.70 mW           55.71 mW           55.81 mW
+switching                        28.94 mW           24.94 mW           27.24 mW           27.28 mW
+leakage                          0.03 mW            0.03 mW            0.03 mW            0.03 mW
+clock network                    23.47 mW           20.49 mW           23.26 mW           23.30 mW
+registers                        56.54 mW           38.24 mW           38.99 mW           39.09 mW
+combinational logic              20.39 mW           19.90 mW           20.69 mW           20.70 mW
+SRAM macros                      0.04 mW            0.04 mW            0.04 mW            0.04 mW
+================================ ================== ================== ================== ==================
 
 The registers include the clock gates. Release 2.0 clocks 11,376 of the 13,340 flops through the 160 gates, and
 its 2,766 clock buffers include 2,259 below the gates, which stop when their gate is closed.

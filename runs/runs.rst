@@ -62,4 +62,9 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 032 release 2.1, base           sign-off   +0.229  0        +0.043  432      0     109,618  2.32
 032 release 2.1, guard          sign-off   +0.229  0        +0.043  432      0     109,618  2.32
 032 release 2.1, hangover       sign-off   +0.229  0        +0.043  432      0     109,618  2.32
+033 first route, GR margin 0.4 route      -0.24   -0.24    +0.02   239      0     110,660  2.33
+033 route, GR repair to zero    route      +0.43   0        +0.02   188      0     110,660  2.33
+033 release 2.2, base           sign-off   +0.170  0        -0.032  188      0     110,660  2.33
+033 release 2.2, guard          sign-off   +0.170  0        -0.033  188      0     110,660  2.33
+033 release 2.2, hangover       sign-off   n/a     n/a      -0.033  188      0     110,660  2.33
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
