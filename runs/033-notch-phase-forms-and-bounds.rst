@@ -145,8 +145,8 @@ The three sign-off runs were then made on the same build, one at a time, by ``si
 The first hangover run failed slack and electrical as above, with frozen, mutants, equivalence and the bench
 passed, and was then killed for memory while the CI rehearsal ran beside it, before its power, routing, rtl,
 IR, DRC and LVS checks. Run again alone, it failed slack and electrical on the same ends and passed every
-other check it had reached (power, routing and the rest above) when this record was written, before its RTL,
-IR, DRC and LVS checks ended. Its figures are not recorded.
+other check it had reached, power, routing, RTL, IR and LVS among them, when this record was written, before
+its DRC check ended. Its figures are not recorded.
 
 The hold misses are scan hops and a few functional ends in lane 0, up to 0.032 ns short. The closing ECO's
 hold repair had met them within its 0.06 ns margin by the router's extraction (+0.018 ns) but reported no room
