@@ -23,13 +23,13 @@ estimate_parasitics -placement
 report_clock_arrivals
 
 # timing repair
-repair_design_with_ports -slew_margin $slew_margin -cap_margin $cap_margin
-join_regions
+without_regions { repair_design_with_ports -slew_margin $slew_margin -cap_margin $cap_margin }
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-join_regions
+without_regions {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

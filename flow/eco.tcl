@@ -56,7 +56,7 @@ detailed_route -output_drc $build/eco/drc.rpt -verbose 0
 # Sign-off read one register-access path 0.5 ns slower than the route stage did, so the last
 # repair aims further.
 set eco_setup_margin 0.6
-repair_routed $extraction_rules $eco_setup_margin $hold_margin $slew_margin $cap_margin
+without_regions { repair_routed $extraction_rules $eco_setup_margin $hold_margin $slew_margin $cap_margin } routed
 
 # slew and load misses left by the repair
 # Where the router took a weak driver's net the long way round, the repair's buffer along the
@@ -79,6 +79,11 @@ foreach line [split $limits \n] {
 set slew_buffer sg13g2_buf_8
 if {[dict size $weak]} {
   global_route -start_incremental
+  # only the new buffers move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend locked $inst }
+  }
   set rerouted {}
   dict for {name driver} $weak {
     set db_net [$block findNet $name]
@@ -93,14 +98,17 @@ if {[dict size $weak]} {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set rerouted [[$iterm getNet] getName] [$iterm getNet] }
     }
   }
+  join_regions
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: [dict size $weak] weak drivers buffered"
   global_route -end_incremental
   detailed_route -output_drc $build/eco/drc.rpt -verbose 0
-  repair_routed $extraction_rules $eco_setup_margin $hold_margin $slew_margin $cap_margin
+  without_regions { repair_routed $extraction_rules $eco_setup_margin $hold_margin $slew_margin $cap_margin } routed
 }
 
 filler_placement $fill_cells

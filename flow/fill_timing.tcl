@@ -12,7 +12,7 @@ if {$step eq "extract"} {
   read_def $::env(FLOW_FILL_DEF)
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  dict for {layer ohms} $fill_via_resistance { [$tech findLayer $layer] setResistance $ohms }
+  dict for {layer ohms} $cut_resistance { [$tech findLayer $layer] setResistance $ohms }
 
   if {$::env(FLOW_FILL_SHAPES)} {
     set net [odb::dbNet_create $block fill]

@@ -330,7 +330,7 @@ puts "guard: $moved old cells moved, [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $revision/drc.rpt -verbose 0
 
-repair_routed $extraction_rules $setup_margin $hold_margin $slew_margin $cap_margin
+without_regions { repair_routed $extraction_rules $setup_margin $hold_margin $slew_margin $cap_margin } routed
 
 filler_placement $fill_cells
 global_connect

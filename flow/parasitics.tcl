@@ -5,11 +5,7 @@ file mkdir $views
 foreach lef $lefs { read_lef $lef }
 read_def $::env(FLOW_VIEW_DEF)
 
-# The platform's RC script sets the via layers to a tenth of the LEF's resistance, and the
-# layout database keeps that, so the cuts are set back to the kit's values.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+dict for {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $views/${design}_typical.spef

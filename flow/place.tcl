@@ -12,15 +12,13 @@ join_regions
 detailed_placement
 
 estimate_parasitics -placement
-repair_design_with_ports
-join_regions
+without_regions { repair_design_with_ports }
 detailed_placement
 
 # The paths left over after this repair are those that the RTL must shorten.
 tune_timing_repair
 estimate_parasitics -placement
-repair_timing -setup
-join_regions
+without_regions { repair_timing -setup }
 detailed_placement
 check_placement
 

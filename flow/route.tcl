@@ -15,17 +15,17 @@ global_route -verbose
 set global_route_setup_margin 0.0
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design_with_ports -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $global_route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-join_regions
+without_regions {
+  repair_design_with_ports -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $global_route_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 
 # antennas
 global_route -start_incremental
-repair_antennas $diode_cell -ratio_margin 10
-join_regions
+without_regions { repair_antennas $diode_cell -ratio_margin 10 }
 detailed_placement
 global_route -end_incremental
 check_antennas -report_file $build/route/antenna_global.rpt
@@ -52,7 +52,7 @@ puts "route: global route overflow $overflow"
 
 # detailed route
 detailed_route -output_drc $build/route/drc.rpt -verbose 1
-repair_routed $extraction_rules $setup_margin $hold_margin $slew_margin $cap_margin
+without_regions { repair_routed $extraction_rules $setup_margin $hold_margin $slew_margin $cap_margin } routed
 set violations [finish_detailed_route]
 set antennas [check_antennas -report_file $build/route/antenna.rpt]
 set faults [check_routed_wiring]

@@ -10,6 +10,11 @@ set fast_libs [list $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/lib/${macro
 set func_sdc constraints/$design.func.sdc
 set shift_sdc constraints/$design.shift.sdc
 set rc_settings $kit/setRC.tcl
+# The platform's RC script gives the vias a tenth of the kit's LEF resistance, and estimates and
+# extraction then read a long clock branch's arrival up to 0.15 ns early, so that hold repair
+# missed scan hops between gated branches. Every stage sets the cuts back to these values, in
+# ohms.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # floorplan
@@ -104,9 +109,9 @@ set setup_margin 0.4
 # Sign-off's fast corner reads the wires at its minimum RC, and a scan hop from a capture
 # register on the early gated clock, left 0.03 ns over hold here, read 0.012 ns short there.
 set hold_margin 0.06
-# Sign-off's extraction read capacitance up to 9% over the router's, on nets that the repair had
-# left just under the limit.
-set slew_margin 10
+# The flow extracts nominal capacitance, which sign-off's slow corner takes 1.12 times, so a
+# weak driver's slew, left 10% under the limit here, read 2% over it there.
+set slew_margin 15
 set cap_margin 15
 set macro_hold_uncertainty 0.15
 
@@ -120,5 +125,4 @@ set extraction_rules $kit/rcx_patterns.rules
 # The filled layout is timed with sign-off's extraction, the kit's pattern rules with each
 # cut's resistance from the technology LEF, and its corners, which scale capacitance alone.
 set fill_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set fill_via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set fill_cap_scale {slow 1.12 typical 1.0 fast 0.88}

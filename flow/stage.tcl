@@ -75,8 +75,13 @@ proc report_clock_arrivals {} {
 }
 
 proc layout_settings {} {
-  global rc_settings signal_layers clock_layers dont_use layer_adjustments
+  global rc_settings cut_resistance signal_layers clock_layers dont_use layer_adjustments
   source $rc_settings
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $cut_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    if {abs([[$tech findLayer $layer] getResistance] - $ohms) > 1e-6} { error "layout: $layer holds no $ohms ohm a cut" }
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   dict for {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
   set_dont_use $dont_use
@@ -103,6 +108,7 @@ proc write_stage {stage} {
 # that it joins the region it stands in.
 proc join_regions {} {
   set block [ord::get_db_block]
+  if {![llength [$block getRegions]]} return
   set regrouped 0
   foreach inst [$block getInsts] {
     set group [$inst getGroup]
@@ -148,6 +154,50 @@ proc join_regions {} {
     incr joined
   }
   puts "regions: $joined cells joined a group"
+}
+
+# The legalizer keeps every region closed to cells outside its groups, and the regions cover
+# nearly every row, so a repair's new cells found no room (hold buffers, and buffers behind tie
+# cells). Repairs run with the regions lifted. On a placement the regions are then laid again as
+# they were, and join_regions gives each new cell a group. On a routed layout no legalization
+# follows the repair, so a new cell can stand across a region's edge, where a later legalization
+# could not keep it. The regions have served the placement by then and are not laid again.
+proc without_regions {script {layout placed}} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set groups {}
+    foreach group [$region getGroups] {
+      set members [$group getInsts]
+      lappend groups [list [$group getName] [lmap inst $members { $inst getName }]]
+      foreach inst $members { $group removeInst $inst }
+      odb::dbGroup_destroy $group
+    }
+    lappend regions [list [$region getName] $boxes $groups]
+    odb::dbRegion_destroy $region
+  }
+
+  uplevel 1 $script
+
+  if {$layout eq "routed"} {
+    puts "regions: [llength $regions] regions lifted from the routed layout"
+    return
+  }
+  foreach entry $regions {
+    lassign $entry name boxes groups
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes { odb::dbBox_create $region {*}$box }
+    foreach member $groups {
+      lassign $member group_name names
+      set group [odb::dbGroup_create $region $group_name]
+      foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $group addInst $inst }
+      }
+    }
+  }
+  join_regions
 }
 
 proc is_buffer {inst} {
