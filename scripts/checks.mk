@@ -32,10 +32,10 @@ REPORT_CLOCKS := $(BUILD)/report-clocks
 report-clocks: $(REPORT_CLOCKS)/clocks.rst
 	@cat $<
 
-$(REPORT_CLOCKS)/%.rows: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb scripts/report_clocks.tcl $(FLOW_COMMON)
-	$(call logged,REPORT_CORNER=$* REPORT_DATABASE=$< REPORT_ROWS=$@ $(PNR) scripts/report_clocks.tcl,$(@D)/$*.log)
+$(REPORT_CLOCKS)/%.rows: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb $(BUILD)/views/$(DESIGN)_%.spef scripts/report_clocks.tcl $(FLOW_COMMON)
+	$(call logged,REPORT_CORNER=$* REPORT_DATABASE=$< REPORT_SPEF=$(word 2,$^) REPORT_ROWS=$@ $(PNR) scripts/report_clocks.tcl,$(@D)/$*.log)
 
-guard-report-clocks: guard
+guard-report-clocks: guard-views
 	$(GUARD_MAKE) CLOCK_STAGE=layout report-clocks
 
 # Every corner's file opens with the table's border and head, which is taken once.

@@ -19,14 +19,14 @@ layout_settings
 
 # The views read the constraints before any parasitics, and their port budgets count from the
 # register that the sdc helper finds nearest the mean then. That register is taken here in the
-# same way, and its arrival is reported on the extracted wires.
+# same way, and its arrival is reported on the wires of that corner's view, which are sign-off's.
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set clocks {clk reg_clk}
 foreach clock $clocks {
   dict set references $clock [get_full_name [lindex [dict get [at_mean_arrival $clock] -reference_pin] 0]]
 }
-extract_for_timing $extraction_rules
+read_spef $::env(REPORT_SPEF)
 
 # rising arrival at a clock pin, midway between early and late
 proc arrival {pin clock} {
