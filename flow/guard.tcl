@@ -123,9 +123,17 @@ foreach net [$block getNets] {
   if {[regexp {^(tree_\d+)_net_\d+$} $name -> tree]} { dict lappend tree_nets $tree $net }
 }
 if {[llength $clock_leaves] == 0} { error "guard: no ungated clock leaf of scan flops" }
+# The repairs can put buffers or inverter pairs between a tree net and its loads, so the walk
+# goes up through them to the tree.
 proc tree_of {net} {
   global tree_nets
-  if {![regexp {^(tree_\d+)_net_\d+$} [$net getName] -> tree]} { error "guard: [$net getName] is no tree net" }
+  while {![regexp {^(tree_\d+)_net_\d+$} [$net getName] -> tree]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      error "guard: [$net getName] is no tree net"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
   dict get $tree_nets $tree
 }
 
