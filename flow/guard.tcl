@@ -338,7 +338,12 @@ puts "guard: $moved old cells moved, [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $revision/drc.rpt -verbose 0
 
+# The revisions share one LEF abstract, whose pins carry the gate and diode areas behind each
+# port, so the repair leaves the port nets as the base revision has them.
+set port_nets [lmap bterm [$block getBTerms] { $bterm getNet }]
+foreach net $port_nets { $net setDoNotTouch 1 }
 without_regions { repair_routed $extraction_rules $setup_margin $hold_margin $slew_margin $cap_margin } routed
+foreach net $port_nets { $net setDoNotTouch 0 }
 
 filler_placement $fill_cells
 global_connect
