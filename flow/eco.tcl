@@ -14,9 +14,11 @@ global_route -start_incremental
 
 # scan-enable tree
 # scan_en is static in both modes, and the repairs after placement sized its tree down to the
-# smallest buffer, which left 141 of its pins over the slew limit at sign-off. Its buffers go
-# back up to the tree's own cell and are kept there.
+# smallest buffer, and put pairs of small inverters into it, which left its pins up to 1.0 ns
+# over the slew limit at sign-off. Its buffers and inverters go back up to the tree's own
+# strength and are kept there.
 set restored 0
+set strong [dict create sg13g2_buf_1 $tree_cell sg13g2_buf_2 $tree_cell sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4]
 set nets [list [[$block findBTerm scan_en] getNet]]
 while {[llength $nets]} {
   set net [lindex $nets 0]
@@ -24,16 +26,16 @@ while {[llength $nets]} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm getIoType] ne "INPUT" || ![string match "sg13g2_buf_*" $master]} continue
-    if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
-      replace_cell $inst $tree_cell
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^sg13g2_(buf|inv)_\d+$} $master]} continue
+    if {[dict exists $strong $master]} {
+      replace_cell $inst [dict get $strong $master]
       incr restored
     }
     set_dont_touch [get_cells [$inst getName]]
-    lappend nets [[$inst findITerm X] getNet]
+    lappend nets [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
   }
 }
-puts "eco: $restored scan-enable buffers restored to $tree_cell"
+puts "eco: $restored scan-enable buffers and inverters restored"
 detailed_placement
 
 # Nets of resized and moved cells are routed again.
