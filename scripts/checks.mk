@@ -27,16 +27,21 @@ check-clock: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb scripts/check_clock.tcl
 REPORT_CORNERS := slow typical fast
 REPORT_CLOCKS := $(BUILD)/report-clocks
 
-.PHONY: report-clocks guard-report-clocks
+.PHONY: report-clocks clock-table guard-report-clocks
 
-report-clocks: $(REPORT_CLOCKS)/clocks.rst
+report-clocks: views
+	@$(MAKE) --no-print-directory clock-table
+
+# The table reads the views' SPEF files, which its own rule does not build, so that a revision's
+# make does not reach into the base revision's flow.
+clock-table: $(REPORT_CLOCKS)/clocks.rst
 	@cat $<
 
-$(REPORT_CLOCKS)/%.rows: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb $(BUILD)/views/$(DESIGN)_%.spef scripts/report_clocks.tcl $(FLOW_COMMON)
-	$(call logged,REPORT_CORNER=$* REPORT_DATABASE=$< REPORT_SPEF=$(word 2,$^) REPORT_ROWS=$@ $(PNR) scripts/report_clocks.tcl,$(@D)/$*.log)
+$(REPORT_CLOCKS)/%.rows: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb scripts/report_clocks.tcl $(FLOW_COMMON)
+	$(call logged,REPORT_CORNER=$* REPORT_DATABASE=$< REPORT_SPEF=$(BUILD)/views/$(DESIGN)_$*.spef REPORT_ROWS=$@ $(PNR) scripts/report_clocks.tcl,$(@D)/$*.log)
 
 guard-report-clocks: guard-views
-	$(GUARD_MAKE) CLOCK_STAGE=layout report-clocks
+	$(GUARD_MAKE) CLOCK_STAGE=layout clock-table
 
 # Every corner's file opens with the table's border and head, which is taken once.
 $(REPORT_CLOCKS)/clocks.rst: $(foreach corner,$(REPORT_CORNERS),$(REPORT_CLOCKS)/$(corner).rows)
