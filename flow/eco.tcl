@@ -36,10 +36,38 @@ while {[llength $nets]} {
   }
 }
 puts "eco: $restored scan-enable buffers and inverters restored"
+
+# port buffers
+# Sign-off wants a buffer between each input port and its logic. The repairs may take out the
+# buffer that stitching or port buffering put there, so an input port whose net reaches any
+# other cell gets a buffer of its own at its pin again, which is kept.
+set touched {}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $diode_cell && ![is_buffer $inst]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set plain [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell -location [list $x $y] \
+    -buffer_name "port_buffer_$plain" -net_name "port_net_$plain"]
+  set_dont_touch $buffer
+  foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set touched [[$iterm getNet] getName] [$iterm getNet] }
+  }
+  incr buffered
+}
+puts "eco: $buffered input ports buffered again"
 detailed_placement
 
 # Nets of resized and moved cells are routed again.
-set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name] || [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue

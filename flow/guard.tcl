@@ -123,10 +123,24 @@ foreach net [$block getNets] {
   if {[regexp {^(tree_\d+)_net_\d+$} $name -> tree]} { dict lappend tree_nets $tree $net }
 }
 if {[llength $clock_leaves] == 0} { error "guard: no ungated clock leaf of scan flops" }
-# The repairs can put buffers or inverter pairs between a tree net and its loads, so the walk
-# goes up through them to the tree.
+# The repairs can put buffers and inverters between a tree net and its loads, and an inverter
+# above a branch of the tree, with another below it, leaves that branch's nets inverted. A new
+# flop takes a net of its anchor's tree with the polarity of the anchor's own pin.
+proc inversions {net} {
+  set count 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} break
+    if {[string match sg13g2_inv_* $master]} { incr count }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  expr {$count % 2}
+}
 proc tree_of {net} {
   global tree_nets
+  set polarity [inversions $net]
   while {![regexp {^(tree_\d+)_net_\d+$} [$net getName] -> tree]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
@@ -134,7 +148,12 @@ proc tree_of {net} {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  dict get $tree_nets $tree
+  set nets [lmap candidate [dict get $tree_nets $tree] {
+    if {[inversions $candidate] != $polarity} continue
+    set candidate
+  }]
+  if {![llength $nets]} { error "guard: $tree has no net of its loads' polarity" }
+  return $nets
 }
 
 # A new flop joins a clk leaf with a load to spare, the reset and scan-enable trees of the

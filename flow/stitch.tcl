@@ -168,11 +168,8 @@ foreach insts $order {
     $in_port connect $in_net
   }
   [[lindex $insts 0] findITerm SCD] connect $in_net
-  # Sign-off wants a buffer between each port and its logic, and repairs with room took three of
-  # these out, so they are kept.
-  set buffer [insert_buffer -net [$in_net getName] -buffer_cell $port_buffer_cell -location [port_location $in_name] \
-    -buffer_name "scan_in_buffer_$chain" -net_name "scan_in_net_$chain"]
-  set_dont_touch $buffer
+  insert_buffer -net [$in_net getName] -buffer_cell $port_buffer_cell -location [port_location $in_name] \
+    -buffer_name "scan_in_buffer_$chain" -net_name "scan_in_net_$chain"
 
   set previous [lindex $insts 0]
   foreach inst [lrange $insts 1 end] {
