@@ -7,13 +7,11 @@ resets and test pins on the north edge, and its supply pins are TopMetal1 straps
 on ``clk`` at 153.6 MHz and ``reg_clk`` at 50 MHz from one supply of 1.20 V. The outline was fixed at RTL freeze
 (*RTL freeze and outline* run record).
 
-Figures in these notes come from the routed layouts of release 2.2, commit 4728672, and from the sign-off runs of
-its three revisions (*Notch phase forms and bounds* run record), unless a section names another run. Release 2.2
-is not signed off. On the base layout the worst setup slack is +0.170 ns and the static drop 0.185%, but hold
-misses by up to 0.032 ns at the fast corner on 48 ends, most of them scan hops, and two pins of lane 1's store
-are 0.058 ns over the slew limit at the slow corner. Release 2.1, commit 45aec7e, is the last signed-off
-release. Its outline, pins, pin order, supply grid and feed points are those of release 2.2. Sections that name
-release 1.1, 1.3 or 2.0 give figures of those layouts, which release 2.2 has not measured again.
+Figures in these notes come from the routed layouts of release 2.3 and from the sign-off runs of its three
+revisions, recorded on commit 23f1466 (*Hold repair room and cut resistance* run record), unless a section names
+another run. The base and guard revisions pass sign-off. So does the hangover revision. The project's fill
+timing reads setup 0.026 and 0.028 ns short with the fill as grounded metal in the guard and hangover revisions,
+on one path, which is open.
 
 Instances
 ---------
@@ -26,8 +24,8 @@ feed points below hold for R0.
 The instances share ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its
 own register port and its own scan ports, so the chip decodes the instance ahead of ``reg_addr``. Within an
 instance, addresses with ``reg_addr[13]`` = 1 belong to lanes 2 and 3, which are absent, read 0 and ignore
-writes. Together the four instances take 16.25 mm2 and draw about 332 mW on the workload run at the typical
-corner (four times the base revision's 82.98 mW), against the chip's budget of 340 mW for them.
+writes. Together the four instances take 16.25 mm2 and draw about 312 mW on the workload run at the typical
+corner (four times the base revision's 77.96 mW), against the chip's budget of 340 mW for them.
 
 Revisions
 ~~~~~~~~~
@@ -35,8 +33,8 @@ Revisions
 Three revisions are delivered. The guard revision adds the impulse-noise guard of the *Interface and register
 specification*, section "Impulse-noise guard", by a functional ECO on the base revision's routed database
 (*Guard revision* run record). The hangover revision adds the hangover of that specification's section
-"Hangover" to the guard revision, by a change in metal and vias alone on the guard revision's routed database
-of release 1.1, made with its spare cells (*Hangover metal-only change* run record). The revisions share their
+"Hangover" to the guard revision, by a change in metal and vias alone on the guard revision's routed database,
+made with its spare cells (*Hangover metal-only change* run record). The revisions share their
 ports, pins, outline, supply grid and clock tree, so the chip can take any of them without a change to its
 floorplan or routing. With GUARD at 0, its reset value, the guard and hangover revisions behave as the base
 revision.
@@ -51,16 +49,16 @@ updates skipped after a trip   none                  the tripping symbol's      
                                                                                       next symbol's in the burst
 registers                      as listed in the      eight more a lane (GUARD and     one more a lane,
                                specification         its burst copy)                  ``hangover``, not readable
-cells against the revision     none                  93 added (90 of the guard, the   none added, removed, moved or
+cells against the revision     none                  115 added (90 of the guard, the  none added, removed, moved or
 before                                               rest repair buffers), none moved resized; spare cells rewired,
                                                                                       one spare buffer a lane splits
                                                                                       a fanout
-scan flops, release 2.2        13,532, with the      13,548, eight more in each of    13,548, the chains of the guard
-layout                         spare flops           chains 0 and 4                   revision unchanged
-setup and hold slack           +0.170 ns, -0.032 ns; +0.170 ns, -0.033 ns; with       +0.170 ns, -0.033 ns; with
-                               with fill +0.135 ns   fill +0.124 ns and -0.041 ns     fill +0.123 ns and -0.041 ns
-                               and -0.041 ns
-workload power, typical        82.98 mW              83.12 mW                         not read
+scan flops                     13,532, with the      13,548, eight more in each of    13,548, the chains of the guard
+                               spare flops           chains 0 and 4                   revision unchanged
+setup and hold slack           +0.257 ns, +0.100 ns; +0.145 ns, +0.100 ns; with fill  +0.142 ns, +0.100 ns; with fill
+                               with fill +0.088 ns   -0.026 ns (open) and +0.097 ns   -0.028 ns (open) and +0.097 ns
+                               and +0.097 ns
+workload power, typical        77.96 mW              78.11 mW                         78.11 mW
 views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
                                layout                timing models and GDS, and a
                                                      LEF and pin order identical to
@@ -102,10 +100,13 @@ rules (*Metal fill* run record). TopMetal2 is left empty there, and the chip's o
 minimum density of 25% over the block. Sign-off's extraction leaves fill out, even where the database holds it, so
 each revision's filled layout is also timed with the fill as grounded metal (``make fill-timing``, *Timing with
 metal fill* run record). The fill stage keeps the fill 5 um clear of the nets on paths that come within 0.1 ns
-of zero with it. The worst slacks with the fill are +0.177 ns setup and +0.029 ns hold in the base revision of
-release 2.0, and +0.160 ns and +0.029 ns in its guard and hangover revisions. The delivered SPEF files and timing models are extracted without
-the fill. The grounded fill adds 7.9% to the total net capacitance (median net 5.1%, 90th percentile 20%), and up
-to 70% on port nets near the die edge, so the chip should take the models as missing that much load.
+of zero with it. The worst slacks with the fill are +0.088 ns setup and +0.097 ns hold in the base revision and
+-0.026 ns and +0.097 ns in the guard revision, -0.028 ns and +0.097 ns in the hangover revision. The guard and
+hangover revisions miss setup with the fill by those amounts on one path of lane 0's store read-back, which they
+meet by +0.145 ns without it. That miss is open (*Hold repair room and cut resistance* run record). The delivered SPEF files and timing models are
+extracted without the fill. The grounded fill adds 8.7% to the total net capacitance (median net 5.5%, 90th
+percentile 21%), and up to 109% on port nets near the die edge (``smp_i[12]``), so the chip should take the
+models as missing that much load.
 
 Pins
 ----
@@ -142,9 +143,9 @@ Position   North-edge pins, from west to east
 ========== ==========================================
 
 The pin-order view, ``yarraman_eq.pins.csv``, gives every signal pin with its edge, position, direction and the
-coordinates of its center, the west edge from north to south and then the north edge from west to east. In the
-views of commit 2385b53 the west pins run from ``smp_valid[0]`` at y = 2,221.38 um to ``sym_hard[11]`` at
-y = 16.38 um, and the north pins from ``clk`` at x = 489.60 um to ``scan_out[8]`` at x = 938.88 um.
+coordinates of its center, the west edge from north to south and then the north edge from west to east. The
+west pins run from ``smp_valid[0]`` at y = 2,221.38 um to ``sym_hard[11]`` at y = 16.38 um, and the north pins
+from ``clk`` at x = 489.60 um to ``scan_out[8]`` at x = 938.88 um.
 
 Every port is timed as driven by an sg13g2_buf_2 and loaded with 20 fF.
 
@@ -169,11 +170,11 @@ VDD straps, center               x = 66.28 + 75.6k um, k = 0 to 22
 VSS straps, center               x = 28.48 + 75.6k um, k = 0 to 22
 feed points assumed              y = 57.34 + 100k um on the VDD straps and the ten eastern VSS straps, and
                                  y = 56.93 + 100k um on the 13 western VSS straps, k = 0 to 22, 529 a net
-static drop, VDD                 2.22 mV (0.185%), worst at (965.52, 1,803.57) um
-static drop, VSS                 1.17 mV (0.097%), worst at (960.96, 1,194.48) um
+static drop, VDD                 1.20 mV (0.100%), worst at (792.48, 1,228.50) um
+static drop, VSS                 0.90 mV (0.075%), worst at (665.28, 1,685.88) um
 ================================ ==============================================================================
 
-The guard revision's drops and worst points are the same. The sign-off run takes each feed point as an ideal
+The guard revision's VDD drop and its worst point are the same, and its VSS drop is 0.90 mV at (482.16, 1,443.57) um. The sign-off run takes each feed point as an ideal
 source at the crossing, with the two nets fed within 0.41 um of the same heights, and does not model the chip's
 TopMetal2 straps or vias.
 Straps fed only at the block's north and south edges would drop about 9.6 mV at the mean current density in
@@ -183,23 +184,22 @@ The power below is sign-off's, on the bench's workload run (179.2 us of sustaine
 lanes) in the ``func`` mode at the typical corner. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-================================ ================== ================== ================== ==================
-Figure                           Base, release 1.3  Base, release 2.0  Base, release 2.2  Guard, release 2.2
-================================ ================== ================== ================== ==================
-total                            100.43 mW          78.67 mW           82.98 mW           83.12 mW
-internal                         71.47 mW           53.70 mW           55.71 mW           55.81 mW
-switching                        28.94 mW           24.94 mW           27.24 mW           27.28 mW
-leakage                          0.03 mW            0.03 mW            0.03 mW            0.03 mW
-clock network                    23.47 mW           20.49 mW           23.26 mW           23.30 mW
-registers                        56.54 mW           38.24 mW           38.99 mW           39.09 mW
-combinational logic              20.39 mW           19.90 mW           20.69 mW           20.70 mW
-SRAM macros                      0.04 mW            0.04 mW            0.04 mW            0.04 mW
-================================ ================== ================== ================== ==================
+================================ ================== ==================
+Figure                           Base revision      Guard revision
+================================ ================== ==================
+total                            77.96 mW           78.11 mW
+internal                         52.20 mW           52.31 mW
+switching                        25.73 mW           25.77 mW
+leakage                          0.03 mW            0.03 mW
+clock network                    18.38 mW           18.42 mW
+registers                        38.89 mW           38.99 mW
+combinational logic              20.66 mW           20.66 mW
+SRAM macros                      0.04 mW            0.04 mW
+================================ ================== ==================
 
-The registers include the clock gates. Release 2.0 clocks 11,376 of the 13,340 flops through the 160 gates, and
-its 2,766 clock buffers include 2,259 below the gates, which stop when their gate is closed.
+The registers include the clock gates. The base revision clocks 11,532 of its 13,532 flops through 162 clock gates, and its 2,792 clock buffers include 2,305 below the gates, which stop when their gate is closed. These counts come from ``scripts/power_breakdown.py`` on the base revision's sign-off run.
 
-The mean supply current is 66 mA in the base revision of release 2.0, about 0.12 mA a feed point. The workload reaches the store
+The mean supply current is 65 mA in the base revision, about 0.12 mA a feed point. The workload reaches the store
 only at burst boundaries, so the SRAM figure is small. Back-to-back one-symbol bursts would draw up to about
 12 mW in the macros (*Block specification*, section "Power grid").
 
@@ -215,42 +215,38 @@ Clock        What the chip provides
 ============ ===========================================================================================
 
 The table below gives each clock's arrival at the clock pins of the registers and, apart from them, at the SRAMs'
-A_CLK, with the routed wires extracted by the flow's extraction rules and each corner read in a session of its own.
-An arrival is taken midway between its early and late times, which the constraints' 5% derate sets apart. Skew is
-the spread from the earliest to the latest pin of a row. Reference is the arrival at the register from which the
-views' constraints and timing models count the port budgets, chosen as the views choose it.
+A_CLK, on each corner's SPEF of the views, which equals sign-off's extraction, with each corner read in a session
+of its own. An arrival is taken midway between its early and late times, which the constraints' 5% derate sets
+apart. Skew is the spread from the earliest to the latest pin of a row. Reference is the arrival at the register
+from which the views' constraints and timing models count the port budgets, chosen as the views choose it.
 
 =========== ======== ============ ====== ======= ======= ======= ======= =========
 Clock       Corner   Pins          Count  Min ns Mean ns  Max ns Skew ns Reference
 =========== ======== ============ ====== ======= ======= ======= ======= =========
-``clk``     slow     registers     13139   2.365   2.462   2.590   0.224     2.491
-``clk``     slow     SRAM A_CLK        8   1.398   1.427   1.460   0.061
-``reg_clk`` slow     registers        87   0.859   0.861   0.867   0.007     0.863
-``clk``     typical  registers     13139   1.539   1.603   1.682   0.144     1.635
-``clk``     typical  SRAM A_CLK        8   0.920   0.943   0.982   0.062
-``reg_clk`` typical  registers        87   0.553   0.553   0.555   0.002     0.555
-``clk``     fast     registers     13139   1.051   1.101   1.164   0.112     1.121
-``clk``     fast     SRAM A_CLK        8   0.632   0.661   0.701   0.069
-``reg_clk`` fast     registers        87   0.368   0.369   0.371   0.004     0.369
+``clk``     slow     registers     13445   2.397   2.481   2.630   0.233     2.440
+``clk``     slow     SRAM A_CLK        8   1.411   1.432   1.521   0.110
+``reg_clk`` slow     registers        87   0.883   0.890   0.899   0.016     0.885
+``clk``     typical  registers     13445   1.532   1.587   1.695   0.163     1.590
+``clk``     typical  SRAM A_CLK        8   0.895   0.918   0.984   0.089
+``reg_clk`` typical  registers        87   0.561   0.566   0.570   0.009     0.564
+``clk``     fast     registers     13445   1.026   1.078   1.162   0.137     1.089
+``clk``     fast     SRAM A_CLK        8   0.603   0.627   0.679   0.076
+``reg_clk`` fast     registers        87   0.369   0.374   0.377   0.008     0.372
 =========== ======== ============ ====== ======= ======= ======= ======= =========
 
-The table is the output of ``make report-clocks`` on the routed layout of commit 2385b53. The guard revision's
-table (``make guard-report-clocks``) was not made for this layout. Its clock check in ``make guard-checks`` on
-the same commit counts 13,155 registers on ``clk`` and gives their mean at the slow and fast corners within
-0.002 ns of the base revision's, and their skew within 0.004 ns. Clock gates are not counted as registers. The
-SRAMs' clock pins are taken from the tree ahead of the registers on purpose, for hold at the macro inputs
-(*Block specification*, section "Clocking"), and are left out of the registers' skew.
+The table is the output of ``make report-clocks`` on the delivered base layout. The guard revision's table
+(``make guard-report-clocks``) counts 13,461 registers on ``clk``, gives each mean within 0.001 ns of the base
+revision's and each skew within 0.004 ns, and refers the port budgets to another register near the mean (2.481,
+1.567 and 1.067 ns for ``clk``). Clock gates are not counted as registers. The SRAMs' clock pins are taken from
+the tree ahead of the registers on purpose, for hold at the macro inputs (*Block specification*, section
+"Clocking"), and are left out of the registers' skew.
 
 The chip's tree must give the demodulator's registers ``clk`` at the block's mean register arrival, so the
 block's ``clk`` pin is fed earlier than those registers by the mean of the table at each corner. The same holds
 for ``reg_clk`` against the registers of the CMAC. An imbalance at any corner adds to the port budgets below.
 The timing models carry the insertion delay of both clocks as clock-tree-path arcs.
 
-Sign-off extracts the layout at each corner with its own rules and reads the registers' mean arrival later than the
-table does, ``clk`` at 2.677, 1.721 and 1.173 ns (about 7 to 9% later) and ``reg_clk`` at 0.877, 0.559 and
-0.370 ns at the slow, typical and fast corners. The views' SPEF and timing models come from sign-off's
-extraction and scaling, so their insertion delays follow sign-off's figures rather than the table's. Sign-off also finds the 144 registers at the ``clk``
-ports within 0.108 ns of the mean at the slow corner, and the 81 at the ``reg_clk`` ports within 0.003 ns.
+Sign-off reads the registers at the ports of each clock within 0.115 ns of each other at the slow corner, and the registers of ``clk`` within 0.233 ns.
 
 The budgets outside the block count from the clock edge at the block's mean register arrival. The constraints
 take that edge from the ``at_mean_arrival`` procedure of sign-off's SDC helper, which names the register nearest
@@ -309,22 +305,25 @@ constant, and drives ``scan_in`` to a constant. ``scan_out`` may be left open. I
 50 MHz on their own pins and both resets are held high, because ``test_mode`` = 1 hands each reset pin straight
 to its flops.
 
-Each instance has nine chains of mux-D scan flops. The lengths are those that ``make scan-shift`` and ``make
-guard-checks`` traced and shifted in the routed netlists of commit 2385b53's build.
+Each instance has nine chains of mux-D scan flops. The lengths are those that ``make scan-shift`` traced and
+shifted in the routed netlists of the delivered base and guard revisions. The hangover revision's chains are the
+guard revision's.
 
 ======= ============ ============================================ =========== ===========
 Chain   Clock        Flops of                                     Base        Guard
 ======= ============ ============================================ =========== ===========
-0       ``clk``      lane 0 and the north strip                   1,653       1,661
-1 to 3  ``clk``      lane 0 and the north strip                   1,653 each  1,653 each
-4       ``clk``      lane 1                                       1,631       1,639
-5 to 7  ``clk``      lane 1                                       1,632 each  1,632 each
+0       ``clk``      lane 0 and the north strip                   1,691       1,699
+1 to 3  ``clk``      lane 0 and the north strip                   1,691 each  1,691 each
+4       ``clk``      lane 1                                       1,670       1,678
+5, 6    ``clk``      lane 1                                       1,670 each  1,670 each
+7       ``clk``      lane 1                                       1,671       1,671
 8       ``reg_clk``  the register port                            87          87
+all                                                               13,532      13,548
 ======= ============ ============================================ =========== ===========
 
-One load of the longest chain takes 1,653 x 20 ns = 33.1 us (33.2 us in the guard revision). The SRAMs are not
-on the chains. The chip's test program covers them over the register port, where the whole store of an instance
-is 4,096 taps of 32 bits. Writing and reading every tap once takes about 4,096 x 2 x 6 x 20 ns = 1.0 ms an
+One load of the longest chain takes 1,691 x 20 ns = 33.8 us (1,699 x 20 ns = 34.0 us in the guard revision). The
+SRAMs are not on the chains. The chip's test program covers them over the register port, where the whole store
+of an instance is 4,096 taps of 32 bits. Writing and reading every tap once takes about 4,096 x 2 x 6 x 20 ns = 1.0 ms an
 instance, and the four instances have ports of their own.
 
 Hand-off views
@@ -372,16 +371,18 @@ model has no register to refer them to. ``make guard-check-views`` also requires
 and pin-order views to be equal files. The small views of a release are committed under ``views/`` by ``make
 commit-views``, and sign-off holds them equal to the built ones.
 
-============ ====================================== ==============================================
-Corner       Router's nominal-RC model, release 1.0 Per-corner model, worst difference
-============ ====================================== ==============================================
-slow         up to 0.607 ns optimistic              0.006 ns pessimistic, none optimistic
-typical      up to 0.379 ns optimistic              0.001 ns pessimistic, none optimistic
-fast         up to 0.260 ns optimistic              0.001 ns pessimistic, none optimistic
-============ ====================================== ==============================================
+The views check of the delivered layouts compares 454 port checks a model in each revision. No model reads a
+port better than the routed netlist, and the largest difference of model slack minus netlist slack is:
 
-The figures are the same in ``func`` and ``shift`` and hold for the layout of commit 9822dd4 (*Views per
-corner* run record).
+============ ==================================
+Corner       Largest difference, all revisions
+============ ==================================
+slow         -0.006 ns (``scan_out`` setup)
+typical      -0.001 ns (``sym_hard[6]`` hold)
+fast         -0.001 ns (``scan_out[1]`` setup)
+============ ==================================
+
+The figures are the same in ``func`` and ``shift``.
 
 What has not been run
 ---------------------
@@ -402,18 +403,16 @@ What has not been run
   register of the written SDC. The chip must feed the block's ``clk`` earlier than its own registers by the
   mean arrival of the table above.
 * The written SDC chooses the reference register on the slow corner's extracted arrivals
-  (``g_lane[0].u_lane.u_store.write_hold[238]`` for ``clk`` in the base revision), and each model on its own
+  (``g_lane[0].u_lane.u_notch.raw1_q[16]`` for ``clk`` in the base revision), and each model on its own
   corner's. The reference's offset from the mean has not been measured on the extracted arrivals.
-* The views committed under ``views/`` were built from the layouts of release 1.1 (base) and 1.3 (guard and
-  hangover), and held to the ones that the clean-checkout sign-off and release runs of each release built
-  (``rebuilt``, *Release 1.1* and *Release 1.3* run records).
+* The views committed under ``views/`` are those of release 2.3's three layouts, and sign-off's ``rebuilt`` check
+  held them to the ones that its recording runs built.
 * The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
   been analysed. Power was computed at the typical corner on the workload run alone.
 * Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode
   (``test_mode`` = 1 with ``scan_en`` = 0) is not constrained or timed, and no test patterns or fault coverage
   have been produced.
 * Sign-off ran the kit's main DRC rules on the block alone, without its extra rules.
-* The sign-off runs on commit 2385b53, and the clean-checkout and release runs of release 1.1 on commit
-  3a30fa1, ended in SIGNOFF PASS for both the base and the guard revision, and those of release 1.3 on commit
-  8d31656 for all three revisions. The
+* The recording runs of release 2.3 on commit 23f1466 ended in SIGNOFF PASS for the base and guard revisions.
+  So did the hangover revision's. No release run (``--release``) was made for release 2.3. The
   locked throughput goal of two lanes at 5.12 Msym/s each is met, at 10.241 Msym/s.

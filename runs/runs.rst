@@ -67,4 +67,10 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 033 release 2.2, base           sign-off   +0.170  0        -0.032  188      0     110,660  2.33
 033 release 2.2, guard          sign-off   +0.170  0        -0.033  188      0     110,660  2.33
 033 release 2.2, hangover       sign-off   n/a     n/a      -0.033  188      0     110,660  2.33
+034 cts, regions in place       cts        +0.44   0        +0.01   n/a      n/a   110,660  2.33
+034 cts, regions lifted         cts        +0.52   0        +0.06   n/a      n/a   110,660  2.33
+034 route, cut resistance       route      +0.41   0        +0.08   103      0     110,660  2.33
+034 release 2.3, base           sign-off   +0.257  0        +0.100  103      0     110,660  2.33
+034 release 2.3, guard          sign-off   +0.145  0        +0.100  103      0     110,660  2.33
+034 release 2.3, hangover       sign-off   +0.142  0        +0.100  103      0     110,660  2.33
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
