@@ -329,10 +329,18 @@ instance, and the four instances have ports of their own.
 Hand-off views
 --------------
 
-Both revisions, the base and the guard revision, are delivered with the views below. They share the outline,
-the pins, the power grid and the clock tree. ``make views`` builds all of them into ``build/views/``: the
-abstract, timing models, parasitics, constraints and pin order from the routed database, and copies of the
-filled GDS and the routed netlist.
+The three revisions, base, guard and hangover, are each delivered with the views below. They share the
+outline, the pins, the power grid and the clock tree. Each revision's views are built from its own routed
+database: the abstract, timing models, parasitics, constraints and pin order, and copies of its filled GDS and
+routed netlist.
+
+=========== ========================== ============================
+Revision    Command                    Folder
+=========== ========================== ============================
+base        ``make views``             ``build/views/``
+guard       ``make guard-views``       ``build/guard/views/``
+hangover    ``make hangover-views``    ``build/hangover/views/``
+=========== ========================== ============================
 
 ======================== ================================================================================
 View                     Contents
@@ -361,14 +369,14 @@ pin order                each signal pin with its edge, position and coordinates
 ======================== ================================================================================
 
 The timing models are written from the constraints without the driving cell on the inputs, since the cell would
-otherwise be counted into every arc from a port. The chip's own timing adds its drivers. ``make guard-views``
-builds the guard revision's views, its filled GDS and netlist among them, into ``build/guard/views/``.
-``make check-views`` and ``make guard-check-views`` hold each revision's views to its own routed netlist and DEF.
+otherwise be counted into every arc from a port. The chip's own timing adds its drivers. ``make check-views``,
+``make guard-check-views`` and ``make hangover-check-views`` hold each revision's views to its own routed
+netlist and DEF.
 The check also times every port path of each model at each corner and mode, in a wrapper of one instance, and
 through the routed netlist with that corner's SPEF, under the same constraints, and requires each setup and
 hold slack to agree within 0.02 ns. Both sessions count the port budgets from the clock port's edge, since a
-model has no register to refer them to. ``make guard-check-views`` also requires the two revisions' LEF abstracts
-and pin-order views to be equal files. The small views of a release are committed under ``views/`` by ``make
+model has no register to refer them to. ``make guard-check-views`` and ``make hangover-check-views`` also
+require the revision's LEF abstract and pin-order view to be the base revision's files. The small views of a release are committed under ``views/`` by ``make
 commit-views``, and sign-off holds them equal to the built ones.
 
 The views check of the delivered layouts compares 454 port checks a model in each revision. No model reads a

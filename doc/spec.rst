@@ -160,10 +160,11 @@ shifts at the ends of cycles 7 and 13 it holds the phase from before the sample 
 symbols of a burst the holder takes the signs of ``v1``, the nearest diagonal, and on odd symbols the signs of
 ``v1.i + v1.q`` and ``v1.q - v1.i``, the nearest axis, from the parts shifted right by 8. A parity flop in
 ``eq_notch``, cleared at the start tag with the holder and ``v1``, selects the form and changes at cycle 20. The
-signs alone are up to 45 degrees off the phase of ``v1``. A standing interferer holds that error constant, and
-with a main tap turned by about 45 degrees the step then moved ``c`` the same wrong way on every symbol. With
-the two forms on alternate symbols, a place's phase is known to within 22.5 degrees over two symbols where
-``v1`` is large against 256. For smaller ``v1`` the shifted parts decide the axis coarsely (design review R45).
+two forms alternate because either one alone is up to 45 degrees off the phase of ``v1``, and a standing
+interferer holds that error constant, so with a main tap turned by about 45 degrees one form would move ``c``
+the same wrong way on every symbol. With both forms, a place's phase is known to within 22.5 degrees over two
+symbols where ``v1`` is large against 256. For smaller ``v1`` the shifted parts decide the axis coarsely
+(design review R45).
 
 A filter read of tap k has w[k] on the multiplier's first operand and reads ``h[k]`` at the same place of the
 line. The pair is registered beside the multiplier's operand register, with the form of its place, which is
@@ -177,9 +178,8 @@ the adders of the full tap. The byte is rounded, not truncated, because a main t
 into one part of ``r``, and truncated small taps (-1 or 0) would then decide that part's sign.
 
 The notch step registers, at cycle 23, each part's direction from the signs of e(n) and the signs and zero
-flags of ``r``. A part of ``r`` that is exactly 0, as a tap turned by 45 degrees gives, adds nothing, where the
-old convention sgn(0) = +1 gave that part a bias. The directions are 0 while ``mu_notch`` is 0 or the update is
-disabled. At cycle 24 each part of ``c_next`` takes ``c`` plus or minus 2^mu_notch, or ``c`` where its direction
+flags of ``r``. A part of ``r`` that is exactly 0 (a tap turned by 45 degrees gives one) adds nothing, so that
+part cannot bias the step. The directions are 0 while ``mu_notch`` is 0 or the update is disabled. At cycle 24 each part of ``c_next`` takes ``c`` plus or minus 2^mu_notch, or ``c`` where its direction
 is 0, in one 18-bit adder with the carry in, saturated to 16 bits. In cycle 25 the bound check
 reads ``c_next``. The magnitudes of its parts, shifted right by 4, must be at most 1024 each, and each plus half
 the other at most 1152. A candidate outside is replaced by ``c``, which keeps the old value until cycle 1 of
@@ -194,11 +194,9 @@ frequencies and main-tap positions, because the phase between ``v1`` and the err
 interferer's frequency and the delay to the main tap.
 
 The form alternates every symbol, so a tone that turns a place's value by 45 degrees a symbol (pi/8 rad a
-sample, and its odd multiples) keeps the same phase error in both forms, as the signs alone did. In the model
-such tones settled as other interferers did (design review R39). The change adds 6 flops a lane (the parity,
-four form flops beside the operand registers and the check cycle), and synthesis gives the two lanes 1,042
-cells more than release 2.1 (110,668 against 109,626), for a starting utilization of 62.99% of the frozen
-core.
+sample, and its odd multiples) keeps the same phase error in both forms, as it would with one. In the model
+such tones settled as other interferers did (design review R39). The two forms and the bound check take 6 flops
+a lane: the parity, four form flops beside the operand registers and the check cycle.
 
 The dependent chain runs from the update reads at cycle 0 to the notch bound check at cycle 25, whose ``c_next``
 the next frame's notch products read in its cycle 0. At the highest rate that is cycle 30 of this frame, so

@@ -157,8 +157,8 @@ Open:
 
 ## Hand-off views
 
-`make views` and `make guard-views` build one folder for each revision, `build/views/` and
-`build/guard/views/`, with every view that chip integration receives:
+`make views`, `make guard-views` and `make hangover-views` build one folder for each revision, `build/views/`,
+`build/guard/views/` and `build/hangover/views/`, with every view that chip integration receives:
 
 | File | View |
 |---|---|
