@@ -191,7 +191,7 @@ module eq_notch (
   end
 
   // phase of v1: the signs of v1 (nearest diagonal) on even symbols, the signs of v1.i + v1.q and
-  // v1.q - v1.i (nearest axis) on odd ones, from the parts shifted right by 6
+  // v1.q - v1.i (nearest axis) on odd ones, from the parts shifted right by 8
   logic signed [8:0]       v1_sum;
   logic signed [8:0]       v1_difference;
 
