@@ -65,19 +65,28 @@ report_checks -path_delay max -format full_clock_expanded -digits 4 > $folder/$s
 report_checks -path_delay min -format full_clock_expanded -digits 4 > $folder/$step.hold.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-# nets of the paths that end within the keep-away slack, for the fill to keep clear of
+
+# Nets of every path within the keep-away slack, for the fill to keep clear of. A path's slack
+# bounds the slack of each pin on it, so the nets are taken by their drivers' slack: one reported
+# path an endpoint left the other paths into that endpoint next to the fill.
+set limit $::env(FLOW_FILL_KEEPAWAY_SLACK)
 set nets {}
-foreach path [find_timing_paths -path_delay max -slack_max $::env(FLOW_FILL_KEEPAWAY_SLACK) -group_path_count 1000 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    # a port's point has no net object
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if {$net ne "" && $net ne "NULL"} { dict set nets [get_full_name $net] 1 }
-  }
+# A pin on no timed path, such as one held by case analysis, reads an infinite slack.
+proc near_limit {slack limit} {
+  expr {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < $limit}
+}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {![near_limit [get_property $pin slack_max] $limit]} { continue }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+}
+foreach port [get_ports -filter "direction == input"] {
+  if {[near_limit [get_property $port slack_max] $limit]} { dict set nets [get_full_name $port] 1 }
 }
 set result [open $folder/$step.nets w]
 foreach net [dict keys $nets] { puts $result $net }
 close $result
-puts "fill timing: $step has [dict size $nets] nets on paths within $::env(FLOW_FILL_KEEPAWAY_SLACK) ns"
+puts "fill timing: $step has [dict size $nets] nets on paths within $limit ns"
 
 set result [open $folder/$step.slack w]
 puts $result [format "%s %s %.4f %.4f" $corner $mode $setup $hold]
