@@ -38,8 +38,12 @@ check_placement
 
 # The guides for detailed routing come from a whole new global route. The router writes its
 # congestion report only where some gcell is over its capacity.
+# This route weights no net by its slack. Weighted, the store's read-back, tap-load and
+# write-back nets, whose paths are among the block's tightest, kept their direct way past the
+# top of each DFE channel's mouth, and the route ended 103 tracks over there. The detailed
+# router and the repairs after it time the result.
 file delete -force $build/route/congestion.rpt
-global_route -congestion_report_file $build/route/congestion.rpt -verbose
+global_route -congestion_report_file $build/route/congestion.rpt -critical_nets_percentage 0 -verbose
 set overflow 0
 if {[file exists $build/route/congestion.rpt]} {
   set report [open $build/route/congestion.rpt]
