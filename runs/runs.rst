@@ -62,7 +62,7 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 032 release 2.1, base           sign-off   +0.229  0        +0.043  432      0     109,618  2.32
 032 release 2.1, guard          sign-off   +0.229  0        +0.043  432      0     109,618  2.32
 032 release 2.1, hangover       sign-off   +0.229  0        +0.043  432      0     109,618  2.32
-033 first route, GR margin 0.4 route      -0.24   -0.24    +0.02   239      0     110,660  2.33
+033 first route, margin 0.4     route      -0.24   -0.24    +0.02   239      0     110,660  2.33
 033 route, GR repair to zero    route      +0.43   0        +0.02   188      0     110,660  2.33
 033 release 2.2, base           sign-off   +0.170  0        -0.032  188      0     110,660  2.33
 033 release 2.2, guard          sign-off   +0.170  0        -0.033  188      0     110,660  2.33
@@ -73,4 +73,9 @@ Run                             Stage      WNS ns  TNS ns   Hold ns Overflow DRC
 034 release 2.3, base           sign-off   +0.257  0        +0.100  103      0     110,660  2.33
 034 release 2.3, guard          sign-off   +0.145  0        +0.100  103      0     110,660  2.33
 034 release 2.3, hangover       sign-off   +0.142  0        +0.100  103      0     110,660  2.33
+035 release 2.3, mended fill    fill STA   +0.109  n/a      +0.097  n/a      n/a   110,660  2.33
+035 guide route unweighted      route      +0.43   0        +0.08   68       0     110,660  2.33
+035 release 2.4, base           sign-off   +0.239  0        +0.100  68       0     110,660  2.33
+035 release 2.4, guard          sign-off   +0.016  0        +0.100  68       0     110,660  2.33
+035 release 2.4, hangover       sign-off   +0.013  0        +0.100  68       0     110,660  2.33
 =============================== ========== ======= ======== ======= ======== ===== ======== =========
