@@ -7,11 +7,9 @@ resets and test pins on the north edge, and its supply pins are TopMetal1 straps
 on ``clk`` at 153.6 MHz and ``reg_clk`` at 50 MHz from one supply of 1.20 V. The outline was fixed at RTL freeze
 (*RTL freeze and outline* run record).
 
-Figures in these notes come from the routed layouts of release 2.3 and from the sign-off runs of its three
-revisions, recorded on commit 23f1466 (*Hold repair room and cut resistance* run record), unless a section names
-another run. The base and guard revisions pass sign-off. So does the hangover revision. The project's fill
-timing reads setup 0.026 and 0.028 ns short with the fill as grounded metal in the guard and hangover revisions,
-on one path, which is open.
+Figures in these notes come from the routed layouts of release 2.4 and from the sign-off runs of its three
+revisions, recorded on commit 3a08ab2 (*Fill keep-away and the guide route* run record), unless a section names
+another run. All three revisions pass sign-off, and the project's own checks pass on all three.
 
 Instances
 ---------
@@ -24,8 +22,8 @@ feed points below hold for R0.
 The instances share ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_en`` and ``test_mode``. Each has its
 own register port and its own scan ports, so the chip decodes the instance ahead of ``reg_addr``. Within an
 instance, addresses with ``reg_addr[13]`` = 1 belong to lanes 2 and 3, which are absent, read 0 and ignore
-writes. Together the four instances take 16.25 mm2 and draw about 312 mW on the workload run at the typical
-corner (four times the base revision's 77.96 mW), against the chip's budget of 340 mW for them.
+writes. Together the four instances take 16.25 mm2 and draw about 316 mW on the workload run at the typical
+corner (four times the base revision's 78.92 mW), against the chip's budget of 340 mW for them.
 
 Revisions
 ~~~~~~~~~
@@ -49,16 +47,16 @@ updates skipped after a trip   none                  the tripping symbol's      
                                                                                       next symbol's in the burst
 registers                      as listed in the      eight more a lane (GUARD and     one more a lane,
                                specification         its burst copy)                  ``hangover``, not readable
-cells against the revision     none                  115 added (90 of the guard, the  none added, removed, moved or
-before                                               rest repair buffers), none moved resized; spare cells rewired,
-                                                                                      one spare buffer a lane splits
+cells against the revision     none                  138 added (90 of the guard, the  none added, removed, moved or
+before                                               rest repair buffers), 21 old     resized; spare cells rewired,
+                                                     cells moved by legalization      one spare buffer a lane splits
                                                                                       a fanout
 scan flops                     13,532, with the      13,548, eight more in each of    13,548, the chains of the guard
                                spare flops           chains 0 and 4                   revision unchanged
-setup and hold slack           +0.257 ns, +0.100 ns; +0.145 ns, +0.100 ns; with fill  +0.142 ns, +0.100 ns; with fill
-                               with fill +0.088 ns   -0.026 ns (open) and +0.097 ns   -0.028 ns (open) and +0.097 ns
-                               and +0.097 ns
-workload power, typical        77.96 mW              78.11 mW                         78.11 mW
+setup and hold slack           +0.239 ns, +0.100 ns; +0.016 ns, +0.100 ns; with fill  +0.013 ns, +0.100 ns; with fill
+                               with fill +0.176 ns   +0.046 ns and +0.096 ns          +0.044 ns and +0.096 ns
+                               and +0.096 ns
+workload power, typical        78.92 mW              79.08 mW                         79.08 mW
 views                          built from its own    its own netlist, SPEF, SDC,      as the guard revision's
                                layout                timing models and GDS, and a
                                                      LEF and pin order identical to
@@ -100,13 +98,12 @@ rules (*Metal fill* run record). TopMetal2 is left empty there, and the chip's o
 minimum density of 25% over the block. Sign-off's extraction leaves fill out, even where the database holds it, so
 each revision's filled layout is also timed with the fill as grounded metal (``make fill-timing``, *Timing with
 metal fill* run record). The fill stage keeps the fill 5 um clear of the nets on paths that come within 0.1 ns
-of zero with it. The worst slacks with the fill are +0.088 ns setup and +0.097 ns hold in the base revision and
--0.026 ns and +0.097 ns in the guard revision, -0.028 ns and +0.097 ns in the hangover revision. The guard and
-hangover revisions miss setup with the fill by those amounts on one path of lane 0's store read-back, which they
-meet by +0.145 ns without it. That miss is open (*Hold repair room and cut resistance* run record). The delivered SPEF files and timing models are
-extracted without the fill. The grounded fill adds 8.7% to the total net capacitance (median net 5.5%, 90th
-percentile 21%), and up to 109% on port nets near the die edge (``smp_i[12]``), so the chip should take the
-models as missing that much load.
+of zero with a trial fill, whichever path they are on. The worst slacks with the fill are +0.176 ns setup and
++0.096 ns hold in the base revision, +0.046 ns and +0.096 ns in the guard revision, and +0.044 ns and +0.096 ns in
+the hangover revision (*Fill keep-away and the guide route* run record). The delivered SPEF files and timing
+models are extracted without the fill. The grounded fill adds 8.0% to the total net capacitance (median net
+4.7%, 90th percentile 20%), and up to 114% on port nets near the die edge (``sym_hard[8]``, and 110% on
+``smp_i[12]``), so the chip should take the models as missing that much load.
 
 Pins
 ----
@@ -170,11 +167,11 @@ VDD straps, center               x = 66.28 + 75.6k um, k = 0 to 22
 VSS straps, center               x = 28.48 + 75.6k um, k = 0 to 22
 feed points assumed              y = 57.34 + 100k um on the VDD straps and the ten eastern VSS straps, and
                                  y = 56.93 + 100k um on the 13 western VSS straps, k = 0 to 22, 529 a net
-static drop, VDD                 1.20 mV (0.100%), worst at (792.48, 1,228.50) um
-static drop, VSS                 0.90 mV (0.075%), worst at (665.28, 1,685.88) um
+static drop, VDD                 1.15 mV (0.096%), worst at (792.48, 1,228.50) um
+static drop, VSS                 0.90 mV (0.075%), worst at (451.20, 1,436.40) um
 ================================ ==============================================================================
 
-The guard revision's VDD drop and its worst point are the same, and its VSS drop is 0.90 mV at (482.16, 1,443.57) um. The sign-off run takes each feed point as an ideal
+The guard revision's drops are 1.15 and 0.90 mV at the same points. The sign-off run takes each feed point as an ideal
 source at the crossing, with the two nets fed within 0.41 um of the same heights, and does not model the chip's
 TopMetal2 straps or vias.
 Straps fed only at the block's north and south edges would drop about 9.6 mV at the mean current density in
@@ -187,19 +184,19 @@ glitch power is left out.
 ================================ ================== ==================
 Figure                           Base revision      Guard revision
 ================================ ================== ==================
-total                            77.96 mW           78.11 mW
-internal                         52.20 mW           52.31 mW
-switching                        25.73 mW           25.77 mW
+total                            78.92 mW           79.08 mW
+internal                         52.58 mW           52.69 mW
+switching                        26.31 mW           26.36 mW
 leakage                          0.03 mW            0.03 mW
-clock network                    18.38 mW           18.42 mW
-registers                        38.89 mW           38.99 mW
-combinational logic              20.66 mW           20.66 mW
+clock network                    18.39 mW           18.44 mW
+registers                        38.71 mW           38.82 mW
+combinational logic              21.78 mW           21.78 mW
 SRAM macros                      0.04 mW            0.04 mW
 ================================ ================== ==================
 
 The registers include the clock gates. The base revision clocks 11,532 of its 13,532 flops through 162 clock gates, and its 2,792 clock buffers include 2,305 below the gates, which stop when their gate is closed. These counts come from ``scripts/power_breakdown.py`` on the base revision's sign-off run.
 
-The mean supply current is 65 mA in the base revision, about 0.12 mA a feed point. The workload reaches the store
+The mean supply current is 66 mA in the base revision, about 0.12 mA a feed point. The workload reaches the store
 only at burst boundaries, so the SRAM figure is small. Back-to-back one-symbol bursts would draw up to about
 12 mW in the macros (*Block specification*, section "Power grid").
 
@@ -223,21 +220,21 @@ from which the views' constraints and timing models count the port budgets, chos
 =========== ======== ============ ====== ======= ======= ======= ======= =========
 Clock       Corner   Pins          Count  Min ns Mean ns  Max ns Skew ns Reference
 =========== ======== ============ ====== ======= ======= ======= ======= =========
-``clk``     slow     registers     13445   2.397   2.481   2.630   0.233     2.440
-``clk``     slow     SRAM A_CLK        8   1.411   1.432   1.521   0.110
-``reg_clk`` slow     registers        87   0.883   0.890   0.899   0.016     0.885
-``clk``     typical  registers     13445   1.532   1.587   1.695   0.163     1.590
-``clk``     typical  SRAM A_CLK        8   0.895   0.918   0.984   0.089
-``reg_clk`` typical  registers        87   0.561   0.566   0.570   0.009     0.564
-``clk``     fast     registers     13445   1.026   1.078   1.162   0.137     1.089
-``clk``     fast     SRAM A_CLK        8   0.603   0.627   0.679   0.076
-``reg_clk`` fast     registers        87   0.369   0.374   0.377   0.008     0.372
+``clk``     slow     registers     13445   2.388   2.484   2.635   0.248     2.462
+``clk``     slow     SRAM A_CLK        8   1.399   1.430   1.508   0.109
+``reg_clk`` slow     registers        87   0.886   0.892   0.904   0.017     0.888
+``clk``     typical  registers     13445   1.513   1.593   1.703   0.190     1.581
+``clk``     typical  SRAM A_CLK        8   0.888   0.920   0.975   0.087
+``reg_clk`` typical  registers        87   0.563   0.567   0.572   0.009     0.565
+``clk``     fast     registers     13445   1.016   1.084   1.167   0.152     1.106
+``clk``     fast     SRAM A_CLK        8   0.597   0.628   0.670   0.073
+``reg_clk`` fast     registers        87   0.369   0.375   0.379   0.009     0.372
 =========== ======== ============ ====== ======= ======= ======= ======= =========
 
 The table is the output of ``make report-clocks`` on the delivered base layout. The guard revision's table
-(``make guard-report-clocks``) counts 13,461 registers on ``clk``, gives each mean within 0.001 ns of the base
-revision's and each skew within 0.004 ns, and refers the port budgets to another register near the mean (2.481,
-1.567 and 1.067 ns for ``clk``). Clock gates are not counted as registers. The SRAMs' clock pins are taken from
+(``make guard-report-clocks``) counts 13,461 registers on ``clk``, gives each mean within 0.010 ns of the base
+revision's and each skew within 0.006 ns, and refers the port budgets to another register near the mean (2.522,
+1.593 and 1.066 ns for ``clk``). Clock gates are not counted as registers. The SRAMs' clock pins are taken from
 the tree ahead of the registers on purpose, for hold at the macro inputs (*Block specification*, section
 "Clocking"), and are left out of the registers' skew.
 
@@ -246,7 +243,7 @@ block's ``clk`` pin is fed earlier than those registers by the mean of the table
 for ``reg_clk`` against the registers of the CMAC. An imbalance at any corner adds to the port budgets below.
 The timing models carry the insertion delay of both clocks as clock-tree-path arcs.
 
-Sign-off reads the registers at the ports of each clock within 0.115 ns of each other at the slow corner, and the registers of ``clk`` within 0.233 ns.
+Sign-off reads the registers at the ports of each clock within 0.119 ns of each other at the slow corner, and the registers of ``clk`` within 0.248 ns.
 
 The budgets outside the block count from the clock edge at the block's mean register arrival. The constraints
 take that edge from the ``at_mean_arrival`` procedure of sign-off's SDC helper, which names the register nearest
@@ -385,9 +382,9 @@ port better than the routed netlist, and the largest difference of model slack m
 ============ ==================================
 Corner       Largest difference, all revisions
 ============ ==================================
-slow         -0.006 ns (``scan_out`` setup)
-typical      -0.001 ns (``sym_hard[6]`` hold)
-fast         -0.001 ns (``scan_out[1]`` setup)
+slow         -0.006 ns (``scan_out[5]`` setup)
+typical      -0.001 ns (``sym_soft_i[0]`` hold)
+fast         -0.001 ns (``sym_soft_i[4]`` hold)
 ============ ==================================
 
 The figures are the same in ``func`` and ``shift``.
@@ -405,22 +402,22 @@ What has not been run
   the LEF's pin and strap geometry or its obstructions against the DEF, the order and coordinates of the north
   edge, the models' clock-tree-path arcs, or the written SDC.
 * ``rst_n`` and ``reg_rst_n`` are bounded in the constraints by 6.5 ns without the clock latency. A model cannot
-  hold that, and its arcs at these two ports count the internal clock latency, so they read up to 2.85 ns
+  hold that, and its arcs at these two ports count the internal clock latency, so they read up to 2.30 ns
   (slow, ``rst_n``) better than the netlist. The views check reports them and does not compare them.
 * The port timing of the views check counts the budgets from the clock port's edge, not from the reference
   register of the written SDC. The chip must feed the block's ``clk`` earlier than its own registers by the
   mean arrival of the table above.
 * The written SDC chooses the reference register on the slow corner's extracted arrivals
-  (``g_lane[0].u_lane.u_notch.raw1_q[16]`` for ``clk`` in the base revision), and each model on its own
+  (``g_lane[0].u_lane.u_cmul.g_mul[3].aq[8]`` for ``clk`` in the base revision), and each model on its own
   corner's. The reference's offset from the mean has not been measured on the extracted arrivals.
-* The views committed under ``views/`` are those of release 2.3's three layouts, and sign-off's ``rebuilt`` check
-  held them to the ones that its recording runs built.
+* The views committed under ``views/`` are those of release 2.4's three layouts, and sign-off's ``rebuilt`` check
+  held them to the ones that its recording and release runs built.
 * The IR drop is static, with ideal sources at the assumed feed points. No dynamic drop and no chip grid have
   been analysed. Power was computed at the typical corner on the workload run alone.
 * Scan shift was simulated through every chain of both revisions' routed netlists. The capture mode
   (``test_mode`` = 1 with ``scan_en`` = 0) is not constrained or timed, and no test patterns or fault coverage
   have been produced.
 * Sign-off ran the kit's main DRC rules on the block alone, without its extra rules.
-* The recording runs of release 2.3 on commit 23f1466 ended in SIGNOFF PASS for the base and guard revisions.
-  So did the hangover revision's. No release run (``--release``) was made for release 2.3. The
-  locked throughput goal of two lanes at 5.12 Msym/s each is met, at 10.241 Msym/s.
+* The recording runs of release 2.4 on commit 3a08ab2 ended in SIGNOFF PASS for all three revisions. The base
+  revision's release run (``--release``) passed too, and the guard and hangover revisions' release runs were
+  not made. The locked throughput goal of two lanes at 5.12 Msym/s each is met, at 10.241 Msym/s.

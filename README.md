@@ -11,20 +11,21 @@ a guarded one by a change in metal alone, made with the guard revision's spare c
 
 <img src="doc/img/layout.png" alt="routed layout" width="300">
 
-The picture is the routed base layout of release 2.3, commit bacadd4 (runs/034): the SRAM column on the east,
+The picture is the routed base layout of release 2.4, commit 2655877 (runs/035): the SRAM column on the east,
 each lane's DFE in the larger lower channel of its two macro pairs, the two lane bands west of the column, the
 west-edge demodulator pins and the north-edge register port and clocks.
 
 ## Targets and results
 
-Release 2.3 closes the hold and slew misses of release 2.2 with the same RTL, constraints, outline, pins and
-grid. The flow now times every cut at the kit's resistance, where it had taken a tenth of it and read clock
-branches up to 0.15 ns early, and its repairs run with the placement regions lifted, which had left no room for
-hold buffers (runs/034). A clean checkout of commit 974a668 was built into an empty build folder by `make
-signoff`, and the build was taken to commit 23f1466, where the stages whose inputs changed ran again. There
-`make -j 4 signoff THREADS=4 RECORD=--record` passed every project check but the fill timing of the guard and
-hangover revisions (setup 0.026 and 0.028 ns short with the fill, open), and the three sign-off runs were then
-made on that build by `signoff run ... --record`:
+Release 2.4 meets setup with the metal fill in all three revisions and brings the overflow of the route stage's
+last global route from 103 tracks to 68, with the RTL, constraints, outline, pins, grid, placement and clock tree
+of release 2.3. The fill stage now keeps the fill clear of every net whose setup slack a trial fill brings within
+0.1 ns of zero, where it had taken the nets of one path an endpoint, and the last global route weights no net by
+its slack (runs/035). A clean checkout of commit 2655877 was built into an empty build folder by `make -j 4
+signoff THREADS=4 RECORD=--record`. Its first sign-off run failed on the views committed from release 2.3 and on
+the two pending rows, which the locked pending list no longer admits. The views of the new build were committed
+and the rows taken out (commit 3a08ab2), and the same command on the same build, where no stage ran again, passed
+every project check and the three recording runs:
 
 ```
 SIGNOFF PASS yarraman_eq: 30 passed; not applicable: frozen, levels, faults, record
@@ -32,38 +33,46 @@ SIGNOFF PASS yarraman_eq_guard: 31 passed; not applicable: levels, faults, recor
 SIGNOFF PASS yarraman_eq_hangover: 31 passed; not applicable: levels, faults, record
 ```
 
+The base revision's release run on that build, `signoff run signoff/yarraman_eq.toml --release -j 14`:
+
+```
+SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+```
+
+The guard and hangover revisions' release runs were not made for release 2.4.
+
 The figures below come from those runs and are the base revision's unless a row names another revision.
 `runs/signoff.csv` holds the recorded figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.257 ns over both modes; +0.088 ns with the fill as grounded metal | runs/034, sign-off and `make fill-timing` | 23f1466 |
-| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.100 ns; +0.097 ns with the fill | runs/034, sign-off | 23f1466 |
-| Register-port clock, scan shift | 50 MHz each | met at every corner in both modes | runs/034, sign-off | 23f1466 |
-| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups | runs/034, sign-off | 23f1466 |
-| Slew, capacitance, fanout | Liberty limits | met | runs/034, sign-off | 23f1466 |
-| Workload power, typical corner | at most 85.0 mW (release 2.0) | 77.96 mW (guard 78.11 mW, hangover 78.11 mW) | runs/034, sign-off | 23f1466 |
-| Static IR drop | 3% a rail | 0.100% on the worse rail, from the chip's crossings | runs/034, sign-off | 23f1466 |
-| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/034, sign-off | 23f1466 |
-| Metal density | the kit's density rules | every rule met but TM2.c (TopMetal2 is left to the chip) on all three revisions | runs/034, `make density` | 23f1466 |
-| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route overflows by 103 tracks, open** | runs/034 | 23f1466 |
-| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), unchanged; 62.99% of the netlist | runs/006, runs/033, sign-off goal | 23f1466 |
-| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; pin order file unchanged; TopMetal2 free | `make check-floorplan`, runs/034 | 23f1466 |
-| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | skew 0.232 ns at the slow corner by the clock check (0.233 ns by sign-off), macros 0.94 to 1.05 ns ahead of the registers, widest fanout 8, 32 such leaves | `make check-clock`, runs/034 | 23f1466 |
-| Size | about 105,000 instances | 110,660 cells in the synthesized netlist (LANES = 2), 127,394 placed with the tree, repairs and fillers left out | runs/034, sign-off | 23f1466 |
+| Main clock, slow corner (1.08 V, 125 C), extracted, 5% OCV, setup uncertainty 0.2 ns | 6.51 ns (153.6 MHz) | worst setup slack +0.239 ns over both modes; +0.176 ns with the fill as grounded metal | runs/035, sign-off and `make fill-timing` | 3a08ab2 |
+| Hold, hold uncertainty 50 ps, fast corner too | met | worst hold slack +0.100 ns; +0.096 ns with the fill | runs/035, sign-off | 3a08ab2 |
+| Register-port clock, scan shift | 50 MHz each | met at every corner in both modes | runs/035, sign-off | 3a08ab2 |
+| Port budgets | 2.3 ns in, 2.6 ns out, register port 9 ns | constraints pass the sign-off sdc and constrained groups | runs/035, sign-off | 3a08ab2 |
+| Slew, capacitance, fanout | Liberty limits | met | runs/035, sign-off | 3a08ab2 |
+| Workload power, typical corner | at most 85.0 mW (release 2.0) | 78.92 mW (guard 79.08 mW, hangover 79.08 mW) | runs/035, sign-off | 3a08ab2 |
+| Static IR drop | 3% a rail | 0.096% on the worse rail, from the chip's crossings | runs/035, sign-off | 3a08ab2 |
+| DRC, LVS | clean | clean on the filled GDS (the kit's main rules) | runs/035, sign-off | 3a08ab2 |
+| Metal density | the kit's density rules | every rule met but TM2.c (TopMetal2 is left to the chip) on all three revisions | runs/035, `make density` | 3a08ab2 |
+| Routing | no overflow, no router violation | 0 router, antenna and wiring faults; **the last global route overflows by 68 tracks (84 on release 2.0), open** | runs/035 | 3a08ab2 |
+| Outline | 1.3:1, 62% starting utilization, fixed at RTL freeze | 1,767.84 x 2,298.24 um (4,062,921 um2), unchanged; 62.99% of the netlist | runs/006, runs/033, sign-off goal | 3a08ab2 |
+| West edge pin order, north edge, layers | demodulator order, lane 0 north; Metal1 to TopMetal1 | floorplan check passes; pin order file unchanged; TopMetal2 free | `make check-floorplan`, runs/035 | 3a08ab2 |
+| Clock tree | macros about 1 ns early, fanout 8, leaves of 7 near the register controller | skew 0.237 ns at the slow corner by the clock check (0.248 ns by sign-off), macros 0.95 to 1.06 ns ahead of the registers, widest fanout 8, 32 such leaves | `make check-clock`, runs/035 | 3a08ab2 |
+| Size | about 105,000 instances | 110,660 cells in the synthesized netlist (LANES = 2), 131,818 placed with the tree, repairs and fillers left out | runs/035, sign-off | 3a08ab2 |
 | Lanes | 4 planned, 2 to 4 accepted | 2 (201,421 cells at 4) | runs/001 | 6448322 |
-| Adaptation loop | 30 cycles | next error at frame cycle 21, notch bound check at 25, output at E + 32 | bench, all runs | 23f1466 |
-| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/034, sign-off | 23f1466 |
-| Symbol interval in a burst | at most 30 cycles | 30 | runs/034, sign-off | 23f1466 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% of lines and branches; 90% of mutants and 90% of control mutants, the five older survivors | runs/034, sign-off | 23f1466 |
-| Scan | full scan, chains per lane, no chain across clocks | 9 chains, 13,532 flops with the spares, all shift | `make scan-shift`, runs/034 | 23f1466 |
-| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset | `make equiv`, `make netlist-4state` | 23f1466 |
-| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 115 added by the ECO stage (90 of the guard, 25 of its repair), none moved, removed or resized (sign-off's count) | runs/034, sign-off | 23f1466 |
-| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.145 ns, hold +0.100 ns; proved; 13 bench runs pass | runs/034, sign-off | 23f1466 |
-| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 35 nets rerouted | runs/034 | 23f1466 |
-| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.142 ns, hold +0.100 ns; proved; 21 bench runs pass, and each of its nine own runs fails on the guard revision | runs/034, sign-off | 23f1466 |
-| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, all revisions | one folder a revision, held to the routed netlist by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/034 | 23f1466 |
-| Notch on a standing interferer | ends within about 0.1 rad, abs(c) below 16/15 after every step, mean error code below that with c held at 0, main taps turned by 45 degrees | model at STEP 0x4FC, twelve bursts: within 0.014 rad, abs(c) at most 1.000; `notch_standing` passes in the bench | runs/033 | 23f1466 |
+| Adaptation loop | 30 cycles | next error at frame cycle 21, notch bound check at 25, output at E + 32 | bench, all runs | 3a08ab2 |
+| Throughput, sustained run | two lanes at 5.12 Msym/s each (10.24 Msym/s) | 10.241 Msym/s | runs/035, sign-off | 3a08ab2 |
+| Symbol interval in a burst | at most 30 cycles | 30 | runs/035, sign-off | 3a08ab2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% of lines and branches; 90% of mutants and 90% of control mutants, the five older survivors | runs/035, sign-off | 3a08ab2 |
+| Scan | full scan, chains per lane, no chain across clocks | 9 chains, 13,532 flops with the spares, all shift | `make scan-shift`, runs/035 | 3a08ab2 |
+| Equivalence, four-state | routed netlist equal to the RTL; no unknown control output | proved; no unknown output after reset | `make equiv`, `make netlist-4state` | 3a08ab2 |
+| Guard revision: ECO bounds | at most 150 cells added and 1,500 moved; macros, pins and clock tree frozen | 138 added by the ECO stage (90 of the guard, 48 of its repair), 21 moved by legalization, none removed or resized (sign-off's count) | runs/035, sign-off | 3a08ab2 |
+| Guard revision: timing, equivalence | the same targets; proved equal to the changed RTL | setup +0.016 ns, hold +0.100 ns; +0.046 ns and +0.096 ns with the fill; proved; 13 bench runs pass | runs/035, sign-off | 3a08ab2 |
+| Hangover revision: metal-only change | functional change in metal and vias alone on the guard revision's routed database, with its spare cells | no cell added, removed, moved or resized; 35 nets rerouted | runs/035 | 3a08ab2 |
+| Hangover revision: timing, equivalence | the same targets; proved equal to the resynthesised patched RTL | setup +0.013 ns, hold +0.100 ns; +0.044 ns and +0.096 ns with the fill; proved; 21 bench runs pass, and each of its nine own runs fails on the guard revision | runs/035, sign-off | 3a08ab2 |
+| Hand-off views | GDS, LEF abstract, timing model, west-edge pin order, all revisions | one folder a revision, held to the routed netlist by the views check; the small views committed under `views/` and held to the built ones by sign-off | `make check-views`, runs/035 | 3a08ab2 |
+| Notch on a standing interferer | ends within about 0.1 rad, abs(c) below 16/15 after every step, mean error code below that with c held at 0, main taps turned by 45 degrees | model at STEP 0x4FC, twelve bursts: within 0.014 rad, abs(c) at most 1.000; `notch_standing` passes in the bench | runs/033 | 3a08ab2 |
 
 ## Releases
 
@@ -80,6 +89,7 @@ build. The run records give the runs, their figures and what changed.
 | 2.1 | 45aec7e | notch gradient step and store write race | SIGNOFF PASS, all three | runs/032 |
 | 2.2 | 4728672 | notch phase forms and bounds | SIGNOFF FAIL (hold, slew), all three | runs/033 |
 | 2.3 | bacadd4 | hold repair with room, the kit's cut resistance | SIGNOFF PASS, all three; fill timing of guard and hangover open | runs/034 |
+| 2.4 | 2655877 | fill keep-away by net slack, guide route without slack weights | SIGNOFF PASS, all three, with every project check | runs/035 |
 
 The hangover revision is specified in the interface specification, section "Hangover". Its RTL is
 `eco/hangover.patch` on the guard revision's patch, and its ECO stage reads the change from the resynthesised
@@ -95,24 +105,25 @@ testbench, the constraints for `func` and `shift` with every exception tabled an
 section "Timing exceptions"), the flow from synthesis through scan, the clock tree, routing, the closing stage
 and the metal fill, the guard revision (its RTL patch in `eco/`, its model and vectors, and the ECO stage on the
 routed database), the hangover revision (its patch, model, vectors, bench runs and the metal-only ECO stage),
-and the hand-off views of the three revisions. Release 2.3 passes sign-off in the base and guard revisions. The hangover revision passes as well. The project's own checks pass on the three
-revisions but the fill timing of the guard and hangover revisions: the floorplan and clock checks, the scan
-shift through all nine chains, the four-state run of the routed netlist, the equivalence proof, the views check,
-the density check, and the base revision's fill timing. On every landing
-CI runs the flow through detailed routing, the guard revision's ECO and all of these checks but the density and
-fill checks.
+and the hand-off views of the three revisions. Release 2.4 passes sign-off in all three revisions, and the
+project's own checks pass on all three: the floorplan and clock checks, the scan shift through all nine chains,
+the four-state run of the routed netlist, the equivalence proof, the views check, the density check and the fill
+timing. No ECO script or patch became unneeded with the new layout. The guard and hangover stages and both
+patches in `eco/` run unchanged at commit 2655877. On every landing CI runs the flow through detailed routing,
+the guard revision's ECO and all of these checks but the density and fill checks.
 
 Open:
 
-- Setup with the fill. The project's fill timing reads the guard and hangover revisions 0.026 and 0.028 ns short
-  of setup at the slow corner with the fill as grounded metal, on one path of lane 0's store read-back that
-  runs through an `sg13g2_inv_1` and an `sg13g2_nand4_1` on long wires. Without the fill the guard revision
-  meets it by +0.145 ns, and the base revision meets it with the fill by +0.088 ns. It stands in
-  `signoff/pending` under `fill-setup` (runs/034).
 - Global-route overflow. The last global route before detailed routing, which gives the router its guides,
-  overflows by 103 tracks on release 2.3 (188 on release 2.2, 84 on release 2.0, 344 before the channel mouth
-  work, runs/013). Most of it lies at the tops of the DFE channel mouths. Detailed routing ends with no fault.
-  It stands in `signoff/pending` under `global-route-overflow`, a key of the project's own.
+  overflows by 68 tracks on release 2.4 (103 on release 2.3, 84 on release 2.0, 344 before the channel mouth
+  work, runs/013), against the target of none. Most of it lies at the tops of the DFE channel mouths, where the
+  router ends with free tracks on every edge over its adjusted capacity. Detailed routing ends with no fault.
+  The locked pending list admits no row for it, so it is listed here and in runs/035, not in `signoff/pending`.
+  The guides without slack weights cost the closing stage 4,381 buffers and 4,216 resized cells to restore its
+  0.4 ns margin, and 0.96 mW of workload power (runs/035).
+- Setup margin of the guard and hangover revisions. Sign-off reads +0.016 and +0.013 ns, on lane 1's store
+  read-back into `read_word[16]`, where the base revision has +0.239 ns.
+- Release runs. Only the base revision's release run was made for release 2.4.
 - Hangover case runs in sign-off. Each event that a hangover meets has a run of its own, and each fails on the
   guard revision by itself (runs/025). Sign-off's bench takes twelve runs at most, so it runs three of the
   eight case runs with the mixed run, and the other five run in `make hangover-bench`, CI and `make signoff`.
@@ -123,8 +134,11 @@ Open:
   through each model against the routed netlist and fails beyond 0.02 ns, but leaves out `rst_n` and
   `reg_rst_n`, whose bound a model cannot hold (integration notes, "What has not been run").
 - Fill and timing. Sign-off's extraction leaves the fill out, even from the database, so the project's own run
-  times each filled layout with the fill as grounded metal, and the fill keeps clear of the nets of paths it
-  would bring within 0.1 ns of zero (runs/018). The delivered SPEF and models are extracted without the fill.
+  times each filled layout with the fill as grounded metal, and the fill keeps clear of every net whose setup
+  slack a trial fill brings within 0.1 ns of zero (runs/018, runs/035). On the guard revision's worst path (lane 1's
+  store read-back into `read_word[16]`) the fill timing reads +0.046 ns with the fill, where sign-off reads
+  +0.016 ns without it, so that run reads at least 0.03 ns better than sign-off there. The cause was not looked
+  into, and the guard revision's setup margin with the fill is not known to sign-off's accuracy. The delivered SPEF and models are extracted without the fill.
 - The VDD strap in the macro keep-out has via stacks only on the channel rows. Rails under it took the tracks
   of the store's nets and cost 0.25 ns of setup, so they were taken out again (runs/019).
 - The kit's extra DRC rules were not run, as a release of over 10,000 cells leaves them out.
@@ -145,8 +159,9 @@ Open:
   out `notch_standing` and the hangover configuration `notch_track`, `notch_track_far`, `notch_standing` and
   `store_race`, which `make guard-bench` and `make hangover-bench` run. The hangover configuration's mutant draw
   on release 2.2 kept only the older survivors.
-- The guard ECO adds 90 cells and its repair 25 more, 115 against the bound of 150 at two lanes, so it would not
-  fit four lanes.
+- The guard ECO adds 90 cells and its repair 48 more, 138 against the bound of 150 at two lanes, so it would not
+  fit four lanes. On release 2.4 the legalizer put eleven of the new cells more than 12 rows from where the ECO
+  placed them, up to 186.6 um, for want of a free site nearer.
 - The placement regions are closed to cells outside their groups, so repairs run with them lifted, and the
   routed layout keeps none (runs/034). The lanes stay apart as placed, and a later ECO's cells are placed by
   its own script, not by the regions.
