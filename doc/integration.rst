@@ -100,8 +100,10 @@ each revision's filled layout is also timed with the fill as grounded metal (``m
 metal fill* run record). The fill stage keeps the fill 5 um clear of the nets on paths that come within 0.1 ns
 of zero with a trial fill, whichever path they are on. The worst slacks with the fill are +0.176 ns setup and
 +0.096 ns hold in the base revision, +0.046 ns and +0.096 ns in the guard revision, and +0.044 ns and +0.096 ns in
-the hangover revision (*Fill keep-away and the guide route* run record). The delivered SPEF files and timing
-models are extracted without the fill. The grounded fill adds 8.0% to the total net capacitance (median net
+the hangover revision (*Fill keep-away and the guide route* run record). The keep-away leaves out the clock
+branches that capture those paths. In the guard and hangover revisions the fill beside the capture branch of lane
+1's store read-back into ``read_word[16]`` makes that clock 0.047 ns later, and the path's setup slack with the fill
+would be about zero without it. The delivered SPEF files and timing models are extracted without the fill. The grounded fill adds 8.0% to the total net capacitance (median net
 4.7%, 90th percentile 20%), and up to 114% on port nets near the die edge (``sym_hard[8]``, and 110% on
 ``smp_i[12]``), so the chip should take the models as missing that much load.
 
@@ -418,6 +420,6 @@ What has not been run
   (``test_mode`` = 1 with ``scan_en`` = 0) is not constrained or timed, and no test patterns or fault coverage
   have been produced.
 * Sign-off ran the kit's main DRC rules on the block alone, without its extra rules.
-* The recording runs of release 2.4 on commit 3a08ab2 ended in SIGNOFF PASS for all three revisions. The base
-  revision's release run (``--release``) passed too, and the guard and hangover revisions' release runs were
-  not made. The locked throughput goal of two lanes at 5.12 Msym/s each is met, at 10.241 Msym/s.
+* The recording runs of release 2.4 on commit 3a08ab2 ended in SIGNOFF PASS for all three revisions. The three
+  revisions' release runs (``--release``) on the same build passed too, with the lock compared and the
+  figures held to the record. The locked throughput goal of two lanes at 5.12 Msym/s each is met, at 10.241 Msym/s.

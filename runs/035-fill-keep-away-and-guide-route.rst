@@ -100,14 +100,15 @@ again, passed every project check and the three recording runs:
    SIGNOFF PASS yarraman_eq_guard: 31 passed; not applicable: levels, faults, record
    SIGNOFF PASS yarraman_eq_hangover: 31 passed; not applicable: levels, faults, record
 
-The base revision's release run was then made on the same build, ``signoff run signoff/yarraman_eq.toml
---release -j 14``:
+The release runs were then made on the same build, ``signoff run signoff/NAME.toml --release -j 14`` for each
+revision in turn, with the lock compared and the figures held to the record (the guard and hangover runs took 56
+minutes each):
 
 .. code-block:: text
 
    SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
-
-The guard and hangover revisions' release runs were not made.
+   SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
 
 ========================== ========================== ==========================
 Figure                     Release 2.3                Release 2.4
@@ -139,11 +140,34 @@ read-back were the cause of release 2.3's fill miss as well, and they are left a
 
 The guard ECO adds its 90 cells and 48 cells of repair, against 25 on release 2.3. The legalizer put eleven of
 the new cells more than 12 rows from where the ECO placed them, up to 186.6 um (``guard_written[0]`` in lane 1),
-for want of a free site nearer. The guard's worst path with the fill is lane 1's store read-back into
-``read_word[16]``, whose nets the keep-away kept clear (-0.203 ns with the trial fill). The fill timing reads it
-at +0.046 ns with the final fill, and sign-off at +0.016 ns without any fill, so on this path the project's fill
-timing reads 0.03 ns or more better than sign-off. The cause was not looked into, and the fill timing is
-therefore no bound on what sign-off would read with the fill. No ECO script or patch
-needed a change for the new layout, and none became unneeded.
+for want of a free site nearer. No ECO script or patch needed a change for the new layout, and none became
+unneeded.
+
+The guard's worst path with the fill is the same store read-back into ``read_word[16]``, whose data nets the
+keep-away kept clear (-0.203 ns with the trial fill). The fill timing reads it at +0.046 ns with the final fill,
+and sign-off at +0.016 ns without any fill. The two reports of this path (``guard/fill-timing/slow_func.setup.rpt``
+and sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``) were compared stage by stage:
+
+=========================================== ============ ===========
+Part of the path                            Fill timing  Sign-off
+=========================================== ============ ===========
+launch clock at ``held[16]``                2.5843 ns    2.5769 ns
+clock to ``read_word[16]/D``                5.4108 ns    5.4001 ns
+capture clock at ``read_word[16]``          8.9165 ns    8.8698 ns
+slack                                       +0.0461 ns   +0.0161 ns
+=========================================== ============ ===========
+
+The fill makes the data path 0.011 ns slower and the launch clock 0.007 ns later, as expected, and the capture
+clock 0.047 ns later, which outweighs both. The keep-away takes the nets whose driver's setup slack is near the
+limit. The launch branch carries this path, so its nets were kept clear (``clknet_3_1_0_clk`` 199.7 fF
+without the fill and 200.8 fF with it). The capture branch meets the path only at the endpoint's clock pin, so
+its drivers' slack is that of the paths it launches, and the fill went next to it (``clknet_6_2__f_clk`` 174.7 to 201.4 fF, ``clknet_leaf_49_clk``
+101.3 to 118.7 fF). The fill timing's path with sign-off's capture clock arrival reads -0.001 ns. The
+fill therefore meets setup on the guard revision through its load on the capture clock, and a fill that kept
+clear of that branch too would leave the path at about zero. The same holds for the hangover revision (+0.044 ns
+with the fill, +0.013 ns without). The fill timing remains the timing of the delivered layout, but the guard
+and hangover revisions' setup margin with the fill rests on where the fill lies, not on the cells and wires.
+A later capture clock costs hold in the same measure, and the keep-away does not look at hold. Hold with the fill
+reads +0.096 ns against sign-off's +0.100 ns.
 
 Not run: the kit's extra DRC rules, a chip-level run of the views, and a CI rehearsal of the landing.

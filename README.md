@@ -33,13 +33,13 @@ SIGNOFF PASS yarraman_eq_guard: 31 passed; not applicable: levels, faults, recor
 SIGNOFF PASS yarraman_eq_hangover: 31 passed; not applicable: levels, faults, record
 ```
 
-The base revision's release run on that build, `signoff run signoff/yarraman_eq.toml --release -j 14`:
+The release runs on that build, `signoff run signoff/NAME.toml --release -j 14` for each revision in turn:
 
 ```
 SIGNOFF PASS yarraman_eq: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS yarraman_eq_guard: 32 passed; not applicable: levels, faults
+SIGNOFF PASS yarraman_eq_hangover: 32 passed; not applicable: levels, faults
 ```
-
-The guard and hangover revisions' release runs were not made for release 2.4.
 
 The figures below come from those runs and are the base revision's unless a row names another revision.
 `runs/signoff.csv` holds the recorded figures.
@@ -123,7 +123,6 @@ Open:
   0.4 ns margin, and 0.96 mW of workload power (runs/035).
 - Setup margin of the guard and hangover revisions. Sign-off reads +0.016 and +0.013 ns, on lane 1's store
   read-back into `read_word[16]`, where the base revision has +0.239 ns.
-- Release runs. Only the base revision's release run was made for release 2.4.
 - Hangover case runs in sign-off. Each event that a hangover meets has a run of its own, and each fails on the
   guard revision by itself (runs/025). Sign-off's bench takes twelve runs at most, so it runs three of the
   eight case runs with the mixed run, and the other five run in `make hangover-bench`, CI and `make signoff`.
@@ -135,10 +134,13 @@ Open:
   `reg_rst_n`, whose bound a model cannot hold (integration notes, "What has not been run").
 - Fill and timing. Sign-off's extraction leaves the fill out, even from the database, so the project's own run
   times each filled layout with the fill as grounded metal, and the fill keeps clear of every net whose setup
-  slack a trial fill brings within 0.1 ns of zero (runs/018, runs/035). On the guard revision's worst path (lane 1's
-  store read-back into `read_word[16]`) the fill timing reads +0.046 ns with the fill, where sign-off reads
-  +0.016 ns without it, so that run reads at least 0.03 ns better than sign-off there. The cause was not looked
-  into, and the guard revision's setup margin with the fill is not known to sign-off's accuracy. The delivered SPEF and models are extracted without the fill.
+  slack a trial fill brings within 0.1 ns of zero (runs/018, runs/035). The keep-away covers the launch clock
+  and data nets of such paths, but not the clock branches that capture them. On the guard revision's worst path
+  (lane 1's store read-back into `read_word[16]`) the fill timing reads +0.046 ns with the fill and sign-off
+  +0.016 ns without it, because the fill next to the capture branch makes the capture clock 0.047 ns later. With
+  sign-off's capture clock the filled path reads -0.001 ns, so the guard and hangover revisions meet setup with
+  the fill only through the fill's load on that branch (runs/035). The delivered SPEF and models are extracted
+  without the fill.
 - The VDD strap in the macro keep-out has via stacks only on the channel rows. Rails under it took the tracks
   of the store's nets and cost 0.25 ns of setup, so they were taken out again (runs/019).
 - The kit's extra DRC rules were not run, as a release of over 10,000 cells leaves them out.
