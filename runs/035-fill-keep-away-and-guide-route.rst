@@ -170,4 +170,8 @@ and hangover revisions' setup margin with the fill rests on where the fill lies,
 A later capture clock costs hold in the same measure, and the keep-away does not look at hold. Hold with the fill
 reads +0.096 ns against sign-off's +0.100 ns.
 
-Not run: the kit's extra DRC rules, a chip-level run of the views, and a CI rehearsal of the landing.
+A clean clone of commit 24f2a55 passed ``bash .ci/run`` with an empty HOME in 81 minutes, alone on the machine,
+against the 30 minutes that CI aims at. The three layout sign-off runs, side by side at four threads each, took
+33 to 35 minutes of it.
+
+Not run: the kit's extra DRC rules and a chip-level run of the views.

@@ -144,6 +144,8 @@ Open:
 - The VDD strap in the macro keep-out has via stacks only on the channel rows. Rails under it took the tracks
   of the store's nets and cost 0.25 ns of setup, so they were taken out again (runs/019).
 - The kit's extra DRC rules were not run, as a release of over 10,000 cells leaves them out.
+- CI time. A clean clone of commit 24f2a55 passed `bash .ci/run` with an empty HOME in 81 minutes on the build
+  machine, against the aim of 30 minutes. The three layout sign-off runs take 33 to 35 minutes of it (runs/035).
 - Mutant survivors. Sign-off's draw leaves five survivors, the same five that release 1.3 left, which its
   proofs leave undecided within their time. Read against the RTL, none of them can change an output or a read:
   the FFE's tap saturation compare against 2^23 - 1 depends on bits 25 to 23 of the sum alone, so inverting bit 8
